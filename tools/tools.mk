@@ -1,0 +1,73 @@
+# Command lines of synthesis (gatesyn), place and route (laypnr) and
+# equivalence (eqcheck), included by the Makefile. Versions and the tool of
+# each step: tools/README.rst.
+
+GATESYN := gatesyn
+LAYPNR := laypnr
+EQCHECK := eqcheck
+OPENROAD := openroad
+STAMP := flow/common/stamp.sh
+comma := ,
+space := $(subst ,, )
+TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1) $(shell $(LAYPNR) -version 2>&1 | tail -1)
+
+# synthesis
+#   SYNTH_PARAMS (NAME=VALUE ..) and SYNTH_HIERARCHY=1 are for private trials
+#   in their own BUILD folder; the flow takes the RTL's defaults, flat.
+SYNTH_PARAMS ?=
+SYNTH_HIERARCHY ?= 0
+CLOCK_GATING ?= 0
+synth_env = SYNTH_TOP=$(1) SYNTH_FILES="$(call rtl_files,$(1))" \
+  SYNTH_SDC=sdc/$(1).sdc SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+  SYNTH_OUT=$(BUILD)/$(1)/1_synth.v SYNTH_STAGES=$(BUILD)/$(1)/1_synth_stages \
+  SYNTH_REPORTS=$(BUILD)/$(1)/reports SYNTH_THREADS=$(THREADS) \
+  SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_KEEP_HIERARCHY=$(SYNTH_HIERARCHY) \
+  SYNTH_CLOCK_GATING=$(CLOCK_GATING)
+
+$(BUILD)/%/1_synth.stamp: FORCE
+	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
+	@env STAMP_SETTINGS='$(call synth_env,$*) $(TOOL_VERSIONS)' $(call synth_env,$*) \
+	  $(STAMP) $@ "$(call rtl_files,$*) $(wildcard sdc/$**.sdc) tools/synth.tcl" $(BUILD)/$*/1_synth.v \
+	  sh -c '$(GATESYN) --run-record $(BUILD)/$*/logs/1_synth.run.json tools/synth.tcl \
+	    > $(BUILD)/$*/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/$*/logs/1_synth.log; exit 1; }'
+
+# layout stages: flow/common/NAME.tcl on the checkpoint before
+LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+define layout_stage
+$(BUILD)/%/$(1).stamp: $(BUILD)/%/$(before_$(1)).stamp FORCE
+	@mkdir -p $(BUILD)/$$*/logs $(BUILD)/$$*/reports
+	@env STAMP_SETTINGS='$$(TOOL_VERSIONS)' $(STAMP) $$@ \
+	  "$$< flow/common/load.tcl flow/common/$(call stage_name,$(1)).tcl $$(wildcard flow/$$*/settings.tcl flow/$$*/$(call stage_name,$(1)).tcl sdc/$$**.sdc)" \
+	  "$(BUILD)/$$*/$(1).def $(BUILD)/$$*/$(1).odb" \
+	  sh -c 'LEVEL=$$* STAGE=$(1) BEFORE=$(before_$(1)) $(LAYPNR_RUN) \
+	    flow/common/$(call stage_name,$(1)).tcl > $(BUILD)/$$*/logs/$(1).log 2>&1 \
+	    || { tail -30 $(BUILD)/$$*/logs/$(1).log; exit 1; }'
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+# CI checks on the globally placed layout
+%-checks: $(BUILD)/%/5_place.stamp
+	LEVEL=$* STAGE=5_place $(LAYPNR_RUN) flow/common/checks.tcl > $(BUILD)/$*/logs/checks.log 2>&1 \
+	  || { tail -40 $(BUILD)/$*/logs/checks.log; exit 1; }
+	@tail -12 $(BUILD)/$*/logs/checks.log
+
+# equivalence of the placed netlist (scan held off) with the RTL; eqcheck
+# refuses links in its paths and inputs in its own folder
+EQ_DIR = $(realpath $(BUILD))/$(1)/equivalence
+%-equivalence: $(BUILD)/%/5_place.stamp
+	rm -rf $(call EQ_DIR,$*) && mkdir -p $(call EQ_DIR,$*)/in
+	$(GATESYN) ref --top $* $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(call EQ_DIR,$*)/in/ref.findings -o $(call EQ_DIR,$*)/in/ref.v $(call rtl_files,$*) \
+	  > $(call EQ_DIR,$*)/ref.log 2>&1 || { tail -20 $(call EQ_DIR,$*)/ref.log; exit 1; }
+	python3 flow/common/drop_ports.py scan_out < $(BUILD)/$*/5_place.v > $(call EQ_DIR,$*)/in/net.v
+	cp -r $(BUILD)/$*/1_synth_stages $(call EQ_DIR,$*)/in/stages
+	sed -e 's|@TOP@|$*|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml > $(call EQ_DIR,$*)/job.yaml
+	cd $(call EQ_DIR,$*) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -30 eqcheck.log; exit 1; }
+	@tail -5 $(call EQ_DIR,$*)/eqcheck.log
+
+# pictures: openroad draws what laypnr does not
+%-picture:
+	QT_QPA_PLATFORM=offscreen LEVEL=$* $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl \
+	  > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
