@@ -1,0 +1,998 @@
+Bungay-ED interface
+===================
+
+Bungay-ED (module ``bungay_ed``) is the error detector of a four-lane bit error
+ratio tester. Each lane receives one 64-bit word a cycle from the SiGe front
+end on ``clk_core`` and answers with a sync status, a bit-slip request and a
+trigger pulse. A host reaches the setup, the patterns, the counters and the
+error-event log through a request-and-acknowledge register port on its own
+clock, ``clk_reg``. Each lane is the hardened partition ``ed_lane``, placed
+four times as ``u_lane0`` to ``u_lane3``.
+
+This document gives what is seen at the ports and registers of both levels.
+Every number that verification needs is stated here once. The internal
+structure and the pipeline are in the specification.
+
+Conventions
+-----------
+
+All signals are active high except the resets, which end in ``_n``. A cycle is
+a cycle of the clock named for the port. A register is read and written as a
+32-bit word, byte addresses are used, and address bits [1:0] are ignored.
+Unlisted bits read 0 and ignore writes.
+
+Bit 0 of a received word (``rx_data[0]``) is the earliest bit on the line.
+Pattern bit positions run from 0 to L-1, and a received word is aligned at
+offset p when its bit i equals pattern bit (p + i) mod L for every i. A
+position in an event or a register is such an offset.
+
+The timestamp is a free-running 48-bit count of ``clk_core`` cycles. It is 0 in
+the first cycle after the core's synchronized reset ends, and wraps modulo
+2\ :sup:`48`. A 48-bit counter is read as a low word (bits 31:0) and a high word
+(bits 47:32 in bits 15:0).
+
+Ports of ``bungay_ed``
+----------------------
+
+Front-end ports sit on the south edge below their lane. The register port,
+triggers and test pins sit on the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 12 52
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     -
+     - Core clock, 120 MHz (8.333 ns).
+   * - ``clk_reg``
+     - in
+     -
+     - Register-port clock, 50 MHz (20 ns), asynchronous to ``clk_core``.
+   * - ``rst_core_n``
+     - in
+     - async
+     - Core reset, active low. Asserted asynchronously and released through a
+       synchronizer on ``clk_core``.
+   * - ``rst_reg_n``
+     - in
+     - async
+     - Register-port reset, active low. Asserted asynchronously and released
+       through a synchronizer on ``clk_reg``.
+   * - ``lane<n>_rx_data[63:0]``, n = 0 to 3
+     - in
+     - ``clk_core``
+     - Received word of lane n. Bit 0 is the earliest bit.
+   * - ``lane<n>_rx_valid``
+     - in
+     - ``clk_core``
+     - The word on ``lane<n>_rx_data`` is valid in this cycle. Cycles without
+       it are skipped and never counted.
+   * - ``lane<n>_sync``
+     - out
+     - ``clk_core``
+     - Lane n is in lock. Driven straight from the lane's port register.
+   * - ``lane<n>_slip``
+     - out
+     - ``clk_core``
+     - One-cycle bit-slip request to the front end. Driven straight from the
+       lane's port register.
+   * - ``trigger[3:0]``
+     - out
+     - ``clk_core``
+     - One-cycle pulse for each event of lane n whose trigger mask bit is set.
+   * - ``reg_req``
+     - in
+     - ``clk_reg``
+     - Host request, held until ``reg_ack``.
+   * - ``reg_write``
+     - in
+     - ``clk_reg``
+     - 1 for a write, 0 for a read. Stable while ``reg_req`` is high.
+   * - ``reg_addr[31:0]``
+     - in
+     - ``clk_reg``
+     - Byte address. Stable while ``reg_req`` is high.
+   * - ``reg_wdata[31:0]``
+     - in
+     - ``clk_reg``
+     - Write data. Stable while ``reg_req`` is high.
+   * - ``reg_ack``
+     - out
+     - ``clk_reg``
+     - One-cycle acknowledgement that ends a transfer.
+   * - ``reg_rdata[31:0]``
+     - out
+     - ``clk_reg``
+     - Read data, valid in the ``reg_ack`` cycle of a read.
+   * - ``test_mode``
+     - in
+     - static
+     - Forces the clock gates open and replaces each synchronized reset by
+       its pin. 0 in the functional and memory BIST modes.
+   * - ``scan_en``
+     - in
+     - static
+     - Scan shift enable. 0 in the functional and memory BIST modes.
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - shift
+     - Scan chains. Bits 4n+3 to 4n are lane n's four chains, bits 18 to 16
+       the top's ``clk_core`` chains and bit 19 its ``clk_reg`` chain.
+       ``scan_out`` is 0 until the chains are stitched.
+   * - ``mbist_en``
+     - in
+     - async
+     - Runs the memory BIST while high. Synchronized on ``clk_core``.
+   * - ``mbist_done``
+     - out
+     - ``clk_core``
+     - The march has ended. Stays high until ``mbist_en`` falls.
+   * - ``mbist_fail``
+     - out
+     - ``clk_core``
+     - With ``mbist_done``, at least one SRAM failed. Low while
+       ``mbist_done`` is low.
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - Budget outside the block
+     - Left inside the block (setup)
+   * - ``lane<n>_rx_data``, ``lane<n>_rx_valid``
+     - 5.4 ns input delay
+     - 8.333 - 5.4 - 0.25 = 2.68 ns
+   * - ``lane<n>_sync``, ``lane<n>_slip``
+     - 5.4 ns output delay
+     - 2.68 ns
+   * - ``trigger[3:0]``
+     - 3.3 ns output delay
+     - 8.333 - 3.3 - 0.25 = 4.78 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 9 ns input delay on ``clk_reg``
+     - 20 - 9 - 0.6 = 10.4 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - 9 ns output delay on ``clk_reg``
+     - 10.4 ns
+
+Delays count from the mean clock arrival at the block's port registers. The
+0.25 ns and 0.6 ns are the setup uncertainties, 3% of each period. The test
+pins are static in the functional and memory BIST modes.
+
+Ports of ``ed_lane``
+--------------------
+
+Every lane port is synchronous to ``clk``, which is ``clk_core`` after the
+lane's clock gate in the top. Outputs are driven from registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 9 58
+
+   * - Port
+     - Dir
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - north
+     - Lane clock. Stopped by the top while the lane is disabled.
+   * - ``rst_n``
+     - in
+     - north
+     - Lane reset, active low, asserted asynchronously and released
+       synchronously to ``clk``.
+   * - ``rx_data[63:0]``, ``rx_valid``
+     - in
+     - south
+     - Received word and its valid, registered at the south pins.
+   * - ``sync``
+     - out
+     - south
+     - High in lock.
+   * - ``slip``
+     - out
+     - south
+     - One-cycle bit-slip request, in the cycle of the slip event.
+   * - ``enable``
+     - in
+     - north
+     - Lane enable from the top's CONTROL register.
+   * - ``disabled``
+     - out
+     - north
+     - The lane is in the disabled state. 1 after reset.
+   * - ``snapshot``
+     - in
+     - north
+     - One-cycle command to copy the three counters into their capture
+       registers.
+   * - ``lreg_req``, ``lreg_write``, ``lreg_addr[11:0]``, ``lreg_wdata[31:0]``
+     - in
+     - north
+     - Lane register bus request from the top's master.
+   * - ``lreg_ack``, ``lreg_rdata[31:0]``
+     - out
+     - north
+     - Lane register bus acknowledgement and read data.
+   * - ``event_valid``
+     - out
+     - north
+     - An event is presented in this cycle. At most one a cycle.
+   * - ``event_code[1:0]``
+     - out
+     - north
+     - 0 errored word, 1 lock, 2 errored word with loss of lock, 3 slip.
+   * - ``event_position[15:0]``
+     - out
+     - north
+     - Offset of the event's word (see Events).
+   * - ``event_errors[6:0]``
+     - out
+     - north
+     - Bit errors of the event (see Events).
+   * - ``trigger``
+     - out
+     - north
+     - One-cycle pulse with an event whose code's mask bit in L_CONTROL is
+       set.
+   * - ``mbist_enable``
+     - in
+     - north
+     - Hands both banks to the BIST collars (``A_BIST_EN``).
+   * - ``mbist_req``, ``mbist_write``, ``mbist_addr[8:0]``, ``mbist_data``
+     - in
+     - north
+     - One BIST operation a cycle on both banks. ``mbist_data`` is the solid
+       background written, or expected by a read.
+   * - ``mbist_clear``
+     - in
+     - north
+     - Clears both fail bits.
+   * - ``mbist_fail[1:0]``
+     - out
+     - north
+     - Sticky fail bits, bit 0 bank E, bit 1 bank O.
+   * - ``test_mode``, ``scan_en``, ``scan_in[3:0]``
+     - in
+     - north
+     - Test controls and the lane's four scan chain inputs.
+   * - ``scan_out[3:0]``
+     - out
+     - north
+     - Scan chain outputs, 0 until stitched.
+
+``ed_lane`` has the parameter ``MATCH_UNITS`` (N). It is 16 by its default and
+is never overridden at the instance.
+
+Clocks and resets
+-----------------
+
+Both clocks must run during every reset and from then on. ``clk_core`` feeds
+the lanes through one clock gate each. A lane's gate is open while the lane is
+enabled or has not yet raised ``disabled``, while the memory BIST runs, and in
+test mode.
+
+Each reset is asserted asynchronously and clears every control register of its
+domain at once. It is released through a two-flop synchronizer in its own
+domain, so its effect ends on the second or third edge of its clock after the
+pin rises. The crossing's holding registers, the SRAM contents and datapath
+registers that are qualified by a valid have no reset. In test mode each
+synchronized reset is replaced by its pin, which shift holds inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset
+     - What it clears alone
+     - Minimum length
+   * - ``rst_core_n``
+     - Every ``clk_core`` register of the top and, through ``rst_n``, all four
+       lanes: lanes disabled with their gates closed and patterns invalid,
+       counters, snapshot bank, loader, log (bank 0 active and empty, bank 1
+       released, LOG_LOST 0), BIST controller, timestamp and STICKY. REG_STATUS
+       reads core not ready from the moment the pin falls. The ``clk_reg``
+       side and a request that it holds are not touched.
+     - 6 cycles of ``clk_core`` (50 ns)
+   * - ``rst_reg_n``
+     - The ``clk_reg`` side of the register port: ``reg_ack`` low,
+       ``reg_rdata`` 0, no request held. The core and the lanes keep running,
+       and an access that the core has started is completed there.
+     - 4 cycles of ``clk_reg`` (80 ns)
+   * - ``rst_n`` (lane)
+     - Every control register of the lane: state disabled, ``disabled`` 1,
+       ``sync``, ``slip``, ``trigger``, ``event_valid``, ``lreg_ack`` and the
+       banks' enables 0, pattern invalid, configuration registers to their
+       reset values, counters and capture registers 0. It needs no clock edge.
+     - 1 cycle of ``clk``. The top holds it for the core reset and its
+       release, at least 8 cycles.
+
+The lengths follow from what each reset must clear.
+
+* ``rst_core_n``. A lane's clock gate latches its enable while ``clk_core`` is
+  low, so one ``clk_core`` cycle inside the reset closes every gate. The longer
+  need is the register-port handshake. If the reset clears the core's
+  acknowledgement of a transfer after the ``clk_reg`` side has already sampled
+  it, that side completes the transfer and withdraws its request, and the core
+  must not see the old request again once it leaves reset. The last sample can
+  fall up to 8 ns (the crossing bound) after the acknowledgement is cleared,
+  which itself is up to about 5 ns (the reset tree) after the pin falls. The
+  request then falls two ``clk_reg`` cycles later and needs up to 8 ns to
+  cross, which is 5 + 8 + 40 + 8 = 61 ns after the pin falls. The core's
+  request synchronizer first samples no earlier than two ``clk_core`` cycles
+  after the pin rises (one for the reset synchronizer, one for its own first
+  stage). The reset must therefore last more than 61 - 16.7 = 44.3 ns, which is
+  6 cycles (50 ns). Four cycles (33.3 ns) would let a completed write be
+  performed a second time after the reset.
+* ``rst_reg_n``. Nothing in the ``clk_reg`` domain needs a clock edge to be
+  cleared. The handshake does not depend on the length either, because the
+  synchronized busy flag of the core side starts as busy and must be seen idle
+  twice before a request is taken. Four cycles are kept as the minimum so that
+  the pulse reaches every register through the reset tree with a wide margin.
+* ``rst_n``. The lane has no synchronizer of its own and every control
+  register is cleared asynchronously, so the lane needs only the one cycle in
+  which an SRAM access that has started ends.
+
+Accesses during and after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset.
+
+* While ``rst_core_n`` is low or the core's reset has not yet ended, a host
+  request to any address other than REG_STATUS is held without an
+  acknowledgement. It is performed against the reset state as soon as the
+  core's reset has ended and the request has crossed. REG_STATUS is answered
+  by the ``clk_reg`` side alone and reads 0 in bit 0.
+* A request raised in the first ``clk_reg`` cycle after ``rst_core_n`` rises
+  is performed in the same way, after the core's synchronizer has released
+  the reset. Its outcome is that of the reset state (all lanes disabled).
+* A transfer in flight when ``rst_core_n`` falls completes exactly once at the
+  register port. If its acknowledgement had crossed before the reset, the
+  transfer ends with the core's answer from before the reset and is not
+  performed again. Otherwise it is performed again against the reset state
+  and ends with that answer. A write in the first case may have taken effect
+  before the reset, where the reset then undoes it.
+* While ``rst_reg_n`` is low, ``reg_ack`` stays low and ``reg_req`` is
+  ignored. After the reset ends, no request is accepted until the
+  synchronized busy flag of the core side has been seen idle, that is until
+  any access that the reset cut short has finished in the core. A request
+  that is high in the first cycle after ``rst_reg_n`` rises, or held across
+  the reset, is then taken as a new request and completed normally.
+* A transfer cut short by ``rst_reg_n`` is never acknowledged. The core has
+  either performed it once or not at all. A read with a side effect
+  (LOG_DATA_HI) may have advanced LOG_INDEX, so the host reads LOG_INDEX again
+  after this reset.
+* Front-end inputs are ignored while a lane is in reset and, after the reset,
+  until the lane is enabled and running. ``sync``, ``slip`` and ``trigger``
+  are 0 from the assertion of the reset.
+* At lane level a request on the lane register bus while ``rst_n`` is low is
+  not acknowledged. In the top the master and the lanes leave reset on the
+  same edge, so no lane transfer is in flight across a reset.
+
+Register port
+-------------
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and (for a write)
+``reg_wdata`` stable, and holds all four until ``reg_ack`` is high for one
+``clk_reg`` cycle. ``reg_rdata`` carries the read data in that cycle. The host
+drops ``reg_req`` in the cycle after ``reg_ack`` and may raise it again one
+cycle later. Every transfer is acknowledged, including those to unmapped
+addresses and to disabled lanes. ``reg_rdata`` changes only in a ``reg_ack``
+cycle and is 0 after ``rst_reg_n``. For a write its value is undefined.
+
+Crossing
+~~~~~~~~
+
+The ``clk_reg`` side takes a request when it is idle and the core is not busy,
+and copies address, data and direction into holding registers that have no
+reset. It raises a request level toward the core. The core side sees that
+level through a synchronizer, performs the access, puts the read data into a
+holding register that has no reset and raises an acknowledgement level. The
+``clk_reg`` side sees the acknowledgement through a synchronizer, and at the
+first edge at which the synchronized acknowledgement is high it copies the
+read data, pulses ``reg_ack`` and drops its request. The core drops its
+acknowledgement when it sees the request fall. The core side also reports a
+busy flag (request seen, access running or acknowledgement high) through a
+synchronizer whose reset value is busy, and the ``clk_reg`` side takes a
+new request only while that flag reads idle. Every path between the two
+domains is bounded to 8 ns.
+
+A transfer therefore takes four synchronizer crossings plus the access, about
+2 x (3 x 8.3 + 3 x 20) = 170 ns for a plain register. Accesses that wait for
+the lanes take longer (see below). The register port is strictly one
+transfer at a time, so two host requests never meet in the core.
+
+Address map of ``bungay_ed``
+----------------------------
+
+Every address outside this map (including any with bits 31:15 set) reads 0,
+ignores writes and is acknowledged. Reset values are 0 unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 60
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000
+     - ID
+     - RO
+     - 0x42454431.
+   * - 0x0004
+     - REG_STATUS
+     - RO
+     - [0] core ready. Answered by the ``clk_reg`` side, also while the core
+       is in reset. Falls when ``rst_core_n`` falls and rises two or three
+       ``clk_reg`` cycles after the core's reset has ended.
+   * - 0x0008
+     - CONTROL
+     - RW
+     - [3:0] lane enable. A write is acknowledged once every lane has reached
+       the written state (``disabled`` low for a 1, high for a 0). Cleared on
+       BIST entry, and reads 0 with writes ignored while BIST mode lasts.
+   * - 0x000C
+     - LANE_STATUS
+     - RO
+     - [3:0] lane ``disabled``, [7:4] lane ``sync``.
+   * - 0x0010
+     - STICKY
+     - W1C
+     - [3:0] a host access to lane n found it disabled. [7:4] the pattern
+       loader skipped lane n. A set in the same cycle as a clear wins.
+   * - 0x0014
+     - COMMAND
+     - WO
+     - [0] snapshot. Acknowledged when every lane that was enabled at the
+       command has its counters in the snapshot bank. A write with bit 0 at 0
+       does nothing.
+   * - 0x0100
+     - SNAP_TIME_LO
+     - RO
+     - Timestamp of the last snapshot, bits 31:0.
+   * - 0x0104
+     - SNAP_TIME_HI
+     - RO
+     - [15:0] timestamp bits 47:32.
+   * - 0x0110 + 0x20 n
+     - SNAP lane n
+     - RO
+     - +0x0 bits compared low, +0x4 high, +0x8 bit errors low, +0xC high,
+       +0x10 errored words low, +0x14 high. 0 for a lane disabled at the
+       command.
+   * - 0x0200
+     - LOAD_LANES
+     - RW
+     - [3:0] target lanes of the next load, read at the LOAD_LENGTH write.
+   * - 0x0204
+     - LOAD_LENGTH
+     - RW
+     - [16:0] pattern length L. A write starts a load (see Pattern load).
+   * - 0x0208
+     - LOAD_DATA
+     - WO
+     - Next 32 pattern bits. Acknowledged after the lane writes finish.
+   * - 0x020C
+     - LOAD_STATUS
+     - RO
+     - [0] load active, [1] last LOAD_LENGTH rejected, [31:16] data words
+       received in the current or last load.
+   * - 0x0300
+     - LOG_STATUS
+     - RO
+     - [9:0] entries in the host bank, [10] host owns a bank, [11] index of
+       the host bank, [25:16] entries in the active bank, [26] swap pending,
+       [27] BIST cleared the log (sticky).
+   * - 0x0304
+     - LOG_CONTROL
+     - WO
+     - [0] release the host bank, [1] request a swap, [2] clear LOG_STATUS[27].
+   * - 0x0308
+     - LOG_INDEX
+     - RW
+     - [8:0] host read index.
+   * - 0x030C
+     - LOG_DATA_LO
+     - RO
+     - Bits 31:0 of the host bank's entry at LOG_INDEX.
+   * - 0x0310
+     - LOG_DATA_HI
+     - RO
+     - Bits 63:32 of the same entry, then LOG_INDEX advances by one modulo
+       512.
+   * - 0x0320 + 4 n
+     - LOG_LOST lane n
+     - RO, write clears
+     - Events of lane n that did not reach the host, modulo 2\ :sup:`32`.
+   * - 0x0400
+     - MBIST_STATUS
+     - RO
+     - [0] running, [1] done, [2] fail, [17:16] lane 0 banks E and O, [19:18]
+       lane 1, [21:20] lane 2, [23:22] lane 3, [25:24] log banks 0 and 1.
+   * - 0x1000 + 0x1000 n
+     - lane n window
+     - lane map
+     - 4 KB window onto lane n's registers, ``lreg_addr = reg_addr[11:0]``,
+       n = 0 to 3.
+
+Lane register bus
+-----------------
+
+Each lane has its own bus from a master in the top, which runs on the ungated
+``clk_core``. Master and lane share one clock, so the bus is synchronous.
+
+1. The master raises ``lreg_req`` with ``lreg_write``, ``lreg_addr`` and
+   ``lreg_wdata`` stable, and holds them until it samples ``lreg_ack``.
+2. The lane samples the request. At the first edge where ``lreg_req`` is high
+   and ``lreg_ack`` is low it performs the access and drives ``lreg_ack``
+   high for the next cycle, with ``lreg_rdata`` holding the register's value
+   from before that edge (``ack <= req & ~ack``).
+3. The master samples ``lreg_ack`` and drops ``lreg_req`` in the next cycle.
+   It may raise the next request one cycle after that.
+
+A transfer therefore takes three cycles. A write takes effect at the edge at
+which the lane acknowledges it. ``lreg_rdata`` is 0 outside an acknowledged
+read. The lane answers transfers in every state while its clock runs.
+
+The master checks the lane before each transfer. If ``disabled`` is 1 or
+``enable`` is 0 it completes the transfer itself in the same three cycles:
+a read returns 0, a write is dropped, and STICKY[n] is set for a host access
+or STICKY[4+n] for a loader access. The lane's gate stays closed and its
+SRAMs stay off. The master serves the host's window accesses, the pattern
+loader and the snapshot copy, which never overlap, because each is part of
+one register-port transfer.
+
+Address map of ``ed_lane``
+--------------------------
+
+``lreg_addr`` is a byte address. Unmapped addresses read 0 and ignore writes.
+Write-only registers read 0 and writes to read-only registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 7 70
+
+   * - Address
+     - Name
+     - Access
+     - Contents (reset value)
+   * - 0x000
+     - L_CONTROL
+     - RW
+     - [0] run (0). [1] slip enable (0). [2] clear counters, write 1, reads
+       0. [7:4] trigger mask (0): bit 4+c enables the trigger for event code
+       c, so [4] errored word, [5] lock, [6] errored word with loss of lock,
+       [7] slip. Run is cleared when the lane enters the disabled state.
+   * - 0x004
+     - L_STATUS
+     - RO, [8] W1C
+     - [2:0] state (0 disabled, 1 idle, 2 hunt, 3 verify, 4 lock), [4]
+       pattern valid, [8] pattern write rejected (sticky, a set wins over a
+       clear).
+   * - 0x008
+     - L_LENGTH
+     - RW
+     - [16:0] pattern length L (0). A write clears pattern valid. Legal
+       lengths are 512 to 65,536.
+   * - 0x00C
+     - L_SEARCH
+     - RW
+     - [6:0] search tolerance, bit errors allowed in a 64-bit match (4).
+       [15:8] verify words (16, 0 acts as 1). [23:16] verify errors allowed
+       (8).
+   * - 0x010
+     - L_LOSS
+     - RW
+     - [15:0] loss window in valid words (1,024, 0 acts as 1). [31:16] loss
+       threshold in bit errors (64).
+   * - 0x014
+     - L_SLIP
+     - RW
+     - [7:0] slip wait in cycles (32).
+   * - 0x020
+     - L_PADDR
+     - RW
+     - [10:0] pattern half-word index h (0).
+   * - 0x024
+     - L_PDATA
+     - WO
+     - Writes 32 bits at h, then h advances by one modulo 2,048.
+   * - 0x028, 0x02C
+     - L_HEAD_LO, L_HEAD_HI
+     - RW
+     - Head register, a copy of pattern word 0 (0).
+   * - 0x030, 0x034
+     - L_WRAP_LO, L_WRAP_HI
+     - RW
+     - Wrap register, the 64 bits that follow word W-1 (0).
+   * - 0x038
+     - L_COMMIT
+     - WO
+     - Any write sets pattern valid if L is legal and the lane is idle.
+   * - 0x040, 0x044
+     - L_BITS_LO, L_BITS_HI
+     - RO
+     - Captured count of bits compared.
+   * - 0x048, 0x04C
+     - L_ERRORS_LO, L_ERRORS_HI
+     - RO
+     - Captured count of bit errors.
+   * - 0x050, 0x054
+     - L_WORDS_LO, L_WORDS_HI
+     - RO
+     - Captured count of errored words.
+   * - 0x058
+     - L_READS
+     - RO
+     - Pattern bank reads, a cycle that reads both banks counting two,
+       modulo 2\ :sup:`32`.
+   * - 0x05C
+     - L_CYCLES
+     - RO
+     - Valid words compared in verify and lock, modulo 2\ :sup:`32`.
+
+Pattern writes are L_LENGTH, L_PADDR, L_PDATA, L_HEAD_LO to L_WRAP_HI and
+L_COMMIT. They are performed only in the idle state. In any other state they
+are acknowledged, dropped, and set L_STATUS[8].
+
+Lane operation
+--------------
+
+States
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - State
+     - Behaviour and exits
+   * - disabled
+     - After reset. ``disabled`` is 1, the banks' enables, ``sync``, ``slip``,
+       ``trigger`` and ``event_valid`` are 0. At the first edge with
+       ``enable`` at 1 the lane goes to idle and ``disabled`` falls.
+   * - idle
+     - Configuration and pattern writes are performed. With run and pattern
+       valid both 1 the lane goes to hunt.
+   * - hunt
+     - Search for the stream's offset. A hit goes to verify.
+   * - verify
+     - Compares the verify words from the hit's candidate. Passing goes to
+       lock, failing back to hunt.
+   * - lock
+     - ``sync`` is 1 and every valid word is compared and counted. Passing
+       the loss threshold goes to hunt.
+
+In every state but disabled, ``enable`` at 0 takes the lane to disabled at the
+next edge. At that edge the lane drops the banks' enables, ``sync``, ``slip``,
+``trigger`` and ``event_valid``, raises ``disabled`` and clears run. Events
+still in its pipeline are discarded. The top keeps the lane's clock running
+until it sees ``disabled`` high, and then stops it. Configuration registers,
+the pattern and pattern valid are kept while the lane is disabled. Run at 0
+takes the lane from hunt, verify or lock to idle. The counters, L_READS and
+L_CYCLES are cleared by reset, by L_CONTROL[2] and when run rises.
+
+Search, verify and lock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On entering hunt the lane holds the next valid received word R. It compares R
+with the pattern at offsets in groups of N (g = 0, N, 2N and so on below L),
+one group a cycle. A hit is an offset whose 64-bit window differs from R in at
+most the search tolerance. Offsets at or above L in the last group are masked.
+The lowest hit of a group wins. The candidate for each later word is the hit
+offset plus 64 times the valid words received since R, modulo L, so gaps in
+``rx_valid`` never misalign it.
+
+Verify compares the next ``verify words`` valid words against the pattern at
+the candidate. If their bit errors in total are at most ``verify errors
+allowed``, the lane locks and issues the lock event. Otherwise it resumes the
+same held word R in the same group at the failed offset plus one, with the
+lower offsets of that group masked, and moves on by N only when the group has
+no untried hit. A true offset that lies above a false hit in one group is
+therefore always tried.
+
+A sweep ends when every offset below L has been tried without a lock. With
+slip enable set, the lane then pulses ``slip`` for one cycle with a slip
+event, discards the received words of the next ``slip wait`` cycles, holds a
+new R and starts again at offset 0. Without slip enable it holds a new R at
+once. The front end must apply a slip within ``slip wait`` cycles of the
+pulse, so that every word after the wait is slipped.
+
+In lock the first locked word is the valid word after the last verify word.
+Every valid word from it on is compared and added to the counters: 64 to bits
+compared, its bit errors to bit errors, and one to errored words when it has
+any. An errored word issues an errored-word event. Valid words are counted in
+consecutive windows of ``loss window`` words from the first locked word, and
+the error count restarts with each window. The word that takes the window's
+bit errors above the ``loss threshold`` is counted, issues its event with
+code 2 instead of 0, and takes the lane to hunt. ``sync`` is 1 from the cycle
+of the lock event up to the cycle before the code 2 event, and falls also when
+the lane leaves lock for idle or disabled.
+
+The search takes at most L/N cycles for a sweep plus the verify time of each
+hit tried. With N = 16 a full sweep of a 65,536-bit pattern takes 4,096
+cycles.
+
+Counters and snapshot
+~~~~~~~~~~~~~~~~~~~~~
+
+The three counters are 48 bits wide and wrap modulo 2\ :sup:`48`. When
+``snapshot`` is high, the capture registers take the counters' values of that
+cycle at the next edge, so an increment made at that edge is not included.
+A lane bus read sampled at the same edge returns the capture register's old
+value. The capture registers change only on ``snapshot`` and at reset.
+L_CONTROL[2] clears the counters but not the capture registers, and a
+snapshot in the same cycle captures the values before the clear.
+
+Events
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 34 34
+
+   * - Code
+     - Event
+     - ``event_position``
+     - ``event_errors``
+   * - 0
+     - errored word in lock
+     - offset of the word
+     - bit errors of the word, 1 to 64
+   * - 1
+     - lock
+     - offset of the first locked word
+     - bit errors in verify, clamped to 127
+   * - 2
+     - errored word with loss of lock
+     - offset of the word
+     - bit errors of the word
+   * - 3
+     - slip
+     - 0
+     - 0
+
+An event is presented for one cycle with ``event_valid``. ``trigger`` pulses
+in the same cycle when bit 4 + code of L_CONTROL is set, so a trigger on every
+errored word needs bits 4 and 6. The slip event and the ``slip`` pulse fall in
+the same cycle, and so do the lock event and the rise of ``sync``. The latency
+from a word at ``rx_data`` to its event is fixed and is given in the pipeline
+table of the specification.
+
+Pattern storage
+---------------
+
+With W = ceil(L/64), pattern word k holds pattern bits 64k to 64k+63, bit 0
+first. Even words are in bank E at address k/2 and odd words in bank O at
+address (k-1)/2. Bits of word W-1 at or above L mod 64 (when that is not 0)
+hold the pattern's first bits, so word W-1 bit j is pattern bit
+(64(W-1) + j) mod L. The head register holds word 0. The wrap register holds
+the 64 bits that follow word W-1 in the repeated pattern, pattern bits
+(64W + j) mod L for j = 0 to 63.
+
+Half-word h of L_PDATA is bits 32(h mod 2) to 32(h mod 2) + 31 of word
+k = h/2 (rounded down), written with the bank's bit mask so that the other
+half is kept. A host can load a lane directly in idle: write L_LENGTH, write
+L_PADDR 0, write the halves of words 0 to W-1 in order through L_PDATA with
+word W-1 padded as above, write the head and wrap registers, and write
+L_COMMIT.
+
+Pattern load
+~~~~~~~~~~~~
+
+The loader writes one pattern to several lanes at once.
+
+1. Write LOAD_LANES with the target lanes.
+2. Write LOAD_LENGTH with L. A length outside 512 to 65,536 starts no load and
+   sets LOAD_STATUS[1]. Otherwise the loader skips every target lane that is
+   disabled or not idle (setting STICKY[4+n]), writes L_LENGTH and L_PADDR 0 to
+   the others, sets LOAD_STATUS[0] and is acknowledged.
+3. Write ceil(L/32) LOAD_DATA words. Word j holds pattern bits 32j to 32j+31,
+   bit 0 first. Bits at or above L in the last word are ignored. Each write is
+   acknowledged when the loader has written it to every remaining target.
+4. The last LOAD_DATA write is acknowledged only after the loader has written
+   the padded word W-1, the wrap register, the head register and L_COMMIT to
+   every remaining target. LOAD_STATUS[0] then falls.
+
+The host then reads L_STATUS[4] of each lane to see that its pattern is valid.
+A new LOAD_LENGTH write during a load abandons it and starts the new one. A
+LOAD_DATA write without an active load is acknowledged and ignored. BIST
+entry ends an active load. A lane that leaves idle during a load rejects the
+rest (L_STATUS[8]) and does not become valid, and a lane that is disabled
+during a load is skipped from then on (STICKY[4+n]).
+
+Error-event log
+---------------
+
+Entry formats
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Entry
+     - Bits
+     - Field
+   * - event
+     - [63]
+     - 0
+   * -
+     - [62:61]
+     - lane
+   * -
+     - [60:59]
+     - event code
+   * -
+     - [58:43]
+     - position
+   * -
+     - [42:36]
+     - errors
+   * -
+     - [35:0]
+     - timestamp bits 35:0
+   * - time
+     - [63]
+     - 1
+   * -
+     - [62:48]
+     - 0
+   * -
+     - [47:0]
+     - full timestamp
+
+An event's timestamp is the timestamp of the cycle in which the lane presents
+it on ``event_valid``. A time entry carries the full timestamp of the event
+entry that follows it. Each bank starts with a time entry, and a time entry is
+written before every event whose timestamp bits 47:36 differ from those of
+the bank's last time entry. The full timestamp of an event entry is therefore
+bits 47:36 of the nearest time entry before it in the same bank with its own
+bits 35:0. A time entry is written only together with its event, so an event
+that needs one is written only where two entries are free. Otherwise the
+bank counts as full.
+
+Banks and reading
+~~~~~~~~~~~~~~~~~
+
+Events of each lane pass through a four-entry queue, and a round-robin arbiter
+writes one entry a cycle into the active bank. Events of one lane keep their
+order. The order between lanes is the arbiter's, and the host must not rely
+on it. An event that finds its lane's queue full is dropped and counted in
+that lane's LOG_LOST. Events and triggers of a lane whose gate is closed are
+masked.
+
+After reset, bank 0 is active and bank 1 is released. The banks swap when the
+active bank is full or a swap has been requested, and only while the other
+bank is released. At a swap the active bank goes to the host with its entry
+count, LOG_INDEX is set to 0, and the released bank becomes active and empty.
+A swap request stays pending (LOG_STATUS[26]) until the swap. A swap requested
+with the active bank empty gives the host a bank with no entries. Writing
+LOG_CONTROL[0] releases the host bank, and with [0] and [1] in one write the
+release comes first. While the active bank is full and the other is not
+released, the writer waits and the queues fill.
+
+The host reads the entry at LOG_INDEX through LOG_DATA_LO and then
+LOG_DATA_HI, which advances the index. Reads at an index at or above the host
+bank's entry count, or while the host owns no bank, return 0. Once
+LOG_STATUS[10] reads 1, the host bank and its entry count stay fixed until the
+host releases it. Every event reaches exactly one of a host bank and a
+LOG_LOST count.
+
+Memory BIST
+-----------
+
+The memory BIST tests all ten SRAMs in parallel through their BIST ports. The
+chip raises ``mbist_en`` and waits for ``mbist_done``.
+
+1. ``mbist_en`` is synchronized into ``clk_core``. Entry waits for the
+   register transfer that the core is performing, including a snapshot copy or
+   a LOAD_DATA write, to finish.
+2. The host's log reads are then held. Both banks' entry counts and ownership
+   return to their state after reset, every event entry in either bank and
+   every queued event is added to its lane's LOG_LOST, and LOG_STATUS[27] is
+   set. An active pattern load ends.
+3. Every lane is taken through the disable handshake, with its clock kept
+   running, and CONTROL is cleared. The BIST fail bits are cleared.
+4. ``mbist_enable`` rises with no access in the cycle before and after it.
+   Each lane clears its pattern valid. The march runs March C-, up(w0),
+   up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), on 512 addresses
+   with solid backgrounds, which is 5,120 operations.
+5. ``mbist_enable`` falls with idle cycles around it, ``mbist_done`` rises,
+   and ``mbist_fail`` is the OR of the ten fail bits.
+
+MBIST_STATUS[0] is 1 from step 2 until step 5 and LOG_LOST includes the
+discarded entries from the time it reads 1. ``mbist_done`` and ``mbist_fail``
+fall when ``mbist_en`` falls. The fail bits in MBIST_STATUS stay until the next
+BIST. If ``mbist_en`` falls before the march ends, the march stops, the
+collars are released the same way, and ``mbist_done`` does not rise. While
+BIST mode lasts (until the synchronized ``mbist_en`` falls), CONTROL reads 0
+and ignores writes, lane window accesses complete as accesses to disabled
+lanes, a load skips every lane, a snapshot returns zeros with its timestamp,
+LOG_DATA reads return 0 and LOG_CONTROL writes are ignored. Afterwards every
+lane is disabled and its pattern must be loaded again.
+
+The lane collar drives ``A_BIST_EN`` from ``mbist_enable``,
+``A_BIST_MEN`` from ``mbist_req``, ``A_BIST_WEN`` from ``mbist_write``,
+``A_BIST_REN`` from its inverse, ``A_BIST_ADDR`` from ``mbist_addr``, the 64
+data bits from ``mbist_data`` and the bit mask all ones. The controller keeps
+``mbist_req`` low in the cycle before and after each change of
+``mbist_enable``. A read's data is compared against 64 copies of the
+``mbist_data`` of that read, and a mismatch sets the bank's ``mbist_fail`` bit
+until ``mbist_clear``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - Snapshot during a counter read
+     - The host reads the snapshot bank, which changes only during a snapshot
+       command. The register port runs one transfer at a time, so a command
+       cannot fall inside a read, and a low and high word read between two
+       commands belong to one snapshot. At lane level a bus read sampled at
+       the snapshot's edge returns the old capture value.
+   * - Counting during the snapshot copy
+     - The copy reads the capture registers, so words counted after the
+       snapshot edge are not in it. The snapshot holds exactly the valid words
+       whose counter update came before the edge at which the lanes sampled
+       ``snapshot``.
+   * - Disable just after a snapshot
+     - The COMMAND write is acknowledged only after every enabled lane's
+       counters are in the snapshot bank, so a later CONTROL write cannot
+       replace them with zeros.
+   * - Pattern write during hunt, verify or lock
+     - Acknowledged, dropped, and L_STATUS[8] set. The bank keeps the pattern
+       being compared. The loader likewise skips such a lane at LOAD_LENGTH.
+   * - Two lanes' events in one cycle
+     - Both are queued. They are logged in the arbiter's order, each with its
+       own timestamp. Order between lanes is free, order within a lane is
+       kept.
+   * - Event with the queue full
+     - Dropped and counted in LOG_LOST of its lane.
+   * - Event needing a time entry
+     - The time entry and the event are written in consecutive entries of
+       the same bank.
+   * - Log swap during a host read
+     - A swap only gives a bank to a host that owns none. The bank that the
+       host owns and its count do not change until the host releases it, so
+       a read never sees a swap. A read while the host owns no bank returns
+       0.
+   * - Release and swap request in one write
+     - Release first, then the swap as soon as it is allowed.
+   * - Access to a disabled lane
+     - Completed by the master in three cycles. A read returns 0, a write is
+       dropped, and STICKY[n] (host) or STICKY[4+n] (loader) is set. The
+       lane's clock and SRAMs stay off.
+   * - Lane enable or disable written
+     - The CONTROL write is acknowledged when each lane has reached the
+       written state, so the next access sees it.
+   * - Access during a reset
+     - See Accesses during and after a reset.
+   * - BIST entry during traffic
+     - Waits for the transfer in flight. Locked lanes are disabled through the
+       handshake, so no bank access meets the change of ``A_BIST_EN``.
+       Patterns become invalid.
+   * - BIST entry during log reads
+     - The read in flight finishes. Ownership and counts are reset, discarded
+       event entries are added to LOG_LOST, and later reads return 0 until the
+       host is given a new bank.
+   * - LOG_LOST write and a drop in one cycle
+     - The write clears first, then the drop counts.
+   * - Sticky bit set and clear in one cycle
+     - The set wins (STICKY, L_STATUS[8], LOG_STATUS[27]).
