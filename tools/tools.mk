@@ -40,7 +40,7 @@ $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(before_$(1)).stamp FORCE
 	@env STAMP_SETTINGS='$$(TOOL_VERSIONS)' $(STAMP) $$@ \
 	  "$$< flow/common/load.tcl flow/common/$(call stage_name,$(1)).tcl $$(wildcard flow/$$*/settings.tcl flow/$$*/$(call stage_name,$(1)).tcl sdc/$$**.sdc)" \
 	  "$(BUILD)/$$*/$(1).def $(BUILD)/$$*/$(1).odb" \
-	  sh -c 'LEVEL=$$* STAGE=$(1) BEFORE=$(before_$(1)) $(LAYPNR_RUN) \
+	  sh -c 'LEVEL=$$* BUILD_DIR=$(BUILD)/$$* STAGE=$(1) BEFORE=$(before_$(1)) $(LAYPNR_RUN) \
 	    flow/common/$(call stage_name,$(1)).tcl > $(BUILD)/$$*/logs/$(1).log 2>&1 \
 	    || { tail -30 $(BUILD)/$$*/logs/$(1).log; exit 1; }'
 endef
@@ -48,7 +48,7 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 # CI checks on the globally placed layout
 %-checks: $(BUILD)/%/5_place.stamp
-	LEVEL=$* STAGE=5_place $(LAYPNR_RUN) flow/common/checks.tcl > $(BUILD)/$*/logs/checks.log 2>&1 \
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=5_place $(LAYPNR_RUN) flow/common/checks.tcl > $(BUILD)/$*/logs/checks.log 2>&1 \
 	  || { tail -40 $(BUILD)/$*/logs/checks.log; exit 1; }
 	@tail -12 $(BUILD)/$*/logs/checks.log
 
@@ -69,5 +69,5 @@ EQ_DIR = $(realpath $(BUILD))/$(1)/equivalence
 
 # pictures: openroad draws what laypnr does not
 %-picture:
-	QT_QPA_PLATFORM=offscreen LEVEL=$* $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl \
+	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl \
 	  > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
