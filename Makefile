@@ -1,0 +1,69 @@
+LEVELS := ed_lane bungay_ed
+BUILD := build
+THREADS ?= 8
+
+# kit views
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+# The SRAM has no -40 C view; its fast view is characterized at -55 C.
+FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF SLOW_LIBS FAST_LIBS THREADS
+
+# RTL of a level: RTL_LEVEL for a private trial, else the files of its design
+# description, else all of rtl/
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+all_rtl := rtl/ed_pkg.sv $(filter-out rtl/ed_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+rtl_files = $(or $(RTL_$(1)),$(call design_files,$(1)),$(all_rtl))
+
+# layout stages in order, each a checkpoint (NAME.def, NAME.odb) in build/LEVEL
+STAGES := 2_floorplan 3_scan 4_pdn 5_place 6_repair 7_dplace
+stage_name = $(word 2,$(subst _, ,$(1)))
+before_2_floorplan := 1_synth
+before_3_scan := 2_floorplan
+before_4_pdn := 3_scan
+before_5_place := 4_pdn
+before_6_repair := 5_place
+before_7_dplace := 6_repair
+
+include tools/tools.mk
+
+# LEVEL-STAGE targets come from pattern rules, which make does not apply to
+# phony targets, so only these are declared
+.PHONY: FORCE help
+.SECONDARY:
+FORCE:
+
+help:
+	@echo "make LEVEL-STAGE   LEVEL: $(LEVELS)"
+	@echo "  synth floorplan scan pdn place repair dplace   flow up to that checkpoint"
+	@echo "  ci           flow through global placement, its checks, equivalence and early sign-off"
+	@echo "  early        early sign-off on the placed DEF"
+	@echo "  equivalence  placed netlist against the RTL"
+	@echo "  picture      PNG of the latest checkpoint"
+
+%-synth: $(BUILD)/%/1_synth.stamp ;
+%-floorplan: $(BUILD)/%/2_floorplan.stamp ;
+%-scan: $(BUILD)/%/3_scan.stamp ;
+%-pdn: $(BUILD)/%/4_pdn.stamp ;
+%-place: $(BUILD)/%/5_place.stamp ;
+%-repair: $(BUILD)/%/6_repair.stamp ;
+%-dplace: $(BUILD)/%/7_dplace.stamp ;
+
+# CI: the flow through global placement, its checks, the equivalence of
+# that netlist with the RTL, and the early sign-off of that layout
+%-ci: %-checks %-equivalence %-early ;
+
+%-early: $(BUILD)/%/5_place.stamp
+	signoff run signoff/$*.toml --early $(BUILD)/$*/5_place.def --out $(BUILD)/signoff_early_$*
+
+%-clean:
+	rm -rf $(BUILD)/$*
