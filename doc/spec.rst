@@ -1,0 +1,772 @@
+Bungay-ED specification
+=======================
+
+Bungay-ED is the four-lane user-pattern error detector of a bit error ratio
+tester, built in IHP SG13G2 for a 120 MHz core clock. Each lane takes one
+64-bit word a cycle from the chip's SiGe front end (7.68 Gb/s a lane), finds
+the received stream's position in a user pattern of 512 to 65,536 bits, and
+then compares every received bit against the pattern without gaps, counting
+bits, bit errors and errored words exactly in 48 bits. A host reaches the
+setup, the patterns, the counters and a double-buffered error-event log
+through a register port on its own 50 MHz clock.
+
+The ports, registers and protocols are specified in the Bungay-ED interface
+document, and this specification does not repeat them. The findings of the
+design review and the rules that answer them are listed in the design review
+document.
+
+Design
+------
+
+The block has two hardened levels, whose names do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 16 32
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+   * - partition
+     - ``ed_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 14,000 each
+     - two 512x64 pattern banks, ``u_bank_even`` and ``u_bank_odd``
+   * - top
+     - ``bungay_ed``
+     - the block
+     - 11,000 own
+     - two 512x64 log banks, ``u_log_bank0`` and ``u_log_bank1``
+
+That is about 67,000 cells placed, 25,000 of them unique, and ten SRAMs. The
+SRAM is the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um,
+every signal pin on Metal2 along one long edge, Metal1 to Metal4 blocked, one
+cycle access, 6.42 to 6.73 ns clock to output at the slow corner). It is used
+only inside the wrapper ``ed_sram_512x64`` with ``A_DLY`` tied high. Clock
+gates (``sg13g2_slgcp_1``) are used only inside ``ed_clock_gate`` and two-flop
+synchronizers only inside ``ed_sync``.
+
+Data flow
+~~~~~~~~~
+
+A lane registers the front end's word at its south pins. In compare, a bit
+pointer p runs 64 bits a valid cycle ahead through the pattern, modulo its
+length L, and addresses the pair of pattern words that holds the 64 bits from
+p. The even and odd banks give both words of the pair in one cycle. Their
+outputs are captured at the bank pins and rotated by p mod 128 into the
+expected word, which meets the received word, delayed to match. The XOR of the
+two is counted by a population count and added to the bit, error and
+errored-word counters. Errored words, lock, loss of lock and slips leave the
+lane as events on a narrow north port.
+
+In search the same read path feeds N match units (``MATCH_UNITS``, 16 as
+planned) with a window of 63+N pattern bits, and they compare one held
+received word against N successive offsets each cycle. The first hit is
+verified over a set number of words before the lane locks.
+
+The top holds the register port and its crossing into ``clk_core``, a
+register file, one lane register bus master per lane, the counter snapshot
+bank, the pattern loader, the error-event log, the lane clock gates, the
+memory BIST controller, trigger retiming and the reset synchronizers.
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+After reset every lane is disabled with its clock stopped. The host enables
+the lanes it needs, loads a pattern into them through the loader and sets
+their run bits. Each lane then hunts for the stream's offset, verifies the
+first hit and locks, and from then on compares every valid word. The host
+takes snapshots of all lanes' counters at one instant, reads the log bank by
+bank, and disables lanes it no longer needs, which stops their clocks and
+their SRAMs.
+
+Lane
+----
+
+The lane's units are given in data-flow order.
+
+Front-end port registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rx_data`` and ``rx_valid`` are registered in a port band beside the south
+pins, and ``sync`` and ``slip`` are driven from registers there. The
+front-end paths leave 2.68 ns (see Timing budgets), which allows only a pin
+buffer and a short wire. The port registers are gated off while the lane is
+not running, so the front end's data cause no activity in an idle lane.
+
+Pattern banks, head and wrap registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bank E holds the even pattern words and bank O the odd ones, so that any two
+consecutive words are read in one cycle. With W = ceil(L/64), words 0 to W-1
+are stored, 1,024 words at most. The unused top bits of word W-1 hold the
+pattern's first bits, a 64-bit wrap register holds the 64 bits that follow
+word W-1 in the repeated pattern, and a 64-bit head register holds a copy of
+word 0. Every 64-bit window from a position p < L therefore lies in the pair
+(w, w+1), w = floor(p/64), with word W taken from the wrap register. Pattern
+writes arrive over the lane register bus as 32-bit halves and are written
+with the bank's bit mask.
+
+Bit pointer
+~~~~~~~~~~~
+
+p advances by 64 each valid compare cycle, modulo L. Both p + 64 and
+p + 64 - L are computed in parallel and the non-negative one is taken, so the
+pointer updates in one cycle. It addresses bank E at floor((w+1)/2) and bank O
+at floor(w/2). In compare, consecutive pairs share a word, so only the new
+word is read and the other bank's captured word is kept. After the wrap the
+pair (0, 1) takes word 0 from the head register, so a pass over the pattern
+reads words 1 to W-1 in L/64 cycles. That is at most one read a cycle for
+every length. At L = 513 a pass reads 8 words in 513/64 = 8.02 cycles, 0.998
+reads a cycle, where reading word 0 from the bank would give 64W/L = 1.12.
+L_READS counts the reads so that the testbench can measure this.
+
+Read capture
+~~~~~~~~~~~~
+
+Each bank's 64 outputs go straight into a capture register placed at its pins
+and enabled only in the cycle after a read. The clock to output of 6.42 to
+6.73 ns leaves 8.08 - 6.73 = 1.35 ns for the wire and the setup time, so
+nothing else sits in that cycle.
+
+Rotator
+~~~~~~~
+
+The 128-bit pair {O, E}, after the head and wrap substitutions, is rotated by
+p mod 128 in seven 2:1 mux stages and registered. The rotation is by p mod 128
+rather than p mod 64 because for odd w the lower word of the pair sits in
+bank O. The first 64 of its 63+N output bits are the expected word. All 63+N
+bits feed the match units through a register that is clock-gated off outside
+hunt, so the match units are still while the lane compares. The widest stage
+drives about 390 um, and the seven levels take about 4 ns of the 8.08 ns.
+
+Compare and population count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The received word, delayed to meet its expected word, is XORed with it. A
+population count in two pipeline stages gives the word's bit errors, 0 to 64.
+
+Counters and snapshot capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 48-bit bit, error and errored-word counters add 64, the word's bit errors,
+and one when that is not zero, for every valid word compared in lock. They
+wrap after 2\ :sup:`48` / (64 x 1.2 x 10\ :sup:`8`) = 3.7 x 10\ :sup:`4` s for
+bits at full rate. On ``snapshot`` they are copied into capture registers in
+the same cycle. The counters and the capture registers sit in the datapath
+band and are clock-gated.
+
+Sync search
+~~~~~~~~~~~
+
+In hunt one valid received word R is held. Each cycle the N match units
+compare it with the pattern windows at offsets g to g+N-1 (XOR, population
+count, at most the search tolerance), the lowest hit wins, and the sweep moves
+on to g+N. Offsets at or above L in the last group are masked. The windows of
+a group fit in the pair (w, w+1) only if g mod 64 is at most 65-N, which holds
+at every step only when N divides 64. With N = 16 a full sweep of 65,536
+offsets therefore takes 65,536/16 = 4,096 cycles. For the accepted range of 8
+to 24 match units only 8 and 16 divide 64, so ``MATCH_UNITS`` is 8 or 16. It
+is set by its default in ``ed_lane`` to whichever of the two brings the lane
+nearer 14,000 cells after the first synthesis.
+
+Candidate tracker
+~~~~~~~~~~~~~~~~~
+
+A tracker holds 64 times the valid words received since R, modulo L. The
+candidate offset for any later word is the hit offset plus the tracker, modulo
+L, so gaps in ``rx_valid`` never misalign it.
+
+Verify
+~~~~~~
+
+The first hit is loaded into the bit pointer as the candidate for a word that
+is a fixed count of cycles after the hit, and that word is the first verify
+word. The hit must therefore reach its first verify compare within 7 cycles.
+Verify compares ``verify words`` valid words against the pattern at the
+candidate, and the lane locks when their bit errors total at most ``verify
+errors allowed``.
+
+A failed verify does not move the sweep on. The lane resumes the same held
+word R in the same group at the failed offset plus one, with the lower offsets
+of that group masked, and moves on by N only when the group has no untried
+hit. Without this rule a false hit can hide the true offset for ever. With
+N = 16, L = 512, a pattern of 256 ones then 256 zeros, tolerance 2 and verify
+errors 0, a held word at true offset 197 also matches offset 195 within 2
+errors. 195 wins its group, fails verify, and a sweep that moved on by N would
+never try 197.
+
+Lock and loss of lock
+~~~~~~~~~~~~~~~~~~~~~
+
+In lock, ``sync`` is high and every valid word is compared and counted from
+the valid word after the last verify word. Bit errors are summed over
+consecutive windows of ``loss window`` valid words. The word that takes a
+window's sum above the ``loss threshold`` loses lock. It is counted, its event
+carries code 2 instead of 0, so one event reports both, and the lane returns
+to hunt.
+
+After a sweep with no lock and with slip enabled, the lane issues a one-cycle
+``slip`` with a slip event, discards the received words of the next ``slip
+wait`` cycles (32 after reset), and only then holds a new R. The front end
+must apply a slip within that time, so the next search word is always taken
+after the slip has taken effect. Without this wait a slip that took effect
+after R was held would make every later verify fail.
+
+Lane control, trigger and event port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane control has the states disabled, idle, hunt, verify and lock. Disabling
+is a handshake. When ``enable`` falls, the lane drops the banks' enables,
+``sync``, ``slip``, ``trigger`` and ``event_valid`` at the next edge, goes to
+disabled and raises ``disabled``, and only then does the top stop its clock.
+Enabling restarts the lane from idle, and a rise of run starts a new hunt. The
+event port carries at most one event a cycle, and ``trigger`` pulses with an
+event whose code is enabled in the trigger mask. A combinational assertion in
+the lane checks that no bank is enabled while the lane is disabled, which also
+holds with the clock stopped, and another checks that no more than one event
+is issued a cycle.
+
+BIST collars
+~~~~~~~~~~~~
+
+Each bank has a collar that drives its ``A_BIST_*`` pins from the lane's BIST
+port, expands ``mbist_data`` into a solid 64-bit background, compares each
+read's data with the background of that read and sets a sticky fail bit.
+``A_BIST_EN`` changes only with ``A_MEN`` and ``A_BIST_MEN`` low in the cycle
+before and after, as the SRAM requires, and the wrapper asserts this. When
+``mbist_enable`` rises the lane clears its pattern valid.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Edges are counted from the edge that registers the word at the south pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Edge
+     - Compare path
+     - Received word and search path
+   * - 0
+     - port registers
+     - word and valid registered
+   * - 1
+     - bit pointer and bank addresses
+     - delay
+   * - 2
+     - SRAM read (the banks sample the address)
+     - delay
+   * - 3
+     - capture registers at the bank pins
+     - delay
+   * - 4
+     - rotator output (expected word, search window)
+     - delay, meets the expected word
+   * - 5
+     - XOR and first population-count stage
+     - match units, XOR and first count stage
+   * - 6
+     - final sum and counter increments
+     - hits and lowest-hit choice
+   * - 7
+     - counters
+     -
+
+The received word is delayed by the same count as the expected word. The exact
+stages of the search, the hit-to-verify path and the latencies from a word at
+the pins to its event, to ``sync`` and to the counters are those of the RTL,
+and this table gives the plan's stages until they are entered here.
+
+Top
+---
+
+Register port and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk_reg`` side holds each request, copies address, data and direction
+into holding registers without reset, and carries it into ``clk_core`` by a
+request and acknowledge level pair, each through ``ed_sync``. The core
+performs the access, holds the read data in a register without reset and
+acknowledges. The holding registers are stable whenever the synchronized
+level qualifies them, and every path between the domains is bounded to 8 ns
+by ``set_max_delay``, less than one ``clk_core`` period.
+
+The holding registers have no reset so that ``rst_reg_n`` cannot change the
+address or data of an access that the core is still performing. The core also
+reports a busy flag through a synchronizer that resets to busy, and after
+``rst_reg_n`` the ``clk_reg`` side accepts no request until that flag reads
+idle. Without this rule a register-port reset during a transfer lets the next
+request's address reach the core while it is still writing, so the write goes
+to the wrong register. Only REG_STATUS is answered while the core is in reset.
+
+Register file and lane bus masters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file holds the global control and status and the lane enables,
+and decodes the address. Each lane has its own register bus master on the
+ungated ``clk_core``. A master completes a transfer to a disabled lane itself,
+with a read of 0, a dropped write and a sticky status bit, so that the
+register port never waits on a stopped clock and a disabled lane's SRAMs stay
+off. The lane register bus runs beside bank O in the side gaps (see
+Floorplan).
+
+Counter snapshots
+~~~~~~~~~~~~~~~~~
+
+A snapshot command raises ``snapshot`` to every enabled lane in the same
+cycle and captures the 48-bit timestamp. The unit then reads each lane's six
+captured words over its lane register bus into the snapshot bank, all lanes
+in parallel in 6 x 3 = 18 cycles, and acknowledges the command only when
+every enabled lane's counters are in the bank. A BIST start waits for the
+copy as well. Without this a lane disabled just after the command would have
+its final counts replaced by zeros. The capture registers keep the snapshot
+exact, and the narrow transfer keeps 144 counter bits a lane off the north
+pins.
+
+Pattern loader
+~~~~~~~~~~~~~~
+
+The host writes the length and then the pattern's 32-bit words in order to
+an auto-incrementing data register, for one or several enabled, idle lanes.
+The loader writes each word to every target lane in parallel and keeps the
+first 128 bits. After the last word it writes the padded word W-1, the wrap
+word (pattern bits 64W - L to 64W - L + 63, which lie within the first 128
+bits because L is at least 512) and the head word, and commits. A 65,536-bit
+load takes 2,048 register transfers.
+
+Double-buffered error-event log
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane events pass through a four-entry queue per lane and a round-robin
+arbiter into the active log bank, one 64-bit entry a cycle. The host reads the
+other bank. The banks swap when the active one is full or on request, and
+only when the host has released the other one. Events that find no room are
+counted exactly per lane.
+
+An event entry has room for only 36 timestamp bits, which wrap every
+2\ :sup:`36` / 1.2 x 10\ :sup:`8` = 573 s. Before any event whose timestamp
+bits 47:36 differ from those last logged in that bank, the writer therefore
+writes a time entry with the full 48-bit timestamp, and each bank starts with
+one.
+
+On BIST entry the host's log reads are finished and then held, both banks'
+fill counts and ownership return to their state after reset, and the
+discarded event entries are added to the lost-event counts of their lanes.
+The march overwrites both banks, so without this the host would go on reading
+BIST data as valid entries.
+
+Lane clock-gate control
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``ed_clock_gate`` per lane (``u_lane_gate0`` to ``u_lane_gate3``), placed
+beside the lane's ``clk`` pin, drives that lane's clock. It is open while the
+lane is enabled or has not yet raised ``disabled``, during BIST, and in test
+mode. Events and triggers from a lane whose gate is closed are masked.
+
+Memory BIST controller
+~~~~~~~~~~~~~~~~~~~~~~
+
+One controller runs March C- on all ten SRAMs in parallel through their BIST
+ports, using the lane collars for the eight pattern banks and its own collars
+for the two log banks. The march makes 10 operations an address, 5,120 in
+all, about 43 us at 120 MHz. ``mbist_en`` is synchronized into ``clk_core``.
+On its rise the controller waits for the register transfer in flight and any
+snapshot copy, holds the loader, the log writer and the host's log reads,
+clears the log as above, takes every lane through the disable handshake with
+its clock kept running for the collar, and then sets ``A_BIST_EN`` with idle
+cycles around it. Every lane's pattern is invalid afterwards and must be
+loaded again. Results are per-SRAM fail bits in MBIST_STATUS and the pins
+``mbist_done`` and ``mbist_fail``.
+
+Trigger retiming and reset synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's trigger is masked by its gate state and registered beside the
+north pins, so that ``trigger[3:0]`` leaves from a register within reach of
+its 3.3 ns budget. ``rst_core_n`` and ``rst_reg_n`` each have an ``ed_sync``
+in their own domain. The synchronized core reset is distributed to the top's
+``clk_core`` logic and to each lane's ``rst_n``.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 24 40
+
+   * - Name
+     - Where
+     - Period
+     - Use
+   * - ``clk_core``
+     - top port
+     - 8.333 ns (120 MHz)
+     - front end, lanes, log, loader, BIST
+   * - ``clk_reg``
+     - top port
+     - 20 ns (50 MHz)
+     - register port, asynchronous to ``clk_core``
+   * - ``clk``
+     - ``ed_lane`` port
+     - 8.333 ns
+     - ``clk_core`` after the lane's clock gate
+   * - mode ``func``
+     - both levels
+     - as above
+     - ``test_mode``, ``scan_en``, ``mbist_en`` held 0
+   * - mode ``mbist``
+     - both levels
+     - as above
+     - ``mbist_en`` held 1, ``test_mode`` and ``scan_en`` 0
+   * - mode ``shift``
+     - both levels
+     - 40 ns (25 MHz) on every clock
+     - ``test_mode`` and ``scan_en`` held 1, resets inactive
+
+Setup uncertainty is 3% of each period (0.25, 0.6 and 1.2 ns) and hold
+uncertainty is 50 ps. Timing is signed off at slow_1p08V_125C with 5% OCV, and
+hold also at fast_1p32V_m40C.
+
+``clk_core`` enters on the north edge. The top's tree drives its own
+registers, the two log banks and the four lane clock gates. Each lane builds
+its own tree from ``clk`` to its registers and both banks, with the banks'
+clock pins balanced against their capture registers. The top's tree takes
+each lane's insertion delay from that lane's timing views, so that lane
+registers on port paths clock near the mean arrival that the port budgets
+count from. ``clk_reg`` has a small tree of its own near the register port
+pins.
+
+Both resets are active low, asserted asynchronously and released through
+``ed_sync`` in their own domain. Their behaviour alone, their minimum lengths
+(6 ``clk_core`` cycles for ``rst_core_n``, 4 ``clk_reg`` cycles for
+``rst_reg_n``, 1 cycle for the lane's ``rst_n``) and their derivation are in
+the interface document, section Clocks and resets.
+
+Floorplan
+---------
+
+The outline follows the data flow. The four lanes stand in a row along the
+south edge, each above its own front-end pins, and the top's logic and the two
+log banks fill a strip along the north edge. Sizes below are derived from the
+plan's cell estimates of 240,000 um\ :sup:`2` a lane and 187,000 um\ :sup:`2`
+in the top, with 20% added for scan, the clock trees and repair. They are
+recomputed from the first synthesis, and the top reads the lane's real size
+from its LEF. Utilization is standard-cell area over the core less macros,
+their halos and placement blockages. The channels and the die margins carry
+soft blockages (buffers only) and are not counted.
+
+Lane
+~~~~
+
+From north to south the lane holds its north pins, bank O unrotated with its
+pins facing south, the datapath band, bank E mirrored with its pins facing
+north, and the port band above the south pins. Both banks' outputs enter the
+datapath band directly, and the datapath is bit-sliced east to west in the
+order of the SRAM pins, with the match units stacked between the two capture
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Size
+     - Derivation
+   * - width 812.16 um
+     - SRAM 784.48 um plus a side gap of 13.84 um on each side, 1,692 sites
+       of 0.48 um. Each gap holds about 28 Metal2 and 28 Metal4 tracks.
+   * - bank footprint 812.16 x 210.34 um
+     - 191.34 um plus a 14 um halo on the pin side and 5 um on the other
+   * - cell area 288,000 um\ :sup:`2`
+     - 240,000 x 1.2
+   * - free area needed 576,000 um\ :sup:`2`
+     - 288,000 / 0.50
+   * - height 1,130.2 um
+     - (576,000 + 2 x 812.16 x 210.34) / 812.16 = 1,129.9 um, rounded up to
+       299 rows of 3.78 um
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Size
+     - Derivation
+   * - channels 28 um
+     - between lanes, within the limit of 30 um
+   * - die margin 39 um
+     - TopMetal1 and TopMetal2 rings 10 um wide and 5 um apart, 4 um from
+       the core (29 um), and 10 um for pins
+   * - core width 3,332.64 um
+     - 4 x 812.16 + 3 x 28
+   * - die width 3,410.64 um
+     - 3,332.64 + 2 x 39
+   * - log bank footprint 812.16 x 205.34 um
+     - 191.34 um with a 14 um halo on the south (pin) side, flush with the
+       core's north edge
+   * - strip height from 54% 224.8 um
+     - (187,000 x 1.2 / 0.54 + 2 x 812.16 x 205.34) / 3,332.64
+   * - strip height from the bank 245.7 um
+     - 205.34 + 10 rows (37.8 um) for the bank's write and read path, that
+       lane's clock gate and bus master, rounded up to 65 rows
+   * - strip height used 245.7 um
+     - the bank sets it
+   * - top utilization 46.2%
+     - 224,400 / (3,332.64 x 245.7 - 2 x 812.16 x 205.34) = 224,400 /
+       485,290, below 54% because the bank's height sets the strip
+   * - die height 1,458.9 um
+     - 39 + 1,130.2 + 5 (hard halo above the lanes) + 245.7 + 39
+   * - outline 3,410.6 x 1,458.9 um, 2.34:1
+     - the lane's width and 50% set it. Reaching 2.5:1 would need lanes
+       1,036 um high at about 58% lane utilization.
+
+The log banks sit in the north-west and north-east corners, above lanes 0
+and 3, with their pins facing south and a band of rows under each for that
+bank's write and read path and that lane's clock gate and bus master. The
+register port and its crossing, the register file, the snapshot bank, the
+loader, the log arbiter and the BIST controller sit in the middle of the strip
+above lanes 1 and 2. The register port, trigger and test pins are on the north
+edge between the banks. Lanes 0 and 3 reach the middle along the band under
+their bank and over it on Metal5 and TopMetal2.
+
+TopMetal1 track budget over bank O
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal between the north pins and the datapath band crosses bank O, and
+every front-end signal crosses bank E. Metal1 to Metal4 are blocked over the
+bank and Metal5 runs horizontally, so only TopMetal1 crosses a bank north to
+south. At 1.64 um width and spacing it can use every other 2.28 um track,
+which gives 784.48 / 4.56 = 172 tracks over the bank, and about 140 after the
+lane's TopMetal1 supply straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - North signals
+     - Count
+     - Route
+   * - ``clk``, ``rst_n``, ``enable``, ``disabled``, ``snapshot``
+     - 5
+     - over bank O
+   * - lane register bus
+     - 79
+     - side gaps (2 x 56 tracks)
+   * - event port and ``trigger``
+     - 27
+     - over bank O
+   * - BIST port
+     - 16
+     - over bank O
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 10
+     - over bank O
+   * - total
+     - 137
+     - 58 over bank O, 79 beside it
+
+The 58 signals over bank O and the 67 front-end signals over bank E
+(``rx_data``, ``rx_valid``, ``sync``, ``slip``) leave more than half of the
+about 140 tracks free. The global router's TopMetal1 capacity over the banks
+is reduced to every other track, so that a shortage shows at global route and
+not first in detailed routing.
+
+Power grid and IR
+-----------------
+
+Each lane has Metal1 rails, TopMetal1 straps as its supply pins, and Metal5
+straps over its banks that cross the banks' Metal4 supply pins (``VDD!`` and
+``VDDARRAY!`` to VDD, ``VSS!`` to VSS). The top has a ring and a mesh on
+TopMetal1 and TopMetal2, connected to the lanes' TopMetal1 straps where its
+TopMetal2 straps cross them, and Metal5 straps over the log banks. It is fed
+by six TopMetal2 taps per rail, three on the north edge and three on the
+south edge at one sixth, one half and five sixths of the die width, which are
+the IR analysis' only sources. TopMetal2 lines wider than 5 um keep 5 um from
+a parallel neighbour over 50 um, in straps and rings too.
+
+The static drop must stay within 2% of 1.2 V at 1.25 times full-load power.
+The drop scales with the power, so that is 2% / 1.25 = 1.6% at full load,
+19.2 mV. The drops of the two levels add, so the limit is shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - At full load
+     - At 1.25 times
+     - Path
+   * - top
+     - 1.1%, 13.2 mV
+     - 1.375%, 16.5 mV
+     - taps to the lanes' pins and the top's cells
+   * - lane
+     - 0.5%, 6.0 mV
+     - 0.625%, 7.5 mV
+     - the lane's pins to its cells
+   * - sum
+     - 1.6%, 19.2 mV
+     - 2.0%, 24.0 mV
+     -
+
+Full load is all four lanes hunting in random data while the register port
+reads the log. The sign-off power run uses that workload, so the limits are
+held at full load.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Path
+     - Budget
+     - Left inside
+   * - front-end inputs to the lane port registers
+     - 5.4 ns outside
+     - 8.333 - 5.4 - 0.25 = 2.68 ns for the pin, the 39 um drop to the lane
+       and the wire to a register at the pin, with the lane's clock latency
+       against the top's mean
+   * - lane port registers to ``sync``, ``slip``
+     - 5.4 ns outside
+     - 2.68 ns, the same path outward
+   * - trigger register to ``trigger[3:0]``
+     - 3.3 ns outside
+     - 8.333 - 3.3 - 0.25 = 4.78 ns, register beside the north pins
+   * - register port
+     - 9 ns outside
+     - 20 - 9 - 0.6 = 10.4 ns in the ``clk_reg`` domain
+   * - crossings between ``clk_reg`` and ``clk_core``, asynchronous inputs
+     - 8 ns
+     - ``set_max_delay -ignore_clock_latency`` with no hold check, less than
+       one ``clk_core`` period
+   * - SRAM to capture register
+     - 8.08 ns
+     - 1.35 ns after the 6.73 ns clock to output
+   * - rotator
+     - 8.08 ns
+     - about 4 ns for seven mux levels
+
+The requirement's 2.9 ns for the front-end inputs is 8.333 - 5.4 before the
+setup uncertainty.
+
+Power
+-----
+
+A disabled lane has its clock stopped by the top and never asserts ``A_MEN``.
+The match-unit inputs are held still outside hunt, the capture registers are
+enabled only in the cycle after a read, and the counters, the log banks'
+paths and the top's register banks are clock-gated. At least 90% of
+flip-flops sit behind clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Workload
+     - Target
+   * - all lanes disabled, clock running
+     - at most 15% of full-load standard-cell power
+   * - one lane comparing, three disabled
+     - at most 35% of full-load standard-cell power
+   * - comparing lane
+     - at most one pattern read a cycle on average
+   * - disabled lane
+     - no SRAM enable
+
+With all lanes disabled only the top's clock tree, its ungated registers and
+the timestamp run, and the top is about 11,000 of 67,000 cells. A comparing
+lane has its match units still and reads about one bank a cycle, against a
+hunting lane with N match units switching and two reads a cycle, so one
+comparing lane is well under a quarter of full load. Both targets are
+measured on the final netlist with the testbench workloads.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan flops replace every flip-flop after the floorplan, and the chains are
+stitched by placement after a first global placement. Each lane has four
+chains (``scan_in[4n+3:4n]``). The top's own ``clk_core`` flops form three
+chains (bits 18 to 16) and its ``clk_reg`` flops one (bit 19), so no chain
+changes clock domain and none needs a lockup latch. No chain ends on a
+synchronizer's first stage. In shift both clocks run at 25 MHz, the clock gates
+are forced on by ``test_mode``, and the resets are held inactive. A scan
+shift simulation passes a pattern through every chain.
+
+Memory BIST
+~~~~~~~~~~~
+
+The memory BIST runs March C- on all ten SRAMs as described for the
+controller. Its simulation on the final netlist is a hand-off item.
+
+Testbench
+~~~~~~~~~
+
+A reference model (a SystemVerilog package) and this specification come
+before the RTL. One harness, ``bungay_ed_tb``, holds the block and one
+bus-functional model per interface: four front-end models (a pattern source at
+any bit offset, error injection, valid gaps and slip response), the register
+port model on ``clk_reg``, a trigger monitor and a test-pin model. The lane is
+tested where it stands (instance ``dut.u_lane0``). The runs and what each
+covers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Covers
+   * - (run names to be entered from the testbench)
+     - full load (the power activity), sustained compare of all four lanes
+       printing ``FIGURE compared_bits_per_cycle`` (256 at full rate),
+       all-disabled and one-lane power workloads, bank reads per cycle at
+       L = 512, 513, 1,000, 65,535 and 65,536, the design review's cases and
+       the second review's rules, each reset alone and together at its
+       minimum length, in mid-traffic, from a random start and in each cycle
+       of a transfer between clocks, and an access in the first cycle after
+       each reset
+
+Review rules
+~~~~~~~~~~~~
+
+The following rules answer the second review of the plan, and each has a
+directed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Rule
+   * - false hit in a group
+     - After a failed verify, resume the same held word at the failed offset
+       plus one with the lower offsets of that group masked, and move on by N
+       only when the group has no untried hit.
+   * - disable after a snapshot
+     - The snapshot command is acknowledged only when every enabled lane's
+       counters are in the snapshot bank. A BIST start waits for the copy.
+   * - register-port reset in a transfer
+     - The crossing's address, data and read-data holding registers have no
+       reset. After ``rst_reg_n`` no request is accepted until the core
+       reports through a synchronizer that the old transfer has finished.
+   * - BIST and the log
+     - Before ``A_BIST_EN`` rises, host log reads are finished and then held,
+       both banks' fill counts and ownership are reset, and the discarded
+       entries are added to the lost-event counts.
+   * - late slip
+     - A slip is issued after a sweep with no lock, the front end's maximum
+       response time is ``slip wait``, and received words are discarded for
+       that time before the next search word is held.
+   * - 36-bit timestamp field
+     - A time entry with the full 48-bit timestamp is written before every
+       event whose upper timestamp bits differ from those last logged in that
+       bank, and each bank starts with one.
