@@ -27,8 +27,8 @@ offset p when its bit i equals pattern bit (p + i) mod L for every i. A
 position in an event or a register is such an offset.
 
 The timestamp is a free-running 48-bit count of ``clk_core`` cycles. It is 0 in
-the first cycle after the core's synchronized reset ends, and wraps modulo
-2\ :sup:`48`. A 48-bit counter is read as a low word (bits 31:0) and a high word
+the first cycle after the core's synchronized reset ends, wraps modulo
+2\ :sup:`48`, and can be set through TIME_LO and TIME_HI. A 48-bit counter is read as a low word (bits 31:0) and a high word
 (bits 47:32 in bits 15:0).
 
 Ports of ``bungay_ed``
@@ -457,6 +457,17 @@ ignores writes and is acknowledged. Reset values are 0 unless stated.
      - [0] snapshot. Acknowledged when every lane that was enabled at the
        command has its counters in the snapshot bank. A write with bit 0 at 0
        does nothing.
+   * - 0x0018
+     - TIME_LO
+     - RW
+     - A read returns timestamp bits 31:0 and holds bits 47:32 for TIME_HI. A
+       write sets the timestamp to {TIME_HI as written, write data}, and the
+       count goes on from there.
+   * - 0x001C
+     - TIME_HI
+     - RW
+     - [15:0] a read returns the bits held by the last TIME_LO read. A write
+       holds the upper bits for the next TIME_LO write.
    * - 0x0100
      - SNAP_TIME_LO
      - RO
@@ -992,6 +1003,10 @@ Requests that meet
      - The read in flight finishes. Ownership and counts are reset, discarded
        event entries are added to LOG_LOST, and later reads return 0 until the
        host is given a new bank.
+   * - Timestamp set while events are logged
+     - Events presented before the TIME_LO write carry the old count, later
+       ones the new. A jump in bits 47:36 brings a time entry before the next
+       event of each bank.
    * - LOG_LOST write and a drop in one cycle
      - The write clears first, then the drop counts.
    * - Sticky bit set and clear in one cycle

@@ -477,16 +477,25 @@ registers.
      - Derivation
    * - width 812.16 um
      - SRAM 784.48 um plus a side gap of 13.84 um on each side, 1,692 sites
-       of 0.48 um. Each gap holds about 28 Metal2 and 28 Metal4 tracks.
-   * - bank footprint 812.16 x 210.34 um
-     - 191.34 um plus a 14 um halo on the pin side and 5 um on the other
+       of 0.48 um. The gaps have no rows and each holds about 28 Metal2 and
+       28 Metal4 tracks for the lane register bus.
+   * - core width 810.24 um
+     - 0.96 um kept at each side
    * - cell area 288,000 um\ :sup:`2`
-     - 240,000 x 1.2
-   * - free area needed 576,000 um\ :sup:`2`
-     - 288,000 / 0.50
-   * - height 1,130.2 um
-     - (576,000 + 2 x 812.16 x 210.34) / 812.16 = 1,129.9 um, rounded up to
-       299 rows of 3.78 um
+     - 240,000 x 1.2. The floorplan script takes the synthesized area with
+       every flop at its scan flop's size and adds 15% for the tree and
+       repair.
+   * - rows for cells 189
+     - 288,000 / 0.50 / 810.24 / 3.78 = 188.1, rounded up (49.8%)
+   * - port band 8 rows, 30.24 um
+     - the 67 front-end registers and their buffers beside the south pins
+   * - datapath band 181 rows, 684.18 um
+     - 189 less the port band
+   * - bank with halos 207.90 um
+     - 191.34 + 2 x 7.56 um halo = 206.46 um, 55 rows for bank E
+   * - height 1,136.52 um
+     - 3.78 + 30.24 + 207.90 + 684.18 + 206.46 + 3.96 (one row at the south
+       and the die's rounding to the 0.42 um grid at the north)
 
 Top
 ~~~
@@ -519,9 +528,9 @@ Top
    * - top utilization 46.2%
      - 224,400 / (3,332.64 x 245.7 - 2 x 812.16 x 205.34) = 224,400 /
        485,290, below 54% because the bank's height sets the strip
-   * - die height 1,458.9 um
-     - 39 + 1,130.2 + 5 (hard halo above the lanes) + 245.7 + 39
-   * - outline 3,410.6 x 1,458.9 um, 2.34:1
+   * - die height 1,465.2 um
+     - 39 + 1,136.52 + 5 (hard halo above the lanes) + 245.7 + 39
+   * - outline 3,410.6 x 1,465.2 um, 2.33:1
      - the lane's width and 50% set it. Reaching 2.5:1 would need lanes
        1,036 um high at about 58% lane utilization.
 
@@ -541,8 +550,10 @@ Every signal between the north pins and the datapath band crosses bank O, and
 every front-end signal crosses bank E. Metal1 to Metal4 are blocked over the
 bank and Metal5 runs horizontally, so only TopMetal1 crosses a bank north to
 south. At 1.64 um width and spacing it can use every other 2.28 um track,
-which gives 784.48 / 4.56 = 172 tracks over the bank, and about 140 after the
-lane's TopMetal1 supply straps.
+which gives 784.48 / 4.56 = 172 tracks over the bank. The lane's TopMetal1
+supply straps (2.2 um wide, a VDD and VSS pair every 75.6 um, 22 over the
+lane) each take about one and a half of those tracks, which leaves about
+140.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,163 @@
+Bungay-ED design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it and reported the faults that they could show. Every finding below was fixed
+in the plan before the specification was written.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 25 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1, more than one pattern read a cycle
+     - L = 513, W = 9. Each pass starts on the pair (0, 1), which shares no
+       word with the pair before it, so a pass reads 9 words in 8.02 cycles,
+       1.12 reads a cycle.
+     - serious
+     - A head register holds word 0, so a pass reads words 1 to W-1 only.
+     - (run pending) one-lane compare at L = 512, 513, 1,000, 65,535 and
+       65,536, failing above 1.0 read per compared word
+   * - R2, wrong word for odd w
+     - L = 1,024, p = 64. Bank E holds word 2 and bank O word 1, and a
+       rotation by p mod 64 gives word 2 where word 1 is expected.
+     - serious
+     - Rotate {O, E} by p mod 128 in seven stages.
+     - (run pending) error-free compare at several lengths, zero errors
+   * - R3, access to a disabled lane hangs the port
+     - After reset all lane clocks are stopped, and a read of lane 1 never
+       gets ``lreg_ack``, so the host cannot send the enabling write.
+     - serious
+     - The lane bus master on the ungated clock completes the transfer itself
+       (read 0, write dropped, sticky bit).
+     - (run pending) reads and writes of every disabled lane and a load that
+       includes one, each followed by a normal access
+   * - R4, disabling freezes a lane
+     - Lane 2 locked at a bit error ratio of 1e-3 loses its clock at once,
+       leaving ``event_valid`` and ``A_MEN`` high. The log fills with copies
+       and the lane resumes 64 bits off.
+     - serious
+     - ``enable`` and ``disabled`` make disabling a handshake. Events from a
+       gated lane are masked and re-enabling starts from idle.
+     - (run pending) disable a locked lane in mid-traffic and at a bank read,
+       check every output and ``A_MEN``, re-enable and check exact counts
+   * - R5, BIST entry breaks the ``A_BIST_EN`` rule
+     - Lane 0 reads a bank every cycle when ``mbist_en`` rises, so
+       ``A_BIST_EN`` changes with ``A_MEN`` high, and the lane stays locked on
+       a destroyed pattern.
+     - serious
+     - ``mbist_en`` is synchronized, every lane is disabled through the
+       handshake, patterns are invalidated, and ``A_BIST_EN`` changes only
+       between idle cycles, with a wrapper assertion.
+     - (run pending) BIST entered with lanes locked and the log writing, then
+       a check that no lane runs before a new load. The same BIST run on the
+       final netlist.
+   * - R6, full search too slow for N other than 8 or 16
+     - N = 24 fits a group in the pair only when p mod 64 is at most 41, so
+       65,536 offsets take 3,072 cycles against 2,731.
+     - serious
+     - ``MATCH_UNITS`` is 8 or 16, chosen after the first synthesis.
+     - (run pending) hunt over a 65,536-bit pattern whose only match is at
+       its last offset, asserting 65,536/N sweep cycles
+   * - R7, north interface does not fit over bank O
+     - TopMetal1 can use every other track, about 140 signals over the bank,
+       and the plan's 130 northward signals plus clock, reset and scan filled
+       it. Global routing would pass and detailed routing fail.
+     - serious
+     - Counters are captured in the lane and copied over the lane register
+       bus, which runs in the side gaps. The router's TopMetal1 capacity
+       matches the usable tracks.
+     - the lane's global route with zero overflow over the banks and its
+       detailed route without violations there
+   * - R8, no room under the log banks
+     - With the banks over lanes 1 and 2 in a 232 um strip, about 13 um of
+       rows remain under each bank where 42 um are needed, and 54% top
+       utilization did not follow from the outline.
+     - serious
+     - The log banks move to the corners with a band of rows under each.
+       Channels and margins are excluded, and the strip height is derived
+       from 54% with the bank as its lower bound.
+     - the floorplan check in CI and the top's global route
+   * - R9, one event port for two events
+     - Threshold 10 errors in 100 words, and word k brings 12. The
+       errored-word and loss-of-lock events fall in one cycle and one is lost
+       without being counted.
+     - minor
+     - A loss of lock travels in the event of the errored word that caused
+       it (code 2).
+     - (run pending) loss of lock checked against the model entry by entry
+
+Two risks were noted without a fault shown: the front-end output path, which
+has 2.68 ns including the lane's clock latency against the top's mean, and the
+top's static drop, 13.2 mV at full load from six taps, which needs a power
+figure. Both are checked by sign-off timing and IR.
+
+Second review
+-------------
+
+A second review of the plan found six more cases. Each held for the plan and
+is fixed by a rule that the specification states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 32 20
+
+   * - Case
+     - Failing case
+     - How the design handles it
+     - Covered by
+   * - False hit hides the true offset
+     - N = 16, L = 512, 256 ones then 256 zeros, tolerance 2, verify errors
+       0. Offset 195 matches within 2 errors and wins its group over the true
+       197, fails verify, and a sweep that moves on by N never locks a clean
+       stream.
+     - After a failed verify the same held word resumes at the failed offset
+       plus one with lower offsets of the group masked. The sweep moves on by
+       N only when the group has no untried hit.
+     - (run pending) that pattern and offset, lock expected
+   * - Disable just after a snapshot
+     - The host takes a snapshot and at once disables a lane whose counts
+       have not yet been copied, so they read as zeros.
+     - The snapshot command is acknowledged only when every enabled lane's
+       counters are in the snapshot bank, and a BIST start waits for the copy.
+     - (run pending) snapshot then disable in the next transfer, exact counts
+   * - Register-port reset during a transfer
+     - ``rst_reg_n`` cuts a write that the core has already seen. The next
+       request changes the held address while the core is writing, so a wrong
+       register is written.
+     - The holding registers have no reset, and after the reset no request is
+       taken until a synchronized busy flag shows that the core has finished
+       the old transfer.
+     - (run pending) ``rst_reg_n`` in each cycle of a transfer, followed by
+       an access in the first cycle after it
+   * - Memory BIST overwrites the log
+     - BIST writes both log banks while their entries stay valid, and the
+       host goes on reading march data as events.
+     - Host log reads are finished and held, both banks' counts and ownership
+       are reset, and the discarded entries are added to the lost-event
+       counts before ``A_BIST_EN`` rises.
+     - (run pending) BIST during log reads, with conservation of events
+   * - Bit slip takes effect late
+     - The front end applies a slip after the next search word is held, so
+       every verify of that word fails.
+     - A slip is issued only after a sweep with no lock. Words are discarded
+       for the slip wait, the front end's specified maximum response time,
+       before the next search word is held.
+     - (run pending) slip applied at the end of the allowed wait, lock
+       expected
+   * - Timestamp field too narrow
+     - An event entry has 36 timestamp bits, which wrap every 573 s, so
+       events further apart cannot be ordered in time.
+     - A time entry with the full 48-bit timestamp starts each bank and is
+       written before any event whose upper bits differ from the last logged
+       in that bank.
+     - (run pending) timestamp preset near a 2\ :sup:`36` boundary, log
+       checked entry by entry
