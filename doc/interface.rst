@@ -375,6 +375,10 @@ No port accepts a transfer while the logic behind it is in reset.
 * Front-end inputs are ignored while a lane is in reset and, after the reset,
   until the lane is enabled and running. ``sync``, ``slip`` and ``trigger``
   are 0 from the assertion of the reset.
+* A core reset during the memory BIST ends it at once. The SRAM contents are
+  undefined afterwards, which the reset state already assumes (patterns
+  invalid, log empty). If ``mbist_en`` is still high when the core leaves
+  reset, a new BIST starts.
 * At lane level a request on the lane register bus while ``rst_n`` is low is
   not acknowledged. In the top the master and the lanes leave reset on the
   same edge, so no lane transfer is in flight across a reset.
@@ -404,8 +408,10 @@ read data, pulses ``reg_ack`` and drops its request. The core drops its
 acknowledgement when it sees the request fall. The core side also reports a
 busy flag (request seen, access running or acknowledgement high) through a
 synchronizer whose reset value is busy, and the ``clk_reg`` side takes a
-new request only while that flag reads idle. Every path between the two
-domains is bounded to 8 ns.
+new request only while that flag reads idle. A read of REG_STATUS is the
+exception, which the ``clk_reg`` side answers alone within three cycles
+whatever the core is doing. Every path between the two domains is bounded to
+8 ns.
 
 A transfer therefore takes four synchronizer crossings plus the access, about
 2 x (3 x 8.3 + 3 x 20) = 170 ns for a plain register. Accesses that wait for
@@ -655,7 +661,8 @@ Write-only registers read 0 and writes to read-only registers are ignored.
 
 Pattern writes are L_LENGTH, L_PADDR, L_PDATA, L_HEAD_LO to L_WRAP_HI and
 L_COMMIT. They are performed only in the idle state. In any other state they
-are acknowledged, dropped, and set L_STATUS[8].
+are acknowledged, dropped, and set L_STATUS[8]. L_CONTROL, L_SEARCH, L_LOSS
+and L_SLIP can be written in every state and apply from the next word.
 
 Lane operation
 --------------
@@ -816,6 +823,9 @@ The loader writes one pattern to several lanes at once.
    the padded word W-1, the wrap register, the head register and L_COMMIT to
    every remaining target. LOAD_STATUS[0] then falls.
 
+A LOAD_LENGTH write is acknowledged after L_LENGTH and L_PADDR are written to
+every target that is not skipped.
+
 The host then reads L_STATUS[4] of each lane to see that its pattern is valid.
 A new LOAD_LENGTH write during a load abandons it and starts the new one. A
 LOAD_DATA write without an active load is acknowledged and ignored. BIST
@@ -898,8 +908,10 @@ The host reads the entry at LOG_INDEX through LOG_DATA_LO and then
 LOG_DATA_HI, which advances the index. Reads at an index at or above the host
 bank's entry count, or while the host owns no bank, return 0. Once
 LOG_STATUS[10] reads 1, the host bank and its entry count stay fixed until the
-host releases it. Every event reaches exactly one of a host bank and a
-LOG_LOST count.
+host releases it. The entry counts include time entries. Every event that a
+lane presents while its gate is open is either written to the active bank or
+counted in LOG_LOST. Entries discarded at BIST entry are counted in LOG_LOST
+as well.
 
 Memory BIST
 -----------
