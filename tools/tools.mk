@@ -46,11 +46,15 @@ $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(before_$(1)).stamp FORCE
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
-# CI checks on the globally placed layout
+# CI checks on the globally placed layout; the reader's warnings of names
+# that match nothing fail them too
+CHECK_STAGE ?= 5_place
 %-checks: $(BUILD)/%/5_place.stamp
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=5_place $(LAYPNR_RUN) flow/common/checks.tcl > $(BUILD)/$*/logs/checks.log 2>&1 \
-	  || { tail -40 $(BUILD)/$*/logs/checks.log; exit 1; }
-	@tail -12 $(BUILD)/$*/logs/checks.log
+	@LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=checks BEFORE=$(CHECK_STAGE) $(LAYPNR_RUN) flow/common/checks.tcl \
+	  > $(BUILD)/$*/logs/checks.log 2>&1 || { grep -A40 "check failed\|Error" $(BUILD)/$*/logs/checks.log; exit 1; }
+	@if grep -E "WARNING STA-[0-9]+\].*(not found|does nothing)" $(BUILD)/$*/logs/checks.log; then \
+	  echo "checks: a constraint matches nothing"; exit 1; fi
+	@grep "^checks:" $(BUILD)/$*/logs/checks.log
 
 # equivalence of the placed netlist (scan held off) with the RTL; eqcheck
 # refuses links in its paths and inputs in its own folder
