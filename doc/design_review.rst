@@ -1,10 +1,12 @@
 Bungay-ED design review
 =======================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and had only the requirements and the plan. They worked concrete cases through
-it and reported the faults that they could show. Every finding below was fixed
-in the plan before the specification was written.
+The architecture was reviewed before design work against the requirements
+alone. Concrete cases were worked through it step by step (area and pin counts
+against the floorplan, timing budgets across boundaries and corners, clock and
+power plans, and the design's own hazards), and only faults that could be
+shown were reported. Every finding below was fixed before the specification
+was written, and the specification carries the fix.
 
 First review
 ------------
@@ -69,7 +71,7 @@ First review
        its last offset, asserting 65,536/N sweep cycles
    * - R7, north interface does not fit over bank O
      - TopMetal1 can use every other track, about 140 signals over the bank,
-       and the plan's 130 northward signals plus clock, reset and scan filled
+       and the 130 northward signals first planned plus clock, reset and scan filled
        it. Global routing would pass and detailed routing fail.
      - serious
      - Counters are captured in the lane and copied over the lane register
@@ -103,8 +105,9 @@ figure. Both are checked by sign-off timing and IR.
 Second review
 -------------
 
-A second review of the plan found six more cases. Each held for the plan and
-is fixed by a rule that the specification states.
+A second review of the architecture found six more cases. Each held for the
+architecture as first drawn and is fixed by a rule that the specification
+states.
 
 .. list-table::
    :header-rows: 1

@@ -93,8 +93,7 @@ Front-end port registers
 ``rx_data`` and ``rx_valid`` are registered in a port band beside the south
 pins, and ``sync`` and ``slip`` are driven from registers there. The
 front-end paths leave 2.68 ns (see Timing budgets), which allows only a pin
-buffer and a short wire. The port registers are gated off while the lane is
-not running, so the front end's data cause no activity in an idle lane.
+buffer and a short wire.
 
 Pattern banks, head and wrap registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -452,7 +451,7 @@ Floorplan
 The outline follows the data flow. The four lanes stand in a row along the
 south edge, each above its own front-end pins, and the top's logic and the two
 log banks fill a strip along the north edge. Sizes below are derived from the
-plan's cell estimates of 240,000 um\ :sup:`2` a lane and 187,000 um\ :sup:`2`
+planned cell areas of 240,000 um\ :sup:`2` a lane and 187,000 um\ :sup:`2`
 in the top, with 20% added for scan, the clock trees and repair. They are
 recomputed from the first synthesis, and the top reads the lane's real size
 from its LEF. Utilization is standard-cell area over the core less macros,
@@ -749,8 +748,8 @@ covers are listed below.
 Review rules
 ~~~~~~~~~~~~
 
-The following rules answer the second review of the plan, and each has a
-directed run.
+The following rules answer the second review of the architecture, and each
+has a directed run.
 
 .. list-table::
    :header-rows: 1
