@@ -1,0 +1,34 @@
+include = "signoff/ed_lane.limits.toml"
+design = "designs/ed_lane.json"
+
+[files]
+synth = "build/ed_lane/1_synth.v"
+def = "build/ed_lane/final.def"
+gds = "build/ed_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/ed_lane.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/ed_lane.sdc"]
+vars = { sdc_mode = "mbist" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/ed_lane.sdc"]
+vars = { sdc_mode = "shift" }
+
+# The kit has no -40 C view of the SRAM: its fast corner is timed with the
+# view characterized at 1.32 V and -55 C.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan, and the chains are stitched after the first placement"
