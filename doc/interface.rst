@@ -301,7 +301,7 @@ synchronized reset is replaced by its pin, which shift holds inactive.
        lanes: lanes disabled with their gates closed and patterns invalid,
        counters, snapshot bank, loader, log (bank 0 active and empty, bank 1
        released, LOG_LOST 0), BIST controller, timestamp and STICKY. REG_STATUS
-       reads core not ready from the moment the pin falls. The ``clk_reg``
+       reads core not ready within three ``clk_reg`` cycles. The ``clk_reg``
        side and a request that it holds are not touched.
      - 6 cycles of ``clk_core`` (50 ns)
    * - ``rst_reg_n``
@@ -440,8 +440,9 @@ ignores writes and is acknowledged. Reset values are 0 unless stated.
      - REG_STATUS
      - RO
      - [0] core ready. Answered by the ``clk_reg`` side, also while the core
-       is in reset. Falls when ``rst_core_n`` falls and rises two or three
-       ``clk_reg`` cycles after the core's reset has ended.
+       is in reset. Falls within three ``clk_reg`` cycles after
+       ``rst_core_n`` falls, and rises within four ``clk_reg`` cycles after
+       the core's reset has ended.
    * - 0x0008
      - CONTROL
      - RW
