@@ -302,6 +302,12 @@ idle. Without this rule a register-port reset during a transfer lets the next
 request's address reach the core while it is still writing, so the write goes
 to the wrong register. Only REG_STATUS is answered while the core is in reset.
 
+A transfer passes four synchronizers, two into each domain, and the next one
+starts only when the core is idle again. With two or three cycles for each
+synchronizer, two ``clk_reg`` cycles to take the request and one or two
+``clk_core`` cycles for a plain access, a transfer takes about 0.2 to 0.25 us,
+so the port carries about 4 million transfers a second.
+
 Register file and lane bus masters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -335,7 +341,7 @@ The loader writes each word to every target lane in parallel and keeps the
 first 128 bits. After the last word it writes the padded word W-1, the wrap
 word (pattern bits 64W - L to 64W - L + 63, which lie within the first 128
 bits because L is at least 512) and the head word, and commits. A 65,536-bit
-load takes 2,048 register transfers.
+load takes 2,048 register transfers, about 0.5 ms.
 
 Double-buffered error-event log
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,6 +357,12 @@ An event entry has room for only 36 timestamp bits, which wrap every
 bits 47:36 differ from those last logged in that bank, the writer therefore
 writes a time entry with the full 48-bit timestamp, and each bank starts with
 one.
+
+A full bank holds 512 entries and is read in 1,024 transfers, about 0.25 ms,
+so the host can take about 2 million entries a second. A lane in lock can
+issue 120 million events a second, so at high error ratios the log is a
+sample of the events and LOG_LOST counts the rest exactly. The queues absorb
+a burst of four events a lane while the writer serves the other lanes.
 
 On BIST entry the host's log reads are finished and then held, both banks'
 fill counts and ownership return to their state after reset, and the
