@@ -678,6 +678,29 @@ Timing budgets
 The requirement's 2.9 ns for the front-end inputs is 8.333 - 5.4 before the
 setup uncertainty.
 
+The lane is hardened with budgets of its own, counted from the mean clock
+arrival at its registers. The top's share of each path is what the lane's
+budget leaves outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Lane ports
+     - Outside the lane
+     - Split
+   * - ``rx_data``, ``rx_valid``, ``sync``, ``slip``
+     - 5.5 ns
+     - 5.4 ns at the top's pins and 0.1 ns for the top's port buffer and the
+       39 um drop, leaving 8.333 - 5.5 - 0.25 = 2.58 ns in the lane
+   * - north inputs and outputs
+     - 4.0 ns
+     - the top's register and wire to the lane's pin, leaving
+       8.333 - 4.0 - 0.25 = 4.08 ns in the lane, enough to cross bank O
+   * - scan ports
+     - 30% of the period
+     - passed straight through the top
+
 Power
 -----
 
