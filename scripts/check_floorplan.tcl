@@ -1,0 +1,341 @@
+# Holds a placed level to its floorplan and scan targets: utilization with channels and
+# margins left out, keep-outs around macros, pin sides, macro orientation, channel
+# widths, routing layers and scan chains. Prints one line an item and exits 1 on any
+# failure or on a figure it cannot read.
+#   CHECK_LEVEL  ed_lane or bungay_ed
+#   CHECK_DB     the placed layout (.odb or .def)
+#   CHECK_EDIT   optional Tcl applied to the layout first (the faults of a test case)
+
+set level $::env(CHECK_LEVEL)
+set failures 0
+
+proc result {ok item text} {
+  if {!$ok} { incr ::failures }
+  puts [format "check_floorplan: %s %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $item $text]
+}
+
+# targets of each level, from the specification
+set targets {
+  ed_lane   {utilization_pct 50 top_layer TopMetal1 chains {0 1 2 3}}
+  bungay_ed {utilization_pct 54 top_layer TopMetal2 chains {16 17 18 19} max_channel_um 30}
+}
+if {![dict exists $targets $level]} { error "check_floorplan: unknown level $level" }
+set target [dict get $targets $level]
+
+# views and layout
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+set ::env(BUILD_DIR) [file dirname $::env(CHECK_DB)]
+source flow/$level/settings.tcl
+if {[file extension $::env(CHECK_DB)] eq ".def"} {
+  read_def $::env(CHECK_DB)
+} else {
+  read_db $::env(CHECK_DB)
+}
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} { source $::env(CHECK_EDIT) }
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+proc um {value} { expr {double($value) / $::dbu} }
+
+proc overlap_area {a b} {
+  set dx [expr {min([lindex $a 2], [lindex $b 2]) - max([lindex $a 0], [lindex $b 0])}]
+  set dy [expr {min([lindex $a 3], [lindex $b 3]) - max([lindex $a 1], [lindex $b 1])}]
+  expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}
+}
+
+proc box_list {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst } elseif {[[$inst getMaster] isCore]} { lappend cells $inst }
+}
+
+# utilization
+# Cell area over the core less macros, hard blockages (halos) and soft blockages
+# (channels), counted once where they overlap.
+proc union_area {boxes} {
+  set xs {}
+  foreach box $boxes { lappend xs [lindex $box 0] [lindex $box 2] }
+  set xs [lsort -integer -unique $xs]
+  set area 0.0
+  for {set index 1} {$index < [llength $xs]} {incr index} {
+    set x0 [lindex $xs [expr {$index - 1}]]
+    set x1 [lindex $xs $index]
+    set spans {}
+    foreach box $boxes {
+      if {[lindex $box 0] <= $x0 && [lindex $box 2] >= $x1} { lappend spans [list [lindex $box 1] [lindex $box 3]] }
+    }
+    set covered 0
+    set reach ""
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y0 y1
+      if {$reach eq "" || $y0 > $reach} {
+        set covered [expr {$covered + $y1 - $y0}]
+        set reach $y1
+      } elseif {$y1 > $reach} {
+        set covered [expr {$covered + $y1 - $reach}]
+        set reach $y1
+      }
+    }
+    set area [expr {$area + double($x1 - $x0) * $covered}]
+  }
+  return $area
+}
+
+proc clipped {box} {
+  set core [box_list $::core]
+  list [expr {max([lindex $box 0], [lindex $core 0])}] [expr {max([lindex $box 1], [lindex $core 1])}] \
+    [expr {min([lindex $box 2], [lindex $core 2])}] [expr {min([lindex $box 3], [lindex $core 3])}]
+}
+
+set taken {}
+foreach inst $macros { lappend taken [clipped [box_list [$inst getBBox]]] }
+foreach blockage [$block getBlockages] { lappend taken [clipped [box_list [$blockage getBBox]]] }
+set taken [lmap box $taken { expr {[lindex $box 2] > [lindex $box 0] && [lindex $box 3] > [lindex $box 1] ? $box : [continue]} }]
+set free [expr {double([$core dx]) * [$core dy] - [union_area $taken]}]
+set cell_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+if {$free <= 0} {
+  result 0 utilization "no free core area"
+} else {
+  set percent [expr {100.0 * $cell_area / $free}]
+  set limit [dict get $target utilization_pct]
+  result [expr {$percent <= $limit}] utilization [format "%.1f%% of %.0f um2 free core area (target %d%%)" $percent [expr {$free / $dbu / $dbu}] $limit]
+}
+
+# keep-outs
+# No cell in a hard blockage, and only buffers and inverters in a soft one.
+set intruders {}
+foreach blockage [$block getBlockages] {
+  set box [box_list [$blockage getBBox]]
+  foreach inst $cells {
+    set name [[$inst getMaster] getName]
+    if {[$blockage isSoft] && ([string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name])} continue
+    if {[overlap_area $box [box_list [$inst getBBox]]] > 0} { lappend intruders [$inst getName] }
+  }
+}
+foreach inst $cells {
+  foreach macro $macros {
+    if {[overlap_area [box_list [$macro getBBox]] [box_list [$inst getBBox]]] > 0} { lappend intruders [$inst getName] }
+  }
+}
+result [expr {![llength $intruders]}] keep_outs \
+  "[llength $intruders] cells in a macro, halo or channel[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
+
+# macro orientation and placement
+set wrong {}
+foreach inst $macros {
+  set want ""
+  foreach {pattern orient} $macro_orientations {
+    if {[string match $pattern [$inst getName]]} { set want $orient; break }
+  }
+  if {$want eq ""} { lappend wrong "[$inst getName] (no rule)"; continue }
+  if {[$inst getOrient] ne $want} { lappend wrong "[$inst getName] [$inst getOrient] (want $want)" }
+  if {![$inst isFixed]} { lappend wrong "[$inst getName] not fixed" }
+  if {[overlap_area [box_list [$inst getBBox]] [box_list $core]] < double([[$inst getBBox] dx]) * [[$inst getBBox] dy]} {
+    lappend wrong "[$inst getName] outside the core"
+  }
+}
+result [expr {![llength $wrong] && [llength $macros]}] macros "[llength $macros] macros[expr {[llength $wrong] ? ": [join $wrong {, }]" : ""}]"
+
+# pin sides
+# The front end on the south edge, everything else on the north edge. At the top a
+# front-end pin must also lie within its lane's width.
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {![llength $pins]} { lappend misplaced "$name unplaced"; continue }
+  set box [[lindex $pins 0] getBBox]
+  set side [expr {[$box yMin] <= [$die yMin] ? "south" : ([$box yMax] >= [$die yMax] ? "north" : "east or west")}]
+  if {$level eq "ed_lane"} {
+    set want [expr {[regexp {^(rx_data|rx_valid|sync|slip)} $name] ? "south" : "north"}]
+  } else {
+    set want [expr {[regexp {^lane(\d+)_} $name -> index] ? "south" : "north"}]
+    if {$want eq "south"} {
+      set lane [$block findInst u_lane$index]
+      if {$lane eq "NULL" || [$box xCenter] < [[$lane getBBox] xMin] || [$box xCenter] > [[$lane getBBox] xMax]} {
+        lappend misplaced "$name not under u_lane$index"
+      }
+    }
+  }
+  if {$side ne $want} { lappend misplaced "$name on $side (want $want)" }
+}
+result [expr {![llength $misplaced]}] pin_sides \
+  "[llength $misplaced] pins misplaced[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
+
+# lanes in a row and their channels
+if {$level eq "bungay_ed"} {
+  set lanes {}
+  foreach index {0 1 2 3} {
+    set lane [$block findInst u_lane$index]
+    if {$lane ne "NULL"} { lappend lanes $lane }
+  }
+  set problems {}
+  if {[llength $lanes] != 4} { lappend problems "[llength $lanes] lanes" }
+  set widths {}
+  for {set index 0} {$index < [llength $lanes]} {incr index} {
+    set box [[lindex $lanes $index] getBBox]
+    if {[$box yMin] != [$core yMin]} { lappend problems "u_lane$index not on the core's south edge" }
+    if {$index > 0} {
+      set west [[lindex $lanes [expr {$index - 1}]] getBBox]
+      set width [um [expr {[$box xMin] - [$west xMax]}]]
+      lappend widths [format %.2f $width]
+      if {$width <= 0 || $width > [dict get $target max_channel_um]} { lappend problems "channel $index is $width um" }
+    }
+  }
+  result [expr {![llength $problems]}] channels "widths $widths um (at most [dict get $target max_channel_um])[expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
+}
+
+# routing layers
+# The flow's highest signal layer is the level's, and no pin is above it. Routed wires
+# are held to the same layer by sign-off's routing check.
+set top_layer [dict get $target top_layer]
+set flow_top [lindex [split $signal_layers -] end]
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set above {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend above [$bterm getName] }
+    }
+  }
+}
+result [expr {$flow_top eq $top_layer && ![llength $above]}] routing_layers \
+  "flow routes signals up to $flow_top (want $top_layer), [llength $above] pins above it"
+
+# scan chains
+# Each chain runs from scan_in[k] through buffers and scan flops to scan_out[k], its
+# flops on one clock and not ending on a synchronizer's first stage. Every scan flop
+# of the level is on exactly one chain, and at the top each lane's chains pass
+# straight to its own scan pins.
+proc through_buffers {net} {
+  set reached {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || $net in $seen} continue
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend reached $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend reached $bterm }
+    }
+  }
+  return $reached
+}
+
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach pin {A CLK} {
+        set input [[$iterm getInst] findITerm $pin]
+        if {$input ne "NULL"} { set next [$input getNet]; break }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set on_chain {}
+set chain_problems {}
+set chain_lengths {}
+foreach chain [dict get $target chains] {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in eq "NULL"} { lappend chain_problems "no scan_in\[$chain\]"; continue }
+  set net [$scan_in getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  set ended 0
+  while {$length < 100000} {
+    set reached [through_buffers $net]
+    set data {}
+    set out {}
+    foreach item $reached {
+      if {[string match *dbBTerm* $item]} { lappend out [$item getName]; continue }
+      if {[[$item getMTerm] getName] eq "SCD"} { lappend data $item }
+    }
+    if {[llength $out]} {
+      if {$out ne [list "scan_out\[$chain\]"] || [llength $data]} { lappend chain_problems "chain $chain ends at $out" }
+      set ended 1
+      break
+    }
+    if {[llength $data] != 1} { lappend chain_problems "chain $chain branches or stops after $length flops"; break }
+    set inst [[lindex $data 0] getInst]
+    if {[dict exists $on_chain [$inst getName]]} { lappend chain_problems "chain $chain loops at [$inst getName]"; break }
+    dict set on_chain [$inst getName] $chain
+    set clock [clock_of $inst]
+    if {$clock ni $clocks} { lappend clocks $clock }
+    set last [$inst getName]
+    incr length
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {[llength $clocks] > 1} { lappend chain_problems "chain $chain mixes clocks $clocks" }
+  if {[regexp {\.stage1} $last]} { lappend chain_problems "chain $chain ends on the synchronizer stage $last" }
+  if {!$ended} { lappend chain_problems "chain $chain does not reach scan_out\[$chain\]" }
+  if {!$length} { lappend chain_problems "chain $chain is empty" }
+  lappend chain_lengths "$chain:$length"
+}
+set off_chain 0
+foreach inst $cells {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} { incr off_chain }
+  if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} { lappend chain_problems "[$inst getName] is no scan flop" }
+}
+if {$off_chain} { lappend chain_problems "$off_chain scan flops on no chain" }
+if {$level eq "bungay_ed"} {
+  foreach index {0 1 2 3} {
+    set lane [$block findInst u_lane$index]
+    if {$lane eq "NULL"} continue
+    foreach bit {0 1 2 3} {
+      set port [expr {4 * $index + $bit}]
+      set into [through_buffers [[$block findBTerm "scan_in\[$port\]"] getNet]]
+      if {[llength $into] != 1 || [string match *dbBTerm* [lindex $into 0]]
+          || [[lindex $into 0] getInst] ne $lane || [[[lindex $into 0] getMTerm] getName] ne "scan_in\[$bit\]"} {
+        lappend chain_problems "scan_in\[$port\] does not reach u_lane$index/scan_in\[$bit\]"
+      }
+      set out [through_buffers [[$lane findITerm "scan_out\[$bit\]"] getNet]]
+      if {[llength $out] != 1 || ![string match *dbBTerm* [lindex $out 0]] || [[lindex $out 0] getName] ne "scan_out\[$port\]"} {
+        lappend chain_problems "u_lane$index/scan_out\[$bit\] does not reach scan_out\[$port\]"
+      }
+    }
+  }
+}
+result [expr {![llength $chain_problems]}] scan_chains \
+  "lengths $chain_lengths[expr {[llength $chain_problems] ? ": [join [lrange $chain_problems 0 5] {; }]" : ""}]"
+
+if {$failures} {
+  puts "check_floorplan: $level FAIL ($failures items)"
+  exit 1
+}
+puts "check_floorplan: $level PASS"
