@@ -67,3 +67,9 @@ help:
 
 %-clean:
 	rm -rf $(BUILD)/$*
+
+# checks of every landing: function of both levels, the lane through global
+# placement with its checks and equivalence, and early sign-off of both levels
+.PHONY: ci
+ci:
+	scripts/ci.sh
