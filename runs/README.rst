@@ -1,0 +1,16 @@
+Runs
+====
+
+One line for each run of the lane or the top that reached a stage worth
+keeping. Timing is at slow_1p08V_125C with 5% OCV and 3% setup uncertainty.
+Before the clock tree the clocks are ideal. Overflow is that of the global
+router, and DRC counts the router's markers. Area is the standard-cell area
+that the stage reports. A record beside this file explains each run that
+decided something.
+
+======  ================  ================  ========  ========  ======  ========  =====  ============
+Run     Design            Stage reached     WNS (ns)  TNS (ns)  Hold    Overflow  DRC    Area (um2)
+======  ================  ================  ========  ========  ======  ========  =====  ============
+r01     lane, N = 16      synthesis         0.09 est  n/a       n/a     n/a       n/a    224,726
+r01     lane, N = 8       synthesis         0.09 est  n/a       n/a     n/a       n/a    179,478
+======  ================  ================  ========  ========  ======  ========  =====  ============
