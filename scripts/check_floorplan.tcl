@@ -283,7 +283,10 @@ foreach chain [dict get $target chains] {
     set data {}
     set out {}
     foreach item $reached {
-      if {[string match *dbBTerm* $item]} { lappend out [$item getName]; continue }
+      if {[string match *dbBTerm* $item]} {
+        if {[string match scan_out* [$item getName]]} { lappend out [$item getName] }
+        continue
+      }
       if {[[$item getMTerm] getName] eq "SCD"} { lappend data $item }
     }
     if {[llength $out]} {

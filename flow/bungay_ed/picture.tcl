@@ -7,4 +7,5 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $::env(LANE_LEF)
 read_def $::env(PICTURE_DEF)
 
-save_image -width 2400 $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
+save_image -width $width $::env(PICTURE_PNG)
