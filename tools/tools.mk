@@ -19,7 +19,7 @@ SYNTH_HIERARCHY ?= 0
 CLOCK_GATING ?= 0
 synth_env = SYNTH_TOP=$(1) SYNTH_FILES="$(call rtl_files,$(1))" \
   SYNTH_SDC=sdc/$(1).sdc SYNTH_SDC_DIR=/opt/signoff \
-  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" \
   SYNTH_OUT=$(BUILD)/$(1)/1_synth.v SYNTH_STAGES=$(BUILD)/$(1)/1_synth_stages \
   SYNTH_REPORTS=$(BUILD)/$(1)/reports SYNTH_THREADS=$(THREADS) \
   SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_KEEP_HIERARCHY=$(SYNTH_HIERARCHY) \
@@ -37,7 +37,7 @@ LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 define layout_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(before_$(1)).stamp FORCE
 	@mkdir -p $(BUILD)/$$*/logs $(BUILD)/$$*/reports
-	@env STAMP_SETTINGS='$$(TOOL_VERSIONS)' $(STAMP) $$@ \
+	@env STAMP_SETTINGS='$$(TOOL_VERSIONS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS)' $(STAMP) $$@ \
 	  "$$< flow/common/load.tcl flow/common/$(call stage_name,$(1)).tcl $$(wildcard flow/$$*/settings.tcl flow/$$*/$(call stage_name,$(1)).tcl sdc/$$**.sdc)" \
 	  "$(BUILD)/$$*/$(1).def $(BUILD)/$$*/$(1).odb" \
 	  sh -c 'LEVEL=$$* BUILD_DIR=$(BUILD)/$$* STAGE=$(1) BEFORE=$(before_$(1)) $(LAYPNR_RUN) \
