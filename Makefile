@@ -7,15 +7,20 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+            $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 # The SRAM has no -40 C view; its fast view is characterized at -55 C.
 FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The layout uses the flow platform's LEF, which sign-off reads the layout
+# with. Its TopMetal1 has the 2.28 um pitch and its own via rule names.
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
 export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF SLOW_LIBS FAST_LIBS THREADS
 
 # RTL of a level: RTL_LEVEL for a private trial, else the files of its design

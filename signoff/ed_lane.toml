@@ -6,6 +6,35 @@ synth = "build/ed_lane/1_synth.v"
 def = "build/ed_lane/final.def"
 gds = "build/ed_lane/final.gds"
 
+# Port budgets that the top gives the lane, from the mean clock arrival at
+# the lane's registers. The front end keeps the top's 5.4 ns plus 0.1 ns for
+# the top's port buffer and wire.
+[[timing.port]]
+name = "rx_*"
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "sync"
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "slip"
+output_ns = [0.0, 5.5]
+
+# scan ports pass straight through the top to its own scan pins
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+# the north interface to the top's bus master, event FIFO and BIST controller
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["sdc/ed_lane.sdc"]
