@@ -167,9 +167,10 @@ on to g+N. Offsets at or above L in the last group are masked. The windows of
 a group fit in the pair (w, w+1) only if g mod 64 is at most 65-N, which holds
 at every step only when N divides 64. With N = 16 a full sweep of 65,536
 offsets therefore takes 65,536/16 = 4,096 cycles. For the accepted range of 8
-to 24 match units only 8 and 16 divide 64, so ``MATCH_UNITS`` is 8 or 16. It
-is set by its default in ``ed_lane`` to whichever of the two brings the lane
-nearer 14,000 cells after the first synthesis.
+to 24 match units only 8 and 16 divide 64, so ``MATCH_UNITS`` is 8 or 16, set
+by its default in ``ed_lane`` to whichever of the two brings the lane nearer
+14,000 cells. The first synthesis (run r01) gave 13,991 cells at 16 and 10,343
+at 8, about 470 cells a match unit, so N is 16.
 
 Candidate tracker
 ~~~~~~~~~~~~~~~~~
@@ -544,6 +545,17 @@ Top
    * - outline 3,410.6 x 1,465.2 um, 2.33:1
      - the lane's width and 50% set it. Reaching 2.5:1 would need lanes
        1,036 um high at about 58% lane utilization.
+
+The first layouts changed two of these figures. The lane placed in run r02
+is 812.16 x 1,151.64 um, with 266,459 um\ :sup:`2` of cells at 45.1% of its
+rows before the clock tree. The top's synthesized cells, with every flop at
+its scan size and 20% for the tree and repair, came to 336,353 um\ :sup:`2`
+in the run recorded as the top placed on a stand-in lane, against the
+224,400 um\ :sup:`2` planned. The strip then follows from 54% rather than from
+the log bank, (336,353 / 0.54 + 2 x 812.16 x 205.34) / 3,332.16 = 287.0 um,
+rounded up to 76 rows (287.28 um). The die is 3,410.88 x 1,496.88 um (2.28:1), and the top's
+utilization after detailed placement is 51.5%. These figures are estimates
+until the lane's own views replace the stand-in.
 
 The log banks sit in the north-west and north-east corners, above lanes 0
 and 3, with their pins facing south and a band of rows under each for that
