@@ -553,9 +553,9 @@ its scan size and 20% for the tree and repair, came to 336,353 um\ :sup:`2`
 in the run recorded as the top placed on a stand-in lane, against the
 224,400 um\ :sup:`2` planned. The strip then follows from 54% rather than from
 the log bank, (336,353 / 0.54 + 2 x 812.16 x 205.34) / 3,332.16 = 287.0 um,
-rounded up to 76 rows (287.28 um). The die is 3,410.88 x 1,496.88 um (2.28:1), and the top's
-utilization after detailed placement is 51.5%. These figures are estimates
-until the lane's own views replace the stand-in.
+rounded up to 76 rows (287.28 um). The die is 3,410.88 x 1,496.88 um
+(2.28:1), and the top's utilization after detailed placement is 51.5%. These
+figures are estimates until the lane's own views replace the stand-in.
 
 The log banks sit in the north-west and north-east corners, above lanes 0
 and 3, with their pins facing south and a band of rows under each for that
