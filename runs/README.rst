@@ -14,4 +14,5 @@ Run     Design            Stage reached     WNS (ns)  TNS (ns)  Hold    Overflow
 r01     lane, N = 16      synthesis         0.09 est  n/a       n/a     n/a       n/a    224,726
 r01     lane, N = 8       synthesis         0.09 est  n/a       n/a     n/a       n/a    179,478
 r02     lane              detailed place    0.00      0.00      -0.705  0         n/a    266,459
+r03     lane              global place, CI  0.00      0.00      n/a     n/a       n/a    263,979
 ======  ================  ================  ========  ========  ======  ========  =====  ============
