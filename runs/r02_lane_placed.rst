@@ -1,7 +1,8 @@
 r02: lane through detailed placement
 ====================================
 
-The lane at commit 29181a5 (N = 16) went through synthesis, floorplan,
+The lane (N = 16), from the RTL of the working tree near commit 29181a5,
+which may hold edits not yet committed then, went through synthesis, floorplan,
 scan replacement, power grid, global placement with the four chains
 stitched by location, repair and detailed placement (``make
 ed_lane-dplace``, 8 threads, under ten seconds). Timing is at
