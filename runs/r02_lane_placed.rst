@@ -1,8 +1,7 @@
 r02: lane through detailed placement
 ====================================
 
-The lane (N = 16), from the RTL of the working tree near commit 29181a5,
-which may hold edits not yet committed then, went through synthesis, floorplan,
+The lane (N = 16), from the lane RTL of commit bbf4105, went through synthesis, floorplan,
 scan replacement, power grid, global placement with the four chains
 stitched by location, repair and detailed placement (``make
 ed_lane-dplace``, 8 threads, under ten seconds). Timing is at
@@ -58,6 +57,10 @@ No fix was needed for setup, which is 1.38 ns better than the target of
 at the slow corner, against 0.29 ns from the write-data register. The clock
 tree step is to clock both banks earlier than their registers rather than
 pad some 300 inputs a bank, which also widens the read path above.
+
+A fresh clone of commit 3d975b0, whose lane RTL is still that of bbf4105,
+was run again in its own build folder and gave the same figures, cell for
+cell.
 
 Not checked here: hold at the fast corner, clocks after the tree, routing
 and anything that the early sign-off leaves out.

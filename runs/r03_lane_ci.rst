@@ -4,8 +4,8 @@ r03: CI pieces of the lane
 ``make ed_lane-ci`` runs the flow through global placement, the checks on
 that layout, the equivalence of its netlist with the RTL, and the early
 sign-off of its DEF. From an empty build folder the flow, the checks and
-the equivalence took 12 s of wall time on 8 threads (the working
-tree's RTL near commit 0d37b95). Picture: ``r02_lane_placed.png`` (the same floorplan).
+the equivalence took 12 s of wall time on 8 threads (the lane RTL of
+commit bbf4105). Picture: ``r02_lane_placed.png`` (the same floorplan).
 
 The checks passed on the placed lane::
 
