@@ -42,6 +42,7 @@ if {[maybe SYNTH_CLOCK_GATING 0] == 1} {
 
 set params {}
 foreach assignment [maybe SYNTH_PARAMS] { lappend params -parameter $assignment }
+foreach box [maybe SYNTH_BLACKBOXES] { lappend params -blackbox $box }
 read_rtl -top $top -ignore_assertions {*}$params {*}[need SYNTH_FILES]
 
 # constraints in the sign-off's mode func

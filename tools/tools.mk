@@ -19,7 +19,8 @@ SYNTH_HIERARCHY ?= 0
 CLOCK_GATING ?= 0
 synth_env = SYNTH_TOP=$(1) SYNTH_FILES="$(call rtl_files,$(1))" \
   SYNTH_SDC=sdc/$(1).sdc SYNTH_SDC_DIR=/opt/signoff \
-  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" \
+  SYNTH_LIBS="$(SLOW_LIBS) $(SYNTH_LIBS_$(1))" SYNTH_LEFS="$(KIT_LEFS)" \
+  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
   SYNTH_OUT=$(BUILD)/$(1)/1_synth.v SYNTH_STAGES=$(BUILD)/$(1)/1_synth_stages \
   SYNTH_REPORTS=$(BUILD)/$(1)/reports SYNTH_THREADS=$(THREADS) \
   SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_KEEP_HIERARCHY=$(SYNTH_HIERARCHY) \
@@ -28,7 +29,7 @@ synth_env = SYNTH_TOP=$(1) SYNTH_FILES="$(call rtl_files,$(1))" \
 $(BUILD)/%/1_synth.stamp: FORCE
 	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
 	@env STAMP_SETTINGS='$(call synth_env,$*) $(TOOL_VERSIONS)' $(call synth_env,$*) \
-	  $(STAMP) $@ "$(call rtl_files,$*) $(wildcard sdc/$**.sdc) tools/synth.tcl" $(BUILD)/$*/1_synth.v \
+	  $(STAMP) $@ "$(call rtl_files,$*) $(wildcard sdc/$**.sdc) tools/synth.tcl $(SYNTH_LIBS_$*)" $(BUILD)/$*/1_synth.v \
 	  sh -c '$(GATESYN) --run-record $(BUILD)/$*/logs/1_synth.run.json tools/synth.tcl \
 	    > $(BUILD)/$*/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/$*/logs/1_synth.log; exit 1; }'
 
@@ -38,7 +39,7 @@ define layout_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(before_$(1)).stamp FORCE
 	@mkdir -p $(BUILD)/$$*/logs $(BUILD)/$$*/reports
 	@env STAMP_SETTINGS='$$(TOOL_VERSIONS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS)' $(STAMP) $$@ \
-	  "$$< flow/common/load.tcl flow/common/$(call stage_name,$(1)).tcl $$(wildcard flow/$$*/settings.tcl flow/$$*/$(call stage_name,$(1)).tcl sdc/$$**.sdc)" \
+	  "$$< flow/common/load.tcl flow/common/$(call stage_name,$(1)).tcl $$(wildcard flow/$$*/settings.tcl flow/$$*/$(call stage_name,$(1)).tcl sdc/$$**.sdc) $$(LAYOUT_INPUTS_$$*)" \
 	  "$(BUILD)/$$*/$(1).def $(BUILD)/$$*/$(1).odb" \
 	  sh -c 'LEVEL=$$* BUILD_DIR=$(BUILD)/$$* STAGE=$(1) BEFORE=$(before_$(1)) $(LAYPNR_RUN) \
 	    flow/common/$(call stage_name,$(1)).tcl > $(BUILD)/$$*/logs/$(1).log 2>&1 \
@@ -55,6 +56,20 @@ CHECK_STAGE ?= 5_place
 	@if grep -E "WARNING STA-[0-9]+\].*(not found|does nothing)" $(BUILD)/$*/logs/checks.log; then \
 	  echo "checks: a constraint matches nothing"; exit 1; fi
 	@grep "^checks:" $(BUILD)/$*/logs/checks.log
+
+# the floorplan and scan targets of a placed level (CHECK_EDIT: a fault case)
+%-floorplan-check: $(BUILD)/%/5_place.stamp
+	CHECK_LEVEL=$* CHECK_DB=$(BUILD)/$*/5_place.odb $(LAYPNR_RUN) scripts/check_floorplan.tcl
+
+# the lane's abstract and timing views for the top, one session a corner,
+# since with several corners loaded every model takes the slow one's delays
+ed_lane-views: $(BUILD)/ed_lane/7_dplace.stamp
+	@mkdir -p $(BUILD)/ed_lane/views
+	@for corner in slow typ fast; do \
+	  LANE_DB=$(BUILD)/ed_lane/7_dplace.odb LANE_SDC=sdc/ed_lane.sdc VIEW_CORNER=$$corner \
+	  VIEW_DIR=$(BUILD)/ed_lane/views $(LAYPNR_RUN) flow/bungay_ed/lane_views.tcl \
+	  > $(BUILD)/ed_lane/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/ed_lane/logs/views_$$corner.log; exit 1; }; \
+	done
 
 # equivalence of the placed netlist (scan held off) with the RTL; eqcheck
 # refuses links in its paths and inputs in its own folder
