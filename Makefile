@@ -39,6 +39,12 @@ before_5_place := 4_pdn
 before_6_repair := 5_place
 before_7_dplace := 6_repair
 
+# The top synthesizes the lane as a black box, timed by the lane's slow view
+# once it exists, and its layout stages read the lane's views.
+SYNTH_BLACKBOXES_bungay_ed := ed_lane
+SYNTH_LIBS_bungay_ed = $(wildcard $(BUILD)/ed_lane/views/ed_lane_slow.lib)
+LAYOUT_INPUTS_bungay_ed = $(wildcard $(BUILD)/ed_lane/views/ed_lane.lef $(BUILD)/ed_lane/views/ed_lane_slow.lib)
+
 include tools/tools.mk
 
 # LEVEL-STAGE targets come from pattern rules, which make does not apply to
@@ -54,6 +60,8 @@ help:
 	@echo "  early        early sign-off on the placed DEF"
 	@echo "  equivalence  placed netlist against the RTL"
 	@echo "  picture      PNG of the latest checkpoint"
+	@echo "  floorplan-check  floorplan and scan targets of the placed level"
+	@echo "  ed_lane-views    the lane's LEF and Liberty views for the top"
 
 %-synth: $(BUILD)/%/1_synth.stamp ;
 %-floorplan: $(BUILD)/%/2_floorplan.stamp ;
