@@ -15,4 +15,5 @@ r01     lane, N = 16      synthesis         0.09 est  n/a       n/a     n/a     
 r01     lane, N = 8       synthesis         0.09 est  n/a       n/a     n/a       n/a    179,478
 r02     lane              detailed place    0.00      0.00      -0.705  0         n/a    266,459
 r03     lane              global place, CI  0.00      0.00      n/a     n/a       n/a    263,979
+r04     lane              detailed place    0.00      0.00      -0.58   1         n/a    267,383
 ======  ================  ================  ========  ========  ======  ========  =====  ============
