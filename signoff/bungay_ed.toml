@@ -30,9 +30,9 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 # the hardened lane, one view a corner, each written in a session of its own
 [[macro]]
 name = "ed_lane"
-lef = "build/ed_lane/ed_lane.lef"
+lef = "build/ed_lane/views/ed_lane.lef"
 gds = "build/ed_lane/final.gds"
-lib = { slow = "build/ed_lane/ed_lane_slow.lib", typical = "build/ed_lane/ed_lane_typ.lib", fast = "build/ed_lane/ed_lane_fast.lib" }
+lib = { slow = "build/ed_lane/views/ed_lane_slow.lib", typical = "build/ed_lane/views/ed_lane_typ.lib", fast = "build/ed_lane/views/ed_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
