@@ -67,7 +67,7 @@ repair before the clock tree yet.
 Checks
 ------
 
-``scripts/check_floorplan.sh`` on the detailed placement::
+``make bungay_ed-floorplan-check`` (CHECK on the detailed placement)::
 
     check_floorplan: PASS utilization: 51.5% of 632190 um2 free core area (target 54%)
     check_floorplan: FAIL keep_outs: 8 cells in a macro, halo or channel: _13594_ _13595_ _13627_ remap6425 remap6448

@@ -43,7 +43,7 @@ done
 # the lane through global placement, its checks and equivalence
 step ed_lane_checks make ed_lane-checks
 step ed_lane_equivalence make ed_lane-equivalence
-step floorplan_ed_lane scripts/check_floorplan.sh ed_lane
+step ed_lane_floorplan make ed_lane-floorplan-check
 
 # early sign-off of both levels
 step ed_lane_early signoff_step "$out/ed_lane_early" signoff/ed_lane.toml \
