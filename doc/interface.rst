@@ -705,7 +705,8 @@ L_CYCLES are cleared by reset, by L_CONTROL[2] and when run rises.
 Search, verify and lock
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-On entering hunt the lane holds the next valid received word R. It compares R
+On entering hunt the lane holds the next valid received word R. The lane takes
+words from ``rx_data`` only in hunt, verify and lock. It compares R
 with the pattern at offsets in groups of N (g = 0, N, 2N and so on below L),
 one group a cycle. A hit is an offset whose 64-bit window differs from R in at
 most the search tolerance. Offsets at or above L in the last group are masked.
@@ -713,20 +714,31 @@ The lowest hit of a group wins. The candidate for each later word is the hit
 offset plus 64 times the valid words received since R, modulo L, so gaps in
 ``rx_valid`` never misalign it.
 
-Verify compares the next ``verify words`` valid words against the pattern at
-the candidate. If their bit errors in total are at most ``verify errors
-allowed``, the lane locks and issues the lock event. Otherwise it resumes the
-same held word R in the same group at the failed offset plus one, with the
+If R was on ``rx_data`` in cycle r and the hit lies in the group issued k
+cycles after the sweep's first group (resumed groups counting as cycles), the
+first verify word is the first valid word on ``rx_data`` in cycle r + k + 7
+or later, and its offset is the candidate. The words in between are tracked
+but not compared. Verify compares ``verify words`` valid words from it against the
+pattern. If their bit errors in total are at most ``verify errors allowed``,
+the lane locks and issues the lock event at the last verify word. Verify ends
+early, as failed, at the first word that takes the total above the allowance.
+Words already in the pipeline behind the failing word are discarded. A failed
+verify resumes the same held word R in the same group at the failed offset plus one, with the
 lower offsets of that group masked, and moves on by N only when the group has
 no untried hit. A true offset that lies above a false hit in one group is
 therefore always tried.
 
 A sweep ends when every offset below L has been tried without a lock. With
 slip enable set, the lane then pulses ``slip`` for one cycle with a slip
-event, discards the received words of the next ``slip wait`` cycles, holds a
-new R and starts again at offset 0. Without slip enable it holds a new R at
-once. The front end must apply a slip within ``slip wait`` cycles of the
-pulse, so that every word after the wait is slipped.
+event. The words on ``rx_data`` in the cycle of the pulse and in the ``slip
+wait`` cycles after it (S cycles, S = L_SLIP[7:0]) are discarded, and the new
+R is the first valid word in a later cycle, after which the sweep starts
+again at offset 0. The front end must therefore apply a slip to every word
+that it presents from S + 1 cycles after the pulse cycle on. S = 0 still
+discards the word of the pulse cycle. Without slip enable the lane holds a
+new R at once. With every word valid and no hit, sweeps without slip start
+G + 6 cycles apart, G = ceil(L/N), and slip pulses come G + S + 8 cycles
+apart.
 
 In lock the first locked word is the valid word after the last verify word.
 Every valid word from it on is compared and added to the counters: 64 to bits
@@ -735,13 +747,45 @@ any. An errored word issues an errored-word event. Valid words are counted in
 consecutive windows of ``loss window`` words from the first locked word, and
 the error count restarts with each window. The word that takes the window's
 bit errors above the ``loss threshold`` is counted, issues its event with
-code 2 instead of 0, and takes the lane to hunt. ``sync`` is 1 from the cycle
+code 2 instead of 0, and takes the lane to hunt. The words behind it in the
+pipeline are discarded, and the next R is the first valid word on
+``rx_data`` in the cycle of that event or later. Words in flight are likewise
+discarded when run or enable falls. ``sync`` is 1 from the cycle
 of the lock event up to the cycle before the code 2 event, and falls also when
 the lane leaves lock for idle or disabled.
 
-The search takes at most L/N cycles for a sweep plus the verify time of each
-hit tried. With N = 16 a full sweep of a 65,536-bit pattern takes 4,096
-cycles.
+The search takes at most G = ceil(L/N) cycles for a sweep plus the verify
+time of each hit tried. With N = 16 a full sweep of a 65,536-bit pattern
+takes 4,096 cycles, and a match at its last offset has its candidate loaded
+4,101 cycles after R was taken.
+
+Latencies
+~~~~~~~~~
+
+Cycles are counted from the cycle c in which a word is on ``rx_data`` (and on
+``lane<n>_rx_data``, which is wired straight to the lane).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Result
+     - Cycle
+   * - the word's event on ``event_valid``, with ``trigger``
+     - c + 8
+   * - ``sync`` rise with the lock event of the last verify word
+     - c + 8
+   * - ``lane<n>_slip`` with the slip event
+     - the cycle of the event
+   * - ``trigger[n]`` at the top
+     - c + 9
+   * - the word in the counters
+     - included in a snapshot whose ``snapshot`` cycle is c + 8 or later
+   * - the event's log timestamp
+     - the timestamp of cycle c + 8
+
+A snapshot with SNAP_TIME s therefore holds exactly the lock words that were
+on ``rx_data`` in cycles with timestamps up to s - 8.
 
 Counters and snapshot
 ~~~~~~~~~~~~~~~~~~~~~
@@ -786,8 +830,7 @@ An event is presented for one cycle with ``event_valid``. ``trigger`` pulses
 in the same cycle when bit 4 + code of L_CONTROL is set, so a trigger on every
 errored word needs bits 4 and 6. The slip event and the ``slip`` pulse fall in
 the same cycle, and so do the lock event and the rise of ``sync``. The latency
-from a word at ``rx_data`` to its event is fixed and is given in the pipeline
-table of the specification.
+from a word at ``rx_data`` to its event is given under Latencies.
 
 Pattern storage
 ---------------
@@ -813,15 +856,16 @@ Pattern load
 The loader writes one pattern to several lanes at once.
 
 1. Write LOAD_LANES with the target lanes.
-2. Write LOAD_LENGTH with L. A length outside 512 to 65,536 starts no load and
-   sets LOAD_STATUS[1]. Otherwise the loader skips every target lane that is
+2. Write LOAD_LENGTH with L. A length outside 512 to 65,536 starts no load,
+   ends an active one and sets LOAD_STATUS[1]. Otherwise the loader skips every target lane that is
    disabled or not idle (setting STICKY[4+n]), writes L_LENGTH and L_PADDR 0 to
    the others, sets LOAD_STATUS[0] and is acknowledged.
 3. Write ceil(L/32) LOAD_DATA words. Word j holds pattern bits 32j to 32j+31,
-   bit 0 first. Bits at or above L in the last word are ignored. Each write is
-   acknowledged when the loader has written it to every remaining target.
+   bit 0 first. Bits at or above L in the last word are ignored. The halves
+   of words 0 to W-2 are written to every remaining target before the write
+   is acknowledged. The halves of word W-1 are kept.
 4. The last LOAD_DATA write is acknowledged only after the loader has written
-   the padded word W-1, the wrap register, the head register and L_COMMIT to
+   the head register, the padded word W-1, the wrap register and L_COMMIT to
    every remaining target. LOAD_STATUS[0] then falls.
 
 A LOAD_LENGTH write is acknowledged after L_LENGTH and L_PADDR are written to
@@ -936,11 +980,16 @@ chip raises ``mbist_en`` and waits for ``mbist_done``.
 5. ``mbist_enable`` falls with idle cycles around it, ``mbist_done`` rises,
    and ``mbist_fail`` is the OR of the ten fail bits.
 
-MBIST_STATUS[0] is 1 from step 2 until step 5 and LOG_LOST includes the
-discarded entries from the time it reads 1. ``mbist_done`` and ``mbist_fail``
-fall when ``mbist_en`` falls. The fail bits in MBIST_STATUS stay until the next
-BIST. If ``mbist_en`` falls before the march ends, the march stops, the
-collars are released the same way, and ``mbist_done`` does not rise. While
+From the rise of ``mbist_en`` to ``mbist_done`` takes about 5,150 ``clk_core``
+cycles (43 us). MBIST_STATUS[0] is 1 from the end of step 3 until step 5, and
+LOG_LOST includes the discarded entries from the time it reads 1.
+``mbist_done`` and ``mbist_fail`` fall within four ``clk_core`` cycles after
+``mbist_en`` falls. The fail bits in MBIST_STATUS are cleared at entry and
+loaded at the end of the march, and then stay until the next BIST. If
+``mbist_en`` falls before ``mbist_enable`` has risen, the controller returns
+to idle at once. If it falls during the march, the march stops, the collars
+are released the same way, the fail bits take what was found, and
+``mbist_done`` does not rise. While
 BIST mode lasts (until the synchronized ``mbist_en`` falls), CONTROL reads 0
 and ignores writes, lane window accesses complete as accesses to disabled
 lanes, a load skips every lane, a snapshot returns zeros with its timestamp,
@@ -954,7 +1003,11 @@ data bits from ``mbist_data`` and the bit mask all ones. The controller keeps
 ``mbist_req`` low in the cycle before and after each change of
 ``mbist_enable``. A read's data is compared against 64 copies of the
 ``mbist_data`` of that read, and a mismatch sets the bank's ``mbist_fail`` bit
-until ``mbist_clear``.
+until ``mbist_clear``. The collar registers its inputs once, so the SRAM sees
+an operation one cycle after the controller presents it, and a read is checked
+three cycles after the SRAM samples it. ``mbist_clear`` wins over a check at
+the same edge. While ``mbist_enable`` is 1 the lane holds pattern valid and
+both ``A_MEN`` at 0.
 
 Requests that meet
 ------------------
@@ -999,6 +1052,11 @@ Requests that meet
        0.
    * - Release and swap request in one write
      - Release first, then the swap as soon as it is allowed.
+   * - Swap request in the cycle of a swap
+     - Satisfied by that swap, not left pending.
+   * - LOG_INDEX write in the cycle of a swap
+     - The swap sets the index to 0 and the write is lost. The host owns no
+       bank at that moment, so the write has no use.
    * - Access to a disabled lane
      - Completed by the master in three cycles. A read returns 0, a write is
        dropped, and STICKY[n] (host) or STICKY[4+n] (loader) is set. The
