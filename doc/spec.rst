@@ -187,7 +187,10 @@ is a fixed count of cycles after the hit, and that word is the first verify
 word. The hit must therefore reach its first verify compare within 7 cycles.
 Verify compares ``verify words`` valid words against the pattern at the
 candidate, and the lane locks when their bit errors total at most ``verify
-errors allowed``.
+errors allowed``. Each word's errors are taken from what is left of the
+allowance, so verify fails at the first word that exceeds it, and the words
+behind it are discarded. The words already in the pipeline behind the last
+verify word become lock words, so no word is lost between verify and lock.
 
 A failed verify does not move the sweep on. The lane resumes the same held
 word R in the same group at the failed offset plus one, with the lower offsets
@@ -242,44 +245,88 @@ before and after, as the SRAM requires, and the wrapper asserts this. When
 Lane pipeline
 ~~~~~~~~~~~~~
 
-Edges are counted from the edge that registers the word at the south pins.
+Edge E0 is the edge that takes a word into the port register, at the end of
+the cycle in which it is on ``rx_data``. The port register takes a word only
+in hunt, verify and lock. Every lane output is a register output and changes
+right after the edge named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 46 46
+   :widths: 10 45 45
 
    * - Edge
-     - Compare path
-     - Received word and search path
-   * - 0
-     - port registers
-     - word and valid registered
-   * - 1
-     - bit pointer and bank addresses
-     - delay
-   * - 2
-     - SRAM read (the banks sample the address)
-     - delay
-   * - 3
-     - capture registers at the bank pins
-     - delay
-   * - 4
-     - rotator output (expected word, search window)
-     - delay, meets the expected word
-   * - 5
-     - XOR and first population-count stage
-     - match units, XOR and first count stage
-   * - 6
-     - final sum and counter increments
-     - hits and lowest-hit choice
-   * - 7
-     - counters
+     - Compare path (verify and lock)
+     - Received word
+   * - E0
+     - port register
+     - word and valid
+   * - E1
+     - bank inputs from the pointer of cycle E0 (pair, addresses, which
+       slots need a new word, offset tag). The pointer steps to p + 64 or
+       p + 64 - L at the same edge.
+     - delay 1
+   * - E2
+     - SRAM read, the banks sample their inputs
+     - delay 2
+   * - E3
+     - capture registers of the banks that were read, slot source flags
+     - delay 3
+   * - E4
+     - expected word, rotated by p mod 128 in cycle E3
+     - delay 4, meets the expected word
+   * - E5
+     - XOR and four 16-bit slice counts
+     -
+   * - E6
+     - the word's bit errors, 0 to 64
+     -
+   * - E7
+     - counters, L_CYCLES, event port and ``trigger``, state, ``sync``
      -
 
-The received word is delayed by the same count as the expected word. The exact
-stages of the search, the hit-to-verify path and the latencies from a word at
-the pins to its event, to ``sync`` and to the counters are those of the RTL,
-and this table gives the plan's stages until they are entered here.
+In the search, group k of a sweep (offsets kN to kN+N-1) is issued in the
+k-th cycle after the held word R is taken at edge X, one group a cycle with
+no gaps, whether or not words are valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Search path for group k
+   * - X+k
+     - bank inputs (a read only when the group enters a new 64-bit word, one
+       read every 64/N groups), group tags with the first and last unmasked
+       unit
+   * - X+k+1
+     - SRAM read
+   * - X+k+2
+     - capture
+   * - X+k+3
+     - search window, bits 0 to 62+N of the rotation, in a register gated off
+       outside hunt
+   * - X+k+4
+     - each match unit's four slice counts of its window XOR R
+   * - X+k+5
+     - hit flag and index of the lowest unmasked unit within the tolerance
+   * - X+k+6
+     - on a hit, the pointer takes the candidate and the lane enters verify,
+       and later groups in flight are discarded. On the last group without a
+       hit, the sweep ends.
+
+The hit registered at edge H = X+k+5 gives the candidate, which the pointer
+takes at H+1. The first verify word is the first valid word taken into the
+port register at H+1 or later, and its XOR and first count stage is
+registered at H+6 when that word is valid. A hit therefore reaches its first
+verify compare in 6 cycles, within the 7 allowed. A sweep of G = ceil(L/N)
+groups ends at edge X+G+4, and the slip pulse follows at X+G+5. A failed
+verify reissues the hit's group at the edge after the failing word's E7, with
+units up to the failed one masked.
+
+These stages give the latencies of the interface document, section Lane
+operation: a word's event and trigger eight cycles after it is on the pins,
+the top's trigger one cycle later, and a snapshot that holds the words on the
+pins up to eight cycles before its own cycle.
 
 Top
 ---
