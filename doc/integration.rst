@@ -101,19 +101,20 @@ front end's retiming flops must meet the 5.4 ns budgets on their side.
 carries no word and may occur at any time.
 
 A ``slip`` pulse asks the front end to shift its word boundary by one bit.
-The lane discards the received words of the ``slip wait`` cycles that follow
-the pulse (L_SLIP, 32 cycles or 267 ns after reset, at most 255 cycles or
-2.1 us), and then takes its next search word. The front end must therefore
-apply the slip to every word that it presents from ``slip wait`` cycles after
-the pulse on. If its response is slower, L_SLIP must be raised before slip
-enable is set. A lane issues a slip only after a full sweep of its pattern
-without lock, so slips are at least L/N cycles apart.
+The lane discards the words presented in the cycle of the pulse and in the S
+cycles after it, where S is the lane's slip wait (L_SLIP, 32 cycles or 267 ns
+after reset, at most 255 cycles or 2.1 us), and then takes its next search
+word. The front end must therefore apply the slip to every word that it
+presents from S + 1 cycles after the pulse cycle on. If its response is
+slower, L_SLIP must be raised before slip enable is set. A lane issues a slip
+only after a full sweep of its pattern without lock, so slips come at least
+ceil(L/16) + S + 8 cycles apart.
 
 Memory BIST
 -----------
 
 The memory BIST tests the eight pattern banks and the two log banks in
-parallel with March C-, in about 5,140 ``clk_core`` cycles (43 us).
+parallel with March C-, in about 5,150 ``clk_core`` cycles (43 us) from the rise of ``mbist_en``.
 
 1. With both clocks running and both resets released, raise ``mbist_en``.
    It may rise during traffic and log reads. The block finishes the register
