@@ -820,8 +820,13 @@ before the RTL. One harness, ``bungay_ed_tb``, holds the block and one
 bus-functional model per interface: four front-end models (a pattern source at
 any bit offset, error injection, valid gaps and slip response), the register
 port model on ``clk_reg``, a trigger monitor and a test-pin model. The lane is
-tested where it stands (instance ``dut.u_lane0``). The runs and what each
-covers are listed below.
+tested where it stands (instance ``dut.u_lane0``). The testbench reaches the
+design only through its ports and registers. L_READS and L_CYCLES exist so
+that it can measure pattern reads per compared word, and TIME_LO and TIME_HI
+so that it can bring the timestamp near a 2\ :sup:`36` boundary. Each reset is
+asserted with a falling edge after both clocks have run for a few cycles,
+because a two-state simulator does not see a reset that is low from the start
+of time. The runs and what each covers are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -838,6 +843,16 @@ covers are listed below.
        minimum length, in mid-traffic, from a random start and in each cycle
        of a transfer between clocks, and an access in the first cycle after
        each reset
+
+Other checks
+~~~~~~~~~~~~
+
+Besides the sign-off checks, short scripts of the project cover a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, flat timing across the hierarchy, and the
+floorplan targets (utilization, keep-outs, pin sides, macro orientation,
+channel widths, chains and routing layers), which CI runs on every placed
+layout.
 
 Review rules
 ~~~~~~~~~~~~
