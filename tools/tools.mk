@@ -35,10 +35,15 @@ $(BUILD)/%/1_synth.stamp: FORCE
 
 # layout stages: flow/common/NAME.tcl on the checkpoint before
 LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Options of the layout tool's own that the stages pass through: its tree
+# builder spends skew on timing unless a bound is given.
+CTS_OPTIONS := -max_skew 0.15
+export CTS_OPTIONS
 define layout_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(before_$(1)).stamp FORCE
 	@mkdir -p $(BUILD)/$$*/logs $(BUILD)/$$*/reports
-	@env STAMP_SETTINGS='$$(TOOL_VERSIONS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS)' $(STAMP) $$@ \
+	@env STAMP_SETTINGS='$$(TOOL_VERSIONS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS) $(FAST_LIBS) $(CTS_OPTIONS)' $(STAMP) $$@ \
 	  "$$< flow/common/load.tcl flow/common/$(call stage_name,$(1)).tcl $$(wildcard flow/$$*/settings.tcl flow/$$*/$(call stage_name,$(1)).tcl sdc/$$**.sdc) $$(LAYOUT_INPUTS_$$*)" \
 	  "$(BUILD)/$$*/$(1).def $(BUILD)/$$*/$(1).odb" \
 	  sh -c 'LEVEL=$$* BUILD_DIR=$(BUILD)/$$* STAGE=$(1) BEFORE=$(before_$(1)) $(LAYPNR_RUN) \
@@ -61,15 +66,19 @@ CHECK_STAGE ?= 5_place
 %-floorplan-check: $(BUILD)/%/5_place.stamp
 	CHECK_LEVEL=$* CHECK_DB=$(BUILD)/$*/5_place.odb $(LAYPNR_RUN) scripts/check_floorplan.tcl
 
-# the lane's abstract and timing views for the top, one session a corner,
-# since with several corners loaded every model takes the slow one's delays
-ed_lane-views: $(BUILD)/ed_lane/7_dplace.stamp
-	@mkdir -p $(BUILD)/ed_lane/views
-	@for corner in slow typ fast; do \
-	  LANE_DB=$(BUILD)/ed_lane/7_dplace.odb LANE_SDC=sdc/ed_lane.sdc VIEW_CORNER=$$corner \
-	  VIEW_DIR=$(BUILD)/ed_lane/views $(LAYPNR_RUN) flow/bungay_ed/lane_views.tcl \
-	  > $(BUILD)/ed_lane/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/ed_lane/logs/views_$$corner.log; exit 1; }; \
-	done
+# views of a routed level for the level above, one session a corner, since
+# with several corners loaded every model takes the slow one's delays
+%-views: $(BUILD)/%/views.stamp ;
+$(BUILD)/%/views.stamp: $(BUILD)/%/11_final.stamp FORCE
+	@mkdir -p $(BUILD)/$*/views
+	@env STAMP_SETTINGS='$(TOOL_VERSIONS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS)' $(STAMP) $@ \
+	  "$< flow/common/load.tcl flow/common/views.tcl $(wildcard flow/$*/settings.tcl sdc/$**.sdc)" \
+	  "$(foreach corner,slow typ fast,$(BUILD)/$*/views/$*_$(corner).lib) $(BUILD)/$*/views/$*.lef" \
+	  sh -c 'for corner in slow typ fast; do \
+	    LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=views BEFORE=11_final VIEW_CORNER=$$corner $(LAYPNR_RUN) \
+	      flow/common/views.tcl > $(BUILD)/$*/logs/views_$$corner.log 2>&1 \
+	      || { tail -20 $(BUILD)/$*/logs/views_$$corner.log; exit 1; }; \
+	  done'
 
 # equivalence of the placed netlist (scan held off) with the RTL; eqcheck
 # refuses links in its paths and inputs in its own folder
