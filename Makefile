@@ -11,6 +11,8 @@ KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/
             $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+            $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 # The SRAM has no -40 C view; its fast view is characterized at -55 C.
 FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
@@ -21,7 +23,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
-export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF SLOW_LIBS FAST_LIBS THREADS
+export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF SLOW_LIBS TYP_LIBS FAST_LIBS THREADS
 
 # RTL of a level: RTL_LEVEL for a private trial, else the files of its design
 # description, else all of rtl/
@@ -30,7 +32,7 @@ all_rtl := rtl/ed_pkg.sv $(filter-out rtl/ed_pkg.sv,$(sort $(wildcard rtl/*.sv))
 rtl_files = $(or $(RTL_$(1)),$(call design_files,$(1)),$(all_rtl))
 
 # layout stages in order, each a checkpoint (NAME.def, NAME.odb) in build/LEVEL
-STAGES := 2_floorplan 3_scan 4_pdn 5_place 6_repair 7_dplace
+STAGES := 2_floorplan 3_scan 4_pdn 5_place 6_repair 7_dplace 8_cts 9_groute 10_route 11_final
 stage_name = $(word 2,$(subst _, ,$(1)))
 before_2_floorplan := 1_synth
 before_3_scan := 2_floorplan
@@ -38,6 +40,10 @@ before_4_pdn := 3_scan
 before_5_place := 4_pdn
 before_6_repair := 5_place
 before_7_dplace := 6_repair
+before_8_cts := 7_dplace
+before_9_groute := 8_cts
+before_10_route := 9_groute
+before_11_final := 10_route
 
 # The top synthesizes the lane as a black box, timed by the lane's slow view
 # once it exists, and its layout stages read the lane's views.
@@ -61,7 +67,10 @@ help:
 	@echo "  equivalence  placed netlist against the RTL"
 	@echo "  picture      PNG of the latest checkpoint"
 	@echo "  floorplan-check  floorplan and scan targets of the placed level"
-	@echo "  ed_lane-views    the lane's LEF and Liberty views for the top"
+	@echo "  cts groute route final   clock tree, global and detailed routing, fill and final database"
+	@echo "  gds          GDS of the final database"
+	@echo "  views        LEF and Liberty (slow, typ, fast) of the routed level for the level above"
+	@echo "  signoff      full sign-off of the routed level; signoff-timing: slack and electrical only"
 
 %-synth: $(BUILD)/%/1_synth.stamp ;
 %-floorplan: $(BUILD)/%/2_floorplan.stamp ;
@@ -70,6 +79,27 @@ help:
 %-place: $(BUILD)/%/5_place.stamp ;
 %-repair: $(BUILD)/%/6_repair.stamp ;
 %-dplace: $(BUILD)/%/7_dplace.stamp ;
+%-cts: $(BUILD)/%/8_cts.stamp ;
+%-groute: $(BUILD)/%/9_groute.stamp ;
+%-route: $(BUILD)/%/10_route.stamp ;
+%-final: $(BUILD)/%/11_final.stamp ;
+
+# GDS: the final DEF with the kit's layouts of the cells and SRAMs, streamed
+# by KLayout with the platform's layer map
+PYTHON_EXE ?= /opt/eda/bin/python3
+GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+%-gds: $(BUILD)/%/final.gds ;
+$(BUILD)/%/final.gds: $(BUILD)/%/11_final.stamp flow/common/gds.py
+	GDS_DEF=$(BUILD)/$*/final.def GDS_OUT=$@ GDS_TECH=$(PLATFORM_DIR)/sg13g2.lyt \
+	  GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(GDS_LEFS_$*)" GDS_CELLS="$(GDS_CELLS) $(GDS_CELLS_$*)" \
+	  $(PYTHON_EXE) flow/common/gds.py > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$*/logs/gds.log
+
+# sign-off of a routed level, in full or of its timing alone
+%-signoff: $(BUILD)/%/final.gds
+	signoff run signoff/$*.toml --out $(BUILD)/signoff_$*
+%-signoff-timing: $(BUILD)/%/11_final.stamp
+	signoff run signoff/$*.toml --only slack,electrical --out $(BUILD)/signoff_$*_timing
 
 # CI: the flow through global placement, its checks, the equivalence of
 # that netlist with the RTL, and the early sign-off of that layout
