@@ -185,9 +185,10 @@ if {$level eq "bungay_ed"} {
   set problems {}
   if {[llength $lanes] != 4} { lappend problems "[llength $lanes] lanes" }
   set widths {}
+  set lane_bottom [expr {[$core yMin] + round($port_band_rows * $row_height * $dbu)}]
   for {set index 0} {$index < [llength $lanes]} {incr index} {
     set box [[lindex $lanes $index] getBBox]
-    if {[$box yMin] != [$core yMin]} { lappend problems "u_lane$index not on the core's south edge" }
+    if {[$box yMin] != $lane_bottom} { lappend problems "u_lane$index not on the port band at the core's south edge" }
     if {$index > 0} {
       set west [[lindex $lanes [expr {$index - 1}]] getBBox]
       set width [um [expr {[$box xMin] - [$west xMax]}]]

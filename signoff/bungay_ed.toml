@@ -34,6 +34,71 @@ lef = "build/ed_lane/views/ed_lane.lef"
 gds = "build/ed_lane/final.gds"
 lib = { slow = "build/ed_lane/views/ed_lane_slow.lib", typical = "build/ed_lane/views/ed_lane_typ.lib", fast = "build/ed_lane/views/ed_lane_fast.lib" }
 
+# Ports that the specification's budgets leave to the implementation: the drivers of
+# clocks, resets and test pins, the scan and BIST ports at a quarter of the period (10
+# ns in shift), and the functional ports in shift with their functional budgets.
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "mbist_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "mbist_*"
+output_pct = [0.0, 25.0]
+load_ff = 10
+
+[[timing.port]]
+name = "lane*"
+modes = ["shift"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 5.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "trigger*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# the grid's feeds: six TopMetal2 taps a rail on the ring, three on each long edge, as
+# the power stage places them (pdn: tap lines of its log)
+[power]
+sources.VDD = [["TopMetal2", 568.48, 16.58], ["TopMetal2", 1705.44, 16.58], ["TopMetal2", 2842.40, 16.58],
+               ["TopMetal2", 568.48, 1518.10], ["TopMetal2", 1705.44, 1518.10], ["TopMetal2", 2842.40, 1518.10]]
+sources.VSS = [["TopMetal2", 568.48, 32.58], ["TopMetal2", 1705.44, 32.58], ["TopMetal2", 2842.40, 32.58],
+               ["TopMetal2", 568.48, 1502.10], ["TopMetal2", 1705.44, 1502.10], ["TopMetal2", 2842.40, 1502.10]]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
