@@ -565,44 +565,49 @@ Top
 
    * - Size
      - Derivation
-   * - channels 28 um
-     - between lanes, within the limit of 30 um
-   * - die margin 39 um
+   * - channels 27.84 um
+     - 28 um on the site grid (58 sites), within the limit of 30 um
+   * - die margins 39.36 um (east, west), 41.58 um (north, south)
      - TopMetal1 and TopMetal2 rings 10 um wide and 5 um apart, 4 um from
-       the core (29 um), and 10 um for pins
-   * - core width 3,332.64 um
-     - 4 x 812.16 + 3 x 28
-   * - die width 3,410.64 um
-     - 3,332.64 + 2 x 39
-   * - log bank footprint 812.16 x 205.34 um
-     - 191.34 um with a 14 um halo on the south (pin) side, flush with the
-       core's north edge
-   * - strip height from 54% 224.8 um
-     - (187,000 x 1.2 / 0.54 + 2 x 812.16 x 205.34) / 3,332.64
-   * - strip height from the bank 245.7 um
-     - 205.34 + 10 rows (37.8 um) for the bank's write and read path, that
-       lane's clock gate and bus master, rounded up to 65 rows
-   * - strip height used 245.7 um
-     - the bank sets it
-   * - top utilization 46.2%
-     - 224,400 / (3,332.64 x 245.7 - 2 x 812.16 x 205.34) = 224,400 /
-       485,290, below 54% because the bank's height sets the strip
-   * - die height 1,465.2 um
-     - 39 + 1,136.52 + 5 (hard halo above the lanes) + 245.7 + 39
-   * - outline 3,410.6 x 1,465.2 um, 2.33:1
+       the core (29 um), and 10 um for pins, 39 um on the site and row grids
+   * - core width 3,332.16 um
+     - 4 x 812.16 + 3 x 27.84
+   * - die width 3,410.88 um
+     - 3,332.16 + 2 x 39.36
+   * - log bank footprint 812.48 x 205.34 um
+     - (784.48 + 2 x 14) x (191.34 + 14), a 14 um halo on the sides and the
+       south (pin) side, flush with the core's north edge
+   * - strip height from 54%, 224.85 um
+     - (224,400 / 0.54 + 2 x 812.48 x 205.34) / 3,332.16
+   * - strip height from the bank, 245.70 um
+     - 191.34 + 14 + 10 rows (37.8 um) for the bank's write and read path,
+       that lane's clock gate and bus master, 243.14 um rounded up to 65 rows
+   * - strip height used, 245.70 um
+     - the larger of the two
+   * - top utilization 46.3%
+     - 224,400 / (3,332.16 x 245.70 - 2 x 812.48 x 205.34) = 224,400 /
+       485,040, below 54% because the bank's height sets the strip
+   * - lane row 1,152.90 um
+     - 3 rows (11.34 um) for the top's front-end port buffers under the
+       lanes, the lane's 1,136.52 um and a 5 um hard halo above it, rounded
+       up to 305 rows
+   * - die height 1,481.76 um
+     - 41.58 + 1,152.90 + 245.70 + 41.58
+   * - outline 3,410.9 x 1,481.8 um, 2.30:1
      - the lane's width and 50% set it. Reaching 2.5:1 would need lanes
-       1,036 um high at about 58% lane utilization.
+       about 1,020 um high at about 62% lane utilization.
 
-The first layouts changed two of these figures. The lane placed in run r02
-is 812.16 x 1,151.64 um, with 266,459 um\ :sup:`2` of cells at 45.1% of its
-rows before the clock tree. The top's synthesized cells, with every flop at
-its scan size and 20% for the tree and repair, came to 336,353 um\ :sup:`2`
-in the run recorded as the top placed on a stand-in lane, against the
+The first layouts changed two of these figures. The lane placed in run r04
+is 812.16 x 1,148 um, with 267,383 um\ :sup:`2` of cells at 45.5% of its rows
+before the clock tree. The top's synthesized cells, with every flop at its
+scan size and 20% for the tree and repair, came to 336,353 um\ :sup:`2` in the
+run recorded as the top placed on a stand-in lane, against the
 224,400 um\ :sup:`2` planned. The strip then follows from 54% rather than from
-the log bank, (336,353 / 0.54 + 2 x 812.16 x 205.34) / 3,332.16 = 287.0 um,
-rounded up to 76 rows (287.28 um). The die is 3,410.88 x 1,496.88 um
-(2.28:1), and the top's utilization after detailed placement is 51.5%. These
-figures are estimates until the lane's own views replace the stand-in.
+the log bank, (336,353 / 0.54 + 2 x 812.48 x 205.34) / 3,332.16 = 287.06 um,
+rounded up to 76 rows (287.28 um). That run's die was 3,410.88 x 1,496.88 um
+(2.28:1) before the band of port-buffer rows was added, and the top's
+utilization after detailed placement was 51.5%. These figures are estimates
+until the lane's own views replace the stand-in.
 
 The log banks sit in the north-west and north-east corners, above lanes 0
 and 3, with their pins facing south and a band of rows under each for that
@@ -655,7 +660,8 @@ The 58 signals over bank O and the 67 front-end signals over bank E
 (``rx_data``, ``rx_valid``, ``sync``, ``slip``) leave more than half of the
 about 140 tracks free. The global router's TopMetal1 capacity over the banks
 is reduced to every other track, so that a shortage shows at global route and
-not first in detailed routing.
+not first in detailed routing. The lane's global route in run r04 used 42% of
+that reduced capacity.
 
 Power grid and IR
 -----------------
