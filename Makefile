@@ -49,7 +49,7 @@ before_11_final := 10_route
 # once it exists, and its layout stages read the lane's views.
 SYNTH_BLACKBOXES_bungay_ed := ed_lane
 SYNTH_LIBS_bungay_ed = $(wildcard $(BUILD)/ed_lane/views/ed_lane_slow.lib)
-LAYOUT_INPUTS_bungay_ed = $(wildcard $(BUILD)/ed_lane/views/ed_lane.lef $(BUILD)/ed_lane/views/ed_lane_slow.lib)
+LAYOUT_INPUTS_bungay_ed = $(wildcard $(BUILD)/ed_lane/views/ed_lane.lef $(BUILD)/ed_lane/views/ed_lane_slow.lib $(BUILD)/ed_lane/views/ed_lane_fast.lib)
 
 include tools/tools.mk
 
