@@ -51,6 +51,10 @@ SYNTH_BLACKBOXES_bungay_ed := ed_lane
 SYNTH_LIBS_bungay_ed = $(wildcard $(BUILD)/ed_lane/views/ed_lane_slow.lib)
 LAYOUT_INPUTS_bungay_ed = $(wildcard $(BUILD)/ed_lane/views/ed_lane.lef $(BUILD)/ed_lane/views/ed_lane_slow.lib $(BUILD)/ed_lane/views/ed_lane_fast.lib)
 
+# The top's GDS takes the routed lane's layout for each lane instance.
+GDS_LEFS_bungay_ed = $(BUILD)/ed_lane/views/ed_lane.lef
+GDS_CELLS_bungay_ed = $(BUILD)/ed_lane/final.gds
+
 include tools/tools.mk
 
 # LEVEL-STAGE targets come from pattern rules, which make does not apply to
