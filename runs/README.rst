@@ -5,8 +5,11 @@ One line for each run of the lane or the top that reached a stage worth
 keeping. Timing is at slow_1p08V_125C with 5% OCV and 3% setup uncertainty.
 Before the clock tree the clocks are ideal. Overflow is that of the global
 router, and DRC counts the router's markers. Area is the standard-cell area
-that the stage reports. A record beside this file explains each run that
-decided something.
+that the stage reports. From the clock tree on, hold is the worst of the
+slow and fast corners, and the routed row gives sign-off's figures on
+extracted wires. A record beside this file explains each run that decided
+something. ``signoff.csv`` holds the figures of the last sign-off run,
+written by its ``--record`` option.
 
 ======  ================  ================  ========  ========  ======  ========  =====  ============
 Run     Design            Stage reached     WNS (ns)  TNS (ns)  Hold    Overflow  DRC    Area (um2)
@@ -16,4 +19,7 @@ r01     lane, N = 8       synthesis         0.09 est  n/a       n/a     n/a     
 r02     lane              detailed place    0.00      0.00      -0.705  0         n/a    266,459
 r03     lane              global place, CI  0.00      0.00      n/a     n/a       n/a    263,979
 r04     lane              detailed place    0.00      0.00      -0.58   1         n/a    267,383
+r05     lane              clock tree        0.00      0.00      +0.10   n/a       n/a    277,924
+r05     lane              global route      0.00      0.00      +0.10   0         n/a    278,429
+r05     lane              routed, sign-off  0.00      0.00      +0.04   0         0      278,489
 ======  ================  ================  ========  ========  ======  ========  =====  ============

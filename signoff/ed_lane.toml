@@ -61,3 +61,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan, and the chains are stitched after the first placement"
+
+# The lane register bus carries byte addresses of 32-bit registers, and the
+# specification ignores the two lowest address bits.
+[[allow]]
+what = "unread_input"
+names = ["lreg_addr[0]", "lreg_addr[1]"]
+reason = "byte address of 32-bit registers; bits 1:0 are ignored by the specification"
