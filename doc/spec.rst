@@ -597,17 +597,16 @@ Top
      - the lane's width and 50% set it. Reaching 2.5:1 would need lanes
        about 1,020 um high at about 62% lane utilization.
 
-The first layouts changed two of these figures. The lane placed in run r04
-is 812.16 x 1,148 um, with 267,383 um\ :sup:`2` of cells at 45.5% of its rows
-before the clock tree. The top's synthesized cells, with every flop at its
-scan size and 20% for the tree and repair, came to 336,353 um\ :sup:`2` in the
-run recorded as the top placed on a stand-in lane, against the
+The first layouts changed two of these figures. The lane routed in run r05
+keeps its outline of 812.16 x 1,148 um from run r04, with 278,489 um\ :sup:`2`
+of cells after the clock tree and repair, 47.4% of its rows. The top's
+synthesized cells, with every flop at its scan size and 20% for the tree and
+repair, came to 335,717 um\ :sup:`2` in run r05 of the top, against the
 224,400 um\ :sup:`2` planned. The strip then follows from 54% rather than from
-the log bank, (336,353 / 0.54 + 2 x 812.48 x 205.34) / 3,332.16 = 287.06 um,
-rounded up to 76 rows (287.28 um). That run's die was 3,410.88 x 1,496.88 um
-(2.28:1) before the band of port-buffer rows was added, and the top's
-utilization after detailed placement was 51.5%. These figures are estimates
-until the lane's own views replace the stand-in.
+the log bank, (335,717 / 0.54 + 2 x 812.48 x 205.34) / 3,332.16 = 286.7 um,
+rounded up to 76 rows (287.28 um). That run's die is 3,410 x 1,535 um
+(2.22:1), and the floorplan check counts 51.2% top utilization after detailed
+placement.
 
 The log banks sit in the north-west and north-east corners, above lanes 0
 and 3, with their pins facing south and a band of rows under each for that
@@ -660,7 +659,7 @@ The 58 signals over bank O and the 67 front-end signals over bank E
 (``rx_data``, ``rx_valid``, ``sync``, ``slip``) leave more than half of the
 about 140 tracks free. The global router's TopMetal1 capacity over the banks
 is reduced to every other track, so that a shortage shows at global route and
-not first in detailed routing. The lane's global route in run r04 used 42% of
+not first in detailed routing. The lane's global route in run r05 used 34% of
 that reduced capacity.
 
 Power grid and IR
