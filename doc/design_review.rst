@@ -26,22 +26,24 @@ First review
        1.12 reads a cycle.
      - serious
      - A head register holds word 0, so a pass reads words 1 to W-1 only.
-     - (run pending) one-lane compare at L = 512, 513, 1,000, 65,535 and
-       65,536, failing above 1.0 read per compared word
+     - run ``compare_lengths``, reads per compared word from L_READS and
+       L_CYCLES at L = 512, 513, 577, 1,000, 1,024, 2,047, 65,535 and 65,536,
+       failing above one
    * - R2, wrong word for odd w
      - L = 1,024, p = 64. Bank E holds word 2 and bank O word 1, and a
        rotation by p mod 64 gives word 2 where word 1 is expected.
      - serious
      - Rotate {O, E} by p mod 128 in seven stages.
-     - (run pending) error-free compare at several lengths, zero errors
+     - run ``compare_lengths``, error-free streams at the same lengths with
+       zero errors counted and none logged
    * - R3, access to a disabled lane hangs the port
      - After reset all lane clocks are stopped, and a read of lane 1 never
        gets ``lreg_ack``, so the host cannot send the enabling write.
      - serious
      - The lane bus master on the ungated clock completes the transfer itself
        (read 0, write dropped, sticky bit).
-     - (run pending) reads and writes of every disabled lane and a load that
-       includes one, each followed by a normal access
+     - run ``disable``, reads and writes of every disabled lane and a load
+       that includes one, each followed by a normal access
    * - R4, disabling freezes a lane
      - Lane 2 locked at a bit error ratio of 1e-3 loses its clock at once,
        leaving ``event_valid`` and ``A_MEN`` high. The log fills with copies
@@ -49,8 +51,9 @@ First review
      - serious
      - ``enable`` and ``disabled`` make disabling a handshake. Events from a
        gated lane are masked and re-enabling starts from idle.
-     - (run pending) disable a locked lane in mid-traffic and at a bank read,
-       check every output and ``A_MEN``, re-enable and check exact counts
+     - run ``disable``, a locked lane disabled twice in mid-traffic, its
+       outputs and the lane's bank-enable assertion checked, then re-enabled
+       with exact counts after relock
    * - R5, BIST entry breaks the ``A_BIST_EN`` rule
      - Lane 0 reads a bank every cycle when ``mbist_en`` rises, so
        ``A_BIST_EN`` changes with ``A_MEN`` high, and the lane stays locked on
@@ -59,16 +62,16 @@ First review
      - ``mbist_en`` is synchronized, every lane is disabled through the
        handshake, patterns are invalidated, and ``A_BIST_EN`` changes only
        between idle cycles, with a wrapper assertion.
-     - (run pending) BIST entered with lanes locked and the log writing, then
-       a check that no lane runs before a new load. The same BIST run on the
-       final netlist.
+     - run ``mbist``, entered with every lane locked and the log writing,
+       then a check that no lane runs before a new load. The same run on the final netlist is a hand-off
+       item.
    * - R6, full search too slow for N other than 8 or 16
      - N = 24 fits a group in the pair only when p mod 64 is at most 41, so
        65,536 offsets take 3,072 cycles against 2,731.
      - serious
      - ``MATCH_UNITS`` is 8 or 16, chosen after the first synthesis.
-     - (run pending) hunt over a 65,536-bit pattern whose only match is at
-       its last offset, asserting 65,536/N sweep cycles
+     - run ``search``, a 65,536-bit pattern whose only match is at its last
+       offset, locking one sweep of 65,536/N cycles later than at offset 0
    * - R7, north interface does not fit over bank O
      - TopMetal1 can use every other track, about 140 signals over the bank,
        and the 130 northward signals first planned plus clock, reset and scan filled
@@ -77,8 +80,10 @@ First review
      - Counters are captured in the lane and copied over the lane register
        bus, which runs in the side gaps. The router's TopMetal1 capacity
        matches the usable tracks.
-     - the lane's global route with zero overflow over the banks and its
-       detailed route without violations there
+     - run r05 of the lane, global route without overflow (TopMetal1 at 34%
+       of the reduced capacity) and detailed route without violations, and
+       run ``log``, which checks the snapshot bank against the lanes' capture
+       registers
    * - R8, no room under the log banks
      - With the banks over lanes 1 and 2 in a 232 um strip, about 13 um of
        rows remain under each bank where 42 um are needed, and 54% top
@@ -87,7 +92,8 @@ First review
      - The log banks move to the corners with a band of rows under each.
        Channels and margins are excluded, and the strip height is derived
        from 54% with the bank as its lower bound.
-     - the floorplan check in CI and the top's global route
+     - the floorplan check in CI, and the top's placement and global route
+       in run r05 of the top
    * - R9, one event port for two events
      - Threshold 10 errors in 100 words, and word k brings 12. The
        errored-word and loss-of-lock events fall in one cycle and one is lost
@@ -95,7 +101,8 @@ First review
      - minor
      - A loss of lock travels in the event of the errored word that caused
        it (code 2).
-     - (run pending) loss of lock checked against the model entry by entry
+     - run ``log``, losses of lock at a window boundary and on a 12-error
+       word, checked against the model entry by entry
 
 Two risks were noted without a fault shown: the front-end output path, which
 has 2.68 ns including the lane's clock latency against the top's mean, and the
@@ -125,13 +132,16 @@ states.
      - After a failed verify the same held word resumes at the failed offset
        plus one with lower offsets of the group masked. The sweep moves on by
        N only when the group has no untried hit.
-     - (run pending) that pattern and offset, lock expected
+     - run ``search``, a fixed 512-bit pattern with a false hit at offset 81
+       in the group of the true offset 86, locked within one sweep and
+       without a slip
    * - Disable just after a snapshot
      - The host takes a snapshot and at once disables a lane whose counts
        have not yet been copied, so they read as zeros.
      - The snapshot command is acknowledged only when every enabled lane's
        counters are in the snapshot bank, and a BIST start waits for the copy.
-     - (run pending) snapshot then disable in the next transfer, exact counts
+     - run ``disable``, a snapshot followed at once by disabling a lane,
+       with exact counts
    * - Register-port reset during a transfer
      - ``rst_reg_n`` cuts a write that the core has already seen. The next
        request changes the held address while the core is writing, so a wrong
@@ -139,28 +149,30 @@ states.
      - The holding registers have no reset, and after the reset no request is
        taken until a synchronized busy flag shows that the core has finished
        the old transfer.
-     - (run pending) ``rst_reg_n`` in each cycle of a transfer, followed by
-       an access in the first cycle after it
+     - runs ``reset_reg`` and ``reset_both``, the reset in each of 48
+       positions of a transfer, followed by an access in the first cycle
+       after it
    * - Memory BIST overwrites the log
      - BIST writes both log banks while their entries stay valid, and the
        host goes on reading march data as events.
      - Host log reads are finished and held, both banks' counts and ownership
        are reset, and the discarded entries are added to the lost-event
        counts before ``A_BIST_EN`` rises.
-     - (run pending) BIST during log reads, with conservation of events
+     - run ``mbist``, both banks full and events lost, then BIST while the
+       host reads, with LOG_LOST checked against the unread events
    * - Bit slip takes effect late
      - The front end applies a slip after the next search word is held, so
        every verify of that word fails.
      - A slip is issued only after a sweep with no lock. Words are discarded
        for the slip wait, the front end's specified maximum response time,
        before the next search word is held.
-     - (run pending) slip applied at the end of the allowed wait, lock
-       expected
+     - run ``search``, a slip applied 36 cycles late within a wait of 40,
+       then lock
    * - Timestamp field too narrow
      - An event entry has 36 timestamp bits, which wrap every 573 s, so
        events further apart cannot be ordered in time.
      - A time entry with the full 48-bit timestamp starts each bank and is
        written before any event whose upper bits differ from the last logged
        in that bank.
-     - (run pending) timestamp preset near a 2\ :sup:`36` boundary, log
-       checked entry by entry
+     - run ``log``, the timestamp set just below a 2\ :sup:`36` boundary
+       through TIME_LO and TIME_HI, with time entries checked across it

@@ -839,15 +839,39 @@ of time. The runs and what each covers are listed below.
 
    * - Run
      - Covers
-   * - (run names to be entered from the testbench)
-     - full load (the power activity), sustained compare of all four lanes
-       printing ``FIGURE compared_bits_per_cycle`` (256 at full rate),
-       all-disabled and one-lane power workloads, bank reads per cycle at
-       L = 512, 513, 1,000, 65,535 and 65,536, the design review's cases and
-       the second review's rules, each reset alone and together at its
-       minimum length, in mid-traffic, from a random start and in each cycle
-       of a transfer between clocks, and an access in the first cycle after
-       each reset
+   * - ``workload``
+     - full load, every lane hunting random data and slipping after each
+       sweep while the host reads the log, for the power activity
+   * - ``throughput``
+     - sustained compare of all four lanes without gaps, printing
+       ``FIGURE compared_bits_per_cycle`` (256 at full rate) from two
+       snapshots
+   * - ``power_all_disabled``, ``power_one_lane``
+     - the workloads for the two power ratios
+   * - ``compare_lengths``
+     - pattern reads per compared word and error-free compare at eight
+       lengths from 512 to 65,536 (R1, R2)
+   * - ``disable``
+     - accesses to disabled lanes, a load that includes one, disabling
+       locked lanes, and a disable just after a snapshot (R3, R4, second
+       review case 2)
+   * - ``log``
+     - loss of lock in the errored word's event, the snapshot bank against
+       the lanes' capture registers, full-bank swaps and time entries across
+       a 2\ :sup:`36` boundary (R7, R9, case 6)
+   * - ``search``
+     - the full sweep of a 65,536-bit pattern, a false hit in the group of
+       the true offset, and a late slip (R6, cases 1 and 5)
+   * - ``mbist``
+     - BIST entered during traffic and during log reads, with the log's
+       discard count (R5, case 4)
+   * - ``reset_core``, ``reset_reg``, ``reset_both``
+     - each reset alone and both together at their minimum lengths, in
+       mid-traffic, in 48 positions of a register transfer, each followed by
+       an access in the first cycle after it (case 3)
+
+Every run starts with both resets at their minimum length from the state in
+which the simulator starts.
 
 Other checks
 ~~~~~~~~~~~~
