@@ -159,10 +159,32 @@ Hand-off views
    * - SDC
      - the constraints for the func, mbist and shift modes
 
-``make handoff`` builds them from the routed databases into
-``build/handoff/``, and ``make signoff`` rebuilds every level from a clean
-checkout first. Figures in the hand-off reports that rest on the SRAM's
-abstract or typical-only views are marked as estimates.
+Each level is built by its own make targets, the lane first, since the top
+reads the lane's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Target
+     - Writes
+   * - ``make ed_lane-final``, ``make bungay_ed-final``
+     - ``build/LEVEL/final.def``, ``final.odb``, the netlist ``final.v``
+       without fill and the parasitics ``final.spef``
+   * - ``make ed_lane-gds``, ``make bungay_ed-gds``
+     - ``build/LEVEL/final.gds``, the top with the lane's layout in its four
+       places
+   * - ``make ed_lane-views``, ``make bungay_ed-views``
+     - ``build/LEVEL/views/LEVEL.lef`` and ``LEVEL_slow.lib``,
+       ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+   * - ``make LEVEL-signoff``
+     - the sign-off run, which writes its own final netlist and parasitics at
+       each corner under ``build/signoff_LEVEL``
+
+The constraints are ``sdc/bungay_ed.sdc`` and ``sdc/ed_lane.sdc``, one file a
+level with the mode chosen by a variable. No single target yet gathers the
+views into one hand-off folder. Figures in the hand-off reports that rest on
+the SRAM's abstract or typical-only views are marked as estimates.
 
 The block's power pins are its six TopMetal2 taps per rail, three on the
 north edge and three on the south edge, at one sixth, one half and five
