@@ -796,7 +796,8 @@ cycle at the next edge, so an increment made at that edge is not included.
 A lane bus read sampled at the same edge returns the capture register's old
 value. The capture registers change only on ``snapshot`` and at reset.
 L_CONTROL[2] clears the counters but not the capture registers, and a
-snapshot in the same cycle captures the values before the clear.
+snapshot in the same cycle captures the values before the clear. A word whose
+increment falls on the edge of a clear is not counted.
 
 Events
 ~~~~~~
