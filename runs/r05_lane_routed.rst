@@ -58,16 +58,22 @@ cell and SRAM layouts; pins land on the kit's pin datatype.
 Sign-off
 --------
 
-The committed checkout cannot run sign-off yet, because the lane's design
-description does not exist. The figures below are from a full run on a
-copy of the checkout with a draft of that description, which named the
-lane's RTL files, clock and reset but no bench. The draft was not
-committed. Passed: size, placement, macros, grid, antenna, routing,
-parasitics, corners, slack, clocks, electrical, sdc, constrained,
-exceptions, crossings, equiv, rtl, lvs and drc (main and extra rules,
-501 s), and structure once the two unread address bits were listed.
-Failed for want of the bench: bench, gatesim, coverage, mutants, power
-and ir. These stand in ``signoff/pending``.
+``signoff run signoff/ed_lane.toml`` ran in full on this layout, with the
+lane's design description that names the top's bench (the lane tested at
+``dut.u_lane0``). It took 8.5 minutes, most of it the DRC deck (main and
+extra rules, 498 s). 22 checks passed, among them slack, clocks, electrical, sdc,
+constrained, crossings, equiv, rtl, structure, placement, macros, grid,
+antenna, routing, lvs, drc and record. Structure passed once the two
+unread address bits were listed under ``[[allow]]``.
+
+Open: bench, gatesim, coverage, mutants, power and ir. Every run of the
+bench fails on the RTL itself, before the layout is involved::
+
+  fail run/test=workload,seed=1: BENCH FAIL run workload: 686 errors, after:
+    ERROR 158.0 ns: register port: reg_ack without a request
+
+Power and IR drop need that workload on the final netlist, so the lane
+has no power or drop figure yet. These stand in ``signoff/pending``.
 
 =================================  ============  =====================
 Figure                             r04 placed    r05 sign-off
@@ -93,9 +99,9 @@ is bank E's A_DIN[19] at the fast corner (+0.043 ns), and the slow corner's
 is the same pin (+0.26 ns). Mode mbist gives the same figures as func, and
 shift has +25.5 ns of setup.
 
-Not checked here: the bench, gate simulation, coverage, mutants, power and
-IR drop, which need the bench; metal density, which the configuration
-does not ask for; and flat timing with the top.
+Not checked here: power and IR drop, which wait for a passing workload;
+metal density, which the configuration does not ask for; and flat timing
+with the top.
 
 .. image:: r05_lane_routed.png
    :width: 400
