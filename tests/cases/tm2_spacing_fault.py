@@ -1,0 +1,34 @@
+"""Writes a small GDS for scripts/check_tm2_spacing.py that must fail with one
+marker: a 2 um line runs 3 um beside a 10 um strap for 120 um. Beside it, a
+line 6 um from another strap, two narrow lines 2 um apart, and a line 3 um
+from a strap over only 40 um must pass.
+
+usage: tm2_spacing_fault.py OUT.gds
+"""
+import sys
+
+import klayout.db as db
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("tm2_fault")
+metal = layout.layer(134, 0)
+
+
+def box(x0, y0, x1, y1):
+    top.shapes(metal).insert(db.DBox(x0, y0, x1, y1))
+
+
+# the fault
+box(0, 0, 200, 10)
+box(40, 13, 160, 15)
+
+# spaced far enough, narrow only, or too short a run
+box(0, 100, 200, 110)
+box(40, 116, 160, 118)
+box(300, 0, 500, 2)
+box(300, 4, 500, 6)
+box(0, 200, 200, 210)
+box(80, 213, 120, 215)
+
+layout.write(sys.argv[1])
