@@ -73,6 +73,7 @@ help:
 	@echo "  floorplan-check  floorplan and scan targets of the placed level"
 	@echo "  cts groute route final   clock tree, global and detailed routing, fill and final database"
 	@echo "  gds          GDS of the final database"
+	@echo "  tm2-check    TopMetal2 wide-line spacing (TM2.bR) on the GDS"
 	@echo "  views        LEF and Liberty (slow, typ, fast) of the routed level for the level above"
 	@echo "  signoff      full sign-off of the routed level; signoff-timing: slack and electrical only"
 
@@ -98,6 +99,11 @@ $(BUILD)/%/final.gds: $(BUILD)/%/11_final.stamp flow/common/gds.py
 	  GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(GDS_LEFS_$*)" GDS_CELLS="$(GDS_CELLS) $(GDS_CELLS_$*)" \
 	  $(PYTHON_EXE) flow/common/gds.py > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$*/logs/gds.log
+
+# the kit's TM2.bR on the GDS: TopMetal2 lines over 5 um wide keep 5 um from
+# parallel neighbours over 50 um, supply lines included
+%-tm2-check: $(BUILD)/%/final.gds
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $< $*
 
 # sign-off of a routed level, in full or of its timing alone
 %-signoff: $(BUILD)/%/final.gds
