@@ -83,14 +83,21 @@ $(BUILD)/%/views.stamp: $(BUILD)/%/11_final.stamp FORCE
 # equivalence of the placed netlist (scan held off) with the RTL; eqcheck
 # refuses links in its paths and inputs in its own folder
 EQ_DIR = $(realpath $(BUILD))/$(1)/equivalence
+# A level's clocks (EQ_CLOCKS_LEVEL, else clk). With several, glitches on clocks
+# and resets are not looked for (control_rule off), and black boxes of the
+# synthesis (the top's lanes) are compared at their pins.
+eq_clocks = $(or $(EQ_CLOCKS_$(1)),clk)
 %-equivalence: $(BUILD)/%/5_place.stamp
 	rm -rf $(call EQ_DIR,$*) && mkdir -p $(call EQ_DIR,$*)/in
-	$(GATESYN) ref --top $* $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	$(GATESYN) ref --top $* $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach box,$(SYNTH_BLACKBOXES_$*),--blackbox $(box)) \
+	  --remove-port scan_out \
 	  --findings $(call EQ_DIR,$*)/in/ref.findings -o $(call EQ_DIR,$*)/in/ref.v $(call rtl_files,$*) \
 	  > $(call EQ_DIR,$*)/ref.log 2>&1 || { tail -20 $(call EQ_DIR,$*)/ref.log; exit 1; }
 	python3 flow/common/drop_ports.py scan_out < $(BUILD)/$*/5_place.v > $(call EQ_DIR,$*)/in/net.v
 	cp -r $(BUILD)/$*/1_synth_stages $(call EQ_DIR,$*)/in/stages
-	sed -e 's|@TOP@|$*|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml > $(call EQ_DIR,$*)/job.yaml
+	sed -e 's|@TOP@|$*|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' \
+	  -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(call eq_clocks,$*),'$(clock)'))|" \
+	  -e 's|@CONTROL_RULE@|$(if $(word 2,$(call eq_clocks,$*)),off,on)|' tools/eqcheck.yaml > $(call EQ_DIR,$*)/job.yaml
 	cd $(call EQ_DIR,$*) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -30 eqcheck.log; exit 1; }
 	@tail -5 $(call EQ_DIR,$*)/eqcheck.log
