@@ -48,6 +48,7 @@ before_11_final := 10_route
 # The top synthesizes the lane as a black box, timed by the lane's slow view
 # once it exists, and its layout stages read the lane's views.
 SYNTH_BLACKBOXES_bungay_ed := ed_lane
+EQ_CLOCKS_bungay_ed := clk_core clk_reg
 SYNTH_LIBS_bungay_ed = $(wildcard $(BUILD)/ed_lane/views/ed_lane_slow.lib)
 LAYOUT_INPUTS_bungay_ed = $(wildcard $(BUILD)/ed_lane/views/ed_lane.lef $(BUILD)/ed_lane/views/ed_lane_slow.lib $(BUILD)/ed_lane/views/ed_lane_fast.lib)
 
