@@ -55,15 +55,23 @@ iteration. The database, the DEF and the netlists were written before
 extraction. The GDS is the final DEF streamed by KLayout with the kit's
 cell and SRAM layouts; pins land on the kit's pin datatype.
 
+The route and final stages fail on any router marker, antenna violation
+or wiring fault, after writing their checkpoint. On a trial route cut off
+after its first iteration, with one net's wires removed, the check
+reported "1 router markers, 29 antenna violations, 2 wiring faults". The
+stream fails on a placed cell that has no layout: without the SRAM's GDS
+it stopped with "cells without a layout: RM_IHPSG13_1P_512x64_c2_bm_bist".
+
 Sign-off
 --------
 
 ``signoff run signoff/ed_lane.toml`` ran in full on this layout, with the
 lane's design description that names the top's bench (the lane tested at
 ``dut.u_lane0``). It took 8.5 minutes, most of it the DRC deck (main and
-extra rules, 498 s). 22 checks passed, among them slack, clocks, electrical, sdc,
-constrained, crossings, equiv, rtl, structure, placement, macros, grid,
-antenna, routing, lvs, drc and record. Structure passed once the two
+extra rules, 498 s). The verdict is SIGNOFF OPEN: 23 checks passed, among
+them lock, design, slack, clocks, electrical, sdc, constrained, crossings,
+equiv, rtl, structure, placement, macros, grid, antenna, routing, lvs, drc
+and record. Structure passed once the two
 unread address bits were listed under ``[[allow]]``.
 
 Open: bench, gatesim, coverage, mutants, power and ir. Every run of the
