@@ -58,6 +58,9 @@ GDS_CELLS_bungay_ed = $(BUILD)/ed_lane/final.gds
 
 include tools/tools.mk
 
+# rules of the project's own checks, one fragment each
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard checks/*.mk)
+
 # LEVEL-STAGE targets come from pattern rules, which make does not apply to
 # phony targets, so only these are declared
 .PHONY: FORCE help
