@@ -17,9 +17,9 @@ NETLISTS := $(LANE_NETLIST) $(TOP_NETLIST)
 FAULTS_DIR := $(CHECKS_DIR)/faults
 
 .PHONY: sim-checks sim-scan sim-scan-lane sim-scan-top sim-scan-faults
-.PHONY: sim-reset sim-reset-rtl sim-reset-netlist sim-reset-faults sim-mbist sim-mbist-faults
+.PHONY: sim-reset sim-reset-rtl sim-reset-netlist sim-reset-faults sim-mbist sim-mbist-banks sim-mbist-faults
 
-sim-checks: sim-scan sim-reset sim-mbist
+sim-checks: sim-scan sim-reset sim-mbist sim-mbist-banks
 	@echo "sim-checks: PASS"
 
 # $(1) run, $(2) sources, $(3) top, $(4) defines, $(5) files of plusargs,
@@ -74,12 +74,16 @@ sim-scan-faults: sim-scan-lane sim-scan-top
 # four-state simulation, on the RTL and on the final top with its lanes
 sim-reset: sim-reset-rtl sim-reset-netlist sim-reset-faults
 
+# each with the resets falling at 1 ns and with them low from time 0, which
+# gives no falling edge
 sim-reset-rtl:
 	$(call sim_pass,reset_rtl,$(MODELS) $(call rtl_files,bungay_ed) checks/reset_x_tb.sv,reset_x_tb,,,,RESET X PASS)
+	$(call sim_pass,reset_rtl_at_zero,$(MODELS) $(call rtl_files,bungay_ed) checks/reset_x_tb.sv,reset_x_tb,RESET_AT_ZERO,,,RESET X PASS)
 
 sim-reset-netlist: $(NETLISTS)
 	$(call netlist_identity,$(NETLISTS))
 	$(call sim_pass,reset_netlist,$(MODELS) $(NETLISTS) checks/reset_x_tb.sv,reset_x_tb,,,,RESET X PASS)
+	$(call sim_pass,reset_netlist_at_zero,$(MODELS) $(NETLISTS) checks/reset_x_tb.sv,reset_x_tb,RESET_AT_ZERO,,,RESET X PASS)
 
 # the reset of the BIST controller's mbist_fail register left out, in a copy
 # of the RTL and in a copy of the top's netlist
@@ -100,6 +104,13 @@ sim-mbist: $(NETLISTS)
 	$(call sim_pass,mbist_netlist,$(MODELS) $(NETLISTS) checks/mbist_netlist_tb.sv,mbist_netlist_tb,,,,MBIST PASS)
 	$(call sim_pass,mbist_netlist_stuck,$(STUCK_MODELS) $(NETLISTS) checks/mbist_netlist_tb.sv,mbist_netlist_tb,,,+sram_fault=u_lane2.u_bank_odd +expect_sram_fault=u_lane2.u_bank_odd,MBIST PASS)
 	@$(MAKE) --no-print-directory sim-mbist-faults
+
+# a stuck-at cell in each SRAM in turn, each reported in its own status bit
+SRAM_NAMES := $(foreach lane,0 1 2 3,u_lane$(lane).u_bank_even u_lane$(lane).u_bank_odd) u_log_bank0 u_log_bank1
+sim-mbist-banks: $(foreach bank,$(SRAM_NAMES),sim-mbist-stuck-$(bank))
+
+sim-mbist-stuck-%: $(NETLISTS)
+	$(call sim_pass,mbist_stuck_$*,$(STUCK_MODELS) $(NETLISTS) checks/mbist_netlist_tb.sv,mbist_netlist_tb,,,+sram_fault=$* +expect_sram_fault=$*,MBIST PASS)
 
 # a stuck-at cell in log bank 1 that the run does not expect must fail it
 sim-mbist-faults: $(NETLISTS)

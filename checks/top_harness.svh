@@ -18,8 +18,13 @@
 
   logic clk_core = 0;
   logic clk_reg = 0;
+`ifdef RESET_AT_ZERO
+  logic rst_core_n = 0;
+  logic rst_reg_n = 0;
+`else
   logic rst_core_n = 1'bx;
   logic rst_reg_n = 1'bx;
+`endif
   logic [63:0] lane0_rx_data = 'x;
   logic [63:0] lane1_rx_data = 'x;
   logic [63:0] lane2_rx_data = 'x;
@@ -66,12 +71,15 @@
     forever #(REG_PERIOD / 2) clk_reg = ~clk_reg;
   end
 
-  // both resets fall at 1 ns and rise after their minimum lengths
-  // (6 clk_core cycles, 4 clk_reg cycles)
+  // both resets fall at 1 ns, or are low from time 0 without a falling edge
+  // (RESET_AT_ZERO), and rise after their minimum lengths (6 clk_core
+  // cycles, 4 clk_reg cycles)
   task automatic reset_both();
+`ifndef RESET_AT_ZERO
     #1.0;
     rst_core_n = 0;
     rst_reg_n = 0;
+`endif
     fork
       #(6 * CORE_PERIOD) rst_core_n = 1;
       #(4 * REG_PERIOD) rst_reg_n = 1;
