@@ -61,6 +61,7 @@
       "model/ed_model_pkg.sv",
       "tb/ed_bench_pkg.sv",
       "tb/ed_scoreboard_pkg.sv",
+      "tb/ed_tests_pkg.sv",
       "tb/ed_frontend_bfm.sv",
       "tb/ed_register_bfm.sv",
       "tb/ed_trigger_monitor.sv",
