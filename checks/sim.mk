@@ -29,7 +29,8 @@ define sim_pass
 	@mkdir -p $(CHECKS_DIR) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1).f
 	@$(call simulate,$(CHECKS_DIR)/$(1).f,$(3),$(CHECKS_DIR)/$(1).log,$(4),$(5),$(6)) \
 	  || { tail -20 $(CHECKS_DIR)/$(1).log; echo "$(1): FAIL"; exit 1; }
-	@grep "$(7)" $(CHECKS_DIR)/$(1).log || { tail -20 $(CHECKS_DIR)/$(1).log; echo "$(1): no pass line"; exit 1; }
+	@grep -q "$(7)" $(CHECKS_DIR)/$(1).log || { tail -20 $(CHECKS_DIR)/$(1).log; echo "$(1): no pass line"; exit 1; }
+	@grep "$(7)" $(CHECKS_DIR)/$(1).log | sed 's/^/$(1): /'
 endef
 
 # a fault case that must fail: exit status not 0 and the bench's fail line
@@ -37,7 +38,8 @@ define sim_fault
 	@mkdir -p $(CHECKS_DIR) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1).f
 	@if $(call simulate,$(CHECKS_DIR)/$(1).f,$(3),$(CHECKS_DIR)/$(1).log,$(4),$(5),$(6)); then \
 	  tail -5 $(CHECKS_DIR)/$(1).log; echo "$(1): the fault case passed"; exit 1; fi
-	@grep "$(7)" $(CHECKS_DIR)/$(1).log || { tail -20 $(CHECKS_DIR)/$(1).log; echo "$(1): no fail line"; exit 1; }
+	@grep -q "$(7)" $(CHECKS_DIR)/$(1).log || { tail -20 $(CHECKS_DIR)/$(1).log; echo "$(1): no fail line"; exit 1; }
+	@grep "$(7)" $(CHECKS_DIR)/$(1).log | sed 's/^/$(1): /'
 	@echo "$(1): fails as it must"
 endef
 
