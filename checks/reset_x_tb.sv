@@ -10,22 +10,29 @@ module reset_x_tb;
   int unknown_seen = 0;
 
   // control outputs of the top and of each lane
-  function automatic logic [54:0] lane_controls(input logic disabled, input logic sync, input logic slip,
+  function automatic logic [39:0] lane_controls(input logic disabled, input logic sync, input logic slip,
                                                 input logic trigger, input logic event_valid,
                                                 input logic lreg_ack, input logic [31:0] lreg_rdata,
                                                 input logic [1:0] mbist_fail);
-    return {13'b0, disabled, sync, slip, trigger, event_valid, lreg_ack, lreg_rdata, mbist_fail};
+    return {disabled, sync, slip, trigger, event_valid, lreg_ack, lreg_rdata, mbist_fail};
   endfunction
 
   function automatic string unknown_names();
     string names = "";
-    if ($isunknown(reg_ack)) names = {names, " reg_ack"};
-    if ($isunknown(reg_rdata)) names = {names, " reg_rdata"};
-    if ($isunknown({lane0_sync, lane1_sync, lane2_sync, lane3_sync})) names = {names, " laneN_sync"};
-    if ($isunknown({lane0_slip, lane1_slip, lane2_slip, lane3_slip})) names = {names, " laneN_slip"};
-    if ($isunknown(trigger)) names = {names, " trigger"};
-    if ($isunknown(mbist_done)) names = {names, " mbist_done"};
-    if ($isunknown(mbist_fail)) names = {names, " mbist_fail"};
+    if ($isunknown(reg_ack))
+      names = {names, " reg_ack"};
+    if ($isunknown(reg_rdata))
+      names = {names, " reg_rdata"};
+    if ($isunknown({lane0_sync, lane1_sync, lane2_sync, lane3_sync}))
+      names = {names, " laneN_sync"};
+    if ($isunknown({lane0_slip, lane1_slip, lane2_slip, lane3_slip}))
+      names = {names, " laneN_slip"};
+    if ($isunknown(trigger))
+      names = {names, " trigger"};
+    if ($isunknown(mbist_done))
+      names = {names, " mbist_done"};
+    if ($isunknown(mbist_fail))
+      names = {names, " mbist_fail"};
     if ($isunknown(lane_controls(dut.u_lane0.disabled, dut.u_lane0.sync, dut.u_lane0.slip, dut.u_lane0.trigger,
                                  dut.u_lane0.event_valid, dut.u_lane0.lreg_ack, dut.u_lane0.lreg_rdata,
                                  dut.u_lane0.mbist_fail)))
@@ -57,6 +64,20 @@ module reset_x_tb;
       end
     end
   end
+
+`ifndef RESET_AT_ZERO
+  // Each reset clears its control registers as soon as it is asserted, so
+  // the outputs are known before the first clock edge after 1 ns (8.27 ns).
+  initial begin
+    string names;
+    #8.0;
+    names = unknown_names();
+    if (names != "")
+      fail($sformatf("unknown before any clock edge in reset:%s", names));
+    else
+      $display("%t every control output known in reset before the first clock edge", $realtime);
+  end
+`endif
 
   initial begin
     reset_both();

@@ -88,7 +88,9 @@ sim-reset-netlist: $(NETLISTS)
 	$(call sim_pass,reset_netlist_at_zero,$(MODELS) $(NETLISTS) checks/reset_x_tb.sv,reset_x_tb,RESET_AT_ZERO,,,RESET X PASS)
 
 # the reset of the BIST controller's mbist_fail register left out, in a copy
-# of the RTL and in a copy of the top's netlist
+# of the RTL and in a copy of the top's netlist, and that of the lane's
+# disabled register in a copy of the lane's netlist, which its clock in
+# reset would still clear
 sim-reset-faults:
 	@mkdir -p $(FAULTS_DIR)
 	python3 tests/cases/reset_faults.py rtl rtl/ed_mbist.sv "mbist_fail <= 1'b0;" $(FAULTS_DIR)/ed_mbist.sv
@@ -97,6 +99,9 @@ sim-reset-faults:
 	python3 tests/cases/reset_faults.py netlist $(TOP_NETLIST) u_mbist.mbist_fail $(FAULTS_DIR)/top_reset_removed.v
 	$(call sim_fault,reset_netlist_removed,$(MODELS) $(LANE_NETLIST) $(FAULTS_DIR)/top_reset_removed.v checks/reset_x_tb.sv,reset_x_tb,,,,RESET X FAIL)
 	@grep -q "unknown after reset: mbist_fail" $(CHECKS_DIR)/reset_netlist_removed.log || { echo "reset_netlist_removed: mbist_fail not reported"; exit 1; }
+	python3 tests/cases/reset_faults.py netlist $(LANE_NETLIST) u_control.disabled $(FAULTS_DIR)/lane_reset_removed.v
+	$(call sim_fault,reset_lane_removed,$(MODELS) $(FAULTS_DIR)/lane_reset_removed.v $(TOP_NETLIST) checks/reset_x_tb.sv,reset_x_tb,,,,RESET X FAIL)
+	@grep -q "unknown before any clock edge in reset: u_lane0" $(CHECKS_DIR)/reset_lane_removed.log || { echo "reset_lane_removed: lane not reported"; exit 1; }
 
 # memory BIST on the final netlist: a clean run with the kit's SRAM model,
 # and a run with a stuck-at cell in lane 2's bank O, which BIST must report
