@@ -2,7 +2,7 @@ r07: scan shift, reset and memory BIST simulations of the final netlists
 ========================================================================
 
 The project's own simulations beside sign-off were run with ``make
-sim-checks`` at commit 18b410c. Together they took 26 s on 4 threads. They
+sim-checks`` at commit 9cd7652. Together they took 31 s on 4 threads. They
 read the routed netlists in the build folder, ``build/ed_lane/final.v``
 (md5 871b60ca..., written 14:26) and ``build/bungay_ed/final.v`` (md5
 7fc21c09..., written 14:21), the routed lane (r05) and the routed top
@@ -27,7 +27,7 @@ that make looks for, and each check has fault cases that must fail.
      - pass: 16 lane chains as above, top chains 1,099, 1,102, 1,098
        and 93 flops, 0 bits wrong
    * - ``sim-reset-rtl``, reset_rtl and reset_rtl_at_zero
-     - RTL: no control output unknown after reset
+     - RTL: no control output unknown in reset and after it
      - pass, resets falling at 1 ns and low from time 0
    * - ``sim-reset-netlist``, reset_netlist and reset_netlist_at_zero
      - final top and lanes: the same
@@ -67,7 +67,8 @@ Reset
 
 The testbench starts every register unknown, runs both clocks, asserts
 both resets and releases them after their minimum lengths (6 ``clk_core``
-and 4 ``clk_reg`` cycles). The front-end data, scan inputs and the
+and 4 ``clk_reg`` cycles). The resets fall at 1 ns in one run and are low
+from time 0, without a falling edge, in the other. The front-end data, scan inputs and the
 register port's address and data are unknown whenever they are not used.
 From the end of the resets, at both edges of both clocks, it samples
 ``reg_ack``, ``reg_rdata``, every ``lane<n>_sync`` and ``lane<n>_slip``,
@@ -79,6 +80,16 @@ any read), reads ID, enables all lanes, reads LANE_STATUS, each lane's
 L_STATUS and one L_SEARCH, MBIST_STATUS and LOG_STATUS against their reset
 values, and disables the lanes again. No output was unknown in any of the
 four runs.
+
+Where the resets fall at 1 ns, the same outputs are also sampled at 8 ns,
+before the first clock edge. Only an asynchronous clear can have set them
+by then, which the interface document (section Clocks and resets) asks of
+every control register. The check after reset alone misses a register
+whose reset is gone but whose clock runs during reset. With the lane's
+``disabled`` register stripped of its reset it still passed, because the
+lane's gate is open in reset. The check before the first edge fails it::
+
+  8000 check: unknown before any clock edge in reset: u_lane0 u_lane1 u_lane2 u_lane3
 
 Memory BIST
 -----------
@@ -99,9 +110,10 @@ line. Only the fault runs use it::
   mbist_netlist_stuck: MBIST PASS: mbist_done 5152 cycles (42933.8 ns) after mbist_en, mbist_fail 1, fail bits 0000100000
 
 The 5,152 cycles are 2 over the rounded figure in the interface document.
-They agree with a count of the controller's states: two synchronizer stages, three entry
-states, 4 idle cycles before and after ``mbist_enable`` rises, the 5,120
-operations, and 8 and 4 cycles to drain and restore.
+They agree with a count of the controller's states: two synchronizer
+stages, three entry states, 4 idle cycles before and after
+``mbist_enable`` rises, the 5,120 operations, and 8 and 4 cycles to drain
+and restore.
 
 Fault cases
 -----------
@@ -130,6 +142,9 @@ end with a non-zero exit and the named fail line.
    * - reset_netlist_removed
      - top netlist copy with that flop's reset pin tied inactive
      - RESET X FAIL: the same
+   * - reset_lane_removed
+     - lane netlist copy with the reset pin of ``disabled`` tied inactive
+     - RESET X FAIL: every lane unknown at 8 ns, known after reset
    * - mbist_netlist_unexpected
      - stuck cell in log bank 1 in a run that expects none
      - MBIST FAIL: ``mbist_fail`` 1 and MBIST_STATUS 0x02000006, 3
