@@ -95,6 +95,10 @@
     {
       "name": "RM_IHPSG13_1P_512x64_c2_bm_bist",
       "model": "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+    },
+    {
+      "name": "ed_lane",
+      "model": "rtl/ed_lane.sv"
     }
   ],
   "platform": "ihp-sg13g2",
