@@ -83,9 +83,9 @@
       "+test=log +seed=7",
       "+test=search +seed=8",
       "+test=mbist +seed=9",
-      "+test=reset_core +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=reset_reg +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=reset_core +seed=10 +verilator+rand+reset+2",
+      "+test=reset_reg +seed=11 +verilator+rand+reset+2",
+      "+test=reset_both +seed=12 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },
