@@ -72,7 +72,7 @@
     "data": [
       "tests/cases/false_hit_512.hex"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=throughput +seed=2",

@@ -60,7 +60,7 @@
     "data": [
       "tests/cases/false_hit_512.hex"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload +seed=1",
