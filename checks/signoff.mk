@@ -1,0 +1,8 @@
+# make signoff: both levels built to GDS, the sign-off command on each
+# (build/signoff/LEVEL), and every check in SIGNOFF_CHECKS, to which each
+# check's fragment adds its own targets
+SIGNOFF_CHECKS += ed_lane-floorplan-check bungay_ed-floorplan-check ed_lane-tm2-check bungay_ed-tm2-check
+
+.PHONY: signoff
+signoff:
+	checks/signoff.sh $(SIGNOFF_CHECKS)

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# The project's sign-off run: both levels built to GDS (the lane, its views,
+# then the top), the sign-off command on each level, and then the project's
+# own checks, each a make target given as an argument. Every step's output
+# goes to build/signoff_steps/STEP.log. Exits 1 unless every level says
+# SIGNOFF PASS and every check passes.
+#   SIGNOFF_JOBS  cores for each sign-off run (default 4)
+#   MAKE          make to call (default make)
+set -u
+cd "$(dirname "$0")/.."
+make=${MAKE:-make}
+jobs=${SIGNOFF_JOBS:-4}
+out=build/signoff_steps
+mkdir -p "$out"
+results=()
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    results+=("pass  $name ($((SECONDS - start)) s)")
+    echo "signoff: pass $name ($((SECONDS - start)) s)"
+    return 0
+  fi
+  failed=$((failed + 1))
+  results+=("FAIL  $name ($((SECONDS - start)) s)")
+  echo "signoff: FAIL $name ($((SECONDS - start)) s)"
+  tail -15 "$out/$name.log" | sed 's/^/  | /'
+  return 1
+}
+
+# Only SIGNOFF PASS signs a level off; OPEN and PARTIAL leave it open.
+level_signoff() {
+  local level=$1
+  signoff run signoff/$level.toml -j "$jobs" --out build/signoff/$level
+  local status=$?
+  [ $status -eq 0 ] && tail -1 "$out/signoff_$level.log" | grep -q '^SIGNOFF PASS'
+}
+
+# build, lane first: the top's synthesis and layout read the lane's views
+if step build_ed_lane $make ed_lane-final ed_lane-gds ed_lane-views \
+  && step build_bungay_ed $make bungay_ed-final bungay_ed-gds; then
+  step signoff_ed_lane level_signoff ed_lane
+  step signoff_bungay_ed level_signoff bungay_ed
+  for check in "$@"; do
+    step "$check" $make "$check"
+  done
+else
+  echo "signoff: the build failed, so neither sign-off nor the checks ran"
+fi
+
+echo
+echo "signoff summary"
+for line in "${results[@]}"; do echo "  $line"; done
+for level in ed_lane bungay_ed; do
+  verdict=$(tail -1 "$out/signoff_$level.log" 2>/dev/null)
+  echo "  $level: ${verdict:-not run}"
+done
+if [ $failed -ne 0 ]; then
+  echo "signoff: FAIL ($failed steps)"
+  exit 1
+fi
+echo "signoff: PASS"
