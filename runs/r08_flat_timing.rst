@@ -58,10 +58,11 @@ the lanes' registers count in (below). The top's own worst hold, BIST data
 into log bank 1, is +0.235 ns here too.
 Fast setup rises from +1.975 ns to +2.082 ns. The lanes' front-end inputs,
 the slowest paths at that corner, are timed here through the lanes' real
-pins and wires and not through the lane's timing view. Crossing the lane boundary,
-OpenSTA joined the two levels' parasitics. ``input121`` in the top drives
-4.4 fF into ``u_lane1``, its 0.93 fF in the top's SPEF, 1.75 fF in the lane's
-and the input pin of the lane's port buffer.
+pins and wires and not through the lane's timing view. Across the lane
+boundary OpenSTA joins the two levels' parasitics. At the slow corner
+``input121`` in the top drives 4.4 fF into ``u_lane1``, which is 1.04 fF from
+the top's SPEF, 1.96 fF from the lane's and 1.42 fF of the lane's input
+buffer (sg13g2_dlygate4sd3_1).
 
 Clock arrival at the port registers
 -----------------------------------
