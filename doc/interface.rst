@@ -662,8 +662,14 @@ Write-only registers read 0 and writes to read-only registers are ignored.
 
 Pattern writes are L_LENGTH, L_PADDR, L_PDATA, L_HEAD_LO to L_WRAP_HI and
 L_COMMIT. They are performed only in the idle state. In any other state they
-are acknowledged, dropped, and set L_STATUS[8]. L_CONTROL, L_SEARCH, L_LOSS
-and L_SLIP can be written in every state and apply from the next word.
+are acknowledged, dropped, and set L_STATUS[8].
+
+L_CONTROL, L_SEARCH, L_LOSS and L_SLIP can be written in every state. L_CONTROL
+and the search tolerance apply from the next word or group. The verify fields
+of L_SEARCH are taken when a verify starts, so a write during a verify applies
+from the next one. A write to L_LOSS in lock ends the current loss window: its
+count is dropped and a new window with the new settings starts at the next
+word. L_SLIP is taken when a slip wait starts and applies from the next one.
 
 Lane operation
 --------------
