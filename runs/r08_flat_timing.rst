@@ -140,6 +140,50 @@ The last two were faults of the script while it was written. The
 synchronizer's first stage on ``mbist_en`` has only its 8 ns bound in shift,
 and the check now accepts it once it finds that bound.
 
+make signoff and make handoff
+-----------------------------
+
+``make signoff THREADS=4`` ran once in a fresh clone of commit f212aec, with a
+build folder of its own, in 40 minutes. Both levels were built to GDS and
+views in 60 s, and their layouts equal those of the shared build folder byte
+for byte (final DEFs and netlists by md5, the extracted SPEFs apart from
+their date line), so the figures above hold for that checkout too::
+
+  pass  build_ed_lane (25 s)
+  pass  build_bungay_ed (35 s)
+  FAIL  signoff_ed_lane (783 s)
+  FAIL  signoff_bungay_ed (1378 s)
+  pass  flat-timing (196 s)
+  pass  ed_lane-floorplan-check (1 s)
+  pass  bungay_ed-floorplan-check (1 s)
+  FAIL  ed_lane-tm2-check (2 s)
+  pass  bungay_ed-tm2-check (3 s)
+  ed_lane: SIGNOFF FAIL ed_lane (not signed off): 22 passed; failed: power, ir, record; open: bench, coverage, mutants, gatesim; ...
+  bungay_ed: SIGNOFF FAIL bungay_ed (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, rtl, structure, crossings, levels, record; ...
+  signoff: FAIL (3 steps)
+
+The lane's power (8.24 mW) and IR drop now pass, and fail only because their
+rows in ``signoff/pending`` still stand. Its record check fails because
+``runs/signoff.csv`` lacks the bench's figures. The top fails on its bench
+(``test=log``: "L_LOSS written in lock: lane 0 has an error in every word from
+word 2117", and the lane's ``disabled_banks_off`` assertion in
+``reset_core``), on the RTL read (``$mem_v2`` cells, and the SRAM wrapper's
+assertion at line 41), on levels (the lane's run says FAIL) and on record.
+Its structure and crossings fail in that checkout only, because the
+``[[allow]]`` and ``[[crossing]]`` entries of its configuration were not yet
+committed. The TopMetal2 check of the lane stops with "no TopMetal2 shapes",
+since the lane routes no higher than TopMetal1, so ``make signoff`` now runs
+it on the top alone. The simulations of the final netlists (``sim-checks``)
+and the power checks joined ``make signoff`` after this run and were not run
+by it.
+
+``make handoff`` then gathered both levels' GDS, LEF, three Liberty views,
+netlist, SPEF and an SDC for each mode into ``build/handoff`` in 80 s, with
+a manifest of their sources and checksums. The SPEF is the final stage's own
+extraction, and the SDCs are written on the final netlist, so each input
+delay names its reference register. With an empty build folder it stops on
+the first missing view and fails.
+
 Not checked here
 ----------------
 
