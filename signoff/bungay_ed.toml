@@ -99,6 +99,39 @@ sources.VDD = [["TopMetal2", 568.48, 16.58], ["TopMetal2", 1705.44, 16.58], ["To
 sources.VSS = [["TopMetal2", 568.48, 32.58], ["TopMetal2", 1705.44, 32.58], ["TopMetal2", 2842.40, 32.58],
                ["TopMetal2", 568.48, 1502.10], ["TopMetal2", 1705.44, 1502.10], ["TopMetal2", 2842.40, 1502.10]]
 
+# clock and reset crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cross_req", "u_reg_bridge.core_ack", "u_reg_bridge.core_busy", "u_reg_bridge.core_ready"]
+reason = "the register port's request and acknowledge levels, the core's busy flag and its ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.cross_addr", "u_reg_port.cross_wdata", "u_reg_port.cross_write", "u_reg_port.cross_outside"]
+reason = "request holding registers, stable while the request level is high, which the core reads only once the synchronized request qualifies them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.core_rdata"]
+reason = "read-data holding register, stable while the acknowledge level is high, which the register side captures only once the synchronized acknowledge qualifies it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+reason = "register-port reset, asserted asynchronously and released through its synchronizer"
+
+# The register port takes byte addresses of 32-bit registers, and the interface
+# ignores address bits 1 and 0.
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte address of 32-bit registers, whose two lowest bits the interface ignores"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
