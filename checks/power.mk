@@ -11,13 +11,16 @@ POWER_LANE_SPEF ?= $(BUILD)/ed_lane/final.spef
 POWER_TOP_SPEF ?= $(BUILD)/bungay_ed/final.spef
 STA ?= sta
 
-# Sign-off takes power at the typical corner with the flow platform's cell
-# Liberty.
+# the typical corner, at which sign-off takes power, with the flow platform's
+# cell Liberty, which sign-off's timing reads
 POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 
-# the testbench as the top's design file lists it, under a probe that writes
+# the testbench as the top's design file lists it, after the design's packages,
+# which a netlist lacks and the testbench may import, under a probe that writes
 # the activity and counts the SRAMs' enables
-POWER_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bungay_ed.json"))["bench"]["files"]))')
+POWER_BENCH = $(shell python3 -c 'import json; design = json.load(open("designs/bungay_ed.json")); \
+  bench = design["bench"]["files"]; \
+  print(" ".join([name for name in design["files"] if name.endswith("_pkg.sv") and name not in bench] + bench))')
 POWER_PROBE := checks/power_sram_count.sv checks/power_read_count.sv checks/power_probe.sv
 POWER_SCOPE := power_probe/bench/dut
 
@@ -29,9 +32,9 @@ power_plusargs = $(shell python3 -c 'import json, sys; design = json.load(open("
 
 SIGNOFF_CHECKS += power-checks
 
-.PHONY: power-checks power power-gating
+.PHONY: power-checks power power-gating power-faults
 
-power-checks: power
+power-checks: power power-faults
 	@echo "power-checks: PASS"
 
 power: power-gating power-analysis-workload power-analysis-power_all_disabled power-analysis-power_one_lane \
@@ -87,3 +90,79 @@ power-gating:
 	  || { grep '^power: .*FAIL' $(POWER_DIR)/gating/power.log; tail -3 $(POWER_DIR)/gating/power.log; exit 1; }
 	@grep -E '^power: gating (flops|gated_pct|lane_gated_inside_pct|top_gated_pct|held_gates|PASS)' $(POWER_DIR)/gating/power.log
 
+# Fault cases, each of which must fail with its own message: a missing
+# netlist, activity read under the wrong scope and activity without lane 3
+# (on the disabled run's activity, which make power writes), every SRAM enable
+# of the lane tied high, every clock gate of both levels left open, and the
+# lane's search path gates left open.
+POWER_FAULTS := $(POWER_DIR)/faults
+POWER_OPEN_LANE := $(POWER_FAULTS)/lane_gates_open.v
+POWER_OPEN_TOP := $(POWER_FAULTS)/top_gates_open.v
+POWER_ENABLED_LANE := $(POWER_FAULTS)/lane_srams_enabled.v
+POWER_SEARCH_OPEN := $(POWER_FAULTS)/lane_search_open.v
+
+.PHONY: power-fault-missing power-fault-scope power-fault-partial power-fault-sram power-fault-gates power-fault-ratio
+power-faults: power-fault-missing power-fault-scope power-fault-partial power-fault-sram power-fault-gates power-fault-ratio
+
+# $(1) case, $(2) its log, $(3) a line it must print
+define power_failed
+	@grep -q -E -- '$(3)' $(2) || { tail -5 $(2); echo "power-fault-$(1): no line '$(3)'"; exit 1; }
+	@grep -E -- '$(3)' $(2) | head -3 | sed 's/^/power-fault-$(1): /'
+	@echo "power-fault-$(1): fails as it must"
+endef
+
+# $(1) case, $(2) settings, $(3) the line it must print
+define power_fault_analysis
+	@mkdir -p $(POWER_DIR)/$(1)
+	@if env $(2) $(call power_sta,$(1)); then tail -3 $(POWER_DIR)/$(1)/power.log; echo "power-fault-$(patsubst fault_%,%,$(1)): passed"; exit 1; fi
+	$(call power_failed,$(patsubst fault_%,%,$(1)),$(POWER_DIR)/$(1)/power.log,$(3))
+endef
+
+power-fault-missing:
+	$(call power_fault_analysis,fault_missing,$(call power_env,fault_missing,$(POWER_FAULTS)/no_netlist.v,$(TOP_NETLIST),POWER_GATING=1),FAIL fault_missing: missing file .*no_netlist.v)
+
+power-fault-scope:
+	$(call power_fault_analysis,fault_scope,$(call power_env,fault_scope,$(LANE_NETLIST),$(TOP_NETLIST),POWER_VCD=$(POWER_DIR)/power_all_disabled/activity.vcd POWER_SCOPE=bungay_ed_tb/dut),FAIL fault_scope: activity for 0.00% of pins)
+
+power-fault-partial:
+	@mkdir -p $(POWER_FAULTS)
+	python3 tests/cases/power_faults.py vcd $(POWER_DIR)/power_all_disabled/activity.vcd u_lane3 $(POWER_FAULTS)/no_lane3.vcd
+	$(call power_fault_analysis,fault_partial,$(call power_env,fault_partial,$(LANE_NETLIST),$(TOP_NETLIST),POWER_VCD=$(POWER_FAULTS)/no_lane3.vcd POWER_SCOPE=$(POWER_SCOPE)),FAIL fault_partial: activity for [0-9.]+% of pins)
+	@rm -f $(POWER_FAULTS)/no_lane3.vcd
+
+# A_MEN of both banks tied high: the disabled lanes' SRAMs and the reads per
+# compared word must fail
+power-fault-sram:
+	@mkdir -p $(POWER_FAULTS)
+	python3 tests/cases/power_faults.py netlist $(LANE_NETLIST) $(SRAM) A_MEN 1 $(POWER_ENABLED_LANE)
+	$(call power_activity,fault_sram_disabled,power_all_disabled,$(POWER_ENABLED_LANE),$(TOP_NETLIST))
+	$(call power_analysis,fault_sram_disabled,$(POWER_ENABLED_LANE),$(TOP_NETLIST))
+	$(call power_activity,fault_sram_lengths,compare_lengths,$(POWER_ENABLED_LANE),$(TOP_NETLIST))
+	@if tclsh checks/power_summary.tcl -disabled $(POWER_DIR)/fault_sram_disabled -lengths $(POWER_DIR)/fault_sram_lengths \
+	  > $(POWER_DIR)/fault_sram_lengths/summary.log; then echo "power-fault-sram: passed"; exit 1; fi
+	$(call power_failed,sram,$(POWER_DIR)/fault_sram_lengths/summary.log,FAIL disabled: u_lane3.u_bank_odd of a disabled lane: A_MEN enabled)
+	$(call power_failed,sram,$(POWER_DIR)/fault_sram_lengths/summary.log,FAIL lengths: L = 65536.* a word \(at most 1.0\))
+
+# every clock gate of both levels open: no flip-flop behind a gate
+power-fault-gates:
+	@mkdir -p $(POWER_FAULTS)
+	python3 tests/cases/power_faults.py netlist $(LANE_NETLIST) sg13g2_slgcp_1 GATE 1 $(POWER_OPEN_LANE)
+	python3 tests/cases/power_faults.py netlist $(TOP_NETLIST) sg13g2_slgcp_1 GATE 1 $(POWER_OPEN_TOP)
+	$(call power_fault_analysis,fault_gates,$(call power_env,fault_gates,$(POWER_OPEN_LANE),$(POWER_OPEN_TOP),POWER_GATING=1),FAIL fault_gates: [0-9.]+% of flip-flops behind clock gates)
+
+# The lane's search path gates left open (the match-unit input register, the
+# match units' stages and the search's last stages), which the testbench does
+# not see: the comparing lane's match units switch as in a hunt.
+power-fault-ratio:
+	@mkdir -p $(POWER_FAULTS)
+	python3 tests/cases/power_faults.py netlist $(LANE_NETLIST) sg13g2_slgcp_1 GATE 1 $(POWER_FAULTS)/lane_search_open_1.v u_rotator.u_search_gate
+	python3 tests/cases/power_faults.py netlist $(POWER_FAULTS)/lane_search_open_1.v sg13g2_slgcp_1 GATE 1 $(POWER_FAULTS)/lane_search_open_2.v u_search.g_unit
+	python3 tests/cases/power_faults.py netlist $(POWER_FAULTS)/lane_search_open_2.v sg13g2_slgcp_1 GATE 1 $(POWER_SEARCH_OPEN) u_search.u_stage
+	@rm -f $(POWER_FAULTS)/lane_search_open_1.v $(POWER_FAULTS)/lane_search_open_2.v
+	$(call power_activity,fault_ratio_workload,workload,$(POWER_SEARCH_OPEN),$(TOP_NETLIST))
+	$(call power_analysis,fault_ratio_workload,$(POWER_SEARCH_OPEN),$(TOP_NETLIST))
+	$(call power_activity,fault_ratio_one_lane,power_one_lane,$(POWER_SEARCH_OPEN),$(TOP_NETLIST))
+	$(call power_analysis,fault_ratio_one_lane,$(POWER_SEARCH_OPEN),$(TOP_NETLIST))
+	@if tclsh checks/power_summary.tcl -workload $(POWER_DIR)/fault_ratio_workload -one_lane $(POWER_DIR)/fault_ratio_one_lane \
+	  > $(POWER_DIR)/fault_ratio_one_lane/summary.log; then tail -3 $(POWER_DIR)/fault_ratio_one_lane/summary.log; echo "power-fault-ratio: passed"; exit 1; fi
+	$(call power_failed,ratio,$(POWER_DIR)/fault_ratio_one_lane/summary.log,FAIL one_lane: standard cells .* of full load \(at most 35%\))
