@@ -46,6 +46,7 @@ power: power-gating power-analysis-workload power-analysis-power_all_disabled po
 # $(1) folder, $(2) the testbench's run, $(3) lane netlist, $(4) top netlist
 define power_activity
 	@mkdir -p $(POWER_DIR)/$(1)
+	@rm -f $(addprefix $(POWER_DIR)/$(1)/,window.log activity.log full.vcd activity.vcd)
 	@md5sum $(3) $(4) | sed 's/^/power: $(1) netlist md5 /'
 	@printf '%s\n' $(MODELS) $(3) $(4) $(POWER_BENCH) $(POWER_PROBE) > $(POWER_DIR)/$(1)/sources.f
 	@$(call simulate,$(POWER_DIR)/$(1)/sources.f,power_probe,$(POWER_DIR)/$(1)/window.log,,,$(call power_plusargs,$(2))) \
@@ -73,6 +74,7 @@ power_sta = $(STA) -no_init -no_splash -exit checks/power.tcl > $(POWER_DIR)/$(1
 
 define power_analysis
 	@mkdir -p $(POWER_DIR)/$(1)
+	@rm -f $(POWER_DIR)/$(1)/power.txt
 	@env $(call power_env,$(1),$(2),$(3),POWER_VCD=$(POWER_DIR)/$(1)/activity.vcd POWER_SCOPE=$(POWER_SCOPE)) \
 	  $(call power_sta,$(1)) || { grep '^power: .*FAIL' $(POWER_DIR)/$(1)/power.log; tail -3 $(POWER_DIR)/$(1)/power.log; exit 1; }
 	@grep -E '^power: \S+ (annotated_pct|total_mw|sram_mw|standard_cell_mw|PASS)' $(POWER_DIR)/$(1)/power.log
@@ -86,6 +88,7 @@ power-analysis-%: power-activity-%
 
 power-gating:
 	@mkdir -p $(POWER_DIR)/gating
+	@rm -f $(POWER_DIR)/gating/power.txt
 	@env $(call power_env,gating,$(LANE_NETLIST),$(TOP_NETLIST),POWER_GATING=1) $(call power_sta,gating) \
 	  || { grep '^power: .*FAIL' $(POWER_DIR)/gating/power.log; tail -3 $(POWER_DIR)/gating/power.log; exit 1; }
 	@grep -E '^power: gating (flops|gated_pct|lane_gated_inside_pct|top_gated_pct|held_gates|PASS)' $(POWER_DIR)/gating/power.log
