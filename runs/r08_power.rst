@@ -193,3 +193,8 @@ Not measured
 - The windows are those that the testbench prints, rounded to whole
   nanoseconds, so they are not whole cycles. The disabled run's window
   starts at 215 ns, right after the resets.
+- The netlists were built from the RTL of commit ac290a2. The RTL has
+  changed since (from commit 5d86d99 on: the loss window's restart in the
+  lane, when design assertions are judged, the match-unit count's source and
+  packed arrays in the top), so these figures hold for the netlists as
+  built, and ``make power-checks`` is due again after the next build.
