@@ -137,3 +137,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the top's own flops after the floorplan, and its chains are stitched after the first placement"
+
+# The kit's extra DRC rules had not finished after two hours on the top's
+# 5.2 mm2 (run r06), so the top runs the main rules alone, as a release of
+# this size does. The lane runs both sets.
+[decks]
+extra_rules = false
