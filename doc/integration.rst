@@ -114,7 +114,7 @@ Memory BIST
 -----------
 
 The memory BIST tests the eight pattern banks and the two log banks in
-parallel with March C-, in about 5,150 ``clk_core`` cycles (43 us) from the rise of ``mbist_en``.
+parallel with March C-, in 5,152 ``clk_core`` cycles (42.9 us) from the rise of ``mbist_en``.
 
 1. With both clocks running and both resets released, raise ``mbist_en``.
    It may rise during traffic and log reads. The block finishes the register
@@ -182,8 +182,9 @@ reads the lane's views.
        each corner under ``build/signoff_LEVEL``
 
 The constraints are ``sdc/bungay_ed.sdc`` and ``sdc/ed_lane.sdc``, one file a
-level with the mode chosen by a variable. No single target yet gathers the
-views into one hand-off folder. Figures in the hand-off reports that rest on
+level with the mode chosen by a variable. ``make handoff`` gathers the GDS,
+LEF, Liberty of each corner, netlist, parasitics and the constraints of each
+mode of both levels into ``build/handoff``. Figures in the hand-off reports that rest on
 the SRAM's abstract or typical-only views are marked as estimates.
 
 The block's power pins are its six TopMetal2 taps per rail, three on the

@@ -987,8 +987,8 @@ chip raises ``mbist_en`` and waits for ``mbist_done``.
 5. ``mbist_enable`` falls with idle cycles around it, ``mbist_done`` rises,
    and ``mbist_fail`` is the OR of the ten fail bits.
 
-From the rise of ``mbist_en`` to ``mbist_done`` takes about 5,150 ``clk_core``
-cycles (43 us). MBIST_STATUS[0] is 1 from the end of step 3 until step 5, and
+From the rise of ``mbist_en`` to ``mbist_done`` takes 5,152 ``clk_core``
+cycles (42.9 us) when no transfer or snapshot copy is in flight. MBIST_STATUS[0] is 1 from the end of step 3 until step 5, and
 LOG_LOST includes the discarded entries from the time it reads 1.
 ``mbist_done`` and ``mbist_fail`` fall within four ``clk_core`` cycles after
 ``mbist_en`` falls. The fail bits in MBIST_STATUS are cleared at entry and

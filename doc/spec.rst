@@ -791,9 +791,10 @@ flip-flops sit behind clock gates.
 
 With all lanes disabled only the top's clock tree, its ungated registers and
 the timestamp run, and the top is about 11,000 of 67,000 cells. A comparing
-lane has its match units still and reads about one bank a cycle, against a
-hunting lane with N match units switching and two reads a cycle, so one
-comparing lane is well under a quarter of full load. Both targets are
+lane has its match units still and reads about one bank word a cycle,
+against a hunting lane whose N match units switch every cycle while it reads
+a new word only every 64/N groups, so one comparing lane is well under a
+third of full load. Both targets are
 measured on the final netlist with the testbench workloads.
 
 Test
