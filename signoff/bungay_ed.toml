@@ -98,6 +98,9 @@ sources.VDD = [["TopMetal2", 568.48, 16.58], ["TopMetal2", 1705.44, 16.58], ["To
                ["TopMetal2", 568.48, 1518.10], ["TopMetal2", 1705.44, 1518.10], ["TopMetal2", 2842.40, 1518.10]]
 sources.VSS = [["TopMetal2", 568.48, 32.58], ["TopMetal2", 1705.44, 32.58], ["TopMetal2", 2842.40, 32.58],
                ["TopMetal2", 568.48, 1502.10], ["TopMetal2", 1705.44, 1502.10], ["TopMetal2", 2842.40, 1502.10]]
+# The lane's timing view carries no power, so each lane draws its share of the flat
+# full-load workload: 61.2 mW in all, less the top's own 4.0 mW, over four lanes.
+macro_mw.ed_lane = 14.3
 
 # clock and reset crossings of the register port
 [[crossing]]
