@@ -23,6 +23,6 @@ r05     lane              clock tree        0.00      0.00      +0.10   n/a     
 r05     lane              global route      0.00      0.00      +0.10   0         n/a    278,429
 r05     lane              routed, sign-off  0.00      0.00      +0.04   0         0      278,489
 r05     top               detailed place    0.00      0.00      -0.25   408       n/a    318,496
-r06     top               routed, GDS       0.00      0.00      +0.10   904       0      325,061
+r06     top               routed, sign-off  0.00      0.00      +0.09   904       0      325,061
 r08     top with lanes    routed, flat      0.00      0.00      +0.04   n/a       n/a    n/a
 ======  ================  ================  ========  ========  ======  ========  =====  ============

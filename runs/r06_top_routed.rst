@@ -108,33 +108,50 @@ configuration then lacked (the lane among the design's macros, the two
 ignored address bits, the register port's crossings). The second, on the
 layout with rows four sites off, found no NW.b1 marker; its DRC found only
 ``metal1_pin_Offgrid``, inside the lanes, after 2.6 hours. The third
-(``--out build/signoff_bungay_ed_r06``) is on the final build above:
+(``--out build/signoff_bungay_ed_r06``, 52 minutes) is on the final build
+above. It ended SIGNOFF FAIL with 27 checks passed and three failed, each on
+the lane's own run, which has not judged the lane's current GDS:
 
 ==================================  ============================================
 Check                               Result
 ==================================  ============================================
 design, size, structure, crossings  PASS
 equiv, rtl                          PASS (scan held off)
-bench, coverage, gatesim            PASS (16, 3 and 24 items)
-slack                               PASS, 66 of 66 items
+bench, coverage, gatesim, mutants   PASS (the bench gives 256 compared bits a
+                                    cycle, goals PASS)
+slack                               PASS, 66 of 66 items, setup +0.312 ns and
+                                    hold +0.088 ns
 clocks, electrical, corners         PASS
 sdc, constrained, exceptions        PASS
 placement, macros, grid, antenna    PASS
 routing                             PASS, no marker, open or short
-power, ir                           PASS: 61.2 mW, drop 0.52% VDD and 0.49%
-                                    VSS against 1.1%, with each lane drawing
-                                    its 14.3 mW share (``[power]``)
+power, ir                           PASS, see below
 lvs                                 ERROR inside ed_lane: no run of the lane's
                                     own has judged its current GDS
-drc, levels                         as lvs; the second run's DRC counted 8,192
+drc, levels                         FAIL for the same reason: DRC counts 8,192
                                     ``metal1_pin_Offgrid`` markers inside the
                                     lanes, where the first run, with the lane's
                                     earlier GDS signed off, found none
 ==================================  ============================================
 
-Timing as sign-off reads it (slow corner, func): setup +0.88 ns in the second
-run and the third's slack items all pass. Without ``macro_mw`` the power
-check counted the top's own 4.0 mW alone and the drop read 0.03%.
+Sign-off reads setup 0.46 ns worse than the flow (max RC, 1.12 times the
+capacitance, against nominal). Its worst path is the log read from bank 0's
+capture registers, fixed at the bank's pins in the north-west corner, to the
+register file in the middle of the strip, through repair buffers of the
+smallest size on long wires::
+
+  2.959 v u_event_log.captured[22]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+  3.707 v load_slew1432/X (sg13g2_buf_1)      176.8 fF, slew 0.911
+  4.898 v load_slew1431/X (sg13g2_buf_1)      248.4 fF, slew 1.287
+  7.166 v _09267_/Y (sg13g2_nand3_1)          121.1 fF, slew 1.644
+  9.394 ^ _09285_/Y (sg13g2_nor2b_1)          106.2 fF, slew 1.355
+  9.904 v u_reg_file.access_rdata[22]$_DFF_PP0_/D, slack 0.312 (MET)
+
+That run's power check counted the top's own 4.0 mW alone (the lane's timing
+view carries no power), and the drop read 0.03%. With ``[power]
+macro_mw.ed_lane = 14.3``, each lane's share of the flat full-load workload
+(61.2 mW less the top's 4.0 mW, over four lanes), ``--only power,ir`` gives
+61.2 mW and a drop of 0.52% on VDD and 0.49% on VSS, against the top's 1.1%.
 
 Own checks on this build: ``make bungay_ed-checks`` and ``make
 bungay_ed-floorplan-check`` pass (chains 1,099, 1,101, 1,099 and 93 flops),
@@ -143,6 +160,6 @@ proves ``final.v`` equal to the RTL with the lanes as boxes, and the early
 sign-off of ``5_place.def`` gives SIGNOFF PARTIAL in 19 s.
 
 Not judged here: flat timing across the lanes (run r08, on the second run's
-layout), the density rules, which the configuration does not ask for, and
-mutants and the record of the third run, which had not ended when this was
-written.
+layout), the kit's extra DRC rules, which the third run leaves out above
+10,000 cells, and the density rules, which the configuration does not ask
+for.
