@@ -25,4 +25,6 @@ r05     lane              routed, sign-off  0.00      0.00      +0.04   0       
 r05     top               detailed place    0.00      0.00      -0.25   408       n/a    318,496
 r06     top               routed, sign-off  0.00      0.00      +0.09   904       0      325,061
 r08     top with lanes    routed, flat      0.00      0.00      +0.04   n/a       n/a    n/a
+r09     lane              sign-off, clean   0.00      0.00      +0.03   0         0      277,260
+r09     top               sign-off, clean   -0.464    -0.464    +0.10   n/a       0      324,139
 ======  ================  ================  ========  ========  ======  ========  =====  ============
