@@ -32,7 +32,7 @@ all_rtl := rtl/ed_pkg.sv $(filter-out rtl/ed_pkg.sv,$(sort $(wildcard rtl/*.sv))
 rtl_files = $(or $(RTL_$(1)),$(call design_files,$(1)),$(all_rtl))
 
 # layout stages in order, each a checkpoint (NAME.def, NAME.odb) in build/LEVEL
-STAGES := 2_floorplan 3_scan 4_pdn 5_place 6_repair 7_dplace 8_cts 9_groute 10_route 11_final
+STAGES := 2_floorplan 3_scan 4_pdn 5_place 6_repair 7_dplace 8_cts 9_groute 10_route 11_eco 12_final
 stage_name = $(word 2,$(subst _, ,$(1)))
 before_2_floorplan := 1_synth
 before_3_scan := 2_floorplan
@@ -43,7 +43,8 @@ before_7_dplace := 6_repair
 before_8_cts := 7_dplace
 before_9_groute := 8_cts
 before_10_route := 9_groute
-before_11_final := 10_route
+before_11_eco := 10_route
+before_12_final := 11_eco
 
 # The top synthesizes the lane as a black box, timed by the lane's slow view
 # once it exists, and its layout stages read the lane's views.
@@ -75,7 +76,8 @@ help:
 	@echo "  equivalence  placed netlist against the RTL"
 	@echo "  picture      PNG of the latest checkpoint"
 	@echo "  floorplan-check  floorplan and scan targets of the placed level"
-	@echo "  cts groute route final   clock tree, global and detailed routing, fill and final database"
+	@echo "  cts groute route eco final   clock tree, global and detailed routing, repair on the routed"
+	@echo "               wires at sign-off's capacitance, fill and final database"
 	@echo "  gds          GDS of the final database"
 	@echo "  tm2-check    TopMetal2 wide-line spacing (TM2.bR) on the GDS"
 	@echo "  views        LEF and Liberty (slow, typ, fast) of the routed level for the level above"
@@ -91,14 +93,15 @@ help:
 %-cts: $(BUILD)/%/8_cts.stamp ;
 %-groute: $(BUILD)/%/9_groute.stamp ;
 %-route: $(BUILD)/%/10_route.stamp ;
-%-final: $(BUILD)/%/11_final.stamp ;
+%-eco: $(BUILD)/%/11_eco.stamp ;
+%-final: $(BUILD)/%/12_final.stamp ;
 
 # GDS: the final DEF with the kit's layouts of the cells and SRAMs, streamed
 # by KLayout with the platform's layer map
 PYTHON_EXE ?= /opt/eda/bin/python3
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 %-gds: $(BUILD)/%/final.gds ;
-$(BUILD)/%/final.gds: $(BUILD)/%/11_final.stamp flow/common/gds.py
+$(BUILD)/%/final.gds: $(BUILD)/%/12_final.stamp flow/common/gds.py
 	GDS_DEF=$(BUILD)/$*/final.def GDS_OUT=$@ GDS_TECH=$(PLATFORM_DIR)/sg13g2.lyt \
 	  GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(GDS_LEFS_$*)" GDS_CELLS="$(GDS_CELLS) $(GDS_CELLS_$*)" \
 	  $(PYTHON_EXE) flow/common/gds.py > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
@@ -112,7 +115,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/11_final.stamp flow/common/gds.py
 # sign-off of a routed level, in full or of its timing alone
 %-signoff: $(BUILD)/%/final.gds
 	signoff run signoff/$*.toml --out $(BUILD)/signoff_$*
-%-signoff-timing: $(BUILD)/%/11_final.stamp
+%-signoff-timing: $(BUILD)/%/12_final.stamp
 	signoff run signoff/$*.toml --only slack,electrical --out $(BUILD)/signoff_$*_timing
 
 # CI: the flow through global placement, its checks, the equivalence of
