@@ -69,13 +69,13 @@ CHECK_STAGE ?= 5_place
 # views of a routed level for the level above, one session a corner, since
 # with several corners loaded every model takes the slow one's delays
 %-views: $(BUILD)/%/views.stamp ;
-$(BUILD)/%/views.stamp: $(BUILD)/%/11_final.stamp FORCE
+$(BUILD)/%/views.stamp: $(BUILD)/%/12_final.stamp FORCE
 	@mkdir -p $(BUILD)/$*/views
 	@env STAMP_SETTINGS='$(TOOL_VERSIONS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS)' $(STAMP) $@ \
 	  "$< flow/common/load.tcl flow/common/views.tcl $(wildcard flow/$*/settings.tcl sdc/$**.sdc)" \
 	  "$(foreach corner,slow typ fast,$(BUILD)/$*/views/$*_$(corner).lib) $(BUILD)/$*/views/$*.lef" \
 	  sh -c 'for corner in slow typ fast; do \
-	    LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=views BEFORE=11_final VIEW_CORNER=$$corner $(LAYPNR_RUN) \
+	    LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=views BEFORE=12_final VIEW_CORNER=$$corner $(LAYPNR_RUN) \
 	      flow/common/views.tcl > $(BUILD)/$*/logs/views_$$corner.log 2>&1 \
 	      || { tail -20 $(BUILD)/$*/logs/views_$$corner.log; exit 1; }; \
 	  done'
