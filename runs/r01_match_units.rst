@@ -36,3 +36,27 @@ pattern in 4,096 cycles.
 The synthesis estimate of the layout met 8.333 ns with 0.09 ns to spare at
 both values. Its latest path at N = 16 is the errored-word counter
 (u_compare.words_count[0] to words_count[47]).
+
+The top's own cells
+-------------------
+
+The top was synthesized at commit ac290a2 with ``ed_lane`` as a black box,
+flat and with the hierarchy kept, so no lane cell is counted. Its own
+netlist has 10,298 cells against the planned 11,000, two SRAMs and 89 clock
+gates among them, and 3,383 registers. The flow's synthesis of the frozen RTL
+gives 10,210 (run r09).
+
+========================================  ==============
+Unit                                      Cells
+========================================  ==============
+event log, banks' capture, lost counts    2,739
+event queues (4)                          2,419
+snapshot bank and copy                    1,522
+pattern loader                            1,385
+lane bus masters (4)                      887
+register file and decode                  502
+memory BIST controller                    435
+timestamp                                 247
+register port (clk_reg side)              154
+crossing, clk_core side                   95
+========================================  ==============

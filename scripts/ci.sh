@@ -34,10 +34,10 @@ signoff_step() {
   [ $status -eq 0 ] && tail -1 "$log.full" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# function of both levels: lock, design, bench and mutants
+# function of both levels: lock, design, bench, coverage and mutants
 for level in bungay_ed ed_lane; do
   step "signoff_$level" signoff_step "$out/signoff_$level" signoff/$level.toml \
-    --only lock,design,bench,mutants --out "$out/signoff_$level"
+    --only lock,design,bench,coverage,mutants --out "$out/signoff_$level"
 done
 
 # the lane through global placement, its checks and equivalence
