@@ -27,4 +27,5 @@ r06     top               routed, sign-off  0.00      0.00      +0.09   904     
 r08     top with lanes    routed, flat      0.00      0.00      +0.04   n/a       n/a    n/a
 r09     lane              sign-off, clean   0.00      0.00      +0.03   0         0      277,260
 r09     top               sign-off, clean   -0.464    -0.464    +0.10   n/a       0      324,139
+r10     top               routed repair     0.00      0.00      +0.10   n/a       0      324,823
 ======  ================  ================  ========  ========  ======  ========  =====  ============
