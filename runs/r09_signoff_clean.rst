@@ -1,5 +1,5 @@
 r09: sign-off of both levels from a clean checkout
-=================================================
+==================================================
 
 Both levels were built from a fresh clone of commit 7d9ec81 into an empty
 build folder (``make ed_lane-final ed_lane-gds ed_lane-views`` and then
@@ -79,5 +79,12 @@ on the SRAM's typical Liberty and are estimates.
 
 The project's own checks were run on the same build: ``sim-checks``,
 ``ed_lane-floorplan-check``, ``bungay_ed-floorplan-check`` and
-``bungay_ed-tm2-check`` passed. ``flat-timing`` and ``power-checks`` are
-recorded in the README's table with the run that made them.
+``bungay_ed-tm2-check`` passed, and ``flat-timing`` failed on the top's
+path above::
+
+  mode   corner           setup WNS/TNS (ns)       hold WNS/TNS (ns)        worst port skew (ns)
+  func   slow_1p08V_125C  -0.464 / -0.464          0.267 / 0.000            0.329 top clk_core
+  func   fast_1p32V_m40C  2.056 / 0.000            0.030 / 0.000            0.121 top clk_core
+  shift  slow_1p08V_125C  6.728 / 0.000            0.267 / 0.000            0.329 top clk_core
+  shift  fast_1p32V_m40C  7.557 / 0.000            0.030 / 0.000            0.121 top clk_core
+  flat_timing: FAIL

@@ -23,9 +23,9 @@ decided the layout are recorded in [runs/](runs/README.rst).
 Neither level is signed off yet. The partition `ed_lane` gives SIGNOFF PASS
 (28 checks, run r09). The top `bungay_ed` passes 29 checks and fails one,
 setup at the slow corner: one endpoint of the log read misses by 0.464 ns
-(run r09), and it stands in `signoff/pending`. Every project check besides
-the sign-off command passes on the same build, except flat timing, which
-sees the same path.
+(run r09), and it stands in `signoff/pending`. Of the project's own checks on
+the same build, the netlist simulations, floorplan and TopMetal2 spacing
+checks pass, and flat timing fails on the same path.
 
 Closed: the specification, the interface and the review tables; the RTL of
 both levels, frozen at commit 7139322 (runs/r09_signoff_clean.rst gives the
@@ -56,7 +56,7 @@ Open:
 | --- | --- | --- | --- |
 | Core clock, setup at slow_1p08V_125C with 5% OCV | 8.333 ns, slack >= 0 | lane +0.946 ns; top -0.464 ns at one endpoint | r09 |
 | Hold at slow and fast corners | slack >= 0 | lane +0.030 ns, top +0.096 ns (fast) | r09 |
-| Flat timing of the top with its lanes, every mode and corner | slack >= 0 | hold +0.044 ns; setup as the top's | r08 (earlier top layout, +0.880 ns) |
+| Flat timing of the top with its lanes, every mode and corner | slack >= 0 | setup -0.464 ns on the same path, hold +0.030 ns, port skew 0.329 ns | r09 (`make flat-timing`) |
 | Register-port crossings | bounded at 8 ns | bounded, crossings check passes | r09 |
 | Port registers against the mean clock arrival | 3% or 500 ps | lane 0.066 ns, top 0.218 ns | r09 |
 | Compare throughput, four lanes | 256 bits a cycle | 256 | r09 (bench `throughput`) |
