@@ -106,3 +106,10 @@ eq_clocks = $(or $(EQ_CLOCKS_$(1)),clk)
 %-picture:
 	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl \
 	  > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
+
+# the design tools and the sign-off command come with the machine
+.PHONY: tools-check
+tools-check:
+	@for command in signoff $(GATESYN) $(LAYPNR) $(EQCHECK) poppy verilator $(OPENROAD); do \
+	  command -v $$command > /dev/null || { echo "tools: $$command is not installed"; exit 1; }; done
+	@echo "tools: all installed"
