@@ -28,4 +28,6 @@ r08     top with lanes    routed, flat      0.00      0.00      +0.04   n/a     
 r09     lane              sign-off, clean   0.00      0.00      +0.03   0         0      277,260
 r09     top               sign-off, clean   -0.464    -0.464    +0.10   n/a       0      324,139
 r10     top               routed repair     0.00      0.00      +0.10   n/a       0      324,823
+r11     lane              sign-off, clean   0.00      0.00      +0.11   0         0      277,612
+r11     top               sign-off, clean   0.00      0.00      +0.10   n/a       0      324,823
 ======  ================  ================  ========  ========  ======  ========  =====  ============

@@ -10,7 +10,7 @@ error-event log. The block has two hardened levels: the partition `ed_lane`,
 placed four times along the south edge, and the top `bungay_ed`, whose own
 logic and two log SRAMs fill a strip along the north edge.
 
-<img src="runs/r06_top_routed.png" width="640" alt="bungay_ed routed, four ed_lane partitions along the south edge, log SRAMs in the north corners">
+<img src="runs/r11_top_final.png" width="640" alt="bungay_ed routed, four ed_lane partitions along the south edge, log SRAMs in the north corners">
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -20,63 +20,52 @@ decided the layout are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-Neither level is signed off yet. The partition `ed_lane` gives SIGNOFF PASS
-(28 checks, run r09). The top `bungay_ed` passes 29 checks and fails one,
-setup at the slow corner: one endpoint of the log read misses by 0.464 ns
-(run r09), and it stands in `signoff/pending`. Of the project's own checks on
-the same build, the netlist simulations, floorplan and TopMetal2 spacing
-checks pass, and flat timing fails on the same path.
+Both levels are signed off. From a clean checkout of commit 007d2c9 the
+sign-off command gives SIGNOFF PASS for `ed_lane` (28 checks) and for
+`bungay_ed` (30 checks), and every project check passes on the same build:
+flat timing, power, the netlist simulations, the floorplan checks and the
+TopMetal2 spacing rule (run r11). The RTL is frozen at commit 7139322 (run
+r09 gives the reasons of the last changes). `signoff/pending` is empty.
 
-Closed: the specification, the interface and the review tables; the RTL of
-both levels, frozen at commit 7139322 (runs/r09_signoff_clean.rst gives the
-reasons of the last changes); the testbench with its twelve runs, coverage
-and mutants at both levels; layout of both levels to GDS with clean DRC, LVS,
-antennas and routing; power, clock gating, pattern reads and static drop
-within their targets; scan, reset and memory BIST simulations of the final
-netlists; the hand-off views (`make handoff`).
+Open or not measured:
 
-Open:
-
-- The top's setup miss above. A repair stage on the routed database with
-  extracted wires is the planned fix.
 - The top's DRC runs the kit's main rules only, as a release of its size
-  does, because the extra rules had not finished after two hours.
+  does, because the extra rules had not finished after two hours. The lane
+  runs both sets. Metal density is not checked.
 - The outline is 2.22:1 (3,410.88 x 1,538.46 um) against about 2.5:1, because
   the lane's width is set by its SRAM and its height by its utilization.
-- Final utilization is 46.9% in the lane and 52.0% in the top, against 50%
-  and 54%, counted over the core less macros, halos and blockages.
+- Final utilization is 47% of the lane's rows and 52% of the top's free
+  core, against 50% and 54%.
 - The top's static drop counts each lane at its share of the flat full-load
   power (14.3 mW), since the lane's timing view carries no power.
-- The figures in this file come from commit 7d9ec81 (run r09) unless a row
-  names another run.
+- Power and drop rest on the SRAM's typical Liberty and are estimates.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at slow_1p08V_125C with 5% OCV | 8.333 ns, slack >= 0 | lane +0.946 ns; top -0.464 ns at one endpoint | r09 |
-| Hold at slow and fast corners | slack >= 0 | lane +0.030 ns, top +0.096 ns (fast) | r09 |
-| Flat timing of the top with its lanes, every mode and corner | slack >= 0 | setup -0.464 ns on the same path, hold +0.030 ns, port skew 0.329 ns | r09 (`make flat-timing`) |
-| Register-port crossings | bounded at 8 ns | bounded, crossings check passes | r09 |
-| Port registers against the mean clock arrival | 3% or 500 ps | lane 0.066 ns, top 0.218 ns | r09 |
-| Compare throughput, four lanes | 256 bits a cycle | 256 | r09 (bench `throughput`) |
-| Full search of a 65,536-bit pattern | 65,536/N = 4,096 cycles | 4,096 | r09 (bench `search`) |
-| Pattern reads of a comparing lane | at most 1 a cycle | 0.875 to 1.000 a compared word at eight lengths | r09 (bench `compare_lengths`) |
-| Power, all lanes disabled | at most 15% of full-load cell power | 7.67% | r08 power |
-| Power, one lane comparing | at most 35% | 25.66% | r08 power |
-| Flip-flops behind clock gates | at least 90% | 97.89% | r08 power |
-| SRAM enables of disabled lanes | never | none | r08 power |
-| Static drop at 1.25 times full load | 2% per rail | VDD 0.73%, VSS 0.65% (top 0.526% and 0.484%, lane 0.058% and 0.036% at full load, times 1.25) | r09 |
-| Cells | 14,000 a lane, 11,000 top, about 67,000 | 13,879 and 10,210 synthesized; 62,007 logic cells at all levels | r09 |
+| Core clock, setup at slow_1p08V_125C with 5% OCV | 8.333 ns, slack >= 0 | lane +0.946 ns, top +0.251 ns | r11 |
+| Hold at slow and fast corners | slack >= 0 | lane +0.108 ns, top +0.100 ns | r11 |
+| Flat timing of the top with its lanes, every mode and corner | slack >= 0 | setup +0.251 ns, hold +0.100 ns | r11 (`make flat-timing`) |
+| Register-port crossings | bounded at 8 ns | bounded, crossings check passes | r11 |
+| Port registers against the mean clock arrival | 3% or 500 ps | lane 0.066 ns, top 0.077 ns (0.276 ns flat) | r11 |
+| Compare throughput, four lanes | 256 bits a cycle | 256 | r11 (bench `throughput`) |
+| Full search of a 65,536-bit pattern | 65,536/N = 4,096 cycles | 4,096 | r11 (bench `search`) |
+| Pattern reads of a comparing lane | at most 1 a cycle | 0.875 to 1.000 a compared word at eight lengths, 0.9997 a cycle in the one-lane run | r11 (`make power-checks`) |
+| Power, all lanes disabled | at most 15% of full-load cell power | 7.74% (4.52 of 58.47 mW) | r11 |
+| Power, one lane comparing | at most 35% | 25.00% (14.61 mW) | r11 |
+| Flip-flops behind clock gates | at least 90% | 97.89% | r11 |
+| SRAM enables of disabled lanes | never | none | r11 |
+| Static drop at 1.25 times full load | 2% per rail | VDD 0.73%, VSS 0.65% (top 0.525% and 0.483%, lane 0.058% and 0.036% at full load, times 1.25) | r11 |
+| Cells | 14,000 a lane, 11,000 top, about 67,000 | 13,879 and 10,210 synthesized; 62,007 logic cells at all levels | r11 |
 | Match units | 8 or 16, nearer 14,000 cells | 16 (13,991 cells; 10,343 at 8) | r01 |
-| Channels between lanes | at most 30 um | 27.84 um | r09 floorplan check |
-| DRC, LVS, antennas | clean, no waiver | clean at both levels | r09 |
-| Mutants caught, all and control | 85% and 70% | lane 100% and 75%, top 93% and 90% | r09 |
-| Coverage, lines and branches | 90% | lane 100% and 99.6%, top 99.3% and 98.9% | r09 |
+| Channels between lanes | at most 30 um | 27.84 um | r11 floorplan check |
+| DRC, LVS, antennas | clean, no waiver | clean at both levels (top: main rules) | r11 |
+| Mutants caught, all and control | 85% and 70% | lane 100% and 75%, top 93% and 90% | r11 |
+| Coverage, lines and branches | 90% | lane 100% and 99.6%, top 99.3% and 98.9% | r11 |
 
-Power and SRAM figures rest on the kit's typical SRAM Liberty and are
-estimates. Figures come from the run named in each row, on commit
-7d9ec81 unless the row says otherwise.
+Figures come from the run named in each row, on commit 007d2c9. Pictures of
+the final layouts: `runs/r11_top_final.png` and `runs/r11_lane_final.png`.
 
 ## Building and testing
 
