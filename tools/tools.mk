@@ -44,7 +44,7 @@ define layout_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(before_$(1)).stamp FORCE
 	@mkdir -p $(BUILD)/$$*/logs $(BUILD)/$$*/reports
 	@env STAMP_SETTINGS='$$(TOOL_VERSIONS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS) $(FAST_LIBS) $(CTS_OPTIONS)' $(STAMP) $$@ \
-	  "$$< flow/common/load.tcl flow/common/$(call stage_name,$(1)).tcl $$(wildcard flow/$$*/settings.tcl flow/$$*/$(call stage_name,$(1)).tcl sdc/$$**.sdc) $$(LAYOUT_INPUTS_$$*)" \
+	  "$$< flow/common/load.tcl flow/common/outline.tcl flow/common/$(call stage_name,$(1)).tcl $$(wildcard flow/$$*/settings.tcl flow/$$*/$(call stage_name,$(1)).tcl sdc/$$**.sdc) $$(LAYOUT_INPUTS_$$*)" \
 	  "$(BUILD)/$$*/$(1).def $(BUILD)/$$*/$(1).odb" \
 	  sh -c 'LEVEL=$$* BUILD_DIR=$(BUILD)/$$* STAGE=$(1) BEFORE=$(before_$(1)) $(LAYPNR_RUN) \
 	    flow/common/$(call stage_name,$(1)).tcl > $(BUILD)/$$*/logs/$(1).log 2>&1 \
@@ -62,9 +62,12 @@ CHECK_STAGE ?= 5_place
 	  echo "checks: a constraint matches nothing"; exit 1; fi
 	@grep "^checks:" $(BUILD)/$*/logs/checks.log
 
-# the floorplan and scan targets of a placed level (CHECK_EDIT: a fault case)
+# the floorplan and scan targets of a placed level, or of the final one (CHECK_EDIT: a
+# fault case)
 %-floorplan-check: $(BUILD)/%/5_place.stamp
 	CHECK_LEVEL=$* CHECK_DB=$(BUILD)/$*/5_place.odb $(LAYPNR_RUN) scripts/check_floorplan.tcl
+%-final-floorplan-check: $(BUILD)/%/12_final.stamp
+	CHECK_LEVEL=$* CHECK_DB=$(BUILD)/$*/12_final.odb $(LAYPNR_RUN) scripts/check_floorplan.tcl
 
 # views of a routed level for the level above, one session a corner, since
 # with several corners loaded every model takes the slow one's delays
