@@ -176,3 +176,64 @@ states.
        in that bank.
      - run ``log``, the timestamp set just below a 2\ :sup:`36` boundary
        through TIME_LO and TIME_HI, with time entries checked across it
+
+Outline review
+--------------
+
+The lane's width was made a derived size, solved for the block's 2.5:1
+outline, and that derivation was reviewed against the requirements by a
+reviewer who did not write it. The reviewer recomputed the figures from the
+floorplan scripts and the layouts of run r12, and ran neither the flow nor
+sign-off. Pins over bank O, the side-gap tracks, the front-end pins under
+bank E, the channels, the strip and the taps showed no fault. The findings
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 25 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Small area margins
+     - Solved with the lane's growth of run r12 (1.095) instead of run r11's
+       (1.085), the die areas come to 927,600 and 5,213,500 um\ :sup:`2`,
+       and 1.5% more cell area in both levels breaks both limits.
+     - medium
+     - None to the layout, which meets both limits. The specification gives
+       the margins, and sign-off's die-area goals hold them.
+     - sign-off goals ``die_area_um2`` of both levels
+   * - Ring spacing in the margin row
+     - The rings are 6 um apart, so they take 30 um of the margin and leave
+       9.36 um for pins, not 29 and 10 um as the specification said.
+     - low
+     - Specification corrected.
+     - none needed
+   * - Bank position in the lane
+     - The banks stand 37.86 um from the lane's west edge and 37.34 um from
+       its east edge, not centred at 37.60 um.
+     - low
+     - Specification corrected.
+     - none needed
+   * - Empty rows in the strip's corners
+     - 108 rows beside the log banks (about 9,700 um\ :sup:`2`) hold no cells
+       and count as free area.
+     - low
+     - Stated in the specification, since the top's utilization stays
+       within its band.
+     - floorplan check, utilization 53 to 55%
+   * - Buffers in the channels
+     - The cell area counts 3,193 um\ :sup:`2` of buffers in the channels and
+       the port band, whose area is left out of the free area (54.04%
+       against 53.52%).
+     - low
+     - Stated in the specification's definition of utilization.
+     - floorplan check
+   * - Stale track budget figures
+     - The TopMetal1 budget still gave 2 x 56 side-gap tracks and the global
+       route of run r05.
+     - low
+     - Specification updated to 78 and 77 tracks and run r12.
+     - none needed

@@ -510,13 +510,66 @@ Floorplan
 
 The outline follows the data flow. The four lanes stand in a row along the
 south edge, each above its own front-end pins, and the top's logic and the two
-log banks fill a strip along the north edge. Sizes below are derived from the
-planned cell areas of 240,000 um\ :sup:`2` a lane and 187,000 um\ :sup:`2`
-in the top, with 20% added for scan, the clock trees and repair. They are
-recomputed from the first synthesis, and the top reads the lane's real size
-from its LEF. Utilization is standard-cell area over the core less macros,
-their halos and placement blockages. The channels and the die margins carry
-soft blockages (buffers only) and are not counted.
+log banks fill a strip along the north edge. The outline must be about 2.5:1
+at 50% utilization in the lanes and 54% in the top. The SRAM sets the lane's
+least width, not its width, so the lane's width is solved for the outline.
+
+Utilization is the level's standard-cell area, fill left out, over the core
+less macros, their halos and every placement blockage. The channels and the
+port band under the lanes carry soft blockages (buffers only) and are not
+counted in the area, though their buffers are counted in the cells (about
+3,200 um\ :sup:`2` in the top of run r12, half a point). The flow's reports
+and the floorplan check use this one definition.
+
+The planned cell area of each level is its scan netlist's area times the
+growth measured from that netlist to the routed layout: 1.085 in the lane
+(255,769 to 277,612 um\ :sup:`2` in run r11) and 1.18 in the top (279,334 to
+330,627 um\ :sup:`2` in run r12, with the top's repeaters). The floorplan
+check holds a placed checkpoint at its planned utilization and the final
+layout at its measured one, within one point of the target, and the top's
+outline within 2.4:1 to 2.6:1.
+
+Outline solution
+~~~~~~~~~~~~~~~~
+
+The lane's floorplan script steps the lane's width up from its least width on
+the 0.48 um site grid. At each width it derives the lane's height from the
+lane's planned area at 50%, then the top's outline from that lane, the log
+banks and the top's planned area at 54%, and it takes the width whose top
+comes nearest 2.5:1. The top's floorplan script derives its outline from the
+lane's LEF and its own netlist by the same procedure, so both levels agree.
+The figures below are those of run r12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Size
+     - Derivation
+   * - lane least width 812.16 um
+     - SRAM 784.48 um plus a side gap of 13.84 um on each side for the lane
+       register bus (about 28 Metal2 and 28 Metal4 tracks each)
+   * - lane planned cell area 277,509 um\ :sup:`2`
+     - 255,769 x 1.085
+   * - top planned cell area 329,614 um\ :sup:`2`
+     - 279,334 x 1.18
+   * - lane width 859.68 um
+     - 1,791 sites, the width nearest 2.5:1. Each side gap is 37.60 um, and
+       has no rows, so the lane register bus keeps about 78 Metal2 and 78
+       Metal4 tracks on each side.
+   * - outline 3,600.96 x 1,440.18 um, 2.500:1
+     - see the tables below
+   * - die areas 921,800 and 5,186,030 um\ :sup:`2`
+     - lane and top, 0.9% and 0.7% within the specification's 930,000 and
+       5,220,000
+
+The margins are small. The lane grew by 1.095 in run r12 rather than 1.085,
+and solved again with that growth the lane would be 862.08 um wide and the die
+areas 927,600 and 5,213,500 um\ :sup:`2`. About 1.5% more cell area in both
+levels would break both limits. Rows beside the banks in the wider side gaps
+would recover about 28,000 um\ :sup:`2` of a lane. They are not used, because
+the side gaps carry the lane register bus and the die areas are met without
+them.
 
 Lane
 ~~~~
@@ -534,26 +587,21 @@ registers.
 
    * - Size
      - Derivation
-   * - width 812.16 um
-     - SRAM 784.48 um plus a side gap of 13.84 um on each side, 1,692 sites
-       of 0.48 um. The gaps have no rows and each holds about 28 Metal2 and
-       28 Metal4 tracks for the lane register bus.
-   * - core width 810.24 um
+   * - width 859.68 um
+     - solved for the outline, with the banks 37.86 um from the west edge and
+       37.34 um from the east edge
+   * - core width 857.76 um
      - 0.96 um kept at each side
-   * - cell area 288,000 um\ :sup:`2`
-     - 240,000 x 1.2. The floorplan script takes the synthesized area with
-       every flop at its scan flop's size and adds 15% for the tree and
-       repair.
-   * - rows for cells 189
-     - 288,000 / 0.50 / 810.24 / 3.78 = 188.1, rounded up (49.8%)
+   * - rows for cells 172
+     - 277,509 / 0.50 / 857.76 / 3.78 = 171.2, rounded up
    * - port band 8 rows, 30.24 um
      - the 67 front-end registers and their buffers beside the south pins
-   * - datapath band 181 rows, 684.18 um
-     - 189 less the port band
+   * - datapath band 164 rows, 619.92 um
+     - 172 less the port band
    * - bank with halos 207.90 um
      - 191.34 + 2 x 7.56 um halo = 206.46 um, 55 rows for bank E
-   * - height 1,136.52 um
-     - 3.78 + 30.24 + 207.90 + 684.18 + 206.46 + 3.96 (one row at the south
+   * - height 1,072.26 um
+     - 3.78 + 30.24 + 207.90 + 619.92 + 206.46 + 3.96 (one row at the south
        and the die's rounding to the 0.42 um grid at the north)
 
 Top
@@ -568,45 +616,36 @@ Top
    * - channels 27.84 um
      - 28 um on the site grid (58 sites), within the limit of 30 um
    * - die margins 39.36 um (east, west), 41.58 um (north, south)
-     - TopMetal1 and TopMetal2 rings 10 um wide and 5 um apart, 4 um from
-       the core (29 um), and 10 um for pins, 39 um on the site and row grids
-   * - core width 3,332.16 um
-     - 4 x 812.16 + 3 x 27.84
-   * - die width 3,410.88 um
-     - 3,332.16 + 2 x 39.36
+     - TopMetal1 and TopMetal2 rings 10 um wide and 6 um apart, 4 um from
+       the core (30 um), and 9 um for pins, 39 um on the site and row grids
+   * - core width 3,522.24 um
+     - 4 x 859.68 + 3 x 27.84
+   * - die width 3,600.96 um
+     - 3,522.24 + 2 x 39.36
    * - log bank footprint 812.48 x 205.34 um
      - (784.48 + 2 x 14) x (191.34 + 14), a 14 um halo on the sides and the
        south (pin) side, flush with the core's north edge
-   * - strip height from 54%, 224.85 um
-     - (224,400 / 0.54 + 2 x 812.48 x 205.34) / 3,332.16
-   * - strip height from the bank, 245.70 um
+   * - strip height from 54%, 268.03 um
+     - (329,614 / 0.54 + 2 x 812.48 x 205.34) / 3,522.24
+   * - strip height from the bank, 243.14 um
      - 191.34 + 14 + 10 rows (37.8 um) for the bank's write and read path,
-       that lane's clock gate and bus master, 243.14 um rounded up to 65 rows
-   * - strip height used, 245.70 um
-     - the larger of the two
-   * - top utilization 46.3%
-     - 224,400 / (3,332.16 x 245.70 - 2 x 812.48 x 205.34) = 224,400 /
-       485,040, below 54% because the bank's height sets the strip
-   * - lane row 1,152.90 um
+       that lane's clock gate and bus master
+   * - strip height used, 268.38 um
+     - the larger of the two, rounded up to 71 rows
+   * - lane row 1,088.64 um
      - 3 rows (11.34 um) for the top's front-end port buffers under the
-       lanes, the lane's 1,136.52 um and a 5 um hard halo above it, rounded
-       up to 305 rows
-   * - die height 1,481.76 um
-     - 41.58 + 1,152.90 + 245.70 + 41.58
-   * - outline 3,410.9 x 1,481.8 um, 2.30:1
-     - the lane's width and 50% set it. Reaching 2.5:1 would need lanes
-       about 1,020 um high at about 62% lane utilization.
+       lanes, the lane's 1,072.26 um and a 5 um hard halo above it, rounded
+       up to 288 rows
+   * - die height 1,440.18 um
+     - 41.58 + 1,088.64 + 268.38 + 41.58
+   * - outline 3,600.96 x 1,440.18 um
+     - 2.500:1
 
-The first layouts changed two of these figures. The lane routed in run r05
-keeps its outline of 812.16 x 1,148 um from run r04, with 278,489 um\ :sup:`2`
-of cells after the clock tree and repair, 47.4% of its rows. The top's
-synthesized cells, with every flop at its scan size and 20% for the tree and
-repair, came to 335,717 um\ :sup:`2` in run r05 of the top, against the
-224,400 um\ :sup:`2` planned. The strip then follows from 54% rather than from
-the log bank, (335,717 / 0.54 + 2 x 812.48 x 205.34) / 3,332.16 = 286.7 um,
-rounded up to 76 rows (287.28 um). That run's die is 3,410 x 1,535 um
-(2.22:1), and the floorplan check counts 51.2% top utilization after detailed
-placement.
+The final layouts of run r12 reach 50.1% in the lane and 54.0% in the top.
+No rows stand under a log bank's halo, since their rails' via stacks would
+meet the vias of the bank's own Metal5 grid on the TopMetal1 straps. The rows
+in the strip's corners beside the banks (about 9,700 um\ :sup:`2`) stay and
+are counted as free area.
 
 The log banks sit in the north-west and north-east corners, above lanes 0
 and 3, with their pins facing south and a band of rows under each for that
@@ -616,6 +655,14 @@ loader, the log arbiter and the BIST controller sit in the middle of the strip
 above lanes 1 and 2. The register port, trigger and test pins are on the north
 edge between the banks. Lanes 0 and 3 reach the middle along the band under
 their bank and over it on Metal5 and TopMetal2.
+
+The host's log read runs from a bank's capture registers, fixed at its pins in
+a corner of the strip, to the register file in the middle, about 1.6 mm. The
+top's repair before the clock tree therefore gives every wire longer than
+400 um a repeater, and uses buffers of size 4 and up for it, so that the
+route is planned before the clock tree rather than left to the repair on the
+routed database. In run r12 this path reads +1.05 ns in the flow's final
+timing, where run r09 read -0.46 ns at sign-off before that repair.
 
 TopMetal1 track budget over bank O
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -641,7 +688,7 @@ lane) each take about one and a half of those tracks, which leaves about
      - over bank O
    * - lane register bus
      - 79
-     - side gaps (2 x 56 tracks)
+     - side gaps (78 and 77 tracks)
    * - event port and ``trigger``
      - 27
      - over bank O
@@ -659,7 +706,7 @@ The 58 signals over bank O and the 67 front-end signals over bank E
 (``rx_data``, ``rx_valid``, ``sync``, ``slip``) leave more than half of the
 about 140 tracks free. The global router's TopMetal1 capacity over the banks
 is reduced to every other track, so that a shortage shows at global route and
-not first in detailed routing. The lane's global route in run r05 used 34% of
+not first in detailed routing. The lane's global route in run r12 used 33% of
 that reduced capacity.
 
 Power grid and IR

@@ -94,10 +94,10 @@ load_ff = 10
 # the grid's feeds: six TopMetal2 taps a rail on the ring, three on each long edge, as
 # the power stage places them (pdn: tap lines of its log)
 [power]
-sources.VDD = [["TopMetal2", 568.48, 16.58], ["TopMetal2", 1705.44, 16.58], ["TopMetal2", 2842.40, 16.58],
-               ["TopMetal2", 568.48, 1518.10], ["TopMetal2", 1705.44, 1518.10], ["TopMetal2", 2842.40, 1518.10]]
-sources.VSS = [["TopMetal2", 568.48, 32.58], ["TopMetal2", 1705.44, 32.58], ["TopMetal2", 2842.40, 32.58],
-               ["TopMetal2", 568.48, 1502.10], ["TopMetal2", 1705.44, 1502.10], ["TopMetal2", 2842.40, 1502.10]]
+sources.VDD = [["TopMetal2", 600.16, 16.58], ["TopMetal2", 1800.48, 16.58], ["TopMetal2", 3000.80, 16.58],
+               ["TopMetal2", 600.16, 1423.60], ["TopMetal2", 1800.48, 1423.60], ["TopMetal2", 3000.80, 1423.60]]
+sources.VSS = [["TopMetal2", 600.16, 32.58], ["TopMetal2", 1800.48, 32.58], ["TopMetal2", 3000.80, 32.58],
+               ["TopMetal2", 600.16, 1407.60], ["TopMetal2", 1800.48, 1407.60], ["TopMetal2", 3000.80, 1407.60]]
 # The lane's timing view carries no power, so each lane draws its share of the flat
 # full-load workload: 61.2 mW in all, less the top's own 4.0 mW, over four lanes.
 macro_mw.ed_lane = 14.3
