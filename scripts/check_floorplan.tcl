@@ -1,9 +1,10 @@
-# Holds a placed level to its floorplan and scan targets: utilization with channels and
-# margins left out, keep-outs around macros, pin sides, macro orientation, channel
-# widths, routing layers and scan chains. Prints one line an item and exits 1 on any
-# failure or on a figure it cannot read.
+# Holds a placed or final level to its floorplan and scan targets: utilization with
+# channels and margins left out, the outline's ratio, keep-outs around macros, pin
+# sides, macro orientation, channel widths, routing layers and scan chains. Prints one
+# line an item and exits 1 on any failure or on a figure it cannot read.
 #   CHECK_LEVEL  ed_lane or bungay_ed
-#   CHECK_DB     the placed layout (.odb or .def)
+#   CHECK_DB     the layout (.odb or .def): a checkpoint up to global placement, whose
+#                cells grow by the level's planned growth, or the final one
 #   CHECK_EDIT   optional Tcl applied to the layout first (the faults of a test case)
 
 set level $::env(CHECK_LEVEL)
@@ -16,8 +17,8 @@ proc result {ok item text} {
 
 # targets of each level, from the specification
 set targets {
-  ed_lane   {utilization_pct 50 top_layer TopMetal1 chains {0 1 2 3}}
-  bungay_ed {utilization_pct 54 top_layer TopMetal2 chains {16 17 18 19} max_channel_um 30}
+  ed_lane   {utilization_pct {49 51} top_layer TopMetal1 chains {0 1 2 3}}
+  bungay_ed {utilization_pct {53 55} ratio {2.4 2.6} top_layer TopMetal2 chains {16 17 18 19} max_channel_um 30}
 }
 if {![dict exists $targets $level]} { error "check_floorplan: unknown level $level" }
 set target [dict get $targets $level]
@@ -57,70 +58,43 @@ foreach inst [$block getInsts] {
 }
 
 # utilization
-# Cell area over the core less macros, hard blockages (halos) and soft blockages
-# (channels), counted once where they overlap.
-proc union_area {boxes} {
-  set xs {}
-  foreach box $boxes { lappend xs [lindex $box 0] [lindex $box 2] }
-  set xs [lsort -integer -unique $xs]
-  set area 0.0
-  for {set index 1} {$index < [llength $xs]} {incr index} {
-    set x0 [lindex $xs [expr {$index - 1}]]
-    set x1 [lindex $xs $index]
-    set spans {}
-    foreach box $boxes {
-      if {[lindex $box 0] <= $x0 && [lindex $box 2] >= $x1} { lappend spans [list [lindex $box 1] [lindex $box 3]] }
-    }
-    set covered 0
-    set reach ""
-    foreach span [lsort -integer -index 0 $spans] {
-      lassign $span y0 y1
-      if {$reach eq "" || $y0 > $reach} {
-        set covered [expr {$covered + $y1 - $y0}]
-        set reach $y1
-      } elseif {$y1 > $reach} {
-        set covered [expr {$covered + $y1 - $reach}]
-        set reach $y1
-      }
-    }
-    set area [expr {$area + double($x1 - $x0) * $covered}]
-  }
-  return $area
-}
-
-proc clipped {box} {
-  set core [box_list $::core]
-  list [expr {max([lindex $box 0], [lindex $core 0])}] [expr {max([lindex $box 1], [lindex $core 1])}] \
-    [expr {min([lindex $box 2], [lindex $core 2])}] [expr {min([lindex $box 3], [lindex $core 3])}]
-}
-
-set taken {}
-foreach inst $macros { lappend taken [clipped [box_list [$inst getBBox]]] }
-foreach blockage [$block getBlockages] { lappend taken [clipped [box_list [$blockage getBBox]]] }
-set taken [lmap box $taken { expr {[lindex $box 2] > [lindex $box 0] && [lindex $box 3] > [lindex $box 1] ? $box : [continue]} }]
-set free [expr {double([$core dx]) * [$core dy] - [union_area $taken]}]
-set cell_area 0.0
-foreach inst $cells {
-  set master [$inst getMaster]
-  if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-}
-if {$free <= 0} {
-  result 0 utilization "no free core area"
+# Before the clock tree a checkpoint holds the scan netlist, which the level's settings
+# grow by the growth measured from scan netlist to routed layout.
+set checkpoint [file rootname [file tail $::env(CHECK_DB)]]
+if {$checkpoint in {12_final final}} {
+  set planned 1.0
+} elseif {$checkpoint in {3_scan 4_pdn 5_place}} {
+  set planned $growth
 } else {
-  set percent [expr {100.0 * $cell_area / $free}]
-  set limit [dict get $target utilization_pct]
-  result [expr {$percent <= $limit}] utilization [format "%.1f%% of %.0f um2 free core area (target %d%%)" $percent [expr {$free / $dbu / $dbu}] $limit]
+  error "check_floorplan: no planned growth for the checkpoint $checkpoint"
+}
+lassign [dict get $target utilization_pct] low high
+if {[catch {utilization_figures} figures]} {
+  result 0 utilization $figures
+} else {
+  set percent [expr {[dict get $figures percent] * $planned}]
+  result [expr {$percent >= $low && $percent <= $high}] utilization \
+    [format "%.1f%% of %.0f um2 free core area, %.0f um2 of cells at %s times %.3f (target %g to %g%%)" \
+      $percent [dict get $figures free_area] [dict get $figures cell_area] $checkpoint $planned $low $high]
+}
+
+# outline
+if {[dict exists $target ratio]} {
+  lassign [dict get $target ratio] low high
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  result [expr {$ratio >= $low && $ratio <= $high}] ratio \
+    [format "die %.2f x %.2f um, %.3f:1 (target %g to %g)" [um [$die dx]] [um [$die dy]] $ratio $low $high]
 }
 
 # keep-outs
-# No cell in a hard blockage, and only buffers and inverters in a soft one.
+# No cell in a hard blockage, and only buffers, delay cells and inverters in a soft one,
+# where the routed layout also has fill and antenna diodes.
 set intruders {}
 foreach blockage [$block getBlockages] {
   set box [box_list [$blockage getBBox]]
   foreach inst $cells {
     set name [[$inst getMaster] getName]
-    if {[$blockage isSoft] && ([string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name])} continue
+    if {[$blockage isSoft] && [regexp {^sg13g2_(buf_|inv_|dlygate|fill_|decap_|antennanp)} $name]} continue
     if {[overlap_area $box [box_list [$inst getBBox]]] > 0} { lappend intruders [$inst getName] }
   }
 }
@@ -236,6 +210,7 @@ proc through_buffers {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      if {$master eq "sg13g2_antennanp"} continue
       if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         lappend nets [[$inst findITerm X] getNet]
       } elseif {[string match sg13g2_inv_* $master]} {

@@ -31,3 +31,11 @@ $cell setLocation [expr {[[$bank0 getBBox] xMin] + 100 * $dbu}] [expr {[[$bank0 
 
 # routing_layers: the flow stops a layer short
 set signal_layers Metal2-TopMetal1
+
+# utilization: a blockage over a third of the strip leaves too little free core
+set core [$block getCoreArea]
+odb::dbBlockage_create $block [$core xMin] [expr {[$core yMax] - 80 * $dbu}] [$core xMax] [$core yMax]
+
+# ratio: the die 160 um higher
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 160 * $dbu}]]
