@@ -74,10 +74,22 @@ power_sta = $(STA) -no_init -no_splash -exit checks/power.tcl > $(POWER_DIR)/$(1
 
 define power_analysis
 	@mkdir -p $(POWER_DIR)/$(1)
-	@rm -f $(POWER_DIR)/$(1)/power.txt
+	@rm -f $(POWER_DIR)/$(1)/power.txt $(POWER_DIR)/$(1)/hierarchy.txt
 	@env $(call power_env,$(1),$(2),$(3),POWER_VCD=$(POWER_DIR)/$(1)/activity.vcd POWER_SCOPE=$(POWER_SCOPE)) \
 	  $(call power_sta,$(1)) || { grep '^power: .*FAIL' $(POWER_DIR)/$(1)/power.log; tail -3 $(POWER_DIR)/$(1)/power.log; exit 1; }
 	@grep -E '^power: \S+ (annotated_pct|total_mw|sram_mw|standard_cell_mw|PASS)' $(POWER_DIR)/$(1)/power.log
+	$(call power_hierarchy,$(1),$(2),$(3))
+endef
+
+# $(1) folder, $(2) lane netlist, $(3) top netlist: each lane and the top's own
+# logic by standard cells, clock tree and SRAMs, in hierarchy.txt
+define power_hierarchy
+	@tclsh checks/power_hierarchy.tcl -run $(1) -figures $(POWER_DIR)/$(1)/power.txt \
+	  -instances $(POWER_DIR)/$(1)/power.instances.tsv -log $(POWER_DIR)/$(1)/activity.log \
+	  -sources "$(2) $(3) $(POWER_LANE_SPEF) $(POWER_TOP_SPEF) $(POWER_DIR)/$(1)/activity.vcd" \
+	  -out $(POWER_DIR)/$(1)/hierarchy.txt > $(POWER_DIR)/$(1)/hierarchy.log \
+	  || { grep 'FAIL' $(POWER_DIR)/$(1)/hierarchy.log; exit 1; }
+	@grep -E '^power: \S+ hierarchy (u_lane.|top|sum|design|PASS)( |$$)' $(POWER_DIR)/$(1)/hierarchy.log
 endef
 
 power-activity-%:
@@ -105,7 +117,9 @@ POWER_ENABLED_LANE := $(POWER_FAULTS)/lane_srams_enabled.v
 POWER_SEARCH_OPEN := $(POWER_FAULTS)/lane_search_open.v
 
 .PHONY: power-fault-missing power-fault-scope power-fault-partial power-fault-sram power-fault-gates power-fault-ratio
-power-faults: power-fault-missing power-fault-scope power-fault-partial power-fault-sram power-fault-gates power-fault-ratio
+.PHONY: power-fault-hierarchy
+power-faults: power-fault-missing power-fault-scope power-fault-partial power-fault-sram power-fault-gates power-fault-ratio \
+  power-fault-hierarchy
 
 # $(1) case, $(2) its log, $(3) a line it must print
 define power_failed
@@ -169,3 +183,34 @@ power-fault-ratio:
 	@if tclsh checks/power_summary.tcl -workload $(POWER_DIR)/fault_ratio_workload -one_lane $(POWER_DIR)/fault_ratio_one_lane \
 	  > $(POWER_DIR)/fault_ratio_one_lane/summary.log; then tail -3 $(POWER_DIR)/fault_ratio_one_lane/summary.log; echo "power-fault-ratio: passed"; exit 1; fi
 	$(call power_failed,ratio,$(POWER_DIR)/fault_ratio_one_lane/summary.log,FAIL one_lane: standard cells .* of full load \(at most 35%\))
+
+# The workload's report by hierarchy (which make power writes) without lane
+# 2's row, with a number that does not parse and with a stale netlist
+# checksum, and the workload's instance table without lane 1's clock tree,
+# whose parts then miss the design's clock and total power.
+POWER_HIERARCHY_FAULTS := $(POWER_FAULTS)/hierarchy
+POWER_HIERARCHY := $(POWER_DIR)/workload/hierarchy.txt
+
+# $(1) case, $(2) options, $(3) the line it must print
+define power_fault_hierarchy
+	@if tclsh checks/power_hierarchy.tcl $(2) > $(POWER_HIERARCHY_FAULTS)/$(1).log; then \
+	  tail -3 $(POWER_HIERARCHY_FAULTS)/$(1).log; echo "power-fault-hierarchy: $(1) passed"; exit 1; fi
+	$(call power_failed,hierarchy,$(POWER_HIERARCHY_FAULTS)/$(1).log,$(3))
+endef
+
+power-fault-hierarchy:
+	@mkdir -p $(POWER_HIERARCHY_FAULTS)
+	grep -v '^u_lane2 ' $(POWER_HIERARCHY) > $(POWER_HIERARCHY_FAULTS)/no_lane2.txt
+	$(call power_fault_hierarchy,no_lane2,-check $(POWER_HIERARCHY_FAULTS)/no_lane2.txt,FAIL hierarchy: no row u_lane2)
+	sed -E 's/^(u_lane1 +)[0-9.]+/\1n.a./' $(POWER_HIERARCHY) > $(POWER_HIERARCHY_FAULTS)/unparsed.txt
+	$(call power_fault_hierarchy,unparsed,-check $(POWER_HIERARCHY_FAULTS)/unparsed.txt,FAIL hierarchy: cannot parse .n\.a\.. as cells_mw of u_lane1)
+	sed -E '1s/md5 [0-9a-f]{32}$$/md5 00000000000000000000000000000000/' $(POWER_HIERARCHY) > $(POWER_HIERARCHY_FAULTS)/stale.txt
+	$(call power_fault_hierarchy,stale,-check $(POWER_HIERARCHY_FAULTS)/stale.txt,FAIL hierarchy: stale: \S+ has md5 [0-9a-f]{32})
+	awk -F '\t' '!($$3 == "u_lane1" && $$4 == "clock")' $(POWER_DIR)/workload/power.instances.tsv \
+	  > $(POWER_HIERARCHY_FAULTS)/no_lane1_clock.tsv
+	$(call power_fault_hierarchy,no_lane1_clock,$(POWER_NO_LANE1_CLOCK),FAIL workload: clock_mw against the design.s: parts add up to .* off the total)
+
+POWER_NO_LANE1_CLOCK = -run workload -figures $(POWER_DIR)/workload/power.txt \
+  -instances $(POWER_HIERARCHY_FAULTS)/no_lane1_clock.tsv -log $(POWER_DIR)/workload/activity.log \
+  -sources "$(LANE_NETLIST) $(TOP_NETLIST) $(POWER_LANE_SPEF) $(POWER_TOP_SPEF) $(POWER_DIR)/workload/activity.vcd" \
+  -out $(POWER_HIERARCHY_FAULTS)/no_lane1_clock.txt

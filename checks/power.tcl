@@ -1,8 +1,9 @@
 # Power of the top with its four lanes, flat, at the typical corner, from the
 # activity of one testbench run on the final netlists, or, without activity,
 # the share of flip-flops behind clock gates. Prints "power:" lines, writes
-# the figures as NAME VALUE lines to POWER_OUT and exits 1 on a miss or on
-# anything it cannot read.
+# the figures as NAME VALUE lines to POWER_OUT and each leaf instance's power
+# to power.instances.tsv beside it, and exits 1 on a miss or on anything it
+# cannot read.
 #   POWER_RUN                      name of the run or check
 #   POWER_LIBS                     Liberty of the typical corner, cells and SRAM
 #   POWER_TOP_NETLIST, POWER_LANE_NETLIST, POWER_TOP_SPEF, POWER_LANE_SPEF
@@ -252,4 +253,32 @@ figure total_mw [mw $total(total)]
 foreach group {sequential combinational clock macro} { figure ${group}_mw [mw $total($group)] }
 figure sram_mw [mw $sram_total]
 figure standard_cell_mw [mw [expr {$total(total) - $sram_total}]]
+
+# Each leaf instance with its level and part, which checks/power_hierarchy.tcl
+# adds up. A cell is in the clock tree when every output it has is on a clock
+# network, as report_power counts its clock group; cells without an output
+# (antenna diodes, fill) stay with the standard cells.
+set table [open $reports.instances.tsv w]
+puts $table "instance\tcell\tlevel\tpart\ttotal_w"
+foreach cell $leaves {
+  set name [get_full_name $cell]
+  set level [lindex [split $name /] 0]
+  if {$level ni $lanes || $level eq $name} { set level top }
+  set ref [get_property $cell ref_name]
+  if {$ref eq $sram} {
+    set part srams
+  } else {
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    set part [expr {[llength $outputs] ? "clock" : "cells"}]
+    foreach pin $outputs {
+      if {![sta::is_clock $pin]} {
+        set part cells
+        break
+      }
+    }
+  }
+  puts $table [join [list $name $ref $level $part [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]] \t]
+}
+close $table
+puts "power: $run instances [llength $leaves] in $reports.instances.tsv"
 finish

@@ -136,6 +136,45 @@ if {[info exists folder(workload)]} {
   }
 }
 
+# power by level, from the run's report by hierarchy
+proc levels {run dir} {
+  set rows [dict create]
+  foreach line [read_lines $dir/hierarchy.txt] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 6 && [lindex $words 0] in {u_lane0 u_lane1 u_lane2 u_lane3 top}} {
+      dict set rows [lindex $words 0] [lrange $words 1 4]
+    }
+  }
+  foreach level {u_lane0 u_lane1 u_lane2 u_lane3 top} {
+    if {![dict exists $rows $level]} {
+      fail "$run: no row $level in $dir/hierarchy.txt"
+      return {}
+    }
+  }
+  set lanes {}
+  foreach level {u_lane0 u_lane1 u_lane2 u_lane3} { lappend lanes [format %.4f [lindex [dict get $rows $level] 3]] }
+  lassign [dict get $rows top] cells clock srams total
+  say [format "%s: lanes %s mW, the top's own %.4f mW (clock tree %.4f, log SRAMs %.4f)" $run [join $lanes ", "] \
+    $total $clock $srams]
+  return $rows
+}
+
+foreach run {workload disabled one_lane} {
+  if {[info exists folder($run)]} { set rows($run) [levels $run $folder($run)] }
+}
+
+# The largest lane at full load is the power that the top must count for
+# each lane instance.
+if {[info exists rows(workload)] && [llength $rows(workload)]} {
+  set largest u_lane0
+  foreach level {u_lane1 u_lane2 u_lane3} {
+    if {[lindex [dict get $rows(workload) $level] 3] > [lindex [dict get $rows(workload) $largest] 3]} { set largest $level }
+  }
+  lassign [dict get $rows(workload) $largest] cells clock srams total
+  say [format "workload: largest lane %s %.4f mW (standard cells %.4f, clock tree %.4f, SRAMs %.4f)" \
+    $largest $total $cells $clock $srams]
+}
+
 # the two ratios
 foreach {run limit} [list disabled $max_disabled_ratio one_lane $max_one_lane_ratio] {
   if {![info exists folder($run)]} continue

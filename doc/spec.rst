@@ -748,8 +748,12 @@ The drop scales with the power, so that is 2% / 1.25 = 1.6% at full load,
      -
 
 Full load is all four lanes hunting in random data while the register port
-reads the log. The sign-off power run uses that workload, so the limits are
-held at full load.
+reads the log. The sign-off runs of both levels take power from that
+workload over the window in which the testbench holds full load (the figures
+``power_from_ns`` and ``power_to_ns``), and the top counts each lane at the
+power of the lane's own run, so the limits are held at full load. Over the
+whole run, resets and the pattern load included, a lane averages only about
+60% of its full-load power (run r13).
 
 Timing budgets
 --------------

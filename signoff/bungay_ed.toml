@@ -91,16 +91,17 @@ output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# the grid's feeds: six TopMetal2 taps a rail on the ring, three on each long edge, as
-# the power stage places them (pdn: tap lines of its log)
+# Full load is the workload's window in which all four lanes hunt while the register
+# port reads the log, and each lane counts with its own sign-off run's power over that
+# window. The grid's feeds are six TopMetal2 taps a rail on the ring, three on each long
+# edge, as the power stage places them (pdn: tap lines of its log).
 [power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 sources.VDD = [["TopMetal2", 600.16, 16.58], ["TopMetal2", 1800.48, 16.58], ["TopMetal2", 3000.80, 16.58],
                ["TopMetal2", 600.16, 1423.60], ["TopMetal2", 1800.48, 1423.60], ["TopMetal2", 3000.80, 1423.60]]
 sources.VSS = [["TopMetal2", 600.16, 32.58], ["TopMetal2", 1800.48, 32.58], ["TopMetal2", 3000.80, 32.58],
                ["TopMetal2", 600.16, 1407.60], ["TopMetal2", 1800.48, 1407.60], ["TopMetal2", 3000.80, 1407.60]]
-# The lane's timing view carries no power, so each lane draws its share of the flat
-# full-load workload: 61.2 mW in all, less the top's own 4.0 mW, over four lanes.
-macro_mw.ed_lane = 14.3
 
 # clock and reset crossings of the register port
 [[crossing]]

@@ -68,3 +68,9 @@ reason = "scan flops replace the flops after the floorplan, and the chains are s
 what = "unread_input"
 names = ["lreg_addr[0]", "lreg_addr[1]"]
 reason = "byte address of 32-bit registers; bits 1:0 are ignored by the specification"
+
+# Full load is the workload's window in which all four lanes hunt while the register
+# port reads the log; outside it the lanes load patterns or stand still.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
