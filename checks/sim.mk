@@ -24,23 +24,28 @@ sim-checks: sim-scan sim-reset sim-mbist sim-mbist-banks
 
 # $(1) run, $(2) sources, $(3) top, $(4) defines, $(5) files of plusargs,
 # $(6) plusargs, $(7) the bench's line that ends the run
-# a run that must pass: exit status 0 and the bench's pass line
+# a run that must pass: exit status 0 and the bench's pass line. Only then is
+# the md5 of each source recorded in RUN.md5, which the hand-off compares
+# with the netlists that it hands over.
 define sim_pass
-	@mkdir -p $(CHECKS_DIR) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1).f
+	@mkdir -p $(CHECKS_DIR) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1).f && rm -f $(CHECKS_DIR)/$(1).md5
 	@$(call simulate,$(CHECKS_DIR)/$(1).f,$(3),$(CHECKS_DIR)/$(1).log,$(4),$(5),$(6)) \
 	  || { tail -20 $(CHECKS_DIR)/$(1).log; echo "$(1): FAIL"; exit 1; }
 	@grep -q "$(7)" $(CHECKS_DIR)/$(1).log || { tail -20 $(CHECKS_DIR)/$(1).log; echo "$(1): no pass line"; exit 1; }
 	@grep "$(7)" $(CHECKS_DIR)/$(1).log | sed 's/^/$(1): /'
+	@md5sum $(2) > $(CHECKS_DIR)/$(1).md5
 endef
 
-# a fault case that must fail: exit status not 0 and the bench's fail line
+# a fault case that must fail: exit status not 0 and the bench's fail line,
+# with its sources' md5 recorded as for a pass
 define sim_fault
-	@mkdir -p $(CHECKS_DIR) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1).f
+	@mkdir -p $(CHECKS_DIR) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1).f && rm -f $(CHECKS_DIR)/$(1).md5
 	@if $(call simulate,$(CHECKS_DIR)/$(1).f,$(3),$(CHECKS_DIR)/$(1).log,$(4),$(5),$(6)); then \
 	  tail -5 $(CHECKS_DIR)/$(1).log; echo "$(1): the fault case passed"; exit 1; fi
 	@grep -q "$(7)" $(CHECKS_DIR)/$(1).log || { tail -20 $(CHECKS_DIR)/$(1).log; echo "$(1): no fail line"; exit 1; }
 	@grep "$(7)" $(CHECKS_DIR)/$(1).log | sed 's/^/$(1): /'
 	@echo "$(1): fails as it must"
+	@md5sum $(2) > $(CHECKS_DIR)/$(1).md5
 endef
 
 netlist_identity = @md5sum $(1) | sed 's/^/netlist md5 /'

@@ -80,7 +80,7 @@ platform in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make ci` | the test command: lock, design, testbench, coverage and mutants of both levels, the lane through global placement with its checks and equivalence, the floorplan check and early sign-off of both levels (about 10 minutes) |
 | `make LEVEL-STAGE` | the flow of `ed_lane` or `bungay_ed` up to a stage: `synth`, `floorplan`, `scan`, `pdn`, `place`, `repair`, `dplace`, `cts`, `groute`, `route`, `eco` (repair on the routed database), `final`, `gds` |
 | `make ed_lane-views` | the lane's LEF and Liberty of each corner for the top |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and constraints of both levels into `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and constraints of both levels into `build/handoff`, with the power reports by hierarchy and their summary, each level's sign-off report, static IR of each rail at full and 1.25 times full load with drop maps, and the memory BIST, scan shift and reset simulations of the final netlists; it runs none of these reports and fails on one that is missing or was made from other views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks (flat timing, power, netlist simulations, floorplan and TopMetal2 spacing) |
 
 `build/` may be a link to a folder elsewhere. Each stage is redone only when
