@@ -524,7 +524,9 @@ and the floorplan check use this one definition.
 The planned cell area of each level is its scan netlist's area times the
 growth measured from that netlist to the routed layout: 1.085 in the lane
 (255,769 to 277,612 um\ :sup:`2` in run r11) and 1.18 in the top (279,334 to
-330,627 um\ :sup:`2` in run r12, with the top's repeaters). The floorplan
+330,627 um\ :sup:`2` in the first layout of run r12, with the top's
+repeaters). The final layouts of run r12, with the lanes' antenna diodes and
+the log read's kept repeaters, grew by 1.095 and 1.194. The floorplan
 check holds a placed checkpoint at its planned utilization and the final
 layout at its measured one, within one point of the target, and the top's
 outline within 2.4:1 to 2.6:1.
@@ -641,7 +643,7 @@ Top
    * - outline 3,600.96 x 1,440.18 um
      - 2.500:1
 
-The final layouts of run r12 reach 50.1% in the lane and 54.0% in the top.
+The final layouts of run r12 reach 50.1% in the lane and 54.5% in the top.
 No rows stand under a log bank's halo, since their rails' via stacks would
 meet the vias of the bank's own Metal5 grid on the TopMetal1 straps. The rows
 in the strip's corners beside the banks (about 9,700 um\ :sup:`2`) stay and
@@ -659,10 +661,18 @@ their bank and over it on Metal5 and TopMetal2.
 The host's log read runs from a bank's capture registers, fixed at its pins in
 a corner of the strip, to the register file in the middle, about 1.6 mm. The
 top's repair before the clock tree therefore gives every wire longer than
-400 um a repeater, and uses buffers of size 4 and up for it, so that the
-route is planned before the clock tree rather than left to the repair on the
-routed database. In run r12 this path reads +1.05 ns in the flow's final
-timing, where run r09 read -0.46 ns at sign-off before that repair.
+400 um a repeater, sizes every repeater on the capture registers' nets to at
+least ``sg13g2_buf_2`` and keeps them from later repairs, which would size
+them down by the estimates before the clock tree. The route is so planned
+before the clock tree rather than left to the repair on the routed database.
+In run r12 the wire takes 1.9 ns of this path instead of 4.6 ns, and the path
+reads +0.27 ns at sign-off's capacitance before that repair, where run r09
+read -0.46 ns.
+
+Each lane's north inputs get an antenna diode in the first row over the
+lane's halo. The lane's abstract gives the metal behind those pins inside the
+lane (up to 1,000 um\ :sup:`2` on the bus in the side gaps), which the
+router's antenna check leaves out and sign-off counts.
 
 TopMetal1 track budget over bank O
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -13,19 +13,19 @@ bungay_ed,bench_reads_per_word_513,0.9964
 bungay_ed,bench_reads_per_word_577,1
 bungay_ed,bench_reads_per_word_65535,0.9991
 bungay_ed,bench_reads_per_word_65536,0.9987
-bungay_ed,cell_area_um2,324823
-bungay_ed,core_area_um2,4.84929e+06
-bungay_ed,die_area_um2,5.2475e+06
-bungay_ed,excepted_endpoints,524
+bungay_ed,cell_area_um2,333643
+bungay_ed,core_area_um2,4.77975e+06
+bungay_ed,die_area_um2,5.18603e+06
+bungay_ed,excepted_endpoints,528
 bungay_ed,exceptions,16
-bungay_ed,hold_slack_ns,0.100177
+bungay_ed,hold_slack_ns,0.065631
 bungay_ed,max_delays_ns,8
 bungay_ed,period_ns,8.333
-bungay_ed,power_mw,61.0038
-bungay_ed,setup_slack_ns,0.251258
-bungay_ed,synth_cells,10210
-bungay_ed,timed_endpoints,26161
-bungay_ed,wire_length_um,1.85433e+06
+bungay_ed,power_mw,59.7096
+bungay_ed,setup_slack_ns,0.31481
+bungay_ed,synth_cells,10158
+bungay_ed,timed_endpoints,26163
+bungay_ed,wire_length_um,2.00272e+06
 ed_lane,bench_compared_bits_per_cycle,256
 ed_lane,bench_cycles,17689
 ed_lane,bench_full_sweep_cycles,4096
@@ -40,15 +40,15 @@ ed_lane,bench_reads_per_word_513,0.9964
 ed_lane,bench_reads_per_word_577,1
 ed_lane,bench_reads_per_word_65535,0.9991
 ed_lane,bench_reads_per_word_65536,0.9987
-ed_lane,cell_area_um2,277612
-ed_lane,core_area_um2,759551
-ed_lane,die_area_um2,935316
+ed_lane,cell_area_um2,280076
+ed_lane,core_area_um2,736010
+ed_lane,die_area_um2,921800
 ed_lane,excepted_endpoints,0
 ed_lane,exceptions,5
-ed_lane,hold_slack_ns,0.108414
+ed_lane,hold_slack_ns,0.111369
 ed_lane,period_ns,8.333
-ed_lane,power_mw,8.10004
-ed_lane,setup_slack_ns,0.946498
+ed_lane,power_mw,13.9103
+ed_lane,setup_slack_ns,0.807232
 ed_lane,synth_cells,13879
 ed_lane,timed_endpoints,17077
-ed_lane,wire_length_um,969627
+ed_lane,wire_length_um,987803
