@@ -134,9 +134,13 @@ def lane_pins(lef):
     return pins
 
 
-def window(config, key):
+def window(config, key, report):
+    # a time, or the name of a figure that the workload prints
     with open(config, "rb") as handle:
-        return tomllib.load(handle).get("power", {}).get(key) or fail("%s has no power.%s" % (config, key))
+        value = tomllib.load(handle).get("power", {}).get(key) or fail("%s has no power.%s" % (config, key))
+    if isinstance(value, str):
+        value = report["figures"].get("bench_" + value) or fail("the sign-off report has no figure bench_%s" % value)
+    return "%g" % value
 
 
 def top_sources(config):
@@ -155,7 +159,8 @@ def ir(lane_folder, top_folder, lef, config):
         fail("the levels' IR runs have supplies of %.1f and %.1f mV" % (supply_mv, top_supply))
     print("Static drop of each rail from the sign-off runs at full load, supply %.0f mV. Drop scales with power." % supply_mv)
     print("ed_lane %.3f mW, bungay_ed %.3f mW with its lanes, over the window %s to %s ns"
-          % (lane["figures"]["power_mw"], top["figures"]["power_mw"], window(config, "from_ns"), window(config, "to_ns")))
+          % (lane["figures"]["power_mw"], top["figures"]["power_mw"], window(config, "from_ns", top),
+             window(config, "to_ns", top)))
     print()
     print("%-10s %-4s %9s %9s %11s %11s %11s  %s"
           % ("level", "rail", "full_pct", "full_mv", "x1.25_pct", "x1.25_mv", "run_limit", "worst instance (x, y um)"))
