@@ -493,11 +493,15 @@ hold also at fast_1p32V_m40C.
 ``clk_core`` enters on the north edge. The top's tree drives its own
 registers, the two log banks and the four lane clock gates. Each lane builds
 its own tree from ``clk`` to its registers and both banks, with the banks'
-clock pins balanced against their capture registers. The top's tree takes
-each lane's insertion delay from that lane's timing views, so that lane
-registers on port paths clock near the mean arrival that the port budgets
-count from. ``clk_reg`` has a small tree of its own near the register port
-pins.
+clock pins balanced against their capture registers. The tree builder takes
+each lane's clock pin as a sink with nothing below it, so the repair on the
+routed database adds buffers ahead of each lane clock gate until the lane's
+registers (the arrival at its ``clk`` pin plus the mean of its slow view's
+clock tree paths) come within 0.25 ns of the mean arrival of the top's own
+registers. Lane registers on port paths then clock within the 0.5 ns of the
+mean arrival that the port budgets count from, both the top's own and the
+flat one. Without it they came 0.61 ns early in run r12. ``clk_reg`` has a
+small tree of its own near the register port pins.
 
 Both resets are active low, asserted asynchronously and released through
 ``ed_sync`` in their own domain. Their behaviour alone, their minimum lengths
@@ -777,7 +781,7 @@ Timing budgets
      - Left inside
    * - front-end inputs to the lane port registers
      - 5.4 ns outside
-     - 8.333 - 5.4 - 0.25 = 2.68 ns for the pin, the 39 um drop to the lane
+     - 8.333 - 5.4 - 0.25 = 2.68 ns for the pin, the 53 um drop to the lane
        and the wire to a register at the pin, with the lane's clock latency
        against the top's mean
    * - lane port registers to ``sync``, ``slip``
@@ -817,7 +821,7 @@ budget leaves outside it.
    * - ``rx_data``, ``rx_valid``, ``sync``, ``slip``
      - 5.5 ns
      - 5.4 ns at the top's pins and 0.1 ns for the top's port buffer and the
-       39 um drop, leaving 8.333 - 5.5 - 0.25 = 2.58 ns in the lane
+       53 um drop, leaving 8.333 - 5.5 - 0.25 = 2.58 ns in the lane
    * - north inputs and outputs
      - 4.0 ns
      - the top's register and wire to the lane's pin, leaving

@@ -30,4 +30,7 @@ r09     top               sign-off, clean   -0.464    -0.464    +0.10   n/a     
 r10     top               routed repair     0.00      0.00      +0.10   n/a       0      324,823
 r11     lane              sign-off, clean   0.00      0.00      +0.11   0         0      277,612
 r11     top               sign-off, clean   0.00      0.00      +0.10   n/a       0      324,823
+r12     lane              sign-off          0.00      0.00      +0.11   0         0      280,076
+r12     top               sign-off          0.00      0.00      +0.05   885       0      333,802
+r13     top with lanes    power, flat       n/a       n/a       n/a     n/a       n/a    n/a
 ======  ================  ================  ========  ========  ======  ========  =====  ============

@@ -88,6 +88,38 @@ capacitance limit were log read repeaters that the routed repair saw only at
 1.12 times the extracted capacitance; that repair now runs ``repair_design``
 first, at that scale.
 
+Lane clocks
+-----------
+
+Both levels then passed sign-off, but the project's flat timing of the top
+with its lanes failed::
+
+  flat: func slow_1p08V_125C top-own clk_core insertion mean 2.820 ns over 3299 registers
+  flat: func slow_1p08V_125C top-own clk_core port skew 0.611 ns (at most 0.500) at u_lane0/u_registers.lreg_rdata[14]$_DFF_PN0_/CLK, 150 of 310 port registers over
+
+The top's own registers arrive later than in run r11 (2.82 against 2.14 ns
+on average at the slow corner), while the lanes' registers, behind a lane
+clock gate that the tree builder clocks early and the lane's own tree of
+about 1.07 ns, stay near 2.3 ns. A first balance in the tree stage, on
+placement estimates, saw the top's registers at 2.35 ns and added one buffer
+a lane, which the routed wires did not bear out. The balance now runs in the
+repair on the routed database, at sign-off's capacitance: it adds
+``sg13g2_buf_4`` cells ahead of each lane clock gate until the lane's
+registers, taken as the arrival at the lane's ``clk`` pin plus the mean of
+its slow view's clock tree paths (1.03 ns), come within 0.25 ns of the mean
+of the top's own registers::
+
+  eco: the top's own registers at 2.987 ns on average, 3299 of them; lane tree 1.030 ns
+  eco: u_lane0 registers at 2.717 ns after 3 buffers
+  eco: u_lane1 registers at 2.727 ns after 3 buffers
+  eco: u_lane2 registers at 2.745 ns after 1 buffers
+  eco: u_lane3 registers at 2.722 ns after 1 buffers
+
+Balancing to the mean itself took 3 to 5 buffers a lane and 484 repaired
+cells, most of them hold buffers on paths from the top into the lanes, and
+took the top to 54.9%. With the lead of 0.25 ns the repair changed 142 cells
+and the top ends at 54.6%.
+
 Result
 ------
 
@@ -100,7 +132,7 @@ top outline (um)       3,410.88 x 1,538.46  3,600.96 x 1,440.18
 top ratio              2.22:1               2.500:1
 top die area (um2)     5,247,500            5,186,030
 lane utilization       47.0%                50.1%
-top utilization        52%                  54.5%
+top utilization        52%                  54.6%
 =====================  ===================  ===================
 
 The sign-off figures of this layout are in the README, from the runs named

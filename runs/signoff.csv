@@ -13,19 +13,19 @@ bungay_ed,bench_reads_per_word_513,0.9964
 bungay_ed,bench_reads_per_word_577,1
 bungay_ed,bench_reads_per_word_65535,0.9991
 bungay_ed,bench_reads_per_word_65536,0.9987
-bungay_ed,cell_area_um2,333643
+bungay_ed,cell_area_um2,333802
 bungay_ed,core_area_um2,4.77975e+06
 bungay_ed,die_area_um2,5.18603e+06
 bungay_ed,excepted_endpoints,528
 bungay_ed,exceptions,16
-bungay_ed,hold_slack_ns,0.065631
+bungay_ed,hold_slack_ns,0.052485
 bungay_ed,max_delays_ns,8
 bungay_ed,period_ns,8.333
-bungay_ed,power_mw,59.7096
-bungay_ed,setup_slack_ns,0.31481
+bungay_ed,power_mw,59.7548
+bungay_ed,setup_slack_ns,0.314872
 bungay_ed,synth_cells,10158
 bungay_ed,timed_endpoints,26163
-bungay_ed,wire_length_um,2.00272e+06
+bungay_ed,wire_length_um,2.00292e+06
 ed_lane,bench_compared_bits_per_cycle,256
 ed_lane,bench_cycles,17689
 ed_lane,bench_full_sweep_cycles,4096
