@@ -10,7 +10,7 @@ error-event log. The block has two hardened levels: the partition `ed_lane`,
 placed four times along the south edge, and the top `bungay_ed`, whose own
 logic and two log SRAMs fill a strip along the north edge.
 
-<img src="runs/r11_top_final.png" width="640" alt="bungay_ed routed, four ed_lane partitions along the south edge, log SRAMs in the north corners">
+<img src="runs/r12_top_final.png" width="640" alt="bungay_ed routed, four ed_lane partitions along the south edge, log SRAMs in the north corners">
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -20,52 +20,57 @@ decided the layout are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-Both levels are signed off. From a clean checkout of commit 007d2c9 the
-sign-off command gives SIGNOFF PASS for `ed_lane` (28 checks) and for
-`bungay_ed` (30 checks), and every project check passes on the same build:
-flat timing, power, the netlist simulations, the floorplan checks and the
-TopMetal2 spacing rule (run r11). The RTL is frozen at commit 7139322 (run
-r09 gives the reasons of the last changes). `signoff/pending` is empty.
+Both levels are signed off on the 2.5:1 outline. The sign-off command gives
+SIGNOFF PASS for `ed_lane` (29 checks) and for `bungay_ed` (30 checks), with
+both die-area goals met, and every project check passes on the same build:
+flat timing, power, the netlist simulations, the floorplan checks of the
+final layouts and the TopMetal2 spacing rule (run r12). The RTL is frozen at
+commit 7139322 (run r09 gives the reasons of the last changes).
+`signoff/pending` is empty.
 
 Open or not measured:
 
 - The top's DRC runs the kit's main rules only, as a release of its size
   does, because the extra rules had not finished after two hours. The lane
-  runs both sets. Metal density is not checked.
-- The outline is 2.22:1 (3,410.88 x 1,538.46 um) against about 2.5:1, because
-  the lane's width is set by its SRAM and its height by its utilization.
-- Final utilization is 47% of the lane's rows and 52% of the top's free
-  core, against 50% and 54%.
-- The top's static drop counts each lane at its share of the flat full-load
-  power (14.3 mW), since the lane's timing view carries no power.
+  runs both sets. Metal density is not checked at either level.
 - Power and drop rest on the SRAM's typical Liberty and are estimates.
+  Power is taken at the typical corner only, without glitches.
+- The margins are small: the die areas are 0.9% and 0.7% within their
+  limits, and the top's hold slack at the fast corner is +0.052 ns.
+- The lanes' clocks are balanced to the top's own registers by buffers that
+  the repair on the routed database adds, not by the tree builder.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at slow_1p08V_125C with 5% OCV | 8.333 ns, slack >= 0 | lane +0.946 ns, top +0.251 ns | r11 |
-| Hold at slow and fast corners | slack >= 0 | lane +0.108 ns, top +0.100 ns | r11 |
-| Flat timing of the top with its lanes, every mode and corner | slack >= 0 | setup +0.251 ns, hold +0.100 ns | r11 (`make flat-timing`) |
-| Register-port crossings | bounded at 8 ns | bounded, crossings check passes | r11 |
-| Port registers against the mean clock arrival | 3% or 500 ps | lane 0.066 ns, top 0.077 ns (0.276 ns flat) | r11 |
-| Compare throughput, four lanes | 256 bits a cycle | 256 | r11 (bench `throughput`) |
-| Full search of a 65,536-bit pattern | 65,536/N = 4,096 cycles | 4,096 | r11 (bench `search`) |
-| Pattern reads of a comparing lane | at most 1 a cycle | 0.875 to 1.000 a compared word at eight lengths, 0.9997 a cycle in the one-lane run | r11 (`make power-checks`) |
-| Power, all lanes disabled | at most 15% of full-load cell power | 7.74% (4.52 of 58.47 mW) | r11 |
-| Power, one lane comparing | at most 35% | 25.00% (14.61 mW) | r11 |
-| Flip-flops behind clock gates | at least 90% | 97.89% | r11 |
-| SRAM enables of disabled lanes | never | none | r11 |
-| Static drop at 1.25 times full load | 2% per rail | VDD 0.73%, VSS 0.65% (top 0.525% and 0.483%, lane 0.058% and 0.036% at full load, times 1.25) | r11 |
-| Cells | 14,000 a lane, 11,000 top, about 67,000 | 13,879 and 10,210 synthesized; 62,007 logic cells at all levels | r11 |
+| Core clock, setup at slow_1p08V_125C with 5% OCV | 8.333 ns, slack >= 0 | lane +0.807 ns, top +0.315 ns | r12 |
+| Hold at slow and fast corners | slack >= 0 | lane +0.111 ns, top +0.052 ns | r12 |
+| Flat timing of the top with its lanes, every mode and corner | slack >= 0 | setup +0.315 ns, hold +0.052 ns | r12 (`make flat-timing`) |
+| Register-port crossings | bounded at 8 ns | bounded, crossings check passes | r12 |
+| Port registers against the mean clock arrival | 3% or 500 ps | lane 0.092 ns, top 0.047 ns (0.234 ns flat) | r12 |
+| Compare throughput, four lanes | 256 bits a cycle | 256 | r12 (bench `throughput`) |
+| Full search of a 65,536-bit pattern | 65,536/N = 4,096 cycles | 4,096 | r12 (bench `search`) |
+| Pattern reads of a comparing lane | at most 1 a cycle | 0.875 to 1.000 a compared word at eight lengths, 0.9997 a cycle in the one-lane run | r12 (`make power-checks`) |
+| Power, all lanes disabled | at most 15% of full-load cell power | 8.06% (4.72 of 58.54 mW) | r12 |
+| Power, one lane comparing | at most 35% | 25.86% (15.14 mW) | r12 |
+| Flip-flops behind clock gates | at least 90% | 97.89% | r12 |
+| SRAM enables of disabled lanes | never | none | r12 |
+| Static drop at 1.25 times full load | 2% per rail | VDD 0.73%, VSS 0.65% (at full load: lane 0.097% and 0.065% at 13.91 mW, top 0.489% and 0.458% at 59.75 mW) | r12 |
+| Outline | about 2.5:1 | 3,600.96 x 1,440.18 um, 2.500:1 | r12 |
+| Die area | lane at most 930,000 um2, top at most 5,220,000 um2 | 921,800 and 5,186,030 um2 | r12 |
+| Utilization | 50% lane, 54% top | 50.1% and 54.6% | r12 floorplan check |
+| Cells | 14,000 a lane, 11,000 top, about 67,000 | 13,879 and 10,158 synthesized, 65,674 at all levels | r12 |
 | Match units | 8 or 16, nearer 14,000 cells | 16 (13,991 cells; 10,343 at 8) | r01 |
-| Channels between lanes | at most 30 um | 27.84 um | r11 floorplan check |
-| DRC, LVS, antennas | clean, no waiver | clean at both levels (top: main rules) | r11 |
-| Mutants caught, all and control | 85% and 70% | lane 100% and 75%, top 93% and 90% | r11 |
-| Coverage, lines and branches | 90% | lane 100% and 99.6%, top 99.3% and 98.9% | r11 |
+| Channels between lanes | at most 30 um | 27.84 um | r12 floorplan check |
+| DRC, LVS, antennas | clean, no waiver | clean at both levels (top: main rules) | r12 |
+| Mutants caught, all and control | 85% and 70% | lane 100% and 75%, top 93% and 90% | r12 |
+| Coverage, lines and branches | 90% | lane 100% and 99.6%, top 99.3% and 98.9% | r12 |
 
-Figures come from the run named in each row, on commit 007d2c9. Pictures of
-the final layouts: `runs/r11_top_final.png` and `runs/r11_lane_final.png`.
+Figures come from the run named in each row, on commit 729f730. Pictures of
+the final layouts: `runs/r12_top_final.png` and `runs/r12_lane_final.png`.
+Power by hierarchy and the reason for each level's full-load window are in
+run r13.
 
 ## Building and testing
 
