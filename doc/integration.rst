@@ -7,7 +7,8 @@ edge. The chip connects the four lanes of the SiGe front end along the
 block's south edge, and the register port, the triggers and the test pins
 along its north edge. The ports, their behaviour and the registers are
 specified in the Bungay-ED interface document. Layout figures below are those
-of the final layouts of run r12.
+of the final layouts of run r12, which release 1.0 (run r14, commit b44b3ea)
+rebuilt from a fresh clone with the same checksums.
 
 Outline and pins
 ----------------

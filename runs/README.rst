@@ -33,4 +33,6 @@ r11     top               sign-off, clean   0.00      0.00      +0.10   n/a     
 r12     lane              sign-off          0.00      0.00      +0.11   0         0      280,076
 r12     top               sign-off          0.00      0.00      +0.05   885       0      333,802
 r13     top with lanes    power, flat       n/a       n/a       n/a     n/a       n/a    n/a
+r14     lane              release           0.00      0.00      +0.11   0         0      280,076
+r14     top               release           0.00      0.00      +0.05   885       0      333,802
 ======  ================  ================  ========  ========  ======  ========  =====  ============

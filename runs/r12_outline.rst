@@ -137,3 +137,9 @@ top utilization        52%                  54.6%
 
 The sign-off figures of this layout are in the README, from the runs named
 there.
+
+Not checked here: the kit's extra DRC rules on the top (main rules only, as
+before), metal density at either level, and the trials of the log read table
+at sign-off, which were judged by the repair stage's own timing at sign-off's
+capacitance. The lane's growth was left at run r11's 1.085, though this
+layout grew by 1.095; solved with it the lane would be 2.4 um wider.
