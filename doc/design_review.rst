@@ -181,12 +181,11 @@ Outline review
 --------------
 
 The lane's width was made a derived size, solved for the block's 2.5:1
-outline, and that derivation was reviewed against the requirements by a
-reviewer who did not write it. The reviewer recomputed the figures from the
-floorplan scripts and the layouts of run r12, and ran neither the flow nor
-sign-off. Pins over bank O, the side-gap tracks, the front-end pins under
-bank E, the channels, the strip and the taps showed no fault. The findings
-are listed below.
+outline, and that derivation was reviewed against the requirements apart
+from its writing. The figures were recomputed from the floorplan scripts and
+the layouts of run r12, without running the flow or sign-off. Pins over
+bank O, the side-gap tracks, the front-end pins under bank E, the channels,
+the strip and the taps showed no fault. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
