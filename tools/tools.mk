@@ -17,8 +17,8 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1) $(shell $(LAYPNR) -
 SYNTH_PARAMS ?=
 SYNTH_HIERARCHY ?= 0
 CLOCK_GATING ?= 0
-synth_env = SYNTH_TOP=$(1) SYNTH_FILES="$(call rtl_files,$(1))" \
-  SYNTH_SDC=sdc/$(1).sdc SYNTH_SDC_DIR=/opt/signoff \
+synth_env = SYNTH_TOP=$(call level_top,$(1)) SYNTH_FILES="$(call rtl_files,$(1))" \
+  SYNTH_SDC=sdc/$(call level_top,$(1)).sdc SYNTH_SDC_DIR=/opt/signoff \
   SYNTH_LIBS="$(SLOW_LIBS) $(SYNTH_LIBS_$(1))" SYNTH_LEFS="$(KIT_LEFS)" \
   SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
   SYNTH_OUT=$(BUILD)/$(1)/1_synth.v SYNTH_STAGES=$(BUILD)/$(1)/1_synth_stages \
@@ -29,7 +29,7 @@ synth_env = SYNTH_TOP=$(1) SYNTH_FILES="$(call rtl_files,$(1))" \
 $(BUILD)/%/1_synth.stamp: FORCE
 	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
 	@env STAMP_SETTINGS='$(filter-out SYNTH_THREADS=%,$(call synth_env,$*)) $(TOOL_VERSIONS)' $(call synth_env,$*) \
-	  $(STAMP) $@ "$(call rtl_files,$*) $(wildcard sdc/$**.sdc) tools/synth.tcl $(SYNTH_LIBS_$*)" $(BUILD)/$*/1_synth.v \
+	  $(STAMP) $@ "$(call rtl_files,$*) $(wildcard sdc/$(call level_top,$*)*.sdc) tools/synth.tcl $(SYNTH_LIBS_$*)" $(BUILD)/$*/1_synth.v \
 	  sh -c '$(GATESYN) --run-record $(BUILD)/$*/logs/1_synth.run.json tools/synth.tcl \
 	    > $(BUILD)/$*/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/$*/logs/1_synth.log; exit 1; }'
 
