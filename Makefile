@@ -31,6 +31,10 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 all_rtl := rtl/ed_pkg.sv $(filter-out rtl/ed_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 rtl_files = $(or $(RTL_$(1)),$(call design_files,$(1)),$(all_rtl))
 
+# the module of a level: TOP_LEVEL where a level is a variant of a module, as an
+# ECO is, else the level's own name
+level_top = $(or $(TOP_$(1)),$(1))
+
 # layout stages in order, each a checkpoint (NAME.def, NAME.odb) in build/LEVEL
 STAGES := 2_floorplan 3_scan 4_pdn 5_place 6_repair 7_dplace 8_cts 9_groute 10_route 11_eco 12_final
 stage_name = $(word 2,$(subst _, ,$(1)))
@@ -60,7 +64,7 @@ GDS_CELLS_bungay_ed = $(BUILD)/ed_lane/final.gds
 include tools/tools.mk
 
 # rules of the project's own checks, one fragment each
--include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard checks/*.mk)
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard checks/*.mk) $(wildcard eco/*.mk)
 
 # LEVEL-STAGE targets come from pattern rules, which make does not apply to
 # phony targets, so only these are declared
