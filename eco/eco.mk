@@ -49,3 +49,16 @@ $(ECO_LANE)/views.stamp: $(ECO_LANE)/12_final.stamp FORCE
 	      flow/common/views.tcl > $(ECO_LANE)/logs/views_$$corner.log 2>&1 \
 	      || { tail -20 $(ECO_LANE)/logs/views_$$corner.log; exit 1; }; \
 	  done'
+
+# The top keeps its released layout: its final database, DEF and netlists are
+# copied, and its GDS takes the ECO lane's layout for each lane instance.
+ECO_TOP := $(BUILD)/bungay_ed_eco
+$(ECO_TOP)/12_final.stamp: $(BUILD)/bungay_ed/12_final.stamp $(ECO_LANE)/views.stamp
+	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
+	cp $(BUILD)/bungay_ed/12_final.odb $(BUILD)/bungay_ed/final.def $(BUILD)/bungay_ed/final.v \
+	  $(BUILD)/bungay_ed/final_pg.v $(BUILD)/bungay_ed/final.spef $(ECO_TOP)/
+	cp $(ECO_TOP)/12_final.odb $(ECO_TOP)/final.odb
+	touch $@
+GDS_LEFS_bungay_ed_eco = $(ECO_LANE)/views/ed_lane.lef
+GDS_CELLS_bungay_ed_eco = $(ECO_LANE)/final.gds
+$(ECO_TOP)/final.gds: $(ECO_LANE)/final.gds

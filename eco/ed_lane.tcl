@@ -46,13 +46,20 @@ proc pin_net {inst_name pin} {
   return [$iterm getNet]
 }
 
+# Bus bits in names are escaped, as in every name that the released lane has.
+proc db_name {name} {
+  return [string map {"\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc new_net {name} {
+  set name [db_name $name]
   set block [ord::get_db_block]
   if {[$block findNet $name] ne "NULL"} { error "eco: net $name exists already" }
   return [odb::dbNet_create $block $name]
 }
 
 proc new_inst {master name} {
+  set name [db_name $name]
   set block [ord::get_db_block]
   if {[$block findInst $name] ne "NULL"} { error "eco: instance $name exists already" }
   set cell [[ord::get_db] findMaster $master]
@@ -283,6 +290,35 @@ foreach inst $order {
 }
 $scan_data connect $net
 puts "eco: [llength $order] scan flops ahead of [$target getName], scan data from [$scan_net getName]"
+
+# The gate's 16 flops take two clock buffers of eight, by rows, since the
+# kit's fanout limit of 8 binds clocks too.
+set gated [[[lindex $new_flops 0] findITerm CLK] getNet]
+$gated setSigType CLOCK
+set by_row [lsort -command {apply {{a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  expr {$ay == $by ? $ax - $bx : $ay - $by}
+}}} $new_flops]
+foreach group [list [lrange $by_row 0 7] [lrange $by_row 8 end]] index {0 1} {
+  set branch [new_net u_registers.eco_losses_clock_$index]
+  $branch setSigType CLOCK
+  set buffer [new_inst sg13g2_buf_4 u_registers.eco_losses_clock_buffer_$index]
+  connect $buffer A $gated
+  connect $buffer X $branch
+  set xs {}
+  set ys {}
+  foreach inst $group {
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $branch
+    lassign [centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / 8.0)}] [expr {round([tcl::mathop::+ {*}$ys] / 8.0)}]
+  $buffer setPlacementStatus PLACED
+}
 
 # Repair of the new paths alone: every start cell is kept as it is, so only
 # new cells are sized and buffers go on nets that new cells drive or read.
