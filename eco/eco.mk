@@ -62,3 +62,11 @@ $(ECO_TOP)/12_final.stamp: $(BUILD)/bungay_ed/12_final.stamp $(ECO_LANE)/views.s
 GDS_LEFS_bungay_ed_eco = $(ECO_LANE)/views/ed_lane.lef
 GDS_CELLS_bungay_ed_eco = $(ECO_LANE)/final.gds
 $(ECO_TOP)/final.gds: $(ECO_LANE)/final.gds
+
+# pictures of the ECO lane with its new cells highlighted (the view needs the
+# graphical mode, drawn off screen)
+.PHONY: eco-picture
+eco-picture: $(ECO_LANE)/12_final.stamp
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(abspath $(ECO_LANE)) $(OPENROAD) -gui -no_init -no_splash -exit eco/picture.tcl \
+	  > $(ECO_LANE)/logs/picture.log 2>&1 || { tail -20 $(ECO_LANE)/logs/picture.log; exit 1; }
+	@grep "^picture:" $(ECO_LANE)/logs/picture.log

@@ -402,6 +402,9 @@ global_route -end_incremental -congestion_report_file $build/reports/$stage.cong
 detailed_route -output_drc $build/reports/$stage.drc.rpt -verbose 1
 check_antennas -report_file $build/reports/$stage.antenna.txt
 
+set file [open $build/reports/eco_cells.txt w]
+foreach inst $new_cells { puts $file "[$inst getName] [[$inst getMaster] getName]" }
+close $file
 set added [expr {[llength [$block getInsts]] - [dict size $start_cells]}]
 puts "eco: [llength $new_cells] logic cells added, $added instances in all with fill"
 save_stage
