@@ -100,7 +100,7 @@
    task check_reset_values(input string what);
      logic [31:0] addresses [] = '{R_ID, R_REG_STATUS, R_CONTROL, R_LANE_STATUS, R_STICKY, R_SNAP_TIME_LO, R_SNAP_TIME_HI,
                                    R_LOAD_LANES, R_LOAD_STATUS, R_LOG_STATUS, R_LOG_INDEX, R_MBIST_STATUS};
-@@ -1557,6 +1580,216 @@
+@@ -1557,6 +1580,226 @@
      end
    endtask
  
@@ -198,17 +198,27 @@
 +    end
 +  endtask
 +
-+  // run rising clears the count, and L_CONTROL[2] clears it in lock
++  // run rising clears the count, a slip is not a loss, and L_CONTROL[2] clears the count
++  // in lock
 +  task losses_cleared(input pattern_model pattern);
++    longint slips [4];
 +    for (int n = 0; n < 4; n++) begin
 +      check(board.expected_losses(n) != 0, $sformatf("lane %0d has no losses to clear", n));
-+      start_hunt(n, pattern, chance.below(pattern.length), CONTROL_TRIGGER_ALL, 100, 10);
++      slips[n] = board.tracks[n].slips_logged;
++
++      // a held word of 12 errors misses, so the lane slips before it locks
++      frontends[n].inject(chance.error_mask(12));
++      start_hunt(n, pattern, chance.below(pattern.length), CONTROL_SLIP_ENABLE | CONTROL_TRIGGER_ALL, 100, 10);
 +      board.clear_losses(n);
 +      expect_losses(n, 0, "run rose");
 +    end
-+    wait_sync(4'hF, 1200, "lanes lock after run rose");
++    wait_sync(4'hF, 2 * full_sweep_cycles(pattern.length, MATCH_UNITS) + 400, "lanes slip and lock after run rose");
 +    wait_core(40);
 +    drain_log();
++    for (int n = 0; n < 4; n++) begin
++      check(board.tracks[n].slips_logged > slips[n], $sformatf("lane %0d locked without a slip", n));
++      expect_losses(n, 0, "slip and lock after run rose");
++    end
 +    stop_streams(4'hF);
 +    for (int n = 0; n < 4; n++) begin
 +      inject_at(n, frontends[n].words_sent + 4, 12);
@@ -317,7 +327,7 @@
      // memory test pins
      task finish_mbist(input longint started, input longint limit, output bit done, output bit failed, output longint cycles);
        done = 1'b0;
-@@ -1585,9 +1818,29 @@
+@@ -1585,9 +1828,29 @@
        mbist_done_may_linger = 1'b0;
      endtask
  
@@ -348,7 +358,7 @@
          "workload": test_workload();
          "throughput": test_throughput();
          "power_all_disabled": test_power_all_disabled();
-@@ -1600,7 +1853,8 @@
+@@ -1600,7 +1863,8 @@
          "reset_core": test_reset(1'b1, 1'b0);
          "reset_reg": test_reset(1'b0, 1'b1);
          "reset_both": test_reset(1'b1, 1'b1);
