@@ -659,6 +659,12 @@ Write-only registers read 0 and writes to read-only registers are ignored.
      - L_CYCLES
      - RO
      - Valid words compared in verify and lock, modulo 2\ :sup:`32`.
+   * - 0x060
+     - L_LOSSES
+     - RO
+     - Added in release 1.1. [15:0] passages from lock to hunt because the
+       bit errors of a loss window passed the threshold, saturating at
+       65,535 (0). [31:16] read 0.
 
 Pattern writes are L_LENGTH, L_PADDR, L_PDATA, L_HEAD_LO to L_WRAP_HI and
 L_COMMIT. They are performed only in the idle state. In any other state they
@@ -706,7 +712,8 @@ still in its pipeline are discarded. The top keeps the lane's clock running
 until it sees ``disabled`` high, and then stops it. Configuration registers,
 the pattern and pattern valid are kept while the lane is disabled. Run at 0
 takes the lane from hunt, verify or lock to idle. The counters, L_READS and
-L_CYCLES are cleared by reset, by L_CONTROL[2] and when run rises.
+L_CYCLES are cleared by reset, by L_CONTROL[2] and when run rises, and so is
+L_LOSSES from release 1.1.
 
 Search, verify and lock
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -838,6 +845,46 @@ in the same cycle when bit 4 + code of L_CONTROL is set, so a trigger on every
 errored word needs bits 4 and 6. The slip event and the ``slip`` pulse fall in
 the same cycle, and so do the lock event and the rise of ``sync``. The latency
 from a word at ``rx_data`` to its event is given under Latencies.
+
+Losses of lock
+~~~~~~~~~~~~~~
+
+From release 1.1, L_LOSSES counts the events of code 2 that the lane
+presents, which are exactly its passages from lock to hunt on the loss
+threshold. The count increments at the edge that ends the cycle in which the
+event is presented with ``event_valid``, whether or not the top's event queue
+takes the event. A run that falls, or an ``enable`` at 0, takes the lane out
+of lock with no event, so neither is counted. L_LOSSES is not part of a
+snapshot and is read live through the lane's window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - Loss and a clear in one cycle
+     - A clear (L_CONTROL[2], or run rising) in the cycle in which the loss
+       event is presented wins, and that loss is not counted. A loss whose
+       event is presented in a later cycle counts.
+   * - Loss with the queue full
+     - Counted. The event is dropped and counted in LOG_LOST of the lane.
+   * - Run falling in lock
+     - The lane goes to idle with no event, and nothing is counted. A loss
+       decided in the last cycle with run at 1 is presented and counted.
+   * - Disable in lock
+     - A word compared in the cycle with ``enable`` at 0 gives no event and
+       no count. An event presented in that cycle is counted at the edge at
+       which the lane enters disabled. The count is kept while the lane's
+       clock is stopped, and a read through the top's window returns 0 until
+       the lane is enabled again.
+   * - Snapshot and a loss
+     - The snapshot bank and the capture registers are unchanged. L_LOSSES
+       is read live, before or after the snapshot.
+   * - Read in the cycle of a count
+     - The read returns the count before the increment.
+   * - Loss at 65,535
+     - Not counted. The count stays at 65,535 until a clear or reset.
 
 Pattern storage
 ---------------

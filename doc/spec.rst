@@ -939,6 +939,12 @@ of time. The runs and what each covers are listed below.
 Every run starts with both resets at their minimum length from the state in
 which the simulator starts.
 
+From release 1.1 the sixth run is ``disable,losses``: after the disable test
+the testbench resets the block and runs ``losses``, which compares L_LOSSES
+in every lane's window with the losses that the harness sees as falls of
+``sync`` with run and enable high, with and without a full log, and tests
+its clears, no count on run falling or a disable in lock, and reset.
+
 Other checks
 ~~~~~~~~~~~~
 
@@ -984,3 +990,85 @@ has a directed run.
      - A time entry with the full 48-bit timestamp is written before every
        event whose upper timestamp bits differ from those last logged in that
        bank, and each bank starts with one.
+
+Release 1.1: count of losses of lock
+------------------------------------
+
+Release 1.1 adds L_LOSSES to each lane, a count of its passages from lock to
+hunt on the loss threshold, as the interface document specifies. It is made
+as an ECO on the routed lane of release 1.0. The released RTL, testbench,
+constraints and layout scripts stay as they are, so make still rebuilds
+release 1.0, and the change is a pair of patches that make applies to a
+copy of the sources in ``build/eco/src``: one to the RTL, one to the model
+and the testbench.
+
+Function
+~~~~~~~~
+
+The counter lies in the register block. It counts the loss-of-lock events
+that the lane presents (``event_valid`` with code 2), taken from the event
+registers of the lane control, so a loss counts whether or not the top's
+event queue has room for it, and run falling or a disable, which leave lock
+without an event, do not count. It is cleared by the counters' clear
+(reset, L_CONTROL[2], run rising), which wins over a count in the same
+cycle, and it holds at 65,535. Like the other counters it is clocked through
+its own clock gate, opened by a counted event, a clear or reset. The read
+multiplexer returns it at 0x060 with bits 31:16 at 0. It adds 16 flip-flops
+and one clock gate to the lane and changes no port of either level.
+
+Saturation is shown by a proof rather than a test, since 65,535 losses take
+far longer than the testbench's budget. ``make eco-proof`` proves, from
+reset and from any state, that the count holds at 65,535, counts one for an
+event below it, holds without one, clears over a count and is read at 0x060.
+``make eco-proof-fault`` runs the proof on a counter that wraps, which must
+fail.
+
+Cells of the change
+~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized by the release's script. It gives 13,997
+cells against 13,881 for the released RTL, 116 more, and that difference is
+the estimate of the change. The lane's ECO configuration holds the cells
+added to twice the estimate, 232.
+
+- The counter: the fan-in cones of the new registers in the patched
+  synthesis, cut at released registers and ports, are copied into the
+  routed database with their synthesized cells and the registers' names,
+  89 cells (16 flip-flops, the clock gate and 72 gates and buffers). Each
+  cut net is joined to the released register or port that drives it, the
+  clock and test mode at the read-data clock gate of the register block and
+  the reset at its acknowledge flop.
+- The read item: the released multiplexer reads 0 at 0x060, so the new case
+  item is the count ORed into read-data bits 0 to 15 under a decode of an
+  acknowledged read of 0x060. It takes 23 cells: two 4-input NORs and an
+  AND for address bits 11 to 2, two NORs with an inverted input for the
+  request, acknowledge and write, two ANDs for the two halves, and an
+  AND-OR at each of the 16 read-data flops.
+- Two clock buffers split the gate's 16 flip-flops into groups of eight, as
+  the kit's fanout limit of 8 asks.
+
+The new flip-flops are scan flip-flops, placed into the lane chain whose
+flip-flop lies nearest to the read data, ahead of that flip-flop and in a
+nearest-neighbour order. The chain grows by 16.
+
+Layout
+~~~~~~
+
+The ECO script (``eco/ed_lane.tcl``) works on the lane's released final
+database. Each new cell starts at the mean position of the cells it
+connects to, and the legalizer places only new cells, with every released
+cell locked. Fill is taken out first, and every released fill cell that no
+new cell overlaps is put back in its place. The new paths are repaired with
+every released cell marked as not to be touched, so only new cells are
+sized and buffers go only on nets that new cells drive or read, at margins
+(setup 0.1 ns, hold 0.08 ns) below the released paths' slack. The nets whose
+pins changed lose their wires and are routed again by an incremental global
+route and a detailed route. The top keeps its released layout in full, and
+only the lane's views and GDS change under it.
+
+The lane's ECO configuration keeps ports, pin shapes and order, the outline
+and the placement of every released cell. Sign-off does not accept a start
+database that equals the final layout, and the top's layout is the released
+one, so the top's ECO configuration starts from the released final netlist
+and keeps its ports, every cell and connection, the clock tree and the
+logic.
