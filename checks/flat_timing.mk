@@ -1,6 +1,7 @@
 # Flat timing of the top with its four lanes, on the netlists and parasitics
-# that the sign-off runs of both levels wrote (make signoff). Sign-off times
-# with the flow platform's cell Liberty, so this check does too.
+# that the sign-off runs of both levels wrote (make signoff), with ECO=1 those
+# of release 1.1. Sign-off times with the flow platform's cell Liberty, so
+# this check does too.
 FLAT_SIGNOFF ?= $(BUILD)/signoff
 FLAT_JOBS ?= 4
 FLAT_LIBS_slow_1p08V_125C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -13,4 +14,5 @@ SIGNOFF_CHECKS += flat-timing
 
 .PHONY: flat-timing
 flat-timing:
-	checks/flat_timing.sh $(FLAT_SIGNOFF)/bungay_ed $(FLAT_SIGNOFF)/ed_lane $(BUILD)/flat_timing
+	checks/flat_timing.sh $(FLAT_SIGNOFF)/bungay_ed$(LEVEL_SUFFIX) $(FLAT_SIGNOFF)/ed_lane$(LEVEL_SUFFIX) \
+	  $(BUILD)/flat_timing$(LEVEL_SUFFIX)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Gathers the hand-off of both levels into OUT:
+# Gathers the hand-off of both levels of a release into OUT:
 #   OUT/LEVEL/LEVEL.gds .lef _slow.lib _typ.lib _fast.lib .v .spef, and
 #   OUT/LEVEL/LEVEL_MODE.sdc for func, mbist and shift
 #   OUT/power   each workload's power by hierarchy and the power summary
@@ -12,16 +12,20 @@
 # reports come from make power, make signoff and make sim-checks, which this
 # script never runs. Exits 1 on a missing view or report, or on a report that
 # names other files than the views handed over, or files changed since.
-#   checks/handoff.sh BUILD OUT
-# HANDOFF_LIBS names the slow corner's Liberty, STA the timer, PYTHON_EXE a
-# Python with KLayout.
+#   checks/handoff.sh BUILD OUT [SUFFIX]
+# SUFFIX _eco hands over release 1.1: the levels ed_lane_eco and
+# bungay_ed_eco, under their modules' names, with the reports of make
+# signoff and of the checks run with ECO=1. HANDOFF_LIBS names the slow
+# corner's Liberty, STA the timer, PYTHON_EXE a Python with KLayout.
 set -u
-if [ $# -ne 2 ]; then
-  echo "usage: $0 BUILD OUT" >&2
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+  echo "usage: $0 BUILD OUT [SUFFIX]" >&2
   exit 2
 fi
 build=$1
 out=$2
+suffix=${3:-}
+checks_option=${suffix:+ ECO=1}
 sta=${STA:-sta}
 python=${PYTHON_EXE:-python3}
 reports=checks/handoff_reports.py
@@ -77,21 +81,22 @@ current() {
 
 for level in ed_lane bungay_ed; do
   mkdir -p "$out/$level"
-  take $build/$level/final.gds "$out/$level/$level.gds"
-  take $build/$level/views/$level.lef "$out/$level/$level.lef"
+  folder=$build/$level$suffix
+  take $folder/final.gds "$out/$level/$level.gds"
+  take $folder/views/$level.lef "$out/$level/$level.lef"
   for corner in slow typ fast; do
-    take $build/$level/views/${level}_$corner.lib "$out/$level/${level}_$corner.lib"
+    take $folder/views/${level}_$corner.lib "$out/$level/${level}_$corner.lib"
   done
-  take $build/$level/final.v "$out/$level/$level.v"
-  take $build/$level/final.spef "$out/$level/$level.spef"
+  take $folder/final.v "$out/$level/$level.v"
+  take $folder/final.spef "$out/$level/$level.spef"
 
   # the top reads the lane as its slow view
   libs=$HANDOFF_LIBS
-  if [ "$level" = bungay_ed ]; then libs="$libs $build/ed_lane/views/ed_lane_slow.lib"; fi
+  if [ "$level" = bungay_ed ]; then libs="$libs $build/ed_lane$suffix/views/ed_lane_slow.lib"; fi
   for mode in func mbist shift; do
     sdc=$out/$level/${level}_$mode.sdc
-    if SDC_LEVEL=$level SDC_MODE=$mode SDC_LIBS="$libs" SDC_NETLIST=$build/$level/final.v \
-      SDC_SPEF=$build/$level/final.spef SDC_OUT=$sdc \
+    if SDC_LEVEL=$level SDC_MODE=$mode SDC_LIBS="$libs" SDC_NETLIST=$folder/final.v \
+      SDC_SPEF=$folder/final.spef SDC_OUT=$sdc \
       "$sta" -no_init -no_splash -exit checks/handoff_sdc.tcl > "$out/$level/sdc_$mode.log" 2>&1 \
       && [ -s "$sdc" ]; then
       echo "$(md5sum < "$sdc" | cut -c1-32)  ${sdc#$out/}  written from sdc/$level.sdc in mode $mode" >> "$manifest"
@@ -113,11 +118,12 @@ parasitics="$out/ed_lane/ed_lane.spef $out/bungay_ed/bungay_ed.spef"
 mkdir -p "$out/power"
 hierarchies=()
 current_power=yes
+power=$build/power$suffix
 for run in workload power_all_disabled power_one_lane; do
-  report=$build/power/$run/hierarchy.txt
+  report=$power/$run/hierarchy.txt
   hierarchies+=("$report")
   if [ ! -s "$report" ]; then
-    echo "handoff: missing $report (make power)"
+    echo "handoff: missing $report (make power$checks_option)"
     current_power=no
     continue
   fi
@@ -125,9 +131,9 @@ for run in workload power_all_disabled power_one_lane; do
   current "$report" "$record" $netlists $parasitics && take "$report" "$out/power/${run}_hierarchy.txt" \
     || current_power=no
 done
-take $build/power/summary.txt "$out/power/summary.txt" || current_power=no
+take $power/summary.txt "$out/power/summary.txt" || current_power=no
 if [ $current_power = yes ]; then
-  $python $reports power $build/power/summary.txt "${hierarchies[@]}" || current_power=no
+  $python $reports power $power/summary.txt "${hierarchies[@]}" || current_power=no
 fi
 [ $current_power = yes ] || failed=1
 
@@ -135,7 +141,7 @@ fi
 mkdir -p "$out/signoff"
 current_signoff=yes
 for level in ed_lane bungay_ed; do
-  report=$build/signoff/$level/report.json
+  report=$build/signoff/$level$suffix/report.json
   if [ ! -s "$report" ]; then
     echo "handoff: missing $report (make signoff)"
     current_signoff=no
@@ -156,15 +162,17 @@ done
 # static IR of both levels from their sign-off runs
 if [ $current_signoff = yes ]; then
   mkdir -p "$out/ir"
-  $python $reports ir $build/signoff/ed_lane $build/signoff/bungay_ed "$out/ed_lane/ed_lane.lef" \
-    signoff/bungay_ed.toml > "$out/ir/ir_drop.txt" \
-    && written "$out/ir/ir_drop.txt" $build/signoff/ed_lane/ir $build/signoff/bungay_ed/ir signoff/bungay_ed.toml \
+  lane_signoff=$build/signoff/ed_lane$suffix
+  top_signoff=$build/signoff/bungay_ed$suffix
+  top_config=signoff/bungay_ed$suffix.toml
+  $python $reports ir $lane_signoff $top_signoff "$out/ed_lane/ed_lane.lef" $top_config > "$out/ir/ir_drop.txt" \
+    && written "$out/ir/ir_drop.txt" $lane_signoff/ir $top_signoff/ir $top_config \
     || current_signoff=no
   for level in ed_lane bungay_ed; do
-    feeds=signoff/bungay_ed.toml
+    feeds=$top_config
     if [ $level = ed_lane ]; then feeds=$out/ed_lane/ed_lane.lef; fi
-    $python $reports map $build/signoff/$level $level "$feeds" "$out/ir/${level}_drop.png" > /dev/null \
-      && written "$out/ir/${level}_drop.png" $build/signoff/$level/ir || current_signoff=no
+    $python $reports map $build/signoff/$level$suffix $level "$feeds" "$out/ir/${level}_drop.png" > /dev/null \
+      && written "$out/ir/${level}_drop.png" $build/signoff/$level$suffix/ir || current_signoff=no
   done
 fi
 [ $current_signoff = yes ] || failed=1
@@ -177,16 +185,17 @@ for bank in u_lane{0,1,2,3}.u_bank_{even,odd} u_log_bank0 u_log_bank1; do
   mbist_runs="$mbist_runs mbist_stuck_$bank"
 done
 mbist_runs="$mbist_runs mbist_netlist_unexpected"
+checks=$build/checks$suffix
 for run in scan_lane scan_top reset_netlist reset_netlist_at_zero $mbist_runs; do
-  log=$build/checks/$run.log
-  if [ ! -s "$log" ] || [ ! -s "$build/checks/$run.md5" ]; then
-    echo "handoff: missing $log or its record $run.md5 (make sim-checks)"
+  log=$checks/$run.log
+  if [ ! -s "$log" ] || [ ! -s "$checks/$run.md5" ]; then
+    echo "handoff: missing $log or its record $run.md5 (make sim-checks$checks_option)"
     current_sim=no
     continue
   fi
   views=$netlists
   if [ $run = scan_lane ]; then views=$out/ed_lane/ed_lane.v; fi
-  current "$log" "$(cat "$build/checks/$run.md5")" $views && take "$log" "$out/sim/$run.log" || current_sim=no
+  current "$log" "$(cat "$checks/$run.md5")" $views && take "$log" "$out/sim/$run.log" || current_sim=no
 done
 if [ $current_sim = yes ]; then
   for kind in mbist scan reset; do
@@ -196,7 +205,7 @@ if [ $current_sim = yes ]; then
       reset) runs="reset_netlist reset_netlist_at_zero" ;;
     esac
     $python $reports $kind $(for run in $runs; do echo "$out/sim/$run.log"; done) > "$out/sim/$kind.txt" \
-      && written "$out/sim/$kind.txt" $(for run in $runs; do echo "$build/checks/$run.log"; done) || current_sim=no
+      && written "$out/sim/$kind.txt" $(for run in $runs; do echo "$checks/$run.log"; done) || current_sim=no
   done
 fi
 [ $current_sim = yes ] || failed=1

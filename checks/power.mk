@@ -5,10 +5,11 @@
 # (LANE_NETLIST and TOP_NETLIST of checks/sim.mk), once for the window that it
 # prints and once to write its activity in that window. Parasitics are the
 # flow's extraction unless POWER_LANE_SPEF and POWER_TOP_SPEF name others.
+# ECO=1 runs them on release 1.1, with its own testbench.
 
-POWER_DIR := $(BUILD)/power
-POWER_LANE_SPEF ?= $(BUILD)/ed_lane/final.spef
-POWER_TOP_SPEF ?= $(BUILD)/bungay_ed/final.spef
+POWER_DIR := $(BUILD)/power$(LEVEL_SUFFIX)
+POWER_LANE_SPEF ?= $(LANE_BUILD)/final.spef
+POWER_TOP_SPEF ?= $(TOP_BUILD)/final.spef
 STA ?= sta
 
 # the typical corner, at which sign-off takes power, with the flow platform's
@@ -18,7 +19,7 @@ POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2
 # the testbench as the top's design file lists it, after the design's packages,
 # which a netlist lacks and the testbench may import, under a probe that writes
 # the activity and counts the SRAMs' enables
-POWER_BENCH = $(shell python3 -c 'import json; design = json.load(open("designs/bungay_ed.json")); \
+POWER_BENCH = $(shell python3 -c 'import json; design = json.load(open("$(TOP_DESIGN)")); \
   bench = design["bench"]["files"]; \
   print(" ".join([name for name in design["files"] if name.endswith("_pkg.sv") and name not in bench] + bench))')
 POWER_PROBE := checks/power_sram_count.sv checks/power_read_count.sv checks/power_probe.sv
@@ -26,7 +27,7 @@ POWER_SCOPE := power_probe/bench/dut
 
 # a run's plusargs from the design file, and the core clock's period last, as
 # sign-off gives them
-power_plusargs = $(shell python3 -c 'import json, sys; design = json.load(open("designs/bungay_ed.json")); \
+power_plusargs = $(shell python3 -c 'import json, sys; design = json.load(open("$(TOP_DESIGN)")); \
   print(next(entry for entry in design["bench"]["plusargs"] if entry.split()[0] == "+test=" + sys.argv[1]), \
   "+period_ns=%s" % design["clocks"][0]["period_ns"])' $(1))
 
@@ -92,7 +93,7 @@ define power_hierarchy
 	@grep -E '^power: \S+ hierarchy (u_lane.|top|sum|design|PASS)( |$$)' $(POWER_DIR)/$(1)/hierarchy.log
 endef
 
-power-activity-%:
+power-activity-%: $(CHECK_SOURCES)
 	$(call power_activity,$*,$*,$(LANE_NETLIST),$(TOP_NETLIST))
 
 power-analysis-%: power-activity-%
@@ -149,7 +150,7 @@ power-fault-partial:
 
 # A_MEN of both banks tied high: the disabled lanes' SRAMs and the reads per
 # compared word must fail
-power-fault-sram:
+power-fault-sram: $(CHECK_SOURCES)
 	@mkdir -p $(POWER_FAULTS)
 	python3 tests/cases/power_faults.py netlist $(LANE_NETLIST) $(SRAM) A_MEN 1 $(POWER_ENABLED_LANE)
 	$(call power_activity,fault_sram_disabled,power_all_disabled,$(POWER_ENABLED_LANE),$(TOP_NETLIST))
@@ -170,7 +171,7 @@ power-fault-gates:
 # The lane's search path gates left open (the match-unit input register, the
 # match units' stages and the search's last stages), which the testbench does
 # not see: the comparing lane's match units switch as in a hunt.
-power-fault-ratio:
+power-fault-ratio: $(CHECK_SOURCES)
 	@mkdir -p $(POWER_FAULTS)
 	python3 tests/cases/power_faults.py netlist $(LANE_NETLIST) sg13g2_slgcp_1 GATE 1 $(POWER_FAULTS)/lane_search_open_1.v u_rotator.u_search_gate
 	python3 tests/cases/power_faults.py netlist $(POWER_FAULTS)/lane_search_open_1.v sg13g2_slgcp_1 GATE 1 $(POWER_FAULTS)/lane_search_open_2.v u_search.g_unit

@@ -2,11 +2,11 @@
 # chain, no unknown control output after reset, and the memory BIST on the
 # final netlist. Every check has fault cases that must fail. A netlist other
 # than the level's final one (a sign-off run's, say) is given as
-# LANE_NETLIST or TOP_NETLIST.
+# LANE_NETLIST or TOP_NETLIST. ECO=1 runs them on release 1.1.
 
-CHECKS_DIR := $(BUILD)/checks
-LANE_NETLIST ?= $(BUILD)/ed_lane/final.v
-TOP_NETLIST ?= $(BUILD)/bungay_ed/final.v
+CHECKS_DIR := $(BUILD)/checks$(LEVEL_SUFFIX)
+LANE_NETLIST ?= $(LANE_BUILD)/final.v
+TOP_NETLIST ?= $(TOP_BUILD)/final.v
 
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_CORE_MODEL := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -83,9 +83,9 @@ sim-reset: sim-reset-rtl sim-reset-netlist sim-reset-faults
 
 # each with the resets falling at 1 ns and with them low from time 0, which
 # gives no falling edge
-sim-reset-rtl:
-	$(call sim_pass,reset_rtl,$(MODELS) $(call rtl_files,bungay_ed) checks/reset_x_tb.sv,reset_x_tb,,,,RESET X PASS)
-	$(call sim_pass,reset_rtl_at_zero,$(MODELS) $(call rtl_files,bungay_ed) checks/reset_x_tb.sv,reset_x_tb,RESET_AT_ZERO,,,RESET X PASS)
+sim-reset-rtl: $(CHECK_SOURCES)
+	$(call sim_pass,reset_rtl,$(MODELS) $(TOP_RTL) checks/reset_x_tb.sv,reset_x_tb,,,,RESET X PASS)
+	$(call sim_pass,reset_rtl_at_zero,$(MODELS) $(TOP_RTL) checks/reset_x_tb.sv,reset_x_tb,RESET_AT_ZERO,,,RESET X PASS)
 
 sim-reset-netlist: $(NETLISTS)
 	$(call netlist_identity,$(NETLISTS))
@@ -96,10 +96,11 @@ sim-reset-netlist: $(NETLISTS)
 # of the RTL and in a copy of the top's netlist, and that of the lane's
 # disabled register in a copy of the lane's netlist, which its clock in
 # reset would still clear
-sim-reset-faults:
+MBIST_RTL = $(filter %/ed_mbist.sv,$(TOP_RTL))
+sim-reset-faults: $(CHECK_SOURCES)
 	@mkdir -p $(FAULTS_DIR)
-	python3 tests/cases/reset_faults.py rtl rtl/ed_mbist.sv "mbist_fail <= 1'b0;" $(FAULTS_DIR)/ed_mbist.sv
-	$(call sim_fault,reset_rtl_removed,$(MODELS) $(subst rtl/ed_mbist.sv,$(FAULTS_DIR)/ed_mbist.sv,$(call rtl_files,bungay_ed)) checks/reset_x_tb.sv,reset_x_tb,,,,RESET X FAIL)
+	python3 tests/cases/reset_faults.py rtl $(MBIST_RTL) "mbist_fail <= 1'b0;" $(FAULTS_DIR)/ed_mbist.sv
+	$(call sim_fault,reset_rtl_removed,$(MODELS) $(subst $(MBIST_RTL),$(FAULTS_DIR)/ed_mbist.sv,$(TOP_RTL)) checks/reset_x_tb.sv,reset_x_tb,,,,RESET X FAIL)
 	@grep -q "unknown after reset: mbist_fail" $(CHECKS_DIR)/reset_rtl_removed.log || { echo "reset_rtl_removed: mbist_fail not reported"; exit 1; }
 	python3 tests/cases/reset_faults.py netlist $(TOP_NETLIST) u_mbist.mbist_fail $(FAULTS_DIR)/top_reset_removed.v
 	$(call sim_fault,reset_netlist_removed,$(MODELS) $(LANE_NETLIST) $(FAULTS_DIR)/top_reset_removed.v checks/reset_x_tb.sv,reset_x_tb,,,,RESET X FAIL)

@@ -40,10 +40,20 @@ for level in bungay_ed ed_lane; do
     --only lock,design,bench,coverage,mutants --out "$out/signoff_$level"
 done
 
+# the same of release 1.1, the ECO, on the patched sources
+step eco_sources make eco-sources
+for level in bungay_ed_eco ed_lane_eco; do
+  step "signoff_$level" signoff_step "$out/signoff_$level" signoff/$level.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/signoff_$level"
+done
+
 # the lane through global placement, its checks and equivalence
 step ed_lane_checks make ed_lane-checks
 step ed_lane_equivalence make ed_lane-equivalence
 step ed_lane_floorplan make ed_lane-floorplan-check
+
+# the lane's ECO on its routed database, held to the same targets
+step ed_lane_eco_floorplan make final-floorplan-check-ed_lane ECO=1
 
 # early sign-off of both levels
 step ed_lane_early signoff_step "$out/ed_lane_early" signoff/ed_lane.toml \
