@@ -1026,9 +1026,9 @@ fail.
 Cells of the change
 ~~~~~~~~~~~~~~~~~~~
 
-The patched RTL is synthesized by the release's script. It gives 13,997
-cells against 13,881 for the released RTL, 116 more, and that difference is
-the estimate of the change. The lane's ECO configuration holds the cells
+The patched RTL is synthesized by the release's script. Sign-off counts
+13,995 cells in that netlist against 13,879 for the released RTL, 116 more,
+and that difference is the estimate of the change. The lane's ECO configuration holds the cells
 added to twice the estimate, 232.
 
 - The counter: the fan-in cones of the new registers in the patched

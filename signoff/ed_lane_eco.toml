@@ -14,7 +14,7 @@ start = "build/ed_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # The patched RTL synthesizes to 116 cells more than the released RTL
-# (13,997 against 13,881), the estimate that the cells added are held to
+# (13,995 against 13,879), the estimate that the cells added are held to
 # twice of.
 [[goal]]
 figure = "cells_added"
