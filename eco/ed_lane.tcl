@@ -99,15 +99,37 @@ set start_cells [cell_states]
 set start_nets [net_states]
 global_route -start_incremental
 
+# A released register's output feeds the new cells through a buffer placed
+# beside the register, so that the released net, which may be a port's path,
+# takes one small load and no long wire.
+proc tap_net {inst_name pin} {
+  global taps
+  set key "$inst_name/$pin"
+  if {![dict exists $taps $key]} {
+    set index [dict size $taps]
+    set buffer [new_inst sg13g2_buf_1 u_registers.eco_tap_buffer_$index]
+    connect $buffer A [pin_net $inst_name $pin]
+    set tap [new_net u_registers.eco_tap_$index]
+    connect $buffer X $tap
+    lassign [[find_inst $inst_name] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set taps $key $tap
+  }
+  return [dict get $taps $key]
+}
+
 # The clock, reset and test mode come from the register block's own read-data
 # gate and acknowledge flop, so the new gate hangs on the same tree branch.
 set anchor_gate u_registers.u_rdata_gate.u_cell
 set anchor_flop "u_registers.lreg_ack\$_DFF_PN0_"
+set new_cells {}
+set taps {}
 set leaf_nets {}
 dict for {net source} $eco_leaves {
   lassign $source kind name pin
   if {$kind eq "register"} {
-    dict set leaf_nets $net [pin_net $name $pin]
+    dict set leaf_nets $net [tap_net $name $pin]
   } elseif {$name eq "clk"} {
     dict set leaf_nets $net [pin_net $anchor_gate CLK]
   } elseif {$name eq "test_mode"} {
@@ -130,7 +152,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # the counter, as synthesized
-set new_cells {}
 set synth_nets {}
 proc synth_net {name} {
   global leaf_nets synth_nets
@@ -171,7 +192,7 @@ read_cell sg13g2_nor4_1 high_zero [list A [dict get $address 8] B [dict get $add
 read_cell sg13g2_and4_1 address [list A [$block findNet u_registers.eco_read_low_zero] \
   B [$block findNet u_registers.eco_read_high_zero] C [dict get $address 5] D [dict get $address 6] \
   X [read_net address]]
-read_cell sg13g2_nor2b_1 request [list A [pin_net $anchor_flop Q] B_N [port_net lreg_req] Y [read_net request]]
+read_cell sg13g2_nor2b_1 request [list A [tap_net $anchor_flop Q] B_N [port_net lreg_req] Y [read_net request]]
 read_cell sg13g2_nor2b_1 access [list A [port_net lreg_write] B_N [$block findNet u_registers.eco_read_request] \
   Y [read_net access]]
 foreach half {low high} {
@@ -192,9 +213,9 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 puts "eco: [llength $new_cells] cells with the read item"
 
-# Beside the register block's read data: each new cell starts at the mean of
-# the cells that it connects to, over nets of a few pins, and the legalizer
-# moves only new cells.
+# Beside the register block's read data: each new cell but the taps starts at
+# the mean of the cells that it connects to, over nets of a few pins, and the
+# legalizer moves only new cells.
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {
@@ -207,12 +228,15 @@ if {![llength $xs]} { error "eco: no read-data flops" }
 set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
 set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 puts "eco: read data at [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] um"
+set movable {}
 foreach inst $new_cells {
+  if {[string match *eco_tap_buffer* [$inst getName]]} continue
   $inst setLocation $centre_x $centre_y
   $inst setPlacementStatus PLACED
+  lappend movable $inst
 }
 for {set pass 0} {$pass < 3} {incr pass} {
-  foreach inst $new_cells {
+  foreach inst $movable {
     set xs [list $centre_x]
     set ys [list $centre_y]
     foreach iterm [$inst getITerms] {
@@ -320,12 +344,15 @@ foreach group [list [lrange $by_row 0 7] [lrange $by_row 8 end]] index {0 1} {
   $buffer setPlacementStatus PLACED
 }
 
-# Repair of the new paths alone: every start cell is kept as it is, so only
-# new cells are sized and buffers go on nets that new cells drive or read.
+# Repair of the new paths alone: every start cell and tap is kept as it is, so
+# only new cells are sized and buffers go on nets that new cells drive or read.
 # The margins lie under the released paths' slack (setup 0.8 ns, hold 0.1 ns
 # at the fast corner), so that only paths through new cells are taken.
 set start_insts {}
 foreach inst $locked { lappend start_insts [get_cells -quiet [$inst getName]] }
+foreach inst $new_cells {
+  if {[string match *eco_tap_buffer* [$inst getName]]} { lappend start_insts [get_cells -quiet [$inst getName]] }
+}
 set_dont_touch $start_insts
 estimate_parasitics -placement
 repair_design
