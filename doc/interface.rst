@@ -849,13 +849,13 @@ from a word at ``rx_data`` to its event is given under Latencies.
 Losses of lock
 ~~~~~~~~~~~~~~
 
-From release 1.1, L_LOSSES counts the events of code 2 that the lane
-presents, which are exactly its passages from lock to hunt on the loss
-threshold. The count increments at the edge that ends the cycle in which the
-event is presented with ``event_valid``, whether or not the top's event queue
-takes the event. A run that falls, or an ``enable`` at 0, takes the lane out
-of lock with no event, so neither is counted. L_LOSSES is not part of a
-snapshot and is read live through the lane's window.
+From release 1.1, L_LOSSES counts the lane's passages from lock to hunt on
+the loss threshold. Each passage presents an event of code 2 in the next
+cycle, and the count increments at the edge that ends that cycle, whether or
+not the top's event queue takes the event. A run that falls, or an
+``enable`` at 0, takes the lane out of lock with no event, so neither is
+counted. L_LOSSES is not part of a snapshot and is read live through the
+lane's window.
 
 .. list-table::
    :header-rows: 1
@@ -864,9 +864,10 @@ snapshot and is read live through the lane's window.
    * - Requests
      - Outcome
    * - Loss and a clear in one cycle
-     - A clear (L_CONTROL[2], or run rising) in the cycle in which the loss
-       event is presented wins, and that loss is not counted. A loss whose
-       event is presented in a later cycle counts.
+     - After a clear (L_CONTROL[2], or run rising), L_LOSSES holds exactly
+       the losses that leave lock after the clear's edge. A loss that leaves
+       lock at that edge is not counted, as a word counted at the edge of a
+       clear is not.
    * - Loss with the queue full
      - Counted. The event is dropped and counted in LOG_LOST of the lane.
    * - Run falling in lock

@@ -1009,35 +1009,43 @@ The counter lies in the register block. It counts the loss-of-lock events
 that the lane presents (``event_valid`` with code 2), taken from the event
 registers of the lane control, so a loss counts whether or not the top's
 event queue has room for it, and run falling or a disable, which leave lock
-without an event, do not count. It is cleared by the counters' clear
-(reset, L_CONTROL[2], run rising), which wins over a count in the same
-cycle, and it holds at 65,535. Like the other counters it is clocked through
-its own clock gate, opened by a counted event, a clear or reset. The read
-multiplexer returns it at 0x060 with bits 31:16 at 0. It adds 16 flip-flops
-and one clock gate to the lane and changes no port of either level.
+without an event, do not count. The event comes one edge after the lane
+leaves lock, so the counters' clear (reset, L_CONTROL[2], run rising) acts
+on L_LOSSES at its own edge and, through a flip-flop that delays it, at the
+next one. A loss that leaves lock at the edge of a clear is then not
+counted, which is the other counters' rule for a word counted at that edge.
+The count holds at 65,535. Like the other counters it is clocked through its
+own clock gate, opened by a counted event, a clear, the delayed clear or
+reset. The read multiplexer returns it at 0x060 with bits 31:16 at 0. It
+adds 17 flip-flops and one clock gate to the lane and changes no port of
+either level.
 
 Saturation is shown by a proof rather than a test, since 65,535 losses take
 far longer than the testbench's budget. ``make eco-proof`` proves, from
 reset and from any state, that the count holds at 65,535, counts one for an
-event below it, holds without one, clears over a count and is read at 0x060.
-``make eco-proof-fault`` runs the proof on a counter that wraps, which must
-fail.
+event below it, holds without one, is cleared at the edge of a clear and at
+the next one, and is read at 0x060. ``make eco-proof-fault`` runs the proof
+on a counter that wraps, which must fail.
 
 Cells of the change
 ~~~~~~~~~~~~~~~~~~~
 
 The patched RTL is synthesized by the release's script. Sign-off counts
-13,995 cells in that netlist against 13,879 for the released RTL, 116 more,
-and that difference is the estimate of the change. The lane's ECO configuration holds the cells
-added to twice the estimate, 232.
+14,013 cells in that netlist against 13,879 for the released RTL, 134 more,
+and that difference is the estimate of the change. The lane's ECO
+configuration holds the cells added to twice the estimate, 268.
 
 - The counter: the fan-in cones of the new registers in the patched
   synthesis, cut at released registers and ports, are copied into the
   routed database with their synthesized cells and the registers' names,
-  89 cells (16 flip-flops, the clock gate and 72 gates and buffers). Each
-  cut net is joined to the released register or port that drives it, the
-  clock and test mode at the read-data clock gate of the register block and
-  the reset at its acknowledge flop.
+  93 cells (17 flip-flops, the clock gate and 75 gates and buffers). The
+  clock and test mode come from the read-data clock gate of the register
+  block and the reset from its acknowledge flop.
+- Taps: each released net that the new cells read (a register's output, an
+  input port's buffered net, test mode, reset and scan enable) feeds them
+  through a buffer placed at the net's driver, 22 in all, so that a released
+  net takes one small load and no long wire. A net that has eight loads
+  already is tapped further up its buffer tree.
 - The read item: the released multiplexer reads 0 at 0x060, so the new case
   item is the count ORed into read-data bits 0 to 15 under a decode of an
   acknowledged read of 0x060. It takes 23 cells: two 4-input NORs and an
@@ -1049,22 +1057,25 @@ added to twice the estimate, 232.
 
 The new flip-flops are scan flip-flops, placed into the lane chain whose
 flip-flop lies nearest to the read data, ahead of that flip-flop and in a
-nearest-neighbour order. The chain grows by 16.
+nearest-neighbour order. The chain grows by 17.
 
 Layout
 ~~~~~~
 
 The ECO script (``eco/ed_lane.tcl``) works on the lane's released final
-database. Each new cell starts at the mean position of the cells it
-connects to, and the legalizer places only new cells, with every released
-cell locked. Fill is taken out first, and every released fill cell that no
-new cell overlaps is put back in its place. The new paths are repaired with
-every released cell marked as not to be touched, so only new cells are
-sized and buffers go only on nets that new cells drive or read, at margins
-(setup 0.1 ns, hold 0.08 ns) below the released paths' slack. The nets whose
-pins changed lose their wires and are routed again by an incremental global
-route and a detailed route. The top keeps its released layout in full, and
-only the lane's views and GDS change under it.
+database. Each new cell but the taps starts at the mean position of the
+cells it connects to, and the legalizer places only new cells, with every
+released cell locked. Fill is taken out first, and every released fill cell
+that no new cell overlaps is put back in its place. The new paths are then
+repaired with every released cell, released net and tap marked as not to be
+touched, so only new cells are sized and buffers go only on new nets, at a
+setup margin of 0.1 ns and a hold margin of 0.11 ns. The script fails if a
+released cell has moved or if any released pin is on another net than
+before, but for the 16 read-data inputs and the one scan input that the
+change takes. The nets whose pins changed lose their wires and are routed
+again by an incremental global route and a detailed route. The top keeps
+its released layout in full, and only the lane's views and GDS change under
+it.
 
 The lane's ECO configuration keeps ports, pin shapes and order, the outline
 and the placement of every released cell. Sign-off does not accept a start

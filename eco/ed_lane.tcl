@@ -34,6 +34,18 @@ proc net_states {} {
   return $states
 }
 
+proc pin_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      dict set states "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName]
+    }
+  }
+  return $states
+}
+
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} { error "eco: no instance $name in the released lane" }
@@ -97,24 +109,52 @@ proc port_net {name} {
 
 set start_cells [cell_states]
 set start_nets [net_states]
+set start_pins [pin_states]
 global_route -start_incremental
 
-# A released register's output feeds the new cells through a buffer placed
-# beside the register, so that the released net, which may be a port's path,
-# takes one small load and no long wire.
-proc tap_net {inst_name pin} {
+# A released net feeds the new cells through a buffer placed beside its
+# driver, so that the released net, which may be a port's path, takes one
+# small load and no long wire, and the repair has no reason to touch it.
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  return $count
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# A net that has the kit's fanout limit of 8 loads already is tapped
+# further up its buffer tree, where the signal is the same.
+proc tap {net} {
   global taps
-  set key "$inst_name/$pin"
+  while {[loads $net] >= 8} {
+    set source [driver $net]
+    if {$source eq "NULL" || ![string match sg13g2_buf_* [[$source getMaster] getName]]} {
+      error "eco: [$net getName] has no room for a tap and no buffer ahead of it"
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  set key [$net getName]
   if {![dict exists $taps $key]} {
     set index [dict size $taps]
     set buffer [new_inst sg13g2_buf_1 u_registers.eco_tap_buffer_$index]
-    connect $buffer A [pin_net $inst_name $pin]
-    set tap [new_net u_registers.eco_tap_$index]
-    connect $buffer X $tap
-    lassign [[find_inst $inst_name] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set taps $key $tap
+    connect $buffer A $net
+    set tapped [new_net u_registers.eco_tap_$index]
+    connect $buffer X $tapped
+    set source [driver $net]
+    if {$source ne "NULL"} {
+      lassign [$source getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    dict set taps $key $tapped
   }
   return [dict get $taps $key]
 }
@@ -129,15 +169,15 @@ set leaf_nets {}
 dict for {net source} $eco_leaves {
   lassign $source kind name pin
   if {$kind eq "register"} {
-    dict set leaf_nets $net [tap_net $name $pin]
+    dict set leaf_nets $net [tap [pin_net $name $pin]]
   } elseif {$name eq "clk"} {
     dict set leaf_nets $net [pin_net $anchor_gate CLK]
   } elseif {$name eq "test_mode"} {
-    dict set leaf_nets $net [pin_net $anchor_gate SCE]
+    dict set leaf_nets $net [tap [pin_net $anchor_gate SCE]]
   } elseif {$name eq "rst_n"} {
-    dict set leaf_nets $net [pin_net $anchor_flop RESET_B]
+    dict set leaf_nets $net [tap [pin_net $anchor_flop RESET_B]]
   } else {
-    dict set leaf_nets $net [port_net $name]
+    dict set leaf_nets $net [tap [port_net $name]]
   }
 }
 
@@ -184,7 +224,7 @@ proc read_cell {master name pins} {
 }
 proc read_net {name} { return [new_net u_registers.eco_read_$name] }
 set address {}
-foreach bit {2 3 4 5 6 7 8 9 10 11} { dict set address $bit [port_net "lreg_addr\[$bit\]"] }
+foreach bit {2 3 4 5 6 7 8 9 10 11} { dict set address $bit [tap [port_net "lreg_addr\[$bit\]"]] }
 read_cell sg13g2_nor4_1 low_zero [list A [dict get $address 2] B [dict get $address 3] \
   C [dict get $address 4] D [dict get $address 7] Y [read_net low_zero]]
 read_cell sg13g2_nor4_1 high_zero [list A [dict get $address 8] B [dict get $address 9] \
@@ -192,8 +232,8 @@ read_cell sg13g2_nor4_1 high_zero [list A [dict get $address 8] B [dict get $add
 read_cell sg13g2_and4_1 address [list A [$block findNet u_registers.eco_read_low_zero] \
   B [$block findNet u_registers.eco_read_high_zero] C [dict get $address 5] D [dict get $address 6] \
   X [read_net address]]
-read_cell sg13g2_nor2b_1 request [list A [tap_net $anchor_flop Q] B_N [port_net lreg_req] Y [read_net request]]
-read_cell sg13g2_nor2b_1 access [list A [port_net lreg_write] B_N [$block findNet u_registers.eco_read_request] \
+read_cell sg13g2_nor2b_1 request [list A [tap [pin_net $anchor_flop Q]] B_N [tap [port_net lreg_req]] Y [read_net request]]
+read_cell sg13g2_nor2b_1 access [list A [tap [port_net lreg_write]] B_N [$block findNet u_registers.eco_read_request] \
   Y [read_net access]]
 foreach half {low high} {
   read_cell sg13g2_and2_1 select_$half [list A [$block findNet u_registers.eco_read_address] \
@@ -289,7 +329,7 @@ foreach inst [$block getInsts] {
 }
 set scan_data [$target findITerm SCD]
 set scan_net [$scan_data getNet]
-set scan_enable [[$target findITerm SCE] getNet]
+set scan_enable [tap [[$target findITerm SCE] getNet]]
 set from [list $centre_x $centre_y]
 foreach iterm [$scan_net getITerms] {
   if {[$iterm isOutputSignal]} { set from [centre [$iterm getInst]] }
@@ -317,13 +357,19 @@ puts "eco: [llength $order] scan flops ahead of [$target getName], scan data fro
 
 # The gate's 16 flops take two clock buffers of eight, by rows, since the
 # kit's fanout limit of 8 binds clocks too.
-set gated [[[lindex $new_flops 0] findITerm CLK] getNet]
+set gate [find_inst u_registers.u_losses_gate.u_cell]
+set gated [[$gate findITerm GCLK] getNet]
 $gated setSigType CLOCK
+set gated_flops {}
+foreach inst $new_flops {
+  if {[[$inst findITerm CLK] getNet] eq $gated} { lappend gated_flops $inst }
+}
+if {[llength $gated_flops] != 16} { error "eco: [llength $gated_flops] flops behind the new gate, not 16" }
 set by_row [lsort -command {apply {{a b} {
   lassign [centre $a] ax ay
   lassign [centre $b] bx by
   expr {$ay == $by ? $ax - $bx : $ay - $by}
-}}} $new_flops]
+}}} $gated_flops]
 foreach group [list [lrange $by_row 0 7] [lrange $by_row 8 end]] index {0 1} {
   set branch [new_net u_registers.eco_losses_clock_$index]
   $branch setSigType CLOCK
@@ -344,20 +390,29 @@ foreach group [list [lrange $by_row 0 7] [lrange $by_row 8 end]] index {0 1} {
   $buffer setPlacementStatus PLACED
 }
 
-# Repair of the new paths alone: every start cell and tap is kept as it is, so
-# only new cells are sized and buffers go on nets that new cells drive or read.
-# The margins lie under the released paths' slack (setup 0.8 ns, hold 0.1 ns
-# at the fast corner), so that only paths through new cells are taken.
+# Repair of the new paths alone: every start cell, released net and tap is
+# kept as it is, so only new cells are sized and buffers go only on new nets.
+# The setup margin lies under the released paths' 0.8 ns. The hold margin
+# brings new paths up to the released paths' 0.10 ns at the fast corner, and
+# the released paths that it also lists cannot be changed, which the repair
+# reports as a warning.
 set start_insts {}
 foreach inst $locked { lappend start_insts [get_cells -quiet [$inst getName]] }
 foreach inst $new_cells {
   if {[string match *eco_tap_buffer* [$inst getName]]} { lappend start_insts [get_cells -quiet [$inst getName]] }
 }
 set_dont_touch $start_insts
+set start_signal_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $start_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend start_signal_nets $net
+  }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.08
+repair_timing -hold -hold_margin 0.11
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} { lappend new_cells $inst }
@@ -365,6 +420,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 unset_dont_touch $start_insts
+foreach net $start_signal_nets { $net setDoNotTouch 0 }
 puts "eco: [llength $new_cells] cells after the repair"
 
 # the start's fill back where no new cell lies, the rest filled anew
@@ -394,6 +450,17 @@ filler_placement -prefix ECO_FILLER_ $fill_cells
 global_connect
 check_placement -verbose
 puts "eco: [llength $fillers] fill cells in the start, $kept kept"
+
+# Every released pin keeps its net, but for the read-data inputs that the
+# read item takes and the scan input ahead of which the new flops go.
+set rewired {}
+dict for {pin net} [pin_states] {
+  if {![dict exists $start_pins $pin] || [dict get $start_pins $pin] eq $net} continue
+  lappend rewired $pin
+}
+set expected [expr {16 + 1}]
+puts "eco: [llength $rewired] released pins on other nets ($expected expected)"
+if {[llength $rewired] != $expected} { error "eco: released pins rewired: [lrange $rewired 0 19]" }
 
 # the wires of every net whose pins changed or moved, routed again
 set moved {}

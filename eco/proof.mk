@@ -1,6 +1,7 @@
 # proof of the loss counter
 PROOF_DIR := $(BUILD)/eco/proof
 PROOF_FAULT_DIR := $(BUILD)/eco/proof_fault
+PROOF_FAULT_PATCH := eco/proof/wrap_fault.patch
 PROOF_FILES := eco/proof/losses.sby eco/proof/ed_losses_proof.sv eco/proof/sg13g2_slgcp_1.sv
 PROOF_RTL := ed_pkg.sv ed_clock_gate.sv ed_lane_registers.sv
 PROOF_TASKS := prove_reset prove_any cover_reset cover_any
@@ -45,7 +46,7 @@ eco-proof: eco-sources
 # The wrapping counter is reached from reset only after 65,535 losses, so the
 # fault case runs the proof from any state, which finds the wrap at once.
 eco-proof-fault: eco-sources
-	$(call proof_run,$(PROOF_FAULT_DIR),eco/proof/wrap_fault.patch,prove_any)
+	$(call proof_run,$(PROOF_FAULT_DIR),$(PROOF_FAULT_PATCH),prove_any)
 	@cd $(PROOF_FAULT_DIR) && \
 	  if [ "$$(cat sby.rc)" = 0 ]; then echo "eco-proof-fault: the proof passed on the wrapping counter"; exit 1; fi; \
 	  [ "$$(cut -d' ' -f1 losses_prove_any/status 2>/dev/null)" = FAIL ] \

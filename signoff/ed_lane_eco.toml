@@ -13,12 +13,12 @@ gds = "build/ed_lane_eco/final.gds"
 start = "build/ed_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# The patched RTL synthesizes to 116 cells more than the released RTL
-# (13,995 against 13,879), the estimate that the cells added are held to
+# The patched RTL synthesizes to 134 cells more than the released RTL
+# (14,013 against 13,879), the estimate that the cells added are held to
 # twice of.
 [[goal]]
 figure = "cells_added"
-max = 232
+max = 268
 
 [[goal]]
 figure = "cells_removed"

@@ -30,6 +30,8 @@ module ed_losses_proof #(
   logic [31:0] lreg_rdata;
   logic clear_counters;
   logic [15:0] losses;
+  logic clear_delayed;
+  logic cleared;
   logic counted;
   logic read_losses;
 
@@ -89,10 +91,17 @@ module ed_losses_proof #(
     .cycle_count(cycle_count),
     .event_valid(event_valid),
     .event_code(event_code),
-    .losses(losses)
+    .losses(losses),
+    .clear_delayed(clear_delayed)
   );
 
   assign counted = event_valid & (event_code == ed_pkg::EVENT_LOSS_OF_LOCK);
+
+  // A clear acts at its own edge and at the next one, since a loss is counted
+  // an edge after it leaves lock. cleared holds the previous step's value.
+  always @($global_clock) begin
+    cleared <= clear_counters | clear_delayed;
+  end
   assign read_losses = lreg_req & ~lreg_ack & ~lreg_write & ((lreg_addr & 12'hFFC) == 12'h060);
 
   // an edge of clk with the reset released on both sides of it
@@ -132,19 +141,23 @@ module ed_losses_proof #(
       between_edges: assert (losses == $past(losses));
     end
 
-    if (settled & $past(clear_counters)) begin
+    if (settled) begin
+      delayed: assert (clear_delayed == $past(clear_counters));
+    end
+
+    if (settled & cleared) begin
       clear: assert (losses == 16'd0);
     end
 
-    if (settled & !$past(clear_counters) & ($past(losses) == 16'hFFFF)) begin
+    if (settled & !cleared & ($past(losses) == 16'hFFFF)) begin
       saturated: assert (losses == 16'hFFFF);
     end
 
-    if (settled & !$past(clear_counters) & $past(counted) & ($past(losses) != 16'hFFFF)) begin
+    if (settled & !cleared & $past(counted) & ($past(losses) != 16'hFFFF)) begin
       count: assert (losses == $past(losses) + 16'd1);
     end
 
-    if (settled & !$past(clear_counters) & !$past(counted)) begin
+    if (settled & !cleared & !$past(counted)) begin
       hold: assert (losses == $past(losses));
     end
   end
@@ -164,12 +177,14 @@ module ed_losses_proof #(
       end
     end else begin : from_any_state
       always @($global_clock) begin
-        reach_saturation: cover (settled & ($past(losses) == 16'hFFFE) & $past(counted) & !$past(clear_counters)
+        reach_saturation: cover (settled & ($past(losses) == 16'hFFFE) & $past(counted) & !cleared
                                  & (losses == 16'hFFFF));
-        saturated_event: cover (settled & ($past(losses) == 16'hFFFF) & $past(counted) & !$past(clear_counters)
+        saturated_event: cover (settled & ($past(losses) == 16'hFFFF) & $past(counted) & !cleared
                                 & (losses == 16'hFFFF));
         clear_with_event: cover (settled & ($past(losses) != 16'd0) & $past(counted) & $past(clear_counters)
                                  & (losses == 16'd0));
+        late_clear_with_event: cover (settled & ($past(losses) != 16'd0) & $past(counted) & $past(clear_delayed)
+                                      & !$past(clear_counters) & (losses == 16'd0));
         read_saturated: cover (settled & $past(read_losses) & (lreg_rdata == 32'h0000FFFF));
       end
     end

@@ -28,6 +28,7 @@ cover_any: smtbmc z3
 plugin -i slang
 read_slang --threads 1 --top ed_lane_registers ed_pkg.sv ed_clock_gate.sv ed_lane_registers.sv sg13g2_slgcp_1.sv
 expose ed_lane_registers/losses
+expose ed_lane_registers/clear_delayed
 read_verilog -sv -formal ed_pkg.sv ed_losses_proof.sv
 prove_reset: hierarchy -top ed_losses_proof -chparam START_IN_RESET 1
 cover_reset: hierarchy -top ed_losses_proof -chparam START_IN_RESET 1

@@ -2,9 +2,9 @@ deliberate test bug: the loss counter has no saturation compare, so it wraps fro
 
 --- a/rtl/ed_lane_registers.sv
 +++ b/rtl/ed_lane_registers.sv
-@@ -330,7 +330,7 @@
+@@ -342,7 +342,7 @@
        losses <= '0;
-     end else if (clear_counters) begin
+     end else if (clear_counters | clear_delayed) begin
        losses <= '0;
 -    end else if (losses != 16'hFFFF) begin
 +    end else begin
