@@ -236,3 +236,99 @@ the strip and the taps showed no fault. The findings are listed below.
      - low
      - Specification updated to 78 and 77 tracks and run r12.
      - none needed
+
+Release 1.1 review
+------------------
+
+The L_LOSSES change was reviewed against the interface and the change
+request apart from its writing: the RTL patch, the ECO script and the ECO
+netlist. Cases were worked cycle by cycle, with c the cycle of the loss word
+at ``rx_data``, d = c + 7 the cycle in which the lane decides to leave lock,
+and the event presented in d + 1. The review simulated the patched RTL and
+the ECO netlist at lane level (identical results, including reads of all
+4,096 byte addresses), checked the netlist's counter, read path, gate enable,
+reset and scan connections with a SAT proof, and ran the scan shift
+simulation on the ECO netlist. Three findings were made. The cases that
+showed no fault are listed after them with the test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 25 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Clear at the edge of a loss
+     - L_CONTROL[2] performed in cycle d. The lane leaves lock at the edge
+       ending d, where the clear wins for the word counters, but the count
+       took the event at the next edge and read 1, against the other
+       counters' rule.
+     - minor
+     - The counters' clear also acts on L_LOSSES one edge late, through a
+       flip-flop that delays it. A loss that leaves lock at the edge of a
+       clear is not counted.
+     - ``make eco-proof`` (clear at its own edge and the next), and the
+       fault case without the delayed clear, which fails it. The testbench
+       cannot place a clear in a given lane cycle.
+   * - Scan chain lengths
+     - The new flip-flops lengthen lane chain 3 (``scan_in[4n+3]``), and the
+       integration notes still gave 544 for every lane chain. A shift
+       simulation held to 544 fails on that chain.
+     - minor
+     - Integration notes give the release 1.1 lengths.
+     - ``make sim-checks ECO=1``, chains traced in the ECO netlist
+   * - Released pins behind new buffers
+     - The repair of the new paths put 57 input pins of released cells
+       behind 16 new buffers (the ``lreg_ack`` output buffer, scan enable,
+       test mode, reset branches, address nets). Function was unchanged.
+     - minor
+     - Every released net that new cells read is tapped by a buffer at its
+       driver, released cells and nets are not touched by the repair, and
+       the ECO script fails if any released pin other than the 16 read-data
+       inputs and one scan input is on another net.
+     - the ECO script's check, seen failing with 39 such pins before the
+       taps were kept
+   * - Run rising meeting a count
+     - Cannot occur: an event in cycle x needs run at 1 in x - 1, and the
+       write that raises run acknowledges in the next cycle.
+     - none
+     - none needed
+     - test ``losses``, clear by run rising
+   * - Run falling in lock
+     - Run at 0 written in d - 1: no event and no count. Written in d or
+       d + 1: the event is presented and counted.
+     - none
+     - none needed
+     - test ``losses``, run falling in lock
+   * - Disable in lock
+     - ``enable`` low in d - 1 or d: no event and no count. Low in d + 1:
+       counted at the edge that raises ``disabled``, with the lane's clock
+       still running for that edge. The count is kept while the clock is
+       stopped.
+     - none
+     - none needed
+     - test ``losses``, disable in lock and enable again
+   * - Reset and scan of the new flip-flops
+     - All have the asynchronous reset of the lane's other registers. They
+       are scan flip-flops on one chain with ``scan_en`` and ``test_mode``
+       where the other flops have them.
+     - none
+     - none needed
+     - test ``losses``, core reset; ``make sim-checks ECO=1``, scan shift
+   * - Read path
+     - For every address the read data equals the released value ORed with
+       the count under an acknowledged read of 0x060. Bits 31:16 read 0 and
+       address bits 1:0 are ignored. A read in the cycle of a count returns
+       the value before it.
+     - none
+     - none needed
+     - test ``losses`` in every lane's window; ``make eco-proof``, read
+   * - Saturation and the clock gate
+     - The count holds at 65,535, and the gate opens on an event, a clear
+       or reset. ``event_valid`` is high one cycle an event, so no loss is
+       counted twice.
+     - none
+     - none needed
+     - ``make eco-proof``, saturation from any state
