@@ -289,7 +289,7 @@ showed no fault are listed after them with the test that covers each.
        the ECO script fails if any released pin other than the 16 read-data
        inputs and one scan input is on another net.
      - the ECO script's check, seen failing with 39 such pins before the
-       taps were kept
+       released nets were kept from the repair
    * - Run rising meeting a count
      - Cannot occur: an event in cycle x needs run at 1 in x - 1, and the
        write that raises run acknowledges in the next cycle.
