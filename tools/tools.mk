@@ -35,6 +35,9 @@ $(BUILD)/%/1_synth.stamp: FORCE
 
 # layout stages: flow/common/NAME.tcl on the checkpoint before
 LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+# the same under a neutral name, for the rules outside tools/ that run a
+# layout script (the ECO, the floorplan check)
+LAYOUT_RUN = $(LAYPNR_RUN)
 
 # Options of the layout tool's own that the stages pass through: its tree
 # builder spends skew on timing unless a bound is given.
