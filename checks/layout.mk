@@ -8,7 +8,7 @@ FINAL_FLOORPLAN_CHECKS := final-floorplan-check-ed_lane final-floorplan-check-bu
 
 $(FINAL_FLOORPLAN_CHECKS): final-floorplan-check-%: $(BUILD)/%$(LEVEL_SUFFIX)/12_final.stamp
 	$(if $(LEVEL_SUFFIX),LANE_VIEWS=$(LANE_BUILD)/views) CHECK_LEVEL=$* CHECK_DB=$(BUILD)/$*$(LEVEL_SUFFIX)/12_final.odb \
-	  $(LAYPNR_RUN) scripts/check_floorplan.tcl
+	  $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
 tm2-check: $(TOP_BUILD)/final.gds
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $< bungay_ed

@@ -34,7 +34,7 @@ $(ECO_LANE)/12_final.stamp: $(BUILD)/ed_lane/12_final.stamp $(ECO_LANE)/1_synth.
 	  sh -c 'python3 eco/patch_cells.py $(ECO_LANE)/1_synth.v $(BUILD)/ed_lane/1_synth.v $(ECO_LANE)/patch_cells.tcl \
 	      > $(ECO_LANE)/reports/patch_cells.txt || { cat $(ECO_LANE)/reports/patch_cells.txt; exit 1; }; \
 	    LEVEL=ed_lane BUILD_DIR=$(ECO_LANE) STAGE=12_final BEFORE=../ed_lane/12_final \
-	    ECO_CELLS=$(ECO_LANE)/patch_cells.tcl $(LAYPNR_RUN) eco/ed_lane.tcl > $(ECO_LANE)/logs/12_final.log 2>&1 \
+	    ECO_CELLS=$(ECO_LANE)/patch_cells.tcl $(LAYOUT_RUN) eco/ed_lane.tcl > $(ECO_LANE)/logs/12_final.log 2>&1 \
 	    || { tail -30 $(ECO_LANE)/logs/12_final.log; exit 1; }'
 	@grep "^eco:" $(ECO_LANE)/logs/12_final.log
 
@@ -45,7 +45,7 @@ $(ECO_LANE)/views.stamp: $(ECO_LANE)/12_final.stamp FORCE
 	  "$< flow/common/load.tcl flow/common/views.tcl flow/ed_lane/settings.tcl sdc/ed_lane.sdc" \
 	  "$(foreach corner,slow typ fast,$(ECO_LANE)/views/ed_lane_$(corner).lib) $(ECO_LANE)/views/ed_lane.lef" \
 	  sh -c 'for corner in slow typ fast; do \
-	    LEVEL=ed_lane BUILD_DIR=$(ECO_LANE) STAGE=views BEFORE=12_final VIEW_CORNER=$$corner $(LAYPNR_RUN) \
+	    LEVEL=ed_lane BUILD_DIR=$(ECO_LANE) STAGE=views BEFORE=12_final VIEW_CORNER=$$corner $(LAYOUT_RUN) \
 	      flow/common/views.tcl > $(ECO_LANE)/logs/views_$$corner.log 2>&1 \
 	      || { tail -20 $(ECO_LANE)/logs/views_$$corner.log; exit 1; }; \
 	  done'
@@ -88,6 +88,6 @@ $(ECO_TOP)/views.stamp: $(ECO_TOP)/12_final.stamp $(ECO_LANE)/views.stamp FORCE
 	    lane=$(ECO_TOP)/lane_views_$$corner; rm -rf $$lane; mkdir -p $$lane; \
 	    cp $(ECO_LANE)/views/ed_lane.lef $$lane/; cp $(ECO_LANE)/views/ed_lane_$$corner.lib $$lane/ed_lane_slow.lib; \
 	    LEVEL=bungay_ed BUILD_DIR=$(ECO_TOP) LANE_VIEWS=$$lane STAGE=views BEFORE=12_final \
-	      VIEW_CORNER=$$corner $(LAYPNR_RUN) flow/common/views.tcl > $(ECO_TOP)/logs/views_$$corner.log 2>&1 \
+	      VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/common/views.tcl > $(ECO_TOP)/logs/views_$$corner.log 2>&1 \
 	      || { tail -20 $(ECO_TOP)/logs/views_$$corner.log; exit 1; }; \
 	  done'
