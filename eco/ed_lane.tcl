@@ -214,6 +214,20 @@ foreach cell $eco_cells {
 }
 puts "eco: [llength $new_cells] cells of the counter"
 
+# The delayed clear is the one new flop outside the new gate. On the gates'
+# clock net it would clock about 0.43 ns ahead of the lane's mean arrival and
+# be its worst port register; it takes the tree leaf of the acknowledge flop
+# instead, as the released port registers beside it do, if that leaf has room
+# under the fanout limit of 8.
+set delayed [find_inst "u_registers.clear_delayed\$_DFF_PN0_"]
+set leaf [pin_net $anchor_flop CLK]
+set sinks 0
+foreach iterm [$leaf getITerms] { if {[$iterm isInputSignal]} { incr sinks } }
+if {$sinks >= 8} { error "eco: clock leaf [$leaf getName] has $sinks sinks, no room for the delayed clear" }
+[$delayed findITerm CLK] disconnect
+connect $delayed CLK $leaf
+puts "eco: delayed clear clocked from [$leaf getName], [expr {$sinks + 1}] sinks"
+
 # The read item: the released mux reads 0 at 0x060, so each read-data bit
 # below 16 takes the count ORed in under a decode of an acknowledged read of
 # 0x060 (lreg_req, not lreg_ack, not lreg_write, address 0000 0110 00xx).
