@@ -332,3 +332,11 @@ showed no fault are listed after them with the test that covers each.
      - none
      - none needed
      - ``make eco-proof``, saturation from any state
+
+After this review, the ECO's layout moved the clock of the delayed clear to
+another leaf of the lane's clock tree, that of the acknowledge flop beside
+it, because on the net of the register block's clock gates it clocked
+0.43 ns ahead of the lane's other port registers (run r15). Its function,
+reset and scan connections are as reviewed; the review was not repeated on
+that layout, whose equivalence with the patched RTL's synthesis sign-off
+proves.

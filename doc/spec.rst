@@ -1039,8 +1039,12 @@ configuration holds the cells added to twice the estimate, 268.
   synthesis, cut at released registers and ports, are copied into the
   routed database with their synthesized cells and the registers' names,
   93 cells (17 flip-flops, the clock gate and 75 gates and buffers). The
-  clock and test mode come from the read-data clock gate of the register
-  block and the reset from its acknowledge flop.
+  new clock gate takes its clock and test mode from the register block's
+  read-data clock gate, and every new flop its reset from the block's
+  acknowledge flop. The delayed clear, the one new flip-flop outside the new
+  gate, is clocked from the acknowledge flop's own clock-tree leaf, so that
+  it clocks with the lane's port registers; on the gates' clock net it
+  clocked 0.43 ns ahead of their mean at the slow corner.
 - Taps: each released net that the new cells read (a register's output, an
   input port's buffered net, test mode, reset and scan enable) feeds them
   through a buffer placed at the net's driver, 22 in all, so that a released

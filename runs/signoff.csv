@@ -48,7 +48,7 @@ bungay_ed_eco,exceptions,16
 bungay_ed_eco,hold_slack_ns,0.052485
 bungay_ed_eco,max_delays_ns,8
 bungay_ed_eco,period_ns,8.333
-bungay_ed_eco,power_mw,59.8075
+bungay_ed_eco,power_mw,59.832
 bungay_ed_eco,setup_slack_ns,0.314872
 bungay_ed_eco,synth_cells,10158
 bungay_ed_eco,timed_endpoints,26163
@@ -93,15 +93,15 @@ ed_lane_eco,bench_reads_per_word_513,0.9964
 ed_lane_eco,bench_reads_per_word_577,1
 ed_lane_eco,bench_reads_per_word_65535,0.9991
 ed_lane_eco,bench_reads_per_word_65536,0.9987
-ed_lane_eco,cell_area_um2,282386
+ed_lane_eco,cell_area_um2,282362
 ed_lane_eco,core_area_um2,736010
 ed_lane_eco,die_area_um2,921800
 ed_lane_eco,excepted_endpoints,0
 ed_lane_eco,exceptions,5
-ed_lane_eco,hold_slack_ns,0.111088
+ed_lane_eco,hold_slack_ns,0.110939
 ed_lane_eco,period_ns,8.333
-ed_lane_eco,power_mw,13.9235
-ed_lane_eco,setup_slack_ns,0.802694
+ed_lane_eco,power_mw,13.9296
+ed_lane_eco,setup_slack_ns,0.800326
 ed_lane_eco,synth_cells,14013
 ed_lane_eco,timed_endpoints,17233
-ed_lane_eco,wire_length_um,1.005e+06
+ed_lane_eco,wire_length_um,1.00553e+06
