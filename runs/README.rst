@@ -35,4 +35,7 @@ r12     top               sign-off          0.00      0.00      +0.05   885     
 r13     top with lanes    power, flat       n/a       n/a       n/a     n/a       n/a    n/a
 r14     lane              release           0.00      0.00      +0.11   0         0      280,076
 r14     top               release           0.00      0.00      +0.05   885       0      333,802
+r15     lane ECO          ECO, sign-off     0.00      0.00      +0.11   n/a       0      282,362
+r16     lane ECO          release 1.1       0.00      0.00      +0.11   n/a       0      282,362
+r16     top with ECO      release 1.1       0.00      0.00      +0.05   885       0      333,802
 ======  ================  ================  ========  ========  ======  ========  =====  ============
