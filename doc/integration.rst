@@ -10,6 +10,15 @@ specified in the Bungay-ED interface document. Layout figures below are those
 of the final layouts of run r12, which release 1.0 (run r14, commit b44b3ea)
 rebuilt from a fresh clone with the same checksums.
 
+These notes hand over release 1.1. It adds one register to each lane,
+L_LOSSES, the count of the lane's losses of lock, by an ECO on the routed
+lane of release 1.0 (run r15): 142 cells are added to each lane, no released
+cell is moved or removed, and the lane's outline, pins and supply are those
+of release 1.0. The top's layout is that of release 1.0 in full, so its
+outline, pins, taps and port buffers are unchanged, and only the lane's
+layout, netlist and views change under it. Where a figure below changed
+with the ECO, it is given for release 1.1 and names its run.
+
 Outline and pins
 ----------------
 
@@ -214,8 +223,9 @@ for each lane. Each lane builds its own tree from its ``clk`` pin. Buffers
 ahead of each lane's clock gate, added on the routed top, bring the lanes'
 registers to within 0.25 ns of the mean arrival at the top's own registers,
 from which the port budgets count. The mean arrivals below are those that the
-sign-off of each level measures on the final layouts of run r12, midway
-between early and late arrival with 5% OCV.
+sign-off of each level measures on the final layouts of release 1.1 (run
+r16), midway between early and late arrival with 5% OCV; they are those of
+run r12 to within 0.01 ns.
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +248,9 @@ between early and late arrival with 5% OCV.
      - 0.81
      - 0.52
 
-Flat timing of the top with its lanes (``make flat-timing``, run r12) gives
-the arrivals across the hierarchy. The lane's views carry its insertion delay
-as clock tree path arcs.
+Flat timing of the top with its lanes of release 1.1 (``make flat-timing
+ECO=1``, run r16) gives the arrivals across the hierarchy. The lane's views
+carry its insertion delay as clock tree path arcs.
 
 .. list-table::
    :header-rows: 1
@@ -255,14 +265,14 @@ as clock tree path arcs.
    * - at the lanes' ``clk`` pins
      - 1.589 to 1.647
      - 0.641 to 0.674
-   * - mean at each lane's 2,176 registers
-     - 2.662 to 2.723
-     - 1.082 to 1.117
-   * - mean at all 12,003 registers
-     - 2.723
+   * - mean at each lane's 2,193 registers
+     - 2.665 to 2.726
+     - 1.083 to 1.118
+   * - mean at all 12,071 registers
+     - 2.725
      - 1.118
    * - worst port register against the top's own mean
-     - 0.234
+     - 0.197
      - 0.115
 
 A lane's registers therefore clock about 2.4 to 2.7 ns after the
@@ -332,11 +342,16 @@ front end's retiming flops must meet the 5.4 ns on their side, in both
 directions. The chip's paths between the north pins and the host must fit in
 9 ns, and those from ``trigger[3:0]`` to their destinations in 3.3 ns.
 
-At the top's sign-off of run r12 every port meets its budget in every mode
-and corner. The worst slack at an output is +0.88 ns for setup
+At the top's sign-off of release 1.1 (run r16), as at that of run r12,
+every port meets its budget in every mode and corner. The worst slack at an output is +0.88 ns for setup
 (``lane1_sync``, slow corner) and +0.19 ns for hold (``reg_ack``, fast
 corner). The top's port registers lie within 0.048 ns of the mean arrival of
-``clk_core`` and within 0.022 ns of that of ``clk_reg``.
+``clk_core`` and within 0.022 ns of that of ``clk_reg``, and the lane's
+within 0.104 ns of the lane's mean at the lane's sign-off (0.092 ns in
+release 1.0). In flat timing the worst path across a lane's edge is a
+lane's ``event_valid`` into the top's event queue, +0.272 ns at the slow
+corner, against +0.329 ns in release 1.0, since the ECO's tap buffer on
+``event_valid`` inside the lane loads that register's output.
 
 Resets
 ------
@@ -416,8 +431,8 @@ Memory BIST
 -----------
 
 The memory BIST tests the eight pattern banks and the two log banks in
-parallel with March C-. In the simulation of the final netlists of run r12,
-``mbist_done`` rises 5,152 ``clk_core`` cycles (42.9 us) after ``mbist_en``,
+parallel with March C-. In the simulation of the final netlists of release
+1.1 (run r16), as of run r12, ``mbist_done`` rises 5,152 ``clk_core`` cycles (42.9 us) after ``mbist_en``,
 with no transfer or snapshot copy in flight.
 
 1. With both clocks running and both resets released, raise ``mbist_en``.
@@ -449,10 +464,14 @@ lockup latch.
      - ``scan_in``, ``scan_out`` bits
      - Clock
      - Length (flops)
-   * - lane n, four chains each
-     - 4n to 4n+3
+   * - lane n, first three chains
+     - 4n to 4n+2
      - ``clk_core``
      - 544 each
+   * - lane n, fourth chain
+     - 4n+3
+     - ``clk_core``
+     - 561 (544 in release 1.0)
    * - top
      - 16, 17, 18
      - ``clk_core``
@@ -462,10 +481,13 @@ lockup latch.
      - ``clk_reg``
      - 93
 
-The lengths are those of the floorplan check on the final layouts of run r12,
-12,096 flops in all. A full load takes 1,102 shift cycles, 44.1 us at
-25 MHz. The scan shift simulation of the final netlists passes a pattern
-through all 20 chains.
+The lengths are those of the floorplan check on the final layouts of
+release 1.1 (run r16), 12,164 flops in all. The ECO's 17 new flip-flops of
+each lane lie in its fourth chain, ahead of the flop nearest to the lane's
+read data. A full load still takes 1,102 shift cycles, 44.1 us at 25 MHz,
+since the top's longest chain is longer than any lane chain. The scan shift
+simulation of the final netlists of release 1.1 passes a pattern through all
+20 chains with these lengths.
 
 Timing views and modes
 ----------------------
@@ -486,9 +508,11 @@ Timing views and modes
 
 Each Liberty view is written from the final database and its parasitics in a
 session of its own, because with several corners loaded every model takes the
-slow corner's delays. The kit has no SRAM view at -40 C, so the fast corner
-uses the SRAM's view at 1.32 V and -55 C. Setup is signed off at the slow
-corner with 5% OCV, and hold at the slow and fast corners.
+slow corner's delays. In release 1.1 the top's view of each corner times the
+lanes with the lane's view of the same corner. The kit has no SRAM view at
+-40 C, so the fast corner uses the SRAM's view at 1.32 V and -55 C. Setup
+is signed off at the slow corner with 5% OCV, and hold at the slow and fast
+corners.
 
 .. list-table::
    :header-rows: 1
@@ -521,9 +545,10 @@ comes from a simulation without cell delays, so glitch power is left out. The
 SRAMs' power comes from their typical Liberty view alone, so every figure
 below is an estimate.
 
-The sign-off runs of the final layouts of run r12 read the figures below.
-The top counts each lane at the 13.91 mW of the lane's own run, and draws
-4.12 mW of its own, its log SRAMs included.
+The sign-off runs of release 1.1 (run r16) read the figures below. The top
+counts each lane at the 13.93 mW of the lane's own run, and draws 4.11 mW of
+its own, its log SRAMs included. Release 1.0 read 13.91 and 59.76 mW, and
+the same drops to within 0.001 points.
 
 .. list-table::
    :header-rows: 1
@@ -533,21 +558,21 @@ The top counts each lane at the 13.91 mW of the lane's own run, and draws
      - ``ed_lane``
      - ``bungay_ed``
    * - power at full load
-     - 13.91 mW (clock tree 2.29 mW, SRAMs 0.34 mW)
-     - 59.76 mW
+     - 13.93 mW
+     - 59.83 mW
    * - static drop, VDD
      - 0.097%, 1.16 mV (limit 0.5%)
-     - 0.489%, 5.87 mV (limit 1.1%)
+     - 0.490%, 5.88 mV (limit 1.1%)
    * - static drop, VSS
      - 0.065%, 0.78 mV (limit 0.5%)
-     - 0.458%, 5.49 mV (limit 1.1%)
+     - 0.459%, 5.50 mV (limit 1.1%)
 
-The drops of the two levels add to 0.586% on VDD and 0.523% on VSS at full
-load, which is 0.73% and 0.65% at 1.25 times full load, against 2%. The top's
-largest drops lie on a VDD strap of lane 2 and a VSS strap of lane 1.
+The drops of the two levels add to 0.586% on VDD and 0.524% on VSS at full
+load, which is 0.73% and 0.65% at 1.25 times full load, against 2%. The
+top's largest drops of both rails lie on straps over lane 2.
 
-Run r13 breaks the power of the run r11 build down by hierarchy with the same
-workload and window (64,878 to 139,882 ns).
+``make power ECO=1`` breaks the power of release 1.1 down by hierarchy with
+the same workload over 64,878 to 139,882 ns (run r16).
 
 .. list-table::
    :header-rows: 1
@@ -559,45 +584,50 @@ workload and window (64,878 to 139,882 ns).
      - SRAMs (mW)
      - Total (mW)
    * - ``u_lane0``
-     - 11.257
-     - 2.446
+     - 11.314
+     - 2.352
      - 0.340
-     - 14.043
+     - 14.005
    * - ``u_lane1``
-     - 11.250
-     - 2.446
+     - 11.307
+     - 2.352
      - 0.340
-     - 14.036
+     - 13.998
    * - ``u_lane2``
-     - 11.168
-     - 2.432
+     - 11.223
+     - 2.338
      - 0.335
-     - 13.935
+     - 13.897
    * - ``u_lane3``
-     - 11.253
-     - 2.446
+     - 11.310
+     - 2.352
      - 0.340
-     - 14.038
+     - 14.001
    * - top's own
-     - 1.812
-     - 1.956
+     - 1.807
+     - 2.259
      - 0.094
-     - 3.863
+     - 4.161
    * - total
-     - 46.741
-     - 11.725
+     - 46.961
+     - 11.652
      - 1.448
-     - 59.914
+     - 60.062
 
-In the same build, with all lanes disabled, each lane draws 0.25 mW and the
-top's own logic 3.61 mW. In the one-lane workload the comparing lane draws
-14.57 mW, of which 4.26 mW is its SRAMs.
+With all lanes disabled, each lane draws 0.25 mW and the top's own logic
+3.80 mW. In the one-lane workload the comparing lane draws 14.90 mW, of
+which 4.26 mW is its SRAMs. Run r13 gives the same breakdown for release
+1.0.
 
 Hand-off
 --------
 
 Each level is built by its own make targets, the lane first, since the top
-reads the lane's views.
+reads the lane's views. Release 1.0's levels are ``ed_lane`` and
+``bungay_ed``. Release 1.1's are ``ed_lane_eco``, the ECO on the routed
+lane, and ``bungay_ed_eco``, the released top with the ECO lane's views and
+GDS under it; both keep their modules' names, ``ed_lane`` and
+``bungay_ed``, in every view.
 
 .. list-table::
    :header-rows: 1
@@ -613,18 +643,25 @@ reads the lane's views.
        places
    * - ``make ed_lane-views``, ``make bungay_ed-views``
      - ``build/LEVEL/views/LEVEL.lef`` and the three Liberty views
+   * - ``make eco-sources``, ``make ed_lane_eco-gds``, ``make bungay_ed_eco-gds``
+     - release 1.1: the patched sources in ``build/eco/src``, the ECO on
+       the lane's released final database (``build/ed_lane_eco``) and the
+       top's GDS with the ECO lane (``build/bungay_ed_eco``)
    * - ``make signoff``
-     - both levels rebuilt to GDS, the sign-off command on each
-       (``build/signoff/LEVEL``) and the project's own checks
+     - release 1.0 and release 1.1 rebuilt to GDS, the sign-off command on
+       each of the four levels (``build/signoff/LEVEL``) and the project's
+       own checks on each release
    * - ``make power``, ``make sim-checks``
      - power by hierarchy of the three power workloads (``build/power``), and
        the memory BIST, scan shift and reset simulations of the final
-       netlists (``build/checks``)
+       netlists (``build/checks``); with ``ECO=1`` the same of release 1.1
+       (``build/power_eco``, ``build/checks_eco``)
    * - ``make handoff``
-     - ``build/handoff``, as below
+     - ``build/handoff``, release 1.1, as below
 
-``make handoff`` builds the views of both levels and gathers them with the
-reports on them. It runs none of the reports, and fails where one is missing
+``make handoff`` builds the views of both levels of release 1.1 and gathers
+them with the reports on them, which ``make signoff`` and the checks with
+``ECO=1`` write. It runs none of the reports, and fails where one is missing
 or was made from other files than the views that it hands over.
 
 .. list-table::
@@ -674,3 +711,12 @@ be run on the chip.
   high and ``scan_en`` low is not timed.
 - Chip-level timing of the front end's retiming flops and of the host against
   the budgets above.
+- Release 1.0's top views at the typical and fast corners timed the lanes
+  with the lane's slow view, because the top's layout settings read that
+  view whenever one corner is loaded. Release 1.1's top views take the lane's
+  view of their own corner, so only they should be used: release 1.0's fast
+  view overstates the lanes' delays and can hide a hold miss at the chip.
+- L_LOSSES counts from 0 to 65,535. The testbench reaches at most 878
+  losses in a lane (800 to 878 in its full-log test), so bits 10 to 15 and
+  the saturation are shown by the proof of the counter alone, not by a
+  simulation.
