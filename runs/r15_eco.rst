@@ -8,10 +8,10 @@ lock). The released lane's final database of run r12 (rebuilt by release
 RTL and testbench patches to a copy of the sources, synthesizes the patched
 lane, takes the counter's cells from that netlist (``eco/patch_cells.py``)
 and runs the ECO script (``eco/ed_lane.tcl``) on the routed database. The
-ECO with its synthesis, GDS and views takes about 20 seconds at 8 threads. The figures below come from
-the build of commit fe74535 that release 1.1 (run r16) signed off; the
-ECO's database is the same at every build of that commit at 8 threads (its
-DEF compared equal between two builds).
+ECO with its synthesis, GDS and views takes about 20 seconds at 8 threads.
+The figures below come from a build of the ECO whose final DEF and GDS have
+the same checksums as those of the fresh clone of commit fe74535 that
+release 1.1 (run r16) signed off.
 
 Derivation of the cells
 -----------------------
@@ -138,9 +138,13 @@ event queue::
   setup path 0.272 ns u_lane3/u_control.event_valid$_DFF_PN0_/Q -> u_event_log.gen_queue[3].u_queue.valid$_DFF_PP0_/D
   setup path 0.315 ns u_event_log.captured[21]$_DFF_P_/Q -> u_reg_file.access_rdata[21]$_DFF_PP0_/D
 
-The tap buffer on ``event_valid`` inside the lane is the one new load on
-that register's output. Its worst port skew, 0.197 ns at the slow corner,
-is a lane's ``slip`` register against the top's own mean.
+The same path read +0.329 ns in release 1.0's flat timing (run r16, make
+signoff's check of release 1.0); the tap buffer on ``event_valid`` inside
+the lane is the one new load on that register's output. The worst port
+skew of release 1.1, 0.197 ns at the slow corner, is a lane's ``slip``
+register against the top's own mean; release 1.0 read 0.234 ns at a lane's
+read-data register (``u_lane2/u_registers.lreg_rdata[14]``). Why that
+register no longer leads was not traced.
 
 Frozen figures
 --------------
