@@ -1,4 +1,7 @@
 LEVELS := ed_lane bungay_ed
+# The layout closes at the faster speed grade, clk_core at 7.5 ns; sign-off
+# times the same layout at both (checks/grade.mk).
+FLOW_GRADE := 133
 BUILD := build
 THREADS ?= 8
 
@@ -64,7 +67,7 @@ GDS_CELLS_bungay_ed = $(BUILD)/ed_lane/final.gds
 include tools/tools.mk
 
 # rules of the project's own checks, one fragment each
--include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard checks/*.mk) $(wildcard eco/*.mk)
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard checks/*.mk)
 
 # LEVEL-STAGE targets come from pattern rules, which make does not apply to
 # phony targets, so only these are declared

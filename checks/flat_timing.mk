@@ -1,6 +1,6 @@
 # Flat timing of the top with its four lanes, on the netlists and parasitics
-# that the sign-off runs of both levels wrote (make signoff), with ECO=1 those
-# of release 1.1. Sign-off times with the flow platform's cell Liberty, so
+# that the sign-off runs of both levels wrote (make signoff), with GRADE=133
+# those of the 133 MHz configurations. Sign-off times with the flow platform's cell Liberty, so
 # this check does too.
 FLAT_SIGNOFF ?= $(BUILD)/signoff
 FLAT_JOBS ?= 4

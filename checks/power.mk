@@ -5,7 +5,7 @@
 # (LANE_NETLIST and TOP_NETLIST of checks/sim.mk), once for the window that it
 # prints and once to write its activity in that window. Parasitics are the
 # flow's extraction unless POWER_LANE_SPEF and POWER_TOP_SPEF name others.
-# ECO=1 runs them on release 1.1, with its own testbench.
+# GRADE=133 runs them with the testbench's clk_core at 7.5 ns.
 
 POWER_DIR := $(BUILD)/power$(LEVEL_SUFFIX)
 POWER_LANE_SPEF ?= $(LANE_BUILD)/final.spef

@@ -67,10 +67,12 @@ module reset_x_tb;
 
 `ifndef RESET_AT_ZERO
   // Each reset clears its control registers as soon as it is asserted, so
-  // the outputs are known before the first clock edge after 1 ns (8.27 ns).
+  // the outputs are known before the first clock edge after 1 ns (clk_core
+  // rises at 4.1 ns and half a period: 8.27 ns at 120 MHz, 7.85 ns at 133),
+  // 0.2 ns ahead of it.
   initial begin
     string names;
-    #8.0;
+    #(4.1 + CORE_PERIOD / 2 - 0.2);
     names = unknown_names();
     if (names != "")
       fail($sformatf("unknown before any clock edge in reset:%s", names));

@@ -1,6 +1,6 @@
-# make signoff: release 1.0 and its ECO, release 1.1, built to GDS, the
-# sign-off command on each of their four levels (build/signoff/LEVEL), and
-# every check in SIGNOFF_CHECKS on each release, to which each check's
+# make signoff: both levels built to GDS, the sign-off command on each in
+# both configurations (build/signoff/NAME), and every check in
+# SIGNOFF_CHECKS at each grade, to which each check's
 # fragment may add its own targets. Listed here: the floorplan check of both
 # levels' final layouts, the TopMetal2 spacing check of the top and the
 # simulations of the final netlists.

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# The project's sign-off run: both levels of release 1.0 built to GDS (the
-# lane, its views, then the top), then release 1.1, the ECO made from them,
-# the sign-off command on each of the four levels, and then the project's
-# own checks, each a make target given as an argument, on release 1.0 and
-# (with ECO=1) on release 1.1. Every step's output goes to
+# The project's sign-off run: both levels built to GDS (the lane, its views,
+# then the top), the sign-off command on each level's layout in both of its
+# configurations (ed_lane, bungay_ed at 120 MHz; ed_lane_133, bungay_ed_133
+# at 133 MHz), and then the project's own checks, each a make target given
+# as an argument, at each grade (GRADE=120, GRADE=133). Every step's output goes to
 # build/signoff_steps/STEP.log. Exits 1 unless every level says SIGNOFF PASS
 # and every check passes.
 #   SIGNOFF_JOBS  cores for each sign-off run (default 4)
@@ -43,50 +43,34 @@ level_signoff() {
 }
 
 # build, lane first: the top's synthesis and layout read the lane's views
-released=no
-eco=no
+built=no
 if step build_ed_lane $make ed_lane-final ed_lane-gds ed_lane-views \
   && step build_bungay_ed $make bungay_ed-final bungay_ed-gds; then
-  released=yes
-
-  # the ECO on release 1.0's routed databases, the lane and its views first
-  if step build_ed_lane_eco $make eco-sources ed_lane_eco-gds build/ed_lane_eco/views.stamp \
-    && step build_bungay_ed_eco $make bungay_ed_eco-gds; then
-    eco=yes
-  else
-    echo "signoff: the ECO's build failed, so neither its sign-off nor its checks ran"
-  fi
+  built=yes
 else
   echo "signoff: the build failed, so neither sign-off nor the checks ran"
 fi
 
-# sign-off, lane before top in each release: the top's levels check reads
-# the lane's report
-if [ $released = yes ]; then
-  step signoff_ed_lane level_signoff ed_lane
-  step signoff_bungay_ed level_signoff bungay_ed
-fi
-if [ $eco = yes ]; then
-  step signoff_ed_lane_eco level_signoff ed_lane_eco
-  step signoff_bungay_ed_eco level_signoff bungay_ed_eco
-fi
-
-# the project's checks on each release
-if [ $released = yes ]; then
-  for check in "$@"; do
-    step "$check" $make "$check" ECO=0
+# sign-off of the one layout of each level in both configurations, lane
+# before top in each grade: the top's levels check reads the lane's report
+if [ $built = yes ]; then
+  for suffix in "" _133; do
+    step signoff_ed_lane$suffix level_signoff ed_lane$suffix
+    step signoff_bungay_ed$suffix level_signoff bungay_ed$suffix
   done
-fi
-if [ $eco = yes ]; then
-  for check in "$@"; do
-    step "${check}_eco" $make "$check" ECO=1
+
+  # the project's checks at each grade
+  for grade in 120 133; do
+    for check in "$@"; do
+      step "${check}_$grade" $make "$check" GRADE=$grade
+    done
   done
 fi
 
 echo
 echo "signoff summary"
 for line in "${results[@]}"; do echo "  $line"; done
-for level in ed_lane bungay_ed ed_lane_eco bungay_ed_eco; do
+for level in ed_lane bungay_ed ed_lane_133 bungay_ed_133; do
   verdict=$(tail -1 "$out/signoff_$level.log" 2>/dev/null)
   echo "  $level: ${verdict:-not run}"
 done

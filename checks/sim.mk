@@ -2,7 +2,7 @@
 # chain, no unknown control output after reset, and the memory BIST on the
 # final netlist. Every check has fault cases that must fail. A netlist other
 # than the level's final one (a sign-off run's, say) is given as
-# LANE_NETLIST or TOP_NETLIST. ECO=1 runs them on release 1.1.
+# LANE_NETLIST or TOP_NETLIST. GRADE=133 runs them with clk_core at 7.5 ns.
 
 CHECKS_DIR := $(BUILD)/checks$(LEVEL_SUFFIX)
 LANE_NETLIST ?= $(LANE_BUILD)/final.v

@@ -1,7 +1,13 @@
 // bungay_ed with its clocks, resets and a register-port host, included by
 // the project's own top-level checks
 
+  // clk_core's period: the 120 MHz part's unless CORE_PERIOD_NS gives the
+  // grade's (7.5 at 133 MHz)
+`ifdef CORE_PERIOD_NS
+  localparam real CORE_PERIOD = `CORE_PERIOD_NS;
+`else
   localparam real CORE_PERIOD = 8.333;
+`endif
   localparam real REG_PERIOD = 20.0;
   localparam int ACK_TIMEOUT = 400;
 

@@ -40,20 +40,31 @@ for level in bungay_ed ed_lane; do
     --only lock,design,bench,coverage,mutants --out "$out/signoff_$level"
 done
 
-# the same of release 1.1, the ECO, on the patched sources
-step eco_sources make eco-sources
-for level in bungay_ed_eco ed_lane_eco; do
+# the 133 MHz configurations: the same sources, with the bench at 7.5 ns;
+# each differs from its 120 MHz configuration only by the grade, and the
+# check of that fails on a changed copy
+step grades python3 scripts/check_grades.py
+grade_fault() {
+  local copy=$out/grades_fault
+  rm -rf "$copy" && mkdir -p "$copy" && cp -r designs signoff "$copy/" || return 1
+  sed -i 's/"seconds": 12/"seconds": 13/' "$copy/designs/ed_lane_133.json"
+  ! python3 scripts/check_grades.py "$copy" | tee /dev/stderr | grep -q "grades: PASS" \
+    && python3 scripts/check_grades.py "$copy" | grep -q "grades: FAIL designs/ed_lane_133.json"
+}
+step grades_fault grade_fault
+for level in bungay_ed_133 ed_lane_133; do
   step "signoff_$level" signoff_step "$out/signoff_$level" signoff/$level.toml \
-    --only lock,design,bench,coverage,mutants --out "$out/signoff_$level"
+    --only lock,design,bench --out "$out/signoff_$level"
 done
+
+# the loss counter's saturation by proof, and its fault case
+step losses_proof make losses-proof
+step losses_proof_fault make losses-proof-fault
 
 # the lane through global placement, its checks and equivalence
 step ed_lane_checks make ed_lane-checks
 step ed_lane_equivalence make ed_lane-equivalence
 step ed_lane_floorplan make ed_lane-floorplan-check
-
-# the lane's ECO on its routed database, held to the same targets
-step ed_lane_eco_floorplan make final-floorplan-check-ed_lane ECO=1
 
 # early sign-off of both levels
 step ed_lane_early signoff_step "$out/ed_lane_early" signoff/ed_lane.toml \
@@ -61,6 +72,10 @@ step ed_lane_early signoff_step "$out/ed_lane_early" signoff/ed_lane.toml \
 step bungay_ed_synth make bungay_ed-synth
 step bungay_ed_early signoff_step "$out/bungay_ed_early" signoff/bungay_ed.toml \
   --early build/bungay_ed/1_synth.v --out "$out/signoff_early_bungay_ed"
+step ed_lane_133_early signoff_step "$out/ed_lane_133_early" signoff/ed_lane_133.toml \
+  --early build/ed_lane/5_place.def --out "$out/signoff_early_ed_lane_133"
+step bungay_ed_133_early signoff_step "$out/bungay_ed_133_early" signoff/bungay_ed_133.toml \
+  --early build/bungay_ed/1_synth.v --out "$out/signoff_early_bungay_ed_133"
 
 [ $failed -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"

@@ -9,17 +9,17 @@ gds = "build/bungay_ed/final.gds"
 [[mode]]
 name = "func"
 sdc = ["sdc/bungay_ed.sdc"]
-vars = { sdc_mode = "func" }
+vars = { sdc_mode = "func", grade = "120" }
 
 [[mode]]
 name = "mbist"
 sdc = ["sdc/bungay_ed.sdc"]
-vars = { sdc_mode = "mbist" }
+vars = { sdc_mode = "mbist", grade = "120" }
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/bungay_ed.sdc"]
-vars = { sdc_mode = "shift" }
+vars = { sdc_mode = "shift", grade = "120" }
 
 # The kit has no -40 C view of the SRAM: its fast corner is timed with the
 # view characterized at 1.32 V and -55 C.

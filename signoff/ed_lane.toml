@@ -38,17 +38,17 @@ load_ff = 10
 [[mode]]
 name = "func"
 sdc = ["sdc/ed_lane.sdc"]
-vars = { sdc_mode = "func" }
+vars = { sdc_mode = "func", grade = "120" }
 
 [[mode]]
 name = "mbist"
 sdc = ["sdc/ed_lane.sdc"]
-vars = { sdc_mode = "mbist" }
+vars = { sdc_mode = "mbist", grade = "120" }
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/ed_lane.sdc"]
-vars = { sdc_mode = "shift" }
+vars = { sdc_mode = "shift", grade = "120" }
 
 # The kit has no -40 C view of the SRAM: its fast corner is timed with the
 # view characterized at 1.32 V and -55 C.

@@ -1,32 +1,10 @@
-include = "signoff/ed_lane.limits.toml"
-design = "designs/ed_lane_eco.json"
+include = "signoff/ed_lane_133.limits.toml"
+design = "designs/ed_lane_133.json"
 
 [files]
-synth = "build/ed_lane_eco/1_synth.v"
-def = "build/ed_lane_eco/final.def"
-gds = "build/ed_lane_eco/final.gds"
-
-# Release 1.1 adds L_LOSSES as an ECO on release 1.0's routed lane: the ports,
-# pin shapes and order, the outline and every placed cell stay. Fill cells
-# under the new cells are the only ones taken out.
-[frozen]
-start = "build/ed_lane/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# The patched RTL synthesizes to 134 cells more than the released RTL
-# (14,013 against 13,879), the estimate that the cells added are held to
-# twice of.
-[[goal]]
-figure = "cells_added"
-max = 268
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+synth = "build/ed_lane/1_synth.v"
+def = "build/ed_lane/final.def"
+gds = "build/ed_lane/final.gds"
 
 # Port budgets that the top gives the lane, from the mean clock arrival at
 # the lane's registers. The front end keeps the top's 5.4 ns plus 0.1 ns for
@@ -60,17 +38,17 @@ load_ff = 10
 [[mode]]
 name = "func"
 sdc = ["sdc/ed_lane.sdc"]
-vars = { sdc_mode = "func" }
+vars = { sdc_mode = "func", grade = "133" }
 
 [[mode]]
 name = "mbist"
 sdc = ["sdc/ed_lane.sdc"]
-vars = { sdc_mode = "mbist" }
+vars = { sdc_mode = "mbist", grade = "133" }
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/ed_lane.sdc"]
-vars = { sdc_mode = "shift" }
+vars = { sdc_mode = "shift", grade = "133" }
 
 # The kit has no -40 C view of the SRAM: its fast corner is timed with the
 # view characterized at 1.32 V and -55 C.

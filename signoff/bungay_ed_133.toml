@@ -1,45 +1,25 @@
-include = "signoff/bungay_ed.limits.toml"
-design = "designs/bungay_ed_eco.json"
+include = "signoff/bungay_ed_133.limits.toml"
+design = "designs/bungay_ed_133.json"
 
 [files]
 synth = "build/bungay_ed/1_synth.v"
-def = "build/bungay_ed_eco/final.def"
-gds = "build/bungay_ed_eco/final.gds"
-
-# Release 1.1 changes only the lane's views and GDS under the top, whose DEF
-# is the released one, copied. Sign-off refuses a start that equals the final
-# layout, so the frozen table starts from the released final netlist: ports,
-# every cell and connection, the clock tree and the logic stay.
-[frozen]
-start = "build/bungay_ed/final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+def = "build/bungay_ed/final.def"
+gds = "build/bungay_ed/final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["sdc/bungay_ed.sdc"]
-vars = { sdc_mode = "func" }
+vars = { sdc_mode = "func", grade = "133" }
 
 [[mode]]
 name = "mbist"
 sdc = ["sdc/bungay_ed.sdc"]
-vars = { sdc_mode = "mbist" }
+vars = { sdc_mode = "mbist", grade = "133" }
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/bungay_ed.sdc"]
-vars = { sdc_mode = "shift" }
+vars = { sdc_mode = "shift", grade = "133" }
 
 # The kit has no -40 C view of the SRAM: its fast corner is timed with the
 # view characterized at 1.32 V and -55 C.
@@ -47,14 +27,13 @@ vars = { sdc_mode = "shift" }
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
-# the lane after its ECO, one view a corner, each written in a session of its
-# own, and the lane's ECO sign-off run
+# the hardened lane, one view a corner, each written in a session of its own
 [[macro]]
 name = "ed_lane"
-lef = "build/ed_lane_eco/views/ed_lane.lef"
-gds = "build/ed_lane_eco/final.gds"
-lib = { slow = "build/ed_lane_eco/views/ed_lane_slow.lib", typical = "build/ed_lane_eco/views/ed_lane_typ.lib", fast = "build/ed_lane_eco/views/ed_lane_fast.lib" }
-report = "build/signoff/ed_lane_eco/report.json"
+lef = "build/ed_lane/views/ed_lane.lef"
+gds = "build/ed_lane/final.gds"
+lib = { slow = "build/ed_lane/views/ed_lane_slow.lib", typical = "build/ed_lane/views/ed_lane_typ.lib", fast = "build/ed_lane/views/ed_lane_fast.lib" }
+report = "build/signoff/ed_lane_133/report.json"
 
 # Ports that the specification's budgets leave to the implementation: the drivers of
 # clocks, resets and test pins, the scan and BIST ports at a quarter of the period (10
