@@ -24,7 +24,7 @@ synth_env = SYNTH_TOP=$(call level_top,$(1)) SYNTH_FILES="$(call rtl_files,$(1))
   SYNTH_OUT=$(BUILD)/$(1)/1_synth.v SYNTH_STAGES=$(BUILD)/$(1)/1_synth_stages \
   SYNTH_REPORTS=$(BUILD)/$(1)/reports SYNTH_THREADS=$(THREADS) \
   SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_KEEP_HIERARCHY=$(SYNTH_HIERARCHY) \
-  SYNTH_CLOCK_GATING=$(CLOCK_GATING)
+  SYNTH_CLOCK_GATING=$(CLOCK_GATING) SDC_GRADE=$(FLOW_GRADE)
 
 $(BUILD)/%/1_synth.stamp: FORCE
 	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
@@ -46,10 +46,10 @@ export CTS_OPTIONS
 define layout_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(before_$(1)).stamp FORCE
 	@mkdir -p $(BUILD)/$$*/logs $(BUILD)/$$*/reports
-	@env STAMP_SETTINGS='$$(TOOL_VERSIONS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS) $(FAST_LIBS) $(CTS_OPTIONS)' $(STAMP) $$@ \
+	@env STAMP_SETTINGS='$$(TOOL_VERSIONS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS) $(FAST_LIBS) $(CTS_OPTIONS) SDC_GRADE=$(FLOW_GRADE)' $(STAMP) $$@ \
 	  "$$< flow/common/load.tcl flow/common/outline.tcl flow/common/$(call stage_name,$(1)).tcl $$(wildcard flow/$$*/settings.tcl flow/$$*/$(call stage_name,$(1)).tcl sdc/$$**.sdc) $$(LAYOUT_INPUTS_$$*)" \
 	  "$(BUILD)/$$*/$(1).def $(BUILD)/$$*/$(1).odb" \
-	  sh -c 'LEVEL=$$* BUILD_DIR=$(BUILD)/$$* STAGE=$(1) BEFORE=$(before_$(1)) $(LAYPNR_RUN) \
+	  sh -c 'LEVEL=$$* BUILD_DIR=$(BUILD)/$$* STAGE=$(1) BEFORE=$(before_$(1)) SDC_GRADE=$(FLOW_GRADE) $(LAYPNR_RUN) \
 	    flow/common/$(call stage_name,$(1)).tcl > $(BUILD)/$$*/logs/$(1).log 2>&1 \
 	    || { tail -30 $(BUILD)/$$*/logs/$(1).log; exit 1; }'
 endef
@@ -59,7 +59,7 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 # that match nothing fail them too
 CHECK_STAGE ?= 5_place
 %-checks: $(BUILD)/%/5_place.stamp
-	@LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=checks BEFORE=$(CHECK_STAGE) $(LAYPNR_RUN) flow/common/checks.tcl \
+	@SDC_GRADE=$(FLOW_GRADE) LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=checks BEFORE=$(CHECK_STAGE) $(LAYPNR_RUN) flow/common/checks.tcl \
 	  > $(BUILD)/$*/logs/checks.log 2>&1 || { grep -A40 "check failed\|Error" $(BUILD)/$*/logs/checks.log; exit 1; }
 	@if grep -E "WARNING STA-[0-9]+\].*(not found|does nothing)" $(BUILD)/$*/logs/checks.log; then \
 	  echo "checks: a constraint matches nothing"; exit 1; fi
@@ -77,11 +77,11 @@ CHECK_STAGE ?= 5_place
 %-views: $(BUILD)/%/views.stamp ;
 $(BUILD)/%/views.stamp: $(BUILD)/%/12_final.stamp FORCE
 	@mkdir -p $(BUILD)/$*/views
-	@env STAMP_SETTINGS='$(TOOL_VERSIONS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS)' $(STAMP) $@ \
+	@env STAMP_SETTINGS='$(TOOL_VERSIONS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) SDC_GRADE=$(FLOW_GRADE)' $(STAMP) $@ \
 	  "$< flow/common/load.tcl flow/common/views.tcl $(wildcard flow/$*/settings.tcl sdc/$**.sdc)" \
 	  "$(foreach corner,slow typ fast,$(BUILD)/$*/views/$*_$(corner).lib) $(BUILD)/$*/views/$*.lef" \
 	  sh -c 'for corner in slow typ fast; do \
-	    LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=views BEFORE=12_final VIEW_CORNER=$$corner $(LAYPNR_RUN) \
+	    LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=views BEFORE=12_final VIEW_CORNER=$$corner SDC_GRADE=$(FLOW_GRADE) $(LAYPNR_RUN) \
 	      flow/common/views.tcl > $(BUILD)/$*/logs/views_$$corner.log 2>&1 \
 	      || { tail -20 $(BUILD)/$*/logs/views_$$corner.log; exit 1; }; \
 	  done'
