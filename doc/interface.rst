@@ -48,7 +48,8 @@ triggers and test pins sit on the north edge.
    * - ``clk_core``
      - in
      -
-     - Core clock, 120 MHz (8.333 ns).
+     - Core clock, 120 MHz (8.333 ns), or 133 MHz (7.5 ns) in the faster
+       speed grade (see the specification, section Speed grades).
    * - ``clk_reg``
      - in
      -
@@ -143,30 +144,38 @@ Port timing
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 28 20 26 26
 
    * - Ports
      - Budget outside the block
-     - Left inside the block (setup)
+     - Left inside at setup, 120 MHz
+     - Left inside at setup, 133 MHz
    * - ``lane<n>_rx_data``, ``lane<n>_rx_valid``
      - 5.4 ns input delay
      - 8.333 - 5.4 - 0.25 = 2.68 ns
+     - 7.5 - 5.4 - 0.225 = 1.875 ns
    * - ``lane<n>_sync``, ``lane<n>_slip``
      - 5.4 ns output delay
      - 2.68 ns
+     - 1.875 ns
    * - ``trigger[3:0]``
      - 3.3 ns output delay
      - 8.333 - 3.3 - 0.25 = 4.78 ns
+     - 7.5 - 3.3 - 0.225 = 3.975 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 9 ns input delay on ``clk_reg``
      - 20 - 9 - 0.6 = 10.4 ns
+     - 10.4 ns
    * - ``reg_ack``, ``reg_rdata``
      - 9 ns output delay on ``clk_reg``
      - 10.4 ns
+     - 10.4 ns
 
 Delays count from the mean clock arrival at the block's port registers. The
-0.25 ns and 0.6 ns are the setup uncertainties, 3% of each period. The test
-pins are static in the functional and memory BIST modes.
+setup uncertainties are 3% of each period: 0.25 ns for ``clk_core`` at
+120 MHz, 0.225 ns at 133 MHz and 0.6 ns for ``clk_reg``. The budgets outside
+the block are the same in both grades. The test pins are static in the
+functional and memory BIST modes.
 
 Ports of ``ed_lane``
 --------------------
@@ -303,7 +312,8 @@ synchronized reset is replaced by its pin, which shift holds inactive.
        released, LOG_LOST 0), BIST controller, timestamp and STICKY. REG_STATUS
        reads core not ready within three ``clk_reg`` cycles. The ``clk_reg``
        side and a request that it holds are not touched.
-     - 6 cycles of ``clk_core`` (50 ns)
+     - 6 cycles of ``clk_core`` in both grades (50 ns at 120 MHz, 45 ns at
+       133 MHz)
    * - ``rst_reg_n``
      - The ``clk_reg`` side of the register port: ``reg_ack`` low,
        ``reg_rdata`` 0, no request held. The core and the lanes keep running,
@@ -324,16 +334,44 @@ The lengths follow from what each reset must clear.
   need is the register-port handshake. If the reset clears the core's
   acknowledgement of a transfer after the ``clk_reg`` side has already sampled
   it, that side completes the transfer and withdraws its request, and the core
-  must not see the old request again once it leaves reset. The last sample can
-  fall up to 8 ns (the crossing bound) after the acknowledgement is cleared,
-  which itself is up to about 5 ns (the reset tree) after the pin falls. The
-  request then falls two ``clk_reg`` cycles later and needs up to 8 ns to
-  cross, which is 5 + 8 + 40 + 8 = 61 ns after the pin falls. The core's
-  request synchronizer first samples no earlier than two ``clk_core`` cycles
-  after the pin rises (one for the reset synchronizer, one for its own first
-  stage). The reset must therefore last more than 61 - 16.7 = 44.3 ns, which is
-  6 cycles (50 ns). Four cycles (33.3 ns) would let a completed write be
-  performed a second time after the reset.
+  must not see the old request again once it leaves reset. The
+  acknowledgement is cleared up to about 5 ns (the reset tree) after the pin
+  falls, and the last sample can fall up to the crossing bound B after that.
+  The request then falls two ``clk_reg`` cycles (40 ns) later and needs up to
+  B to cross, so it is low at the core's request synchronizer by
+  5 + B + 40 + B ns after the pin falls. That synchronizer first samples no
+  earlier than two ``clk_core`` periods T after the pin rises (one for the
+  reset synchronizer, one for its own first stage). The reset must therefore
+  last more than 5 + 2B + 40 - 2T ns.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 36 32 32
+
+     * - Figure
+       - 120 MHz
+       - 133 MHz
+     * - period T, crossing bound B
+       - 8.333 ns, 8 ns
+       - 7.5 ns, 7 ns
+     * - request low at the core, after the pin falls
+       - 5 + 8 + 40 + 8 = 61 ns
+       - 5 + 7 + 40 + 7 = 59 ns
+     * - first sample, after the pin rises
+       - 2 x 8.333 = 16.7 ns
+       - 2 x 7.5 = 15 ns
+     * - low time needed
+       - 61 - 16.7 = 44.3 ns
+       - 59 - 15 = 44 ns
+     * - 6 cycles
+       - 50 ns, 5.7 ns to spare
+       - 45 ns, 1 ns to spare
+
+  Six cycles are therefore the minimum in both grades. Five cycles (41.7 ns
+  at 120 MHz, 37.5 ns at 133 MHz) could let a completed write be performed a
+  second time after the reset. Six cycles hold only while the reset tree from
+  the pin to the acknowledgement takes less than 10.7 ns at 120 MHz and less
+  than 6 ns at 133 MHz.
 * ``rst_reg_n``. Nothing in the ``clk_reg`` domain needs a clock edge to be
   cleared. The handshake does not depend on the length either, because the
   synchronized busy flag of the core side starts as busy and must be seen idle
@@ -411,10 +449,11 @@ synchronizer whose reset value is busy, and the ``clk_reg`` side takes a
 new request only while that flag reads idle. A read of REG_STATUS is the
 exception, which the ``clk_reg`` side answers alone within three cycles
 whatever the core is doing. Every path between the two domains is bounded to
-8 ns.
+less than one ``clk_core`` period: 8 ns at 120 MHz and 7 ns at 133 MHz.
 
 A transfer therefore takes four synchronizer crossings plus the access, about
-2 x (3 x 8.3 + 3 x 20) = 170 ns for a plain register. Accesses that wait for
+2 x (3 x 8.3 + 3 x 20) = 170 ns for a plain register at 120 MHz and
+2 x (3 x 7.5 + 3 x 20) = 165 ns at 133 MHz. Accesses that wait for
 the lanes take longer (see below). The register port is strictly one
 transfer at a time, so two host requests never meet in the core.
 
@@ -662,9 +701,9 @@ Write-only registers read 0 and writes to read-only registers are ignored.
    * - 0x060
      - L_LOSSES
      - RO
-     - Added in release 1.1. [15:0] passages from lock to hunt because the
-       bit errors of a loss window passed the threshold, saturating at
-       65,535 (0). [31:16] read 0.
+     - [15:0] passages from lock to hunt because the bit errors of a loss
+       window passed the threshold, saturating at 65,535 (0). [31:16] read 0.
+       Added in release 1.1.
 
 Pattern writes are L_LENGTH, L_PADDR, L_PDATA, L_HEAD_LO to L_WRAP_HI and
 L_COMMIT. They are performed only in the idle state. In any other state they
@@ -711,9 +750,9 @@ next edge. At that edge the lane drops the banks' enables, ``sync``, ``slip``,
 still in its pipeline are discarded. The top keeps the lane's clock running
 until it sees ``disabled`` high, and then stops it. Configuration registers,
 the pattern and pattern valid are kept while the lane is disabled. Run at 0
-takes the lane from hunt, verify or lock to idle. The counters, L_READS and
-L_CYCLES are cleared by reset, by L_CONTROL[2] and when run rises, and so is
-L_LOSSES from release 1.1.
+takes the lane from hunt, verify or lock to idle. The counters, L_READS,
+L_CYCLES and L_LOSSES are cleared by reset, by L_CONTROL[2] and when run
+rises.
 
 Search, verify and lock
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -849,13 +888,12 @@ from a word at ``rx_data`` to its event is given under Latencies.
 Losses of lock
 ~~~~~~~~~~~~~~
 
-From release 1.1, L_LOSSES counts the lane's passages from lock to hunt on
-the loss threshold. Each passage presents an event of code 2 in the next
-cycle, and the count increments at the edge that ends that cycle, whether or
-not the top's event queue takes the event. A run that falls, or an
-``enable`` at 0, takes the lane out of lock with no event, so neither is
-counted. L_LOSSES is not part of a snapshot and is read live through the
-lane's window.
+L_LOSSES counts the lane's passages from lock to hunt on the loss threshold.
+Each passage presents an event of code 2 in the next cycle, and the count
+increments at the edge that ends that cycle, whether or not the top's event
+queue takes the event. A run that falls, or an ``enable`` at 0, takes the
+lane out of lock with no event, so neither is counted. L_LOSSES is not part
+of a snapshot and is read live through the lane's window.
 
 .. list-table::
    :header-rows: 1
@@ -1036,8 +1074,10 @@ chip raises ``mbist_en`` and waits for ``mbist_done``.
    and ``mbist_fail`` is the OR of the ten fail bits.
 
 From the rise of ``mbist_en`` to ``mbist_done`` takes 5,152 ``clk_core``
-cycles (42.9 us) when no transfer or snapshot copy is in flight. MBIST_STATUS[0] is 1 from the end of step 3 until step 5, and
-LOG_LOST includes the discarded entries from the time it reads 1.
+cycles (42.9 us at 120 MHz, 38.6 us at 133 MHz) when no transfer or
+snapshot copy is in flight. MBIST_STATUS[0] is 1 from the end of step 3
+until step 5, and LOG_LOST includes the discarded entries from the time it
+reads 1.
 ``mbist_done`` and ``mbist_fail`` fall within four ``clk_core`` cycles after
 ``mbist_en`` falls. The fail bits in MBIST_STATUS are cleared at entry and
 loaded at the end of the march, and then stay until the next BIST. If

@@ -2,11 +2,12 @@ Bungay-ED specification
 =======================
 
 Bungay-ED is the four-lane user-pattern error detector of a bit error ratio
-tester, built in IHP SG13G2 for a 120 MHz core clock. Each lane takes one
-64-bit word a cycle from the chip's SiGe front end (7.68 Gb/s a lane), finds
-the received stream's position in a user pattern of 512 to 65,536 bits, and
-then compares every received bit against the pattern without gaps, counting
-bits, bit errors and errored words exactly in 48 bits. A host reaches the
+tester, built in IHP SG13G2 for a core clock of 120 MHz, or 133 MHz in its
+faster speed grade. Each lane takes one 64-bit word a cycle from the chip's
+SiGe front end (7.68 or 8.53 Gb/s a lane), finds the received stream's
+position in a user pattern of 512 to 65,536 bits, and then compares every
+received bit against the pattern without gaps, counting bits, bit errors and
+errored words exactly in 48 bits. A host reaches the
 setup, the patterns, the counters and a double-buffered error-event log
 through a register port on its own 50 MHz clock.
 
@@ -92,8 +93,8 @@ Front-end port registers
 
 ``rx_data`` and ``rx_valid`` are registered in a port band beside the south
 pins, and ``sync`` and ``slip`` are driven from registers there. The
-front-end paths leave 2.68 ns (see Timing budgets), which allows only a pin
-buffer and a short wire.
+front-end paths leave 2.68 ns at 120 MHz and 1.875 ns at 133 MHz (see Timing
+budgets), which allows only a pin buffer and a short wire.
 
 Pattern banks, head and wrap registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,8 +128,9 @@ Read capture
 
 Each bank's 64 outputs go straight into a capture register placed at its pins
 and enabled only in the cycle after a read. The clock to output of 6.42 to
-6.73 ns leaves 8.08 - 6.73 = 1.35 ns for the wire and the setup time, so
-nothing else sits in that cycle.
+6.73 ns leaves 8.08 - 6.73 = 1.35 ns at 120 MHz, and 7.275 - 6.73 = 0.545 ns
+at 133 MHz, for the wire and the setup time, so nothing else sits in that
+cycle.
 
 Rotator
 ~~~~~~~
@@ -139,7 +141,8 @@ rather than p mod 64 because for odd w the lower word of the pair sits in
 bank O. The first 64 of its 63+N output bits are the expected word. All 63+N
 bits feed the match units through a register that is clock-gated off outside
 hunt, so the match units are still while the lane compares. The widest stage
-drives about 390 um, and the seven levels take about 4 ns of the 8.08 ns.
+drives about 390 um, and the seven levels take about 4 ns of the 8.08 ns left
+after uncertainty at 120 MHz (7.275 ns at 133 MHz).
 
 Compare and population count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,11 +154,29 @@ Counters and snapshot capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 48-bit bit, error and errored-word counters add 64, the word's bit errors,
-and one when that is not zero, for every valid word compared in lock. They
-wrap after 2\ :sup:`48` / (64 x 1.2 x 10\ :sup:`8`) = 3.7 x 10\ :sup:`4` s for
-bits at full rate. On ``snapshot`` they are copied into capture registers in
-the same cycle. The counters and the capture registers sit in the datapath
-band and are clock-gated.
+and one when that is not zero, for every valid word compared in lock. At
+full rate the bit counter wraps after 2\ :sup:`48` / (64 x 1.2 x
+10\ :sup:`8`) = 3.7 x 10\ :sup:`4` s at 120 MHz and 2\ :sup:`48` / (64 x
+1.333 x 10\ :sup:`8`) = 3.3 x 10\ :sup:`4` s at 133 MHz. On ``snapshot`` they
+are copied into capture registers in the same cycle. The counters and the
+capture registers sit in the datapath band and are clock-gated.
+
+L_LOSSES, added in release 1.1, counts the lane's losses of lock in 16 bits.
+It lies in the register block and counts the loss-of-lock events that the
+lane presents (``event_valid`` with code 2), taken from the event registers
+of the lane control. A loss therefore counts whether or not the top's event
+queue has room for it, and run falling or a disable, which leave lock
+without an event, do not count. The event comes one edge after the lane
+leaves lock, so the counters' clear (reset, L_CONTROL[2], run rising) acts
+on L_LOSSES at its own edge and, through a flip-flop that delays it, at the
+next one. A loss that leaves lock at the edge of a clear is then not
+counted, which is the other counters' rule for a word counted at that edge.
+The count holds at 65,535 and is not part of a snapshot. Like the other
+counters it is clocked through its own clock gate, opened by a counted
+event, a clear, the delayed clear or reset. The read multiplexer returns it
+at 0x060 with bits 31:16 at 0. The count and the delayed clear take 17
+flip-flops. L_LOSSES is read over the lane register bus and has no port of
+its own.
 
 Sync search
 ~~~~~~~~~~~
@@ -284,6 +305,9 @@ right after the edge named.
      - counters, L_CYCLES, event port and ``trigger``, state, ``sync``
      -
 
+L_LOSSES takes a loss at E8, the edge that ends the cycle in which its code 2
+event is presented.
+
 In the search, group k of a sweep (offsets kN to kN+N-1) is issued in the
 k-th cycle after the held word R is taken at edge X, one group a cycle with
 no gaps, whether or not words are valid.
@@ -339,8 +363,9 @@ into holding registers without reset, and carries it into ``clk_core`` by a
 request and acknowledge level pair, each through ``ed_sync``. The core
 performs the access, holds the read data in a register without reset and
 acknowledges. The holding registers are stable whenever the synchronized
-level qualifies them, and every path between the domains is bounded to 8 ns
-by ``set_max_delay``, less than one ``clk_core`` period.
+level qualifies them, and every path between the domains is bounded by
+``set_max_delay`` to less than one ``clk_core`` period: 8 ns at 120 MHz
+(period 8.333 ns) and 7 ns at 133 MHz (period 7.5 ns).
 
 The holding registers have no reset so that ``rst_reg_n`` cannot change the
 address or data of an access that the core is still performing. The core also
@@ -353,8 +378,9 @@ to the wrong register. Only REG_STATUS is answered while the core is in reset.
 A transfer passes four synchronizers, two into each domain, and the next one
 starts only when the core is idle again. With two or three cycles for each
 synchronizer, two ``clk_reg`` cycles to take the request and one or two
-``clk_core`` cycles for a plain access, a transfer takes about 0.2 to 0.25 us,
-so the port carries about 4 million transfers a second.
+``clk_core`` cycles for a plain access, a transfer takes about 0.2 to 0.25 us
+in either speed grade, since the ``clk_reg`` cycles dominate, so the port
+carries about 4 million transfers a second.
 
 Register file and lane bus masters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,16 +427,18 @@ only when the host has released the other one. Events that find no room are
 counted exactly per lane.
 
 An event entry has room for only 36 timestamp bits, which wrap every
-2\ :sup:`36` / 1.2 x 10\ :sup:`8` = 573 s. Before any event whose timestamp
-bits 47:36 differ from those last logged in that bank, the writer therefore
-writes a time entry with the full 48-bit timestamp, and each bank starts with
-one.
+2\ :sup:`36` / 1.2 x 10\ :sup:`8` = 573 s at 120 MHz and every
+2\ :sup:`36` / 1.333 x 10\ :sup:`8` = 515 s at 133 MHz. Before any event
+whose timestamp bits 47:36 differ from those last logged in that bank, the
+writer therefore writes a time entry with the full 48-bit timestamp, and each
+bank starts with one.
 
 A full bank holds 512 entries and is read in 1,024 transfers, about 0.25 ms,
 so the host can take about 2 million entries a second. A lane in lock can
-issue 120 million events a second, so at high error ratios the log is a
-sample of the events and LOG_LOST counts the rest exactly. The queues absorb
-a burst of four events a lane while the writer serves the other lanes.
+issue one event a cycle, 120 or 133 million a second, so at high error ratios
+the log is a sample of the events and LOG_LOST counts the rest exactly. The
+queues absorb a burst of four events a lane while the writer serves the
+other lanes.
 
 On BIST entry the host's log reads are finished and then held, both banks'
 fill counts and ownership return to their state after reset, and the
@@ -432,14 +460,14 @@ Memory BIST controller
 One controller runs March C- on all ten SRAMs in parallel through their BIST
 ports, using the lane collars for the eight pattern banks and its own collars
 for the two log banks. The march makes 10 operations an address, 5,120 in
-all, about 43 us at 120 MHz. ``mbist_en`` is synchronized into ``clk_core``.
-On its rise the controller waits for the register transfer in flight and any
-snapshot copy, holds the loader, the log writer and the host's log reads,
-clears the log as above, takes every lane through the disable handshake with
-its clock kept running for the collar, and then sets ``A_BIST_EN`` with idle
-cycles around it. Every lane's pattern is invalid afterwards and must be
-loaded again. Results are per-SRAM fail bits in MBIST_STATUS and the pins
-``mbist_done`` and ``mbist_fail``.
+all, about 43 us at 120 MHz and 38 us at 133 MHz. ``mbist_en`` is
+synchronized into ``clk_core``. On its rise the controller waits for the
+register transfer in flight and any snapshot copy, holds the loader, the log
+writer and the host's log reads, clears the log as above, takes every lane
+through the disable handshake with its clock kept running for the collar,
+and then sets ``A_BIST_EN`` with idle cycles around it. Every lane's pattern
+is invalid afterwards and must be loaded again. Results are per-SRAM fail
+bits in MBIST_STATUS and the pins ``mbist_done`` and ``mbist_fail``.
 
 Trigger retiming and reset synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,6 +477,57 @@ north pins, so that ``trigger[3:0]`` leaves from a register within reach of
 its 3.3 ns budget. ``rst_core_n`` and ``rst_reg_n`` each have an ``ed_sync``
 in their own domain. The synchronized core reset is distributed to the top's
 ``clk_core`` logic and to each lane's ``rst_n``.
+
+Speed grades
+------------
+
+From release 2.0 the same layout is sold in two speed grades: the 120 MHz
+part of the requirements, with ``clk_core`` at 8.333 ns (7.68 Gb/s a lane),
+and a 133 MHz part, with ``clk_core`` at 7.5 ns (8.53 Gb/s a lane). Function,
+ports, pins, outline and SRAMs are the same in both. The layout is closed at
+7.5 ns, and each level's one final layout is signed off in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 120 MHz part
+     - 133 MHz part
+   * - ``clk_core`` period
+     - 8.333 ns
+     - 7.5 ns
+   * - rate a lane
+     - 7.68 Gb/s
+     - 8.53 Gb/s
+   * - ``clk_core`` setup uncertainty
+     - 0.25 ns
+     - 0.225 ns
+   * - crossings and asynchronous inputs (``set_max_delay``)
+     - 8.0 ns
+     - 7.0 ns
+   * - sign-off configurations
+     - ``ed_lane``, ``bungay_ed``
+     - ``ed_lane_133``, ``bungay_ed_133``
+   * - limits
+     - the requirements'
+     - the 133 MHz grade's
+
+``clk_reg`` (20 ns), scan shift (40 ns), hold uncertainty (50 ps), the
+corners, OCV, the port budgets outside the block (front end 5.4 ns,
+triggers 3.3 ns, register port 9 ns), the drop limits and the die areas are
+the same in both grades. Each grade's full-load power, the two power ratios
+and the static drop at 1.25 times full load are taken at that grade's clock
+and held to the same limits.
+
+The constraints of each level take the grade, 120 or 133, from the sign-off
+configuration's mode variable ``grade``, else from the environment variable
+``SDC_GRADE``, else 120. The grade sets the ``clk_core`` period, its setup
+uncertainty and the crossing bound, and every budget that is a share of the
+period follows. The layout flow runs the constraints at grade 133. With
+``GRADE=133``, ``make flat-timing``, ``make power`` and ``make sim-checks``
+run the project's own checks for the 133 MHz grade into folders of their
+own.
 
 Clocks, modes and resets
 ------------------------
@@ -463,7 +542,7 @@ Clocks, modes and resets
      - Use
    * - ``clk_core``
      - top port
-     - 8.333 ns (120 MHz)
+     - 8.333 ns (120 MHz) or 7.5 ns (133 MHz)
      - front end, lanes, log, loader, BIST
    * - ``clk_reg``
      - top port
@@ -471,7 +550,7 @@ Clocks, modes and resets
      - register port, asynchronous to ``clk_core``
    * - ``clk``
      - ``ed_lane`` port
-     - 8.333 ns
+     - as ``clk_core``
      - ``clk_core`` after the lane's clock gate
    * - mode ``func``
      - both levels
@@ -486,7 +565,8 @@ Clocks, modes and resets
      - 40 ns (25 MHz) on every clock
      - ``test_mode`` and ``scan_en`` held 1, resets inactive
 
-Setup uncertainty is 3% of each period (0.25, 0.6 and 1.2 ns) and hold
+Setup uncertainty is 3% of each period: 0.25 ns for ``clk_core`` at 120 MHz
+and 0.225 ns at 133 MHz, 0.6 ns for ``clk_reg`` and 1.2 ns in shift. Hold
 uncertainty is 50 ps. Timing is signed off at slow_1p08V_125C with 5% OCV, and
 hold also at fast_1p32V_m40C.
 
@@ -505,9 +585,10 @@ small tree of its own near the register port pins.
 
 Both resets are active low, asserted asynchronously and released through
 ``ed_sync`` in their own domain. Their behaviour alone, their minimum lengths
-(6 ``clk_core`` cycles for ``rst_core_n``, 4 ``clk_reg`` cycles for
-``rst_reg_n``, 1 cycle for the lane's ``rst_n``) and their derivation are in
-the interface document, section Clocks and resets.
+(6 ``clk_core`` cycles for ``rst_core_n`` in both grades, 50 ns at 120 MHz
+and 45 ns at 133 MHz, 4 ``clk_reg`` cycles for ``rst_reg_n``, 1 cycle for the
+lane's ``rst_n``) and their derivation for each grade are in the interface
+document, section Clocks and resets.
 
 Floorplan
 ---------
@@ -772,40 +853,63 @@ whole run, resets and the pattern load included, a lane averages only about
 Timing budgets
 --------------
 
+Each figure is given for both speed grades. What is left inside the block is
+the period less the budget outside and the setup uncertainty, so 8.08 ns at
+120 MHz and 7.275 ns at 133 MHz for a path with nothing outside.
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 56
+   :widths: 26 20 27 27
 
    * - Path
-     - Budget
-     - Left inside
+     - Outside the block
+     - Left inside, 120 MHz
+     - Left inside, 133 MHz
    * - front-end inputs to the lane port registers
-     - 5.4 ns outside
-     - 8.333 - 5.4 - 0.25 = 2.68 ns for the pin, the 53 um drop to the lane
-       and the wire to a register at the pin, with the lane's clock latency
-       against the top's mean
+     - 5.4 ns
+     - 8.333 - 5.4 - 0.25 = 2.68 ns
+     - 7.5 - 5.4 - 0.225 = 1.875 ns
    * - lane port registers to ``sync``, ``slip``
-     - 5.4 ns outside
-     - 2.68 ns, the same path outward
+     - 5.4 ns
+     - 2.68 ns
+     - 1.875 ns
    * - trigger register to ``trigger[3:0]``
-     - 3.3 ns outside
-     - 8.333 - 3.3 - 0.25 = 4.78 ns, register beside the north pins
+     - 3.3 ns
+     - 8.333 - 3.3 - 0.25 = 4.78 ns
+     - 7.5 - 3.3 - 0.225 = 3.975 ns
    * - register port
-     - 9 ns outside
-     - 20 - 9 - 0.6 = 10.4 ns in the ``clk_reg`` domain
+     - 9 ns
+     - 20 - 9 - 0.6 = 10.4 ns
+     - 10.4 ns
+   * - scan ports of the ``clk_core`` chains, ``mbist_done``, ``mbist_fail``
+     - a quarter of the period, 2.08 ns and 1.875 ns
+     - 8.333 - 2.08 - 0.25 = 6.0 ns
+     - 7.5 - 1.875 - 0.225 = 5.4 ns
+   * - scan ports of the ``clk_reg`` chain
+     - a quarter of the period, 5 ns
+     - 20 - 5 - 0.6 = 14.4 ns
+     - 14.4 ns
    * - crossings between ``clk_reg`` and ``clk_core``, asynchronous inputs
-     - 8 ns
-     - ``set_max_delay -ignore_clock_latency`` with no hold check, less than
-       one ``clk_core`` period
+     - bound by ``set_max_delay``
+     - 8 ns, less than the 8.333 ns period
+     - 7 ns, less than the 7.5 ns period
    * - SRAM to capture register
-     - 8.08 ns
-     - 1.35 ns after the 6.73 ns clock to output
+     - none
+     - 8.08 - 6.73 = 1.35 ns after the clock to output
+     - 7.275 - 6.73 = 0.545 ns after the clock to output
    * - rotator
-     - 8.08 ns
-     - about 4 ns for seven mux levels
+     - none
+     - about 4 ns of 8.08 ns for seven mux levels
+     - about 4 ns of 7.275 ns
 
-The requirement's 2.9 ns for the front-end inputs is 8.333 - 5.4 before the
-setup uncertainty.
+The time left on the front-end paths covers the pin, the 53 um drop to the
+lane, the wire to a register at the pin and the lane's clock latency against
+the top's mean. The trigger register sits beside the north pins. The
+crossings and the asynchronous inputs carry ``set_max_delay
+-ignore_clock_latency`` with no hold check. In shift every scan budget of
+the top is a quarter of 40 ns, 10 ns. The requirement's 2.9 ns for the
+front-end inputs is 8.333 - 5.4 before the setup uncertainty, and the same
+sum is 7.5 - 5.4 = 2.1 ns at 133 MHz.
 
 The lane is hardened with budgets of its own, counted from the mean clock
 arrival at its registers. The top's share of each path is what the lane's
@@ -813,22 +917,27 @@ budget leaves outside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 54
+   :widths: 22 30 24 24
 
    * - Lane ports
      - Outside the lane
-     - Split
+     - Left in the lane, 120 MHz
+     - Left in the lane, 133 MHz
    * - ``rx_data``, ``rx_valid``, ``sync``, ``slip``
-     - 5.5 ns
-     - 5.4 ns at the top's pins and 0.1 ns for the top's port buffer and the
-       53 um drop, leaving 8.333 - 5.5 - 0.25 = 2.58 ns in the lane
+     - 5.5 ns, which is 5.4 ns at the top's pins and 0.1 ns for the top's
+       port buffer and the 53 um drop
+     - 8.333 - 5.5 - 0.25 = 2.58 ns
+     - 7.5 - 5.5 - 0.225 = 1.775 ns
    * - north inputs and outputs
-     - 4.0 ns
-     - the top's register and wire to the lane's pin, leaving
-       8.333 - 4.0 - 0.25 = 4.08 ns in the lane, enough to cross bank O
-   * - scan ports
-     - 30% of the period
-     - passed straight through the top
+     - 4.0 ns for the top's register and wire to the lane's pin
+     - 8.333 - 4.0 - 0.25 = 4.08 ns
+     - 7.5 - 4.0 - 0.225 = 3.275 ns
+   * - scan ports, passed straight through the top
+     - 30% of the period, 2.5 ns and 2.25 ns (12 ns in shift)
+     - 8.333 - 2.5 - 0.25 = 5.58 ns
+     - 7.5 - 2.25 - 0.225 = 5.025 ns
+
+The time left in the lane at its north pins includes the crossing of bank O.
 
 Power
 -----
@@ -859,8 +968,8 @@ the timestamp run, and the top is about 11,000 of 67,000 cells. A comparing
 lane has its match units still and reads about one bank word a cycle,
 against a hunting lane whose N match units switch every cycle while it reads
 a new word only every 64/N groups, so one comparing lane is well under a
-third of full load. Both targets are
-measured on the final netlist with the testbench workloads.
+third of full load. Both targets are measured on the final netlist with the
+testbench workloads, in each speed grade at its own clock.
 
 Test
 ----
@@ -917,10 +1026,13 @@ of time. The runs and what each covers are listed below.
    * - ``compare_lengths``
      - pattern reads per compared word and error-free compare at eight
        lengths from 512 to 65,536 (R1, R2)
-   * - ``disable``
+   * - ``disable,losses``
      - accesses to disabled lanes, a load that includes one, disabling
        locked lanes, and a disable just after a snapshot (R3, R4, second
-       review case 2)
+       review case 2). Then, after a reset, L_LOSSES in every lane's window
+       against the losses that the harness sees as falls of ``sync`` with run
+       and enable high, with and without a full log, its clears, no count on
+       run falling or a disable in lock, and reset.
    * - ``log``
      - loss of lock in the errored word's event, the snapshot bank against
        the lanes' capture registers, full-bank swaps and time entries across
@@ -939,11 +1051,16 @@ of time. The runs and what each covers are listed below.
 Every run starts with both resets at their minimum length from the state in
 which the simulator starts.
 
-From release 1.1 the sixth run is ``disable,losses``: after the disable test
-the testbench resets the block and runs ``losses``, which compares L_LOSSES
-in every lane's window with the losses that the harness sees as falls of
-``sync`` with run and enable high, with and without a full log, and tests
-its clears, no count on run falling or a disable in lock, and reset.
+Proof of L_LOSSES
+~~~~~~~~~~~~~~~~~
+
+Saturation of L_LOSSES is shown by a proof rather than a test, since 65,535
+losses take far longer than the testbench's budget. ``make losses-proof``
+proves on the lane's register block, from reset and from any state, that the
+count holds at 65,535, counts one for an event below it, holds without one,
+is cleared at the edge of a clear and at the next one, and is read at 0x060.
+``make losses-proof-fault`` runs the proof on a counter that wraps, which
+must fail. CI runs both.
 
 Other checks
 ~~~~~~~~~~~~
@@ -990,100 +1107,3 @@ has a directed run.
      - A time entry with the full 48-bit timestamp is written before every
        event whose upper timestamp bits differ from those last logged in that
        bank, and each bank starts with one.
-
-Release 1.1: count of losses of lock
-------------------------------------
-
-Release 1.1 adds L_LOSSES to each lane, a count of its passages from lock to
-hunt on the loss threshold, as the interface document specifies. It is made
-as an ECO on the routed lane of release 1.0. The released RTL, testbench,
-constraints and layout scripts stay as they are, so make still rebuilds
-release 1.0, and the change is a pair of patches that make applies to a
-copy of the sources in ``build/eco/src``: one to the RTL, one to the model
-and the testbench.
-
-Function
-~~~~~~~~
-
-The counter lies in the register block. It counts the loss-of-lock events
-that the lane presents (``event_valid`` with code 2), taken from the event
-registers of the lane control, so a loss counts whether or not the top's
-event queue has room for it, and run falling or a disable, which leave lock
-without an event, do not count. The event comes one edge after the lane
-leaves lock, so the counters' clear (reset, L_CONTROL[2], run rising) acts
-on L_LOSSES at its own edge and, through a flip-flop that delays it, at the
-next one. A loss that leaves lock at the edge of a clear is then not
-counted, which is the other counters' rule for a word counted at that edge.
-The count holds at 65,535. Like the other counters it is clocked through its
-own clock gate, opened by a counted event, a clear, the delayed clear or
-reset. The read multiplexer returns it at 0x060 with bits 31:16 at 0. It
-adds 17 flip-flops and one clock gate to the lane and changes no port of
-either level.
-
-Saturation is shown by a proof rather than a test, since 65,535 losses take
-far longer than the testbench's budget. ``make eco-proof`` proves, from
-reset and from any state, that the count holds at 65,535, counts one for an
-event below it, holds without one, is cleared at the edge of a clear and at
-the next one, and is read at 0x060. ``make eco-proof-fault`` runs the proof
-on a counter that wraps, which must fail.
-
-Cells of the change
-~~~~~~~~~~~~~~~~~~~
-
-The patched RTL is synthesized by the release's script. Sign-off counts
-14,013 cells in that netlist against 13,879 for the released RTL, 134 more,
-and that difference is the estimate of the change. The lane's ECO
-configuration holds the cells added to twice the estimate, 268.
-
-- The counter: the fan-in cones of the new registers in the patched
-  synthesis, cut at released registers and ports, are copied into the
-  routed database with their synthesized cells and the registers' names,
-  93 cells (17 flip-flops, the clock gate and 75 gates and buffers). The
-  new clock gate takes its clock and test mode from the register block's
-  read-data clock gate, and every new flop its reset from the block's
-  acknowledge flop. The delayed clear, the one new flip-flop outside the new
-  gate, is clocked from the acknowledge flop's own clock-tree leaf, so that
-  it clocks with the lane's port registers; on the gates' clock net it
-  clocked 0.43 ns ahead of their mean at the slow corner.
-- Taps: each released net that the new cells read (a register's output, an
-  input port's buffered net, test mode, reset and scan enable) feeds them
-  through a buffer placed at the net's driver, 22 in all, so that a released
-  net takes one small load and no long wire. A net that has eight loads
-  already is tapped further up its buffer tree.
-- The read item: the released multiplexer reads 0 at 0x060, so the new case
-  item is the count ORed into read-data bits 0 to 15 under a decode of an
-  acknowledged read of 0x060. It takes 23 cells: two 4-input NORs and an
-  AND for address bits 11 to 2, two NORs with an inverted input for the
-  request, acknowledge and write, two ANDs for the two halves, and an
-  AND-OR at each of the 16 read-data flops.
-- Two clock buffers split the gate's 16 flip-flops into groups of eight, as
-  the kit's fanout limit of 8 asks.
-
-The new flip-flops are scan flip-flops, placed into the lane chain whose
-flip-flop lies nearest to the read data, ahead of that flip-flop and in a
-nearest-neighbour order. The chain grows by 17.
-
-Layout
-~~~~~~
-
-The ECO script (``eco/ed_lane.tcl``) works on the lane's released final
-database. Each new cell but the taps starts at the mean position of the
-cells it connects to, and the legalizer places only new cells, with every
-released cell locked. Fill is taken out first, and every released fill cell
-that no new cell overlaps is put back in its place. The new paths are then
-repaired with every released cell, released net and tap marked as not to be
-touched, so only new cells are sized and buffers go only on new nets, at a
-setup margin of 0.1 ns and a hold margin of 0.11 ns. The script fails if a
-released cell has moved or if any released pin is on another net than
-before, but for the 16 read-data inputs and the one scan input that the
-change takes. The nets whose pins changed lose their wires and are routed
-again by an incremental global route and a detailed route. The top keeps
-its released layout in full, and only the lane's views and GDS change under
-it.
-
-The lane's ECO configuration keeps ports, pin shapes and order, the outline
-and the placement of every released cell. Sign-off does not accept a start
-database that equals the final layout, and the top's layout is the released
-one, so the top's ECO configuration starts from the released final netlist
-and keeps its ports, every cell and connection, the clock tree and the
-logic.
