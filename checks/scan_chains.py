@@ -6,10 +6,13 @@ usage: scan_chains.py NETLIST MODULE CHAINS [--lane LANE_NETLIST] [--out FILE]
 Each chain is followed from scan_in[i] through buffers and inverters to the
 scan input (SCD) of one flop, and from that flop's output to the next, until
 scan_out[i]. Instances of ed_lane are followed through their own chains,
-traced in LANE_NETLIST. The script fails when a step finds no successor or
-more than one, when a flop lies on two chains, or when a scan flop of the
-module lies on none. It prints one line a chain and writes them to FILE as
-plusargs for the simulation (+chain_length_I=N +chain_invert_I=P).
+traced in LANE_NETLIST, so a chain can run through the module's own flops
+into a lane and on out of it. The script fails when a step finds no
+successor or more than one, when a flop or a lane's chain lies on two chains,
+or when a scan flop of the module or a chain of a lane lies on none. It
+prints one line a chain and the shift cycles of a full load, and writes the
+lengths to FILE as plusargs for the simulation (+chain_length_I=N
++chain_invert_I=P).
 """
 
 import argparse
@@ -18,6 +21,8 @@ import sys
 from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+# spare cells, whose flip-flops stay off the chains
+SPARE = "spare_"
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 IGNORED = re.compile(r"^sg13g2_(antenna|fill|decap|tiehi|tielo)")
@@ -112,11 +117,12 @@ class Netlist:
         self.module = module
         self.loads = defaultdict(list)
         self.flops = set()
+        self.spares = set()
         for instance, (cell, pins) in module.instances.items():
             if IGNORED.match(cell):
                 continue
             if SCAN_FLOP.match(cell):
-                self.flops.add(instance)
+                (self.spares if instance.startswith(SPARE) else self.flops).add(instance)
             for pin, nets in pins.items():
                 if pin in ("Q", "X", "Y", "GCLK", "A_DOUT") or (cell == "ed_lane" and pin in OUTPUTS):
                     continue
@@ -209,21 +215,35 @@ def main():
     lines = []
     on_chain = set()
     total = 0
+    longest = 0
     for chain in range(arguments.chains):
         flops, invert, inside = trace(netlist, chain, lane_chains)
         own = [flop for flop in flops if "/chain" not in flop]
-        if on_chain & set(own):
-            raise SystemExit(f"scan: chain {chain} shares flops with another chain")
-        on_chain.update(own)
+        lanes = [flop for flop in flops if "/chain" in flop]
+        if on_chain & set(flops):
+            raise SystemExit(f"scan: chain {chain} shares flops or a lane chain with another chain")
+        on_chain.update(flops)
         length = len(own) + inside
         total += length
-        print(f"scan: chain {chain} length {length} inverting {int(invert)}"
+        longest = max(longest, length)
+        parts = "".join(f", {lane} {lane_chains[int(lane.rsplit('chain', 1)[1])][0]}" for lane in lanes)
+        print(f"scan: chain {chain} length {length} ({len(own)} own{parts}) inverting {int(invert)}"
               f" first {flops[0]} last {flops[-1]}")
         lines.append(f"+chain_length_{chain}={length} +chain_invert_{chain}={int(invert)}")
+    if netlist.spares & on_chain:
+        raise SystemExit(f"scan: spare flops on a chain, e.g. {sorted(netlist.spares & on_chain)[:3]}")
+    print(f"scan: {len(netlist.spares)} spare flops off the chains")
     missing = netlist.flops - on_chain
     if missing:
         raise SystemExit(f"scan: {len(missing)} scan flops on no chain, e.g. {sorted(missing)[:3]}")
-    print(f"scan: {arguments.chains} chains, {total} flops, every scan flop of {arguments.module} on one chain")
+    lane_instances = [name for name, (cell, _) in netlist.module.instances.items() if cell == "ed_lane"]
+    unused = [f"{name}/chain{bit}" for name in sorted(lane_instances) for bit in sorted(lane_chains)
+              if f"{name}/chain{bit}" not in on_chain]
+    if unused:
+        raise SystemExit(f"scan: {len(unused)} lane chains on no chain, e.g. {unused[:3]}")
+    print(f"scan: {arguments.chains} chains, {total} flops, every scan flop of {arguments.module}"
+          f"{' and every lane chain' if lane_instances else ''} on one chain")
+    print(f"scan: a full load takes {longest} shift cycles")
     if arguments.out:
         with open(arguments.out, "w") as handle:
             handle.write("\n".join(lines) + "\n")

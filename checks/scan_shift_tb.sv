@@ -126,6 +126,7 @@ module scan_shift_tb;
       first_known[chain] = -1;
       chain_errors[chain] = 0;
     end
+    $display("scan: a full load takes %0d shift cycles", longest);
 
     // scan_in changes at the falling edge, scan_out is read just before the next rising edge
     for (int cycle = 0; cycle < longest + MARKER_BITS + TAIL; cycle++) begin

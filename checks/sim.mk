@@ -66,8 +66,9 @@ sim-scan-top: $(NETLISTS)
 	python3 checks/scan_chains.py $(TOP_NETLIST) bungay_ed 20 --lane $(LANE_NETLIST) --out $(CHECKS_DIR)/top_chains.args
 	$(call sim_pass,scan_top,$(MODELS) $(NETLISTS) checks/scan_shift_tb.sv,scan_shift_tb,SCAN_TOP,$(CHECKS_DIR)/top_chains.args,,SCAN PASS)
 
-# lane chain 2 with its 301st flop's scan input tied low, and top chain 19
-# with its 41st flop left out, each run against the lengths of the real netlist
+# lane chain 2 with its 301st flop's scan input tied low, top chain 19 with
+# its 41st flop left out, and top chain 5 with the 41st flop of the segment
+# ahead of lane 1 left out, each run against the lengths of the real netlist
 sim-scan-faults: sim-scan-lane sim-scan-top
 	@mkdir -p $(FAULTS_DIR)
 	python3 tests/cases/scan_chain_faults.py $(LANE_NETLIST) ed_lane 2 300 tie $(FAULTS_DIR)/lane_scan_tied.v
@@ -76,6 +77,9 @@ sim-scan-faults: sim-scan-lane sim-scan-top
 	python3 tests/cases/scan_chain_faults.py $(TOP_NETLIST) bungay_ed 19 40 bypass $(FAULTS_DIR)/top_scan_bypass.v
 	$(call sim_fault,scan_top_bypass,$(MODELS) $(LANE_NETLIST) $(FAULTS_DIR)/top_scan_bypass.v checks/scan_shift_tb.sv,scan_shift_tb,SCAN_TOP,$(CHECKS_DIR)/top_chains.args,,SCAN FAIL: 1 of 20 chains)
 	@grep -q "^scan: chain 19 cycle" $(CHECKS_DIR)/scan_top_bypass.log || { echo "scan_top_bypass: chain 19 not reported"; exit 1; }
+	python3 tests/cases/scan_chain_faults.py $(TOP_NETLIST) bungay_ed 5 40 bypass $(FAULTS_DIR)/top_segment_bypass.v
+	$(call sim_fault,scan_top_segment_bypass,$(MODELS) $(LANE_NETLIST) $(FAULTS_DIR)/top_segment_bypass.v checks/scan_shift_tb.sv,scan_shift_tb,SCAN_TOP,$(CHECKS_DIR)/top_chains.args,,SCAN FAIL: 1 of 20 chains)
+	@grep -q "^scan: chain 5 cycle" $(CHECKS_DIR)/scan_top_segment_bypass.log || { echo "scan_top_segment_bypass: chain 5 not reported"; exit 1; }
 
 # no control output unknown after reset, from the unknown start of a
 # four-state simulation, on the RTL and on the final top with its lanes

@@ -932,7 +932,7 @@ budget leaves outside it.
      - 4.0 ns for the top's register and wire to the lane's pin
      - 8.333 - 4.0 - 0.25 = 4.08 ns
      - 7.5 - 4.0 - 0.225 = 3.275 ns
-   * - scan ports, passed straight through the top
+   * - lane scan ports
      - 30% of the period, 2.5 ns and 2.25 ns (12 ns in shift)
      - 8.333 - 2.5 - 0.25 = 5.58 ns
      - 7.5 - 2.25 - 0.225 = 5.025 ns

@@ -1,7 +1,8 @@
 # Holds a placed or final level to its floorplan and scan targets: utilization with
 # channels and margins left out, the outline's ratio, keep-outs around macros, pin
-# sides, macro orientation, channel widths, routing layers and scan chains. Prints one
-# line an item and exits 1 on any failure or on a figure it cannot read.
+# sides, macro orientation, channel widths, routing layers, scan chains and their
+# balance, and at the top the released pins. Prints one line an item and exits 1 on
+# any failure or on a figure it cannot read.
 #   CHECK_LEVEL  ed_lane or bungay_ed
 #   CHECK_DB     the layout (.odb or .def): a checkpoint up to global placement, whose
 #                cells grow by the level's planned growth, or the final one
@@ -17,8 +18,9 @@ proc result {ok item text} {
 
 # targets of each level, from the specification
 set targets {
-  ed_lane   {utilization_pct {49 51} top_layer TopMetal1 chains {0 1 2 3}}
-  bungay_ed {utilization_pct {53 55} ratio {2.4 2.6} top_layer TopMetal2 chains {16 17 18 19} max_channel_um 30}
+  ed_lane   {utilization_pct {49 51} top_layer TopMetal1 chains 4}
+  bungay_ed {utilization_pct {53 55} ratio {2.4 2.6} top_layer TopMetal2 chains 20 lane_chains 4 register_chains {19}
+             balance_pct 10 max_channel_um 30 pin_table scripts/bungay_ed_pins.txt}
 }
 if {![dict exists $targets $level]} { error "check_floorplan: unknown level $level" }
 set target [dict get $targets $level]
@@ -194,9 +196,13 @@ result [expr {$flow_top eq $top_layer && ![llength $above]}] routing_layers \
 
 # scan chains
 # Each chain runs from scan_in[k] through buffers and scan flops to scan_out[k], its
-# flops on one clock and not ending on a synchronizer's first stage. Every scan flop
-# of the level is on exactly one chain, and at the top each lane's chains pass
-# straight to its own scan pins.
+# flops on one clock, and a synchronizer's first stage is always followed by its own
+# second stage. Every scan flop of the level is on exactly one chain. At the top,
+# chain 4n+k runs through a segment of the top's clk_core flops into lane n's
+# scan_in[k], and the lane's scan_out[k] goes straight to scan_out[4n+k]. The lane's
+# part of its length is the lane chain's, traced in the lane's netlist beside its
+# views. clk_reg keeps its own chains, and every clk_core chain stays within the
+# balance band around their mean.
 proc through_buffers {net} {
   set reached {}
   set nets [list $net]
@@ -226,8 +232,8 @@ proc through_buffers {net} {
   return $reached
 }
 
-proc clock_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
+# the clock port behind a clock net, through buffers, inverters and gates
+proc clock_of {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
     set next "NULL"
@@ -243,75 +249,227 @@ proc clock_of {inst} {
   return ""
 }
 
-set on_chain {}
+# lengths of a netlist's chains 0 to count-1: SCD to Q of each scan flop, and A to X
+# or Y of each buffer and inverter, from scan_in[k] to scan_out[k]
+proc netlist_chains {netlist count} {
+  set file [open $netlist]
+  set statements [split [read $file] ";"]
+  close $file
+  set next {}
+  foreach statement $statements {
+    if {![regexp {^\s*sg13g2_(sdf|buf_|dlygate|inv_)\w*\s+\S+\s*\((.*)\)\s*$} $statement -> kind body]} continue
+    set flop [expr {$kind eq "sdf"}]
+    set from [expr {$flop ? "SCD" : "A"}]
+    set to [expr {$flop ? "Q" : ($kind eq "inv_" ? "Y" : "X")}]
+    if {![regexp "\\.$from\\s*\\(\\s*(\\S+)\\s*\\)" $body -> input]} continue
+    if {![regexp "\\.$to\\s*\\(\\s*(\\S+)\\s*\\)" $body -> output]} continue
+    dict lappend next $input [list $flop $output]
+  }
+  set lengths {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set net "scan_in\[$chain\]"
+    set length 0
+    while {$net ne "scan_out\[$chain\]"} {
+      set steps {}
+      set pending [list $net]
+      set seen {}
+      while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {$net eq "scan_out\[$chain\]"} { lappend steps [list 0 $net] }
+        if {![dict exists $next $net]} continue
+        foreach step [dict get $next $net] {
+          if {[lindex $step 0]} { lappend steps $step } else { lappend pending [lindex $step 1] }
+        }
+      }
+      if {[llength $steps] != 1 || $length > 100000} {
+        error "chain $chain of $netlist has [llength $steps] successors after $length flops"
+      }
+      lassign [lindex $steps 0] flop net
+      incr length $flop
+    }
+    lappend lengths $length
+  }
+  return $lengths
+}
+
 set chain_problems {}
+set lane_lengths {}
+if {[dict exists $target lane_chains]} {
+  set lane_netlist [file join [file dirname $lane_views] final.v]
+  if {![file exists $lane_netlist]} {
+    lappend chain_problems "no lane netlist $lane_netlist"
+  } elseif {[catch {netlist_chains $lane_netlist [dict get $target lane_chains]} lane_lengths]} {
+    lappend chain_problems "lane netlist: $lane_lengths"
+    set lane_lengths {}
+  }
+}
+set register_chains [expr {[dict exists $target register_chains] ? [dict get $target register_chains] : {}}]
+
+set on_chain {}
+set on_lane {}
 set chain_lengths {}
-foreach chain [dict get $target chains] {
+set core_lengths {}
+for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   if {$scan_in eq "NULL"} { lappend chain_problems "no scan_in\[$chain\]"; continue }
   set net [$scan_in getNet]
   set length 0
   set clocks {}
-  set last ""
+  set lanes {}
+  set second ""
   set ended 0
   while {$length < 100000} {
     set reached [through_buffers $net]
     set data {}
+    set into {}
     set out {}
     foreach item $reached {
       if {[string match *dbBTerm* $item]} {
         if {[string match scan_out* [$item getName]]} { lappend out [$item getName] }
         continue
       }
-      if {[[$item getMTerm] getName] eq "SCD"} { lappend data $item }
+      set pin [[$item getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend data $item
+      } elseif {[[[$item getInst] getMaster] getName] eq "ed_lane" && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        lappend into [list [$item getInst] $bit]
+      }
     }
     if {[llength $out]} {
-      if {$out ne [list "scan_out\[$chain\]"] || [llength $data]} { lappend chain_problems "chain $chain ends at $out" }
+      if {$out ne [list "scan_out\[$chain\]"] || [llength $data] || [llength $into]} { lappend chain_problems "chain $chain ends at $out" }
       set ended 1
       break
     }
-    if {[llength $data] != 1} { lappend chain_problems "chain $chain branches or stops after $length flops"; break }
+    if {[llength $data] + [llength $into] != 1} { lappend chain_problems "chain $chain branches or stops after $length flops"; break }
+    if {$second ne "" && (![llength $data] || [[[lindex $data 0] getInst] getName] ne $second)} {
+      lappend chain_problems "chain $chain: a first stage is not followed by $second"
+    }
+    set second ""
+
+    # through a lane's chain
+    if {[llength $into]} {
+      lassign [lindex $into 0] lane bit
+      set key "[$lane getName]/scan_in\[$bit\]"
+      if {[dict exists $on_lane $key]} { lappend chain_problems "chain $chain enters $key again"; break }
+      dict set on_lane $key $chain
+      lappend lanes [list [$lane getName] $bit]
+      if {$bit >= [llength $lane_lengths]} { lappend chain_problems "chain $chain: no length for $key"; break }
+      incr length [lindex $lane_lengths $bit]
+      set clock [clock_of [[$lane findITerm clk] getNet]]
+      if {$clock ni $clocks} { lappend clocks $clock }
+      set net [[$lane findITerm "scan_out\[$bit\]"] getNet]
+      continue
+    }
+
     set inst [[lindex $data 0] getInst]
     if {[dict exists $on_chain [$inst getName]]} { lappend chain_problems "chain $chain loops at [$inst getName]"; break }
+    if {[llength $lanes]} { lappend chain_problems "chain $chain has [$inst getName] after its lane" }
     dict set on_chain [$inst getName] $chain
-    set clock [clock_of $inst]
+    set clock [clock_of [[$inst findITerm CLK] getNet]]
     if {$clock ni $clocks} { lappend clocks $clock }
-    set last [$inst getName]
+    if {[regexp {^(.*)\.stage1(.*)$} [$inst getName] -> prefix suffix]} { set second "$prefix.stage2$suffix" }
     incr length
     set net [[$inst findITerm Q] getNet]
   }
-  if {[llength $clocks] > 1} { lappend chain_problems "chain $chain mixes clocks $clocks" }
-  if {[regexp {\.stage1} $last]} { lappend chain_problems "chain $chain ends on the synchronizer stage $last" }
+  if {$second ne ""} { lappend chain_problems "chain $chain ends on a synchronizer's first stage" }
   if {!$ended} { lappend chain_problems "chain $chain does not reach scan_out\[$chain\]" }
   if {!$length} { lappend chain_problems "chain $chain is empty" }
+  if {[dict exists $target lane_chains]} {
+    set lane_chain_count [dict get $target lane_chains]
+    set want_lanes {}
+    if {$chain < 4 * $lane_chain_count} {
+      set want_lanes [list [list "u_lane[expr {$chain / $lane_chain_count}]" [expr {$chain % $lane_chain_count}]]]
+    }
+    if {$lanes ne $want_lanes} { lappend chain_problems "chain $chain runs through lane chains {$lanes}, not {$want_lanes}" }
+    set clock [expr {$chain in $register_chains ? "clk_reg" : "clk_core"}]
+    if {$clocks ne [list $clock]} { lappend chain_problems "chain $chain is clocked by {$clocks}, not $clock alone" }
+    if {$clock eq "clk_core"} { lappend core_lengths $length }
+  } elseif {[llength $clocks] > 1} {
+    lappend chain_problems "chain $chain mixes clocks $clocks"
+  }
   lappend chain_lengths "$chain:$length"
 }
 set off_chain 0
 foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} {
+    if {[dict exists $on_chain [$inst getName]]} { lappend chain_problems "spare [$inst getName] is on a chain" }
+    continue
+  }
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} { incr off_chain }
   if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} { lappend chain_problems "[$inst getName] is no scan flop" }
 }
 if {$off_chain} { lappend chain_problems "$off_chain scan flops on no chain" }
-if {$level eq "bungay_ed"} {
-  foreach index {0 1 2 3} {
-    set lane [$block findInst u_lane$index]
-    if {$lane eq "NULL"} continue
-    foreach bit {0 1 2 3} {
-      set port [expr {4 * $index + $bit}]
-      set into [through_buffers [[$block findBTerm "scan_in\[$port\]"] getNet]]
-      if {[llength $into] != 1 || [string match *dbBTerm* [lindex $into 0]]
-          || [[lindex $into 0] getInst] ne $lane || [[[lindex $into 0] getMTerm] getName] ne "scan_in\[$bit\]"} {
-        lappend chain_problems "scan_in\[$port\] does not reach u_lane$index/scan_in\[$bit\]"
-      }
-      set out [through_buffers [[$lane findITerm "scan_out\[$bit\]"] getNet]]
-      if {[llength $out] != 1 || ![string match *dbBTerm* [lindex $out 0]] || [[lindex $out 0] getName] ne "scan_out\[$port\]"} {
-        lappend chain_problems "u_lane$index/scan_out\[$bit\] does not reach scan_out\[$port\]"
+result [expr {![llength $chain_problems]}] scan_chains \
+  "lengths $chain_lengths[expr {[llength $chain_problems] ? ": [join [lrange $chain_problems 0 5] {; }]" : ""}]"
+
+# clk_core chains within the band around their mean; the longest sets the shift
+# cycles of a full load
+if {[dict exists $target balance_pct]} {
+  set band [dict get $target balance_pct]
+  if {[llength $core_lengths] != [dict get $target chains] - [llength $register_chains]} {
+    result 0 scan_balance "[llength $core_lengths] clk_core chains traced, want [expr {[dict get $target chains] - [llength $register_chains]}]"
+  } else {
+    set total 0
+    foreach length $core_lengths { incr total $length }
+    set mean [expr {double($total) / [llength $core_lengths]}]
+    set shortest [tcl::mathfunc::min {*}$core_lengths]
+    set longest [tcl::mathfunc::max {*}$core_lengths]
+    set spread [expr {100.0 * max($longest - $mean, $mean - $shortest) / $mean}]
+    result [expr {$spread <= $band}] scan_balance \
+      [format "%d clk_core chains of %d to %d flops, mean %.1f, at most %.1f%% from it (target %g%%), full load %d shift cycles" \
+        [llength $core_lengths] $shortest $longest $mean $spread $band $longest]
+  }
+}
+
+# pins against the released table
+# The chip takes the layout without change, so every top-level pin keeps the net,
+# direction, layer and shape of the table written from the released layout. The
+# database holds a pin's shapes on the die, and its DEF gives each shape's centre as
+# the placement point, with orientation N. A DEF's FIXED pin reads in as FIRM.
+if {[dict exists $target pin_table]} {
+  set table_file [dict get $target pin_table]
+  set table {}
+  set units ""
+  set unread 0
+  if {![catch {open $table_file} handle]} {
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^#.* DEF units of (\d+) a micron} $line -> units]} continue
+      if {[string match "#*" $line] || [string trim $line] eq ""} continue
+      if {[llength $line] != 12} { incr unread; continue }
+      dict lappend table [lindex $line 0] [lrange $line 1 end]
+    }
+    close $handle
+  }
+  set have {}
+  foreach bterm [$block getBTerms] {
+    set net [expr {[$bterm getNet] eq "NULL" ? "-" : [[$bterm getNet] getName]}]
+    foreach bpin [$bterm getBPins] {
+      set status [string map {FIRM FIXED LOCKED FIXED SUGGESTED PLACED} [$bpin getPlacementStatus]]
+      foreach box [$bpin getBoxes] {
+        dict lappend have [$bterm getName] [list $net [$bterm getIoType] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] N $status]
       }
     }
   }
+  set differ {}
+  foreach name [lsort -unique [concat [dict keys $table] [dict keys $have]]] {
+    set table_shapes [expr {[dict exists $table $name] ? [lsort [dict get $table $name]] : "none"}]
+    set layout_shapes [expr {[dict exists $have $name] ? [lsort [dict get $have $name]] : "none"}]
+    if {$table_shapes eq $layout_shapes} continue
+    lappend differ $name
+    if {[llength $differ] <= 10} { puts "check_floorplan: pin $name: table {$table_shapes}, layout {$layout_shapes}" }
+  }
+  set dbu_per_micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {![dict size $table] || $unread || $units ne $dbu_per_micron} {
+    result 0 pin_table "$table_file: [dict size $table] pins, $unread lines unread, units '$units' (the layout's $dbu_per_micron)"
+  } else {
+    result [expr {![llength $differ]}] pin_table \
+      "[llength $differ] of [dict size $table] pins differ from $table_file[expr {[llength $differ] ? ": [join [lrange $differ 0 9]]" : ""}]"
+  }
 }
-result [expr {![llength $chain_problems]}] scan_chains \
-  "lengths $chain_lengths[expr {[llength $chain_problems] ? ": [join [lrange $chain_problems 0 5] {; }]" : ""}]"
 
 if {$failures} {
   puts "check_floorplan: $level FAIL ($failures items)"

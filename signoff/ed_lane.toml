@@ -21,7 +21,8 @@ output_ns = [0.0, 5.5]
 name = "slip"
 output_ns = [0.0, 5.5]
 
-# scan ports pass straight through the top to its own scan pins
+# scan ports: scan_in from the last flop of a top segment, scan_out straight to
+# the top's scan pins
 [[timing.port]]
 name = "scan_*"
 input_pct = [0, 30]

@@ -8,6 +8,9 @@ tie     the scan input of the chain's flop at POSITION (counted from
         scan_in, 0 first) is tied low
 bypass  the flop at POSITION is left out: the next flop's scan input takes
         the net that fed it, so the chain is one flop shorter
+
+At the top a chain may run through its own flops into a lane. Only the
+module's own flops are faulted, so the lane's chain counts as one step here.
 """
 
 import os
@@ -39,9 +42,12 @@ def main():
     netlist, module, chain, position, kind, out = sys.argv[1:7]
     chain, position = int(chain), int(position)
     parsed = scan_chains.Netlist(scan_chains.parse(netlist)[module])
-    flops, _, _ = scan_chains.trace(parsed, chain, {})
+    lane_steps = {bit: (0, False) for bit in range(4)}
+    flops, _, _ = scan_chains.trace(parsed, chain, lane_steps)
     if not 0 < position < len(flops) - 1:
-        raise SystemExit(f"fault: chain {chain} has {len(flops)} flops")
+        raise SystemExit(f"fault: chain {chain} has {len(flops)} steps")
+    if any("/chain" in flop for flop in flops[position:position + 2]):
+        raise SystemExit(f"fault: step {position} of chain {chain} or the one after it is a lane's chain")
     with open(netlist) as handle:
         text = handle.read()
     target = flops[position]
