@@ -53,12 +53,16 @@ before_10_route := 9_groute
 before_11_eco := 10_route
 before_12_final := 11_eco
 
+# scripts that a stage sources beyond its own, load.tcl and outline.tcl
+STAGE_INPUTS_5_place := flow/common/stitch.tcl flow/common/spares.tcl
+
 # The top synthesizes the lane as a black box, timed by the lane's slow view
 # once it exists, and its layout stages read the lane's views.
 SYNTH_BLACKBOXES_bungay_ed := ed_lane
 EQ_CLOCKS_bungay_ed := clk_core clk_reg
 SYNTH_LIBS_bungay_ed = $(wildcard $(BUILD)/ed_lane/views/ed_lane_slow.lib)
-LAYOUT_INPUTS_bungay_ed = $(wildcard $(BUILD)/ed_lane/views/ed_lane.lef $(BUILD)/ed_lane/views/ed_lane_slow.lib $(BUILD)/ed_lane/views/ed_lane_fast.lib)
+LAYOUT_INPUTS_bungay_ed = $(wildcard $(BUILD)/ed_lane/views/ed_lane.lef $(BUILD)/ed_lane/views/ed_lane_slow.lib $(BUILD)/ed_lane/views/ed_lane_fast.lib \
+  $(BUILD)/ed_lane/final.v)
 
 # The top's GDS takes the routed lane's layout for each lane instance.
 GDS_LEFS_bungay_ed = $(BUILD)/ed_lane/views/ed_lane.lef
