@@ -47,7 +47,7 @@ define layout_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(before_$(1)).stamp FORCE
 	@mkdir -p $(BUILD)/$$*/logs $(BUILD)/$$*/reports
 	@env STAMP_SETTINGS='$$(TOOL_VERSIONS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS) $(FAST_LIBS) $(CTS_OPTIONS) SDC_GRADE=$(FLOW_GRADE)' $(STAMP) $$@ \
-	  "$$< flow/common/load.tcl flow/common/outline.tcl flow/common/$(call stage_name,$(1)).tcl $$(wildcard flow/$$*/settings.tcl flow/$$*/$(call stage_name,$(1)).tcl sdc/$$**.sdc) $$(LAYOUT_INPUTS_$$*)" \
+	  "$$< flow/common/load.tcl flow/common/outline.tcl flow/common/$(call stage_name,$(1)).tcl $(STAGE_INPUTS_$(1)) $$(wildcard flow/$$*/settings.tcl flow/$$*/$(call stage_name,$(1)).tcl sdc/$$**.sdc) $$(LAYOUT_INPUTS_$$*)" \
 	  "$(BUILD)/$$*/$(1).def $(BUILD)/$$*/$(1).odb" \
 	  sh -c 'LEVEL=$$* BUILD_DIR=$(BUILD)/$$* STAGE=$(1) BEFORE=$(before_$(1)) SDC_GRADE=$(FLOW_GRADE) $(LAYPNR_RUN) \
 	    flow/common/$(call stage_name,$(1)).tcl > $(BUILD)/$$*/logs/$(1).log 2>&1 \
