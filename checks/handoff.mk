@@ -13,5 +13,5 @@ export HANDOFF_LIBS PYTHON_EXE
 .PHONY: handoff
 handoff:
 	$(MAKE) ed_lane-gds ed_lane-views
-	$(MAKE) bungay_ed-gds
+	$(MAKE) bungay_ed-gds bungay_ed-views
 	checks/handoff.sh $(BUILD) $(BUILD)/handoff

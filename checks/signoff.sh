@@ -6,12 +6,15 @@
 # as an argument, at each grade (GRADE=120, GRADE=133). Every step's output goes to
 # build/signoff_steps/STEP.log. Exits 1 unless every level says SIGNOFF PASS
 # and every check passes.
-#   SIGNOFF_JOBS  cores for each sign-off run (default 4)
-#   MAKE          make to call (default make)
+#   SIGNOFF_JOBS    cores for each sign-off run (default 4)
+#   SIGNOFF_RECORD  1 writes each run's figures to runs/signoff.csv (--record)
+#   MAKE            make to call (default make)
 set -u
 cd "$(dirname "$0")/.."
 make=${MAKE:-make}
 jobs=${SIGNOFF_JOBS:-4}
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then record=(--record); fi
 out=build/signoff_steps
 rm -rf "$out"
 mkdir -p "$out"
@@ -37,7 +40,7 @@ step() {
 # Only SIGNOFF PASS signs a level off; OPEN and PARTIAL leave it open.
 level_signoff() {
   local level=$1
-  signoff run signoff/$level.toml -j "$jobs" --out build/signoff/$level
+  signoff run signoff/$level.toml -j "$jobs" "${record[@]}" --out build/signoff/$level
   local status=$?
   [ $status -eq 0 ] && tail -1 "$out/signoff_$level.log" | grep -q '^SIGNOFF PASS'
 }
@@ -70,12 +73,18 @@ fi
 echo
 echo "signoff summary"
 for line in "${results[@]}"; do echo "  $line"; done
+open_levels=()
 for level in ed_lane bungay_ed ed_lane_133 bungay_ed_133; do
   verdict=$(tail -1 "$out/signoff_$level.log" 2>/dev/null)
   echo "  $level: ${verdict:-not run}"
+  case $verdict in "SIGNOFF OPEN"*) open_levels+=("$level") ;; esac
 done
 if [ $failed -ne 0 ]; then
-  echo "signoff: FAIL ($failed steps)"
+  if [ $failed -eq ${#open_levels[@]} ]; then
+    echo "signoff: OPEN (${open_levels[*]} open on the rows of tb/pending; every other step passed)"
+  else
+    echo "signoff: FAIL ($failed steps)"
+  fi
   exit 1
 fi
 echo "signoff: PASS"
