@@ -83,8 +83,8 @@ puts "flat: $mode $corner netlist [llength $leaves] leaf instances, $lane_cells 
 read_spef $top_spef
 foreach lane $lanes { read_spef -path $lane $lane_spef }
 
-# Only unloaded input ports may be left without parasitics (the two ignored
-# register address bits).
+# Only drivers that load nothing may be left without parasitics: the two
+# ignored register address bits and the open outputs of the spare cells.
 report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
 set unannotated {}
 set reading 0
@@ -101,10 +101,12 @@ set loose {}
 foreach name $unannotated {
   set port [get_ports -quiet $name]
   if {$port ne "" && [llength [get_fanout -from $port -endpoints_only -flat]] == 0} continue
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [llength [get_fanout -from $pin -endpoints_only -flat]] == 0} continue
   lappend loose $name
 }
 if {[llength $loose]} { fail "[llength $loose] drivers without parasitics: [lrange $loose 0 4]" }
-puts "flat: $mode $corner parasitics [expr {[llength $unannotated] - [llength $loose]}] unloaded ports unannotated, [llength $loose] other drivers"
+puts "flat: $mode $corner parasitics [expr {[llength $unannotated] - [llength $loose]}] unloaded drivers unannotated, [llength $loose] other drivers"
 
 # a fault case, applied once the parasitics are checked
 if {[info exists ::env(FLAT_EDIT)] && $::env(FLAT_EDIT) ne ""} { source $::env(FLAT_EDIT) }

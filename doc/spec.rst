@@ -573,14 +573,19 @@ hold also at fast_1p32V_m40C.
 ``clk_core`` enters on the north edge. The top's tree drives its own
 registers, the two log banks and the four lane clock gates. Each lane builds
 its own tree from ``clk`` to its registers and both banks, with the banks'
-clock pins balanced against their capture registers. The tree builder takes
-each lane's clock pin as a sink with nothing below it, so the repair on the
-routed database adds buffers ahead of each lane clock gate until the lane's
-registers (the arrival at its ``clk`` pin plus the mean of its slow view's
-clock tree paths) come within 0.25 ns of the mean arrival of the top's own
-registers. Lane registers on port paths then clock within the 0.5 ns of the
-mean arrival that the port budgets count from, both the top's own and the
-flat one. Without it they came 0.61 ns early in run r12. ``clk_reg`` has a
+clock pins balanced against their capture registers. The top's tree builder
+balances the lanes' registers against the top's own with each lane's
+insertion delay from its timing view, but on placement estimates, which miss
+the detours of the routed trunks and sign-off's cut resistance and
+capacitance scale. The tree stage therefore reads the arrivals on a global
+route with sign-off's extraction values and adds buffers ahead of each lane
+clock gate until the lane's registers (the arrival at its ``clk`` pin plus
+the mean of its slow view's clock tree paths) lead the mean of the top's own
+registers by 0.1 ns, within 0.05 ns. The repair on the routed database trims
+what is left to the same target. Lane registers on port paths then clock well
+within the 0.5 ns of the mean arrival that the port budgets count from, both
+the top's own and the flat one. Without a balance they came 0.61 ns early in
+run r12. ``clk_reg`` has a
 small tree of its own near the register port pins.
 
 Both resets are active low, asserted asynchronously and released through
@@ -979,12 +984,35 @@ Scan
 
 Scan flops replace every flip-flop after the floorplan, and the chains are
 stitched by placement after a first global placement. Each lane has four
-chains (``scan_in[4n+3:4n]``). The top's own ``clk_core`` flops form three
-chains (bits 18 to 16) and its ``clk_reg`` flops one (bit 19), so no chain
-changes clock domain and none needs a lockup latch. No chain ends on a
-synchronizer's first stage. In shift both clocks run at 25 MHz, the clock gates
-are forced on by ``test_mode``, and the resets are held inactive. A scan
+chains (``scan_in[3:0]`` of the lane). At the top, ``scan_in[4n+k]`` enters a
+segment of the top's own ``clk_core`` flops near lane n, whose last flop
+drives the lane's ``scan_in[k]``, and the lane's ``scan_out[k]`` leaves on
+``scan_out[4n+k]``. The rest of the top's ``clk_core`` flops form chains 16 to
+18 and its ``clk_reg`` flops chain 19, so no chain changes clock domain and
+none needs a lockup latch. The segments are sized so that the 19 ``clk_core``
+chains come within 10% of their mean (about 636 flops), which sets a full load
+at about 640 shift cycles. No chain ends on a synchronizer's first stage. In
+shift both clocks run at 25 MHz, the clock gates are forced on by
+``test_mode``, and the resets are held inactive. A scan
 shift simulation passes a pattern through every chain.
+
+Spare cells
+~~~~~~~~~~~
+
+Each lane and the top's strip hold spare cells for metal-only ECOs, about 1%
+of the level's cells, in groups spread over the rows so that every point
+where a cell can stand is within about 150 um of a group. A lane's group holds
+a scan flop, two NAND2, two NOR2, two inverters, a 2:1 multiplexer and an
+AOI21, and a top group one of each. Their inputs are tied (a flop's reset
+high, every other input low), their outputs are open, and their names begin
+with ``spare_``. The flops hang on the core clock's tree and stay off the scan
+chains. The floorplan check counts spares in the utilization, and
+``scripts/check_spares.tcl`` checks their count, kinds, ties, open outputs,
+clocks and reach on the final layouts. Sign-off's equivalence compares the
+registers and outputs of the design, which no spare drives, and passed with
+the spares in place (run r18), as did its structure check. LVS compares them
+as cells of both the layout and its netlist, and sign-off's cell count is that
+of the synthesized netlist, which has none.
 
 Memory BIST
 ~~~~~~~~~~~
