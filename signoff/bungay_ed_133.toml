@@ -138,10 +138,10 @@ names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "byte address of 32-bit registers, whose two lowest bits the interface ignores"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "ed_lane/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the top's own flops after the floorplan, and its chains are stitched after the first placement"
+reason = "scan flops replace the top's own flops after the floorplan, and its chains are stitched after the first placement with a segment of the top's flops ahead of each lane chain; a lane reads scan_in only in shift, so the functional comparison holds the lanes' scan_in pins at 0"
 
 # The kit's extra DRC rules had not finished after two hours on the top's
 # 5.2 mm2 (run r06), so the top runs the main rules alone, as a release of
