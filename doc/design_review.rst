@@ -340,3 +340,81 @@ it, because on the net of the register block's clock gates it clocked
 reset and scan connections are as reviewed; the review was not repeated on
 that layout, whose equivalence with the patched RTL's synthesis sign-off
 proves.
+
+Release 2.0 review
+------------------
+
+The plan for release 2.0, the 133 MHz speed grade on a new base layout, was
+read against the requirements and release 1.1's documents and run records.
+Five faults were found. Each was fixed in the plan before the work began,
+and each has the test or run named below. The figures of those runs are in
+the run records r17 to r20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 25 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10, the additions overflow the utilization bands
+     - Release 1.1 fills 50.5% of the lane and 54.6% of the top, about
+       2,700 um2 short of each band's top. A registered event input in each
+       of the four queues (104 flops, about 6,600 um2), a 32-bit log read
+       stage and the spare cells take the top to about 56.6% before any
+       repair at 7.5 ns.
+     - serious
+     - Fixes without added flops are preferred (placement, logic, sizing, a
+       two-cycle path only where the design guarantees it). Spare cells
+       count in the band and are mostly small gates. A fix that adds
+       registers first recovers area in its level.
+     - the floorplan check's utilization bands on the final layouts, and the
+       cell area that each fix and the spare cells add (runs r17 and r18)
+   * - R11, a registered event input moves every log timestamp
+     - Lane 3 locked, an errored word on ``lane3_rx_data`` in cycle c. An
+       entry takes the timestamp of the cycle in which the lane presents the
+       event. A register ahead of the queue writes it one cycle later, one
+       count too high.
+     - serious
+     - Any stage on the event path carries the timestamp, gate mask and BIST
+       state of the presenting cycle, or the path is fixed without a stage.
+       The event path was closed at 7.5 ns without a stage (run r17).
+     - test ``log`` and the snapshot test against SNAP_TIME on the RTL and
+       on the final netlist (sign-off's bench and gatesim)
+   * - R12, sync and slip against the lanes' clock balance
+     - At 8.333 ns ``lane1_sync`` has +0.88 ns, about +0.07 ns at 7.5 ns only
+       because the lanes' registers clock about 0.2 ns ahead of the top's
+       mean. In run r12 the tree stage's estimate put the top's registers at
+       2.35 ns against 2.99 ns routed.
+     - serious
+     - Margin is found in the output path itself. The tree stage reads the
+       arrivals on estimates with sign-off's extraction values, a routed trim
+       removes the rest and is recorded, and the lanes' lead over the top's
+       mean is an explicit target (0.1 ns) inside the port-skew rule.
+     - flat timing of the top with its lanes at both clocks in every mode
+       and corner with the port skew, and the tree stage's arrivals against
+       the routed ones (run r19)
+   * - R13, a registered lane reset
+     - Lane 2 locked, ``rst_core_n`` falls. With each region's reset behind a
+       register, ``sync``, ``slip``, ``trigger`` and ``A_MEN`` stay up a
+       cycle, and reset registers on the chains would fire during shift.
+     - serious
+     - Only the ``~rst_n`` term of the clock gates' enables may be retimed,
+       and every flop keeps its asynchronous reset. The lane's path from
+       ``rst_n`` to the cycle count's clock gate met 7.5 ns by the layout's
+       repair, so no term was retimed (run r17).
+     - test ``reset_core``, and the reset and scan shift simulations of the
+       final netlists at both clocks
+   * - R14, the 8 ns bounds at 7.5 ns
+     - The 8 ns crossing bound is not less than one 7.5 ns period, the
+       bounds on ``rst_core_n``, ``rst_reg_n`` and ``mbist_en`` fail the
+       133 MHz constraints check, and the reset's minimum low time comes to
+       44 ns needed against 45 ns at 7.5 ns.
+     - serious for the 133 MHz sign-off
+     - Every ``set_max_delay`` of the 133 MHz constraints is 7.0 ns. The
+       specification, interface and integration notes give each derived
+       figure for each grade.
+     - the 133 MHz configurations' constraints and crossings checks, and the
+       reset simulation of the final netlist at 7.5 ns
