@@ -38,4 +38,9 @@ r14     top               release           0.00      0.00      +0.05   885     
 r15     lane ECO          ECO, sign-off     0.00      0.00      +0.11   n/a       0      282,362
 r16     lane ECO          release 1.1       0.00      0.00      +0.11   n/a       0      282,362
 r16     top with ECO      release 1.1       0.00      0.00      +0.05   885       0      333,802
+r17     lane, 7.5 ns      routed, sign-off  0.00      0.00      +0.12   n/a       n/a    n/a
+r17     top, 7.5 ns       routed, sign-off  -0.016    -0.361    +0.04   n/a       n/a    330,556
+r18     lane, 7.5 ns      routed, final     0.00      0.00      +0.11   n/a       n/a    283,867
+r18     top, 7.5 ns       routed, final     0.00      0.00      +0.05   n/a       n/a    332,995
+r19     top with lanes    routed, flat      0.00      0.00      +0.05   n/a       n/a    n/a
 ======  ================  ================  ========  ========  ======  ========  =====  ============
