@@ -93,14 +93,29 @@ if {$failures} { finish }
 # parasitics of both levels
 read_spef $::env(POWER_TOP_SPEF)
 foreach lane $lanes { read_spef -path $lane $::env(POWER_LANE_SPEF) }
-report_parasitic_annotation > $reports.parasitics.rpt
+# Drivers that load nothing, the spare cells' open outputs, may go without.
+report_parasitic_annotation -report_unannotated > $reports.parasitics.rpt
 set file [open $reports.parasitics.rpt]
 set missing 0
+set unloaded 0
+set reading 0
 while {[gets $file line] >= 0} {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} { incr missing $count }
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line]} {
+    set reading 1
+    continue
+  }
+  if {!$reading || ![regexp {^\s+(\S+)$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_ports -quiet $name] }
+  if {$pin ne "" && [llength [get_fanout -from $pin -endpoints_only -flat]] == 0} {
+    incr unloaded
+    continue
+  }
+  incr missing
 }
 close $file
 if {$missing} { fail "$missing drivers without parasitics ($reports.parasitics.rpt)" }
+puts "power: $run parasitics $unloaded unloaded drivers unannotated"
 
 # constraints of the functional mode: clocks, drivers and loads
 set sdc_mode func
