@@ -30,6 +30,7 @@ def config_at_133(text, level):
     text = text.replace(f'"signoff/{level}.limits.toml"', f'"signoff/{level}_133.limits.toml"')
     text = text.replace(f'"designs/{level}.json"', f'"designs/{level}_133.json"')
     text = text.replace('grade = "120"', 'grade = "133"')
+    text = text.replace('"build/signoff/ed_lane/report.json"', '"build/signoff/ed_lane_133/report.json"')
     return text
 
 
@@ -49,11 +50,9 @@ def main():
             continue
         if base_text.count('grade = "120"') != 3:
             failures.append(f"signoff/{level}.toml: not three modes with grade 120")
-        kept = [line for line in grade_text.splitlines()
-                if not line.startswith('report = "build/signoff/ed_lane_133/')]
-        if config_at_133(base_text, level).splitlines() != kept:
+        if config_at_133(base_text, level).splitlines() != grade_text.splitlines():
             failures.append(f"signoff/{level}_133.toml differs from signoff/{level}.toml by more than the grade")
-        if level == "bungay_ed" and len(kept) != len(grade_text.splitlines()) - 1:
+        if level == "bungay_ed" and 'report = "build/signoff/ed_lane_133/report.json"' not in grade_text:
             failures.append("signoff/bungay_ed_133.toml: no report of ed_lane_133 for the levels check")
     for failure in failures:
         print(f"grades: FAIL {failure}")

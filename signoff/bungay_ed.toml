@@ -33,6 +33,7 @@ name = "ed_lane"
 lef = "build/ed_lane/views/ed_lane.lef"
 gds = "build/ed_lane/final.gds"
 lib = { slow = "build/ed_lane/views/ed_lane_slow.lib", typical = "build/ed_lane/views/ed_lane_typ.lib", fast = "build/ed_lane/views/ed_lane_fast.lib" }
+report = "build/signoff/ed_lane/report.json"
 
 # Ports that the specification's budgets leave to the implementation: the drivers of
 # clocks, resets and test pins, the scan and BIST ports at a quarter of the period (10
