@@ -249,7 +249,10 @@ the ECO netlist at lane level (identical results, including reads of all
 4,096 byte addresses), checked the netlist's counter, read path, gate enable,
 reset and scan connections with a SAT proof, and ran the scan shift
 simulation on the ECO netlist. Three findings were made. The cases that
-showed no fault are listed after them with the test that covers each.
+showed no fault are listed after them with the test that covers each. The
+targets named here are those of release 1.1 (commit fe74535); from release
+2.0 the proof runs as ``make losses-proof`` and the netlist simulations as
+``make sim-checks``, on the RTL that includes the change.
 
 .. list-table::
    :header-rows: 1

@@ -6,18 +6,102 @@ Bungay-ED is delivered as one hard block, ``bungay_ed``, with its four lanes
 edge. The chip connects the four lanes of the SiGe front end along the
 block's south edge, and the register port, the triggers and the test pins
 along its north edge. The ports, their behaviour and the registers are
-specified in the Bungay-ED interface document. Layout figures below are those
-of the final layouts of run r12, which release 1.0 (run r14, commit b44b3ea)
-rebuilt from a fresh clone with the same checksums.
+specified in the Bungay-ED interface document, and the design in the
+Bungay-ED specification.
 
-These notes hand over release 1.1. It adds one register to each lane,
-L_LOSSES, the count of the lane's losses of lock, by an ECO on the routed
-lane of release 1.0 (run r15): 142 cells are added to each lane, no released
-cell is moved or removed, and the lane's outline, pins and supply are those
-of release 1.0. The top's layout is that of release 1.0 in full, so its
-outline, pins, taps and port buffers are unchanged, and only the lane's
-layout, netlist and views change under it. Where a figure below changed
-with the ECO, it is given for release 1.1 and names its run.
+These notes hand over release 2.0. It is a new base layout of release 1.1's
+function, closed with ``clk_core`` at 7.5 ns and sold in two speed grades,
+120 MHz and 133 MHz. The chip takes it in place of release 1.1 without any
+change to its ports, pins, outline or supply taps. Release 2.0 is signed off
+at 120 MHz; the 133 MHz grade is open on one test of the testbench (section
+Open at 133 MHz), and until it closes release 1.1 remains the signed-off
+release. The measured figures of release 2.0 come from its sign-off run, r20. Figures of release 1.1 are given
+for comparison where a table names run r16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.0 against release 1.1
+   * - function, ports and registers
+     - Unchanged. L_LOSSES, which release 1.1 added by an ECO, is part of
+       the RTL.
+   * - outline, pins, layers, supply taps, SRAM places
+     - Unchanged, and every top pin is checked against release 1.1's layout.
+   * - layout, netlists and views
+     - New, closed at 7.5 ns, with spare cells in every lane and in the top's
+       strip.
+   * - speed grades
+     - 120 MHz as before, and 133 MHz.
+   * - scan
+     - The same 20 chains on the same ports, with new order and lengths. A
+       full load takes 638 shift cycles instead of 1,102.
+   * - clock arrivals
+     - The lanes' registers are balanced to the top's own registers by the
+       clock tree stage, with a trim on the routed layout.
+   * - hand-off
+     - The views once, and the constraints and reports of each grade.
+
+Speed grades
+------------
+
+The same layout is sold in two speed grades. Each level's one final layout
+is signed off in both, against the limits of each grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 120 MHz part
+     - 133 MHz part
+   * - ``clk_core`` period
+     - 8.333 ns
+     - 7.5 ns
+   * - rate a lane
+     - 7.68 Gb/s
+     - 8.53 Gb/s
+   * - ``clk_core`` setup uncertainty
+     - 0.25 ns
+     - 0.225 ns
+   * - every ``set_max_delay`` (crossings, ``rst_core_n``, ``rst_reg_n``,
+       ``mbist_en``)
+     - 8.0 ns
+     - 7.0 ns
+   * - sign-off configurations
+     - ``ed_lane``, ``bungay_ed``
+     - ``ed_lane_133``, ``bungay_ed_133``
+   * - limits
+     - the requirements'
+     - the 133 MHz grade's
+
+``clk_reg`` (20 ns), scan shift (40 ns), hold uncertainty (50 ps), the
+corners, OCV, the port budgets outside the block, the drop limits and the
+die areas are the same in both grades. The figures that follow from the
+period or from the crossing bound are given below for each grade, as the
+specification's section Timing budgets and the interface document's section
+Clocks and resets derive them.
+
+The constraints of each level, ``sdc/bungay_ed.sdc`` and ``sdc/ed_lane.sdc``,
+take the grade (120 or 133) from the mode variable ``grade`` of the sign-off
+configuration, else from the environment variable ``SDC_GRADE``, else 120.
+The layout flow runs them at grade 133.
+
+Open at 133 MHz
+~~~~~~~~~~~~~~~
+
+The locked testbench's log test fails at 7.5 ns with the function unchanged.
+Its check of the snapshot gap allows at most 2,500 ``clk_core`` cycles between
+two snapshots. Between them the host reads every lane's counters and the
+snapshot bank over the 20 ns register port. Those reads take 19.3 us, which
+is 2,576 cycles at 7.5 ns and 2,318 cycles at 8.333 ns. The run
+``test=log,seed=7`` and the sign-off checks that need every run to pass
+(bench, gatesim on the synthesized and the final netlist, coverage and
+mutants) are listed as open for ``ed_lane_133`` and ``bungay_ed_133`` in
+``tb/pending``. The 120 MHz configurations have no open row. While these rows
+stand, the 133 MHz configurations can reach SIGNOFF OPEN but not SIGNOFF
+PASS.
 
 Outline and pins
 ----------------
@@ -26,6 +110,13 @@ The block is 3,600.96 x 1,440.18 um (2.500:1, 5.186 mm\ :sup:`2`) and uses
 the layers up to TopMetal2. Every signal pin is a 0.2 x 0.8 um Metal4
 rectangle at the die edge, at y = 0 to 0.8 um on the south edge and
 y = 1,439.38 to 1,440.18 um on the north edge.
+
+The outline, the places of the lanes and the log banks, and every pin of the
+block, supply taps included, are those of release 1.1. The floorplan check
+compares each of the block's 432 pins with a table written from release
+1.1's final DEF (``scripts/bungay_ed_pins.txt``, made by
+``scripts/pin_table.py``) and fails where a pin's net, direction, layer or
+shape differs.
 
 .. list-table::
    :header-rows: 1
@@ -189,28 +280,33 @@ the block's static IR analysis.
 The chip grid must connect to every one of the twelve taps. The block's static
 drop from the taps to its cells is budgeted at 1.6% of 1.2 V (19.2 mV) at
 full load, 1.1% in the top and 0.5% in each lane, which is 2% at 1.25 times
-full load. The drop of the chip grid up to the taps is not part of that
-budget and must be held by the chip. Chip straps beside the block's ring keep
-the kit's TM2.bR spacing, 5 um from any TopMetal2 line wider than 5 um that
-runs parallel for more than 50 um.
+full load. Each grade is held to this budget at its own full-load power. The
+drop of the chip grid up to the taps is not part of that budget and must be
+held by the chip. Chip straps beside the block's ring keep the kit's TM2.bR
+spacing, 5 um from any TopMetal2 line wider than 5 um that runs parallel for
+more than 50 um.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 18 20 20 42
 
    * - Clock
-     - Frequency
+     - 120 MHz part
+     - 133 MHz part
      - Requirement
    * - ``clk_core``
      - 120 MHz (8.333 ns)
+     - 133 MHz (7.5 ns)
      - The front end's word clock.
    * - ``clk_reg``
-     - 50 MHz (20 ns), any phase
-     - Asynchronous to ``clk_core``.
+     - 50 MHz (20 ns)
+     - 50 MHz (20 ns)
+     - Asynchronous to ``clk_core``, any phase.
    * - both, in shift
+     - 25 MHz (40 ns)
      - 25 MHz (40 ns)
      - With ``test_mode`` and ``scan_en`` high.
 
@@ -219,163 +315,218 @@ the clocks of disabled lanes itself. ``clk_core`` enters at the middle of the
 north edge and ``clk_reg`` beside it.
 
 ``clk_core`` drives the top's registers, the two log banks and one clock gate
-for each lane. Each lane builds its own tree from its ``clk`` pin. Buffers
-ahead of each lane's clock gate, added on the routed top, bring the lanes'
-registers to within 0.25 ns of the mean arrival at the top's own registers,
-from which the port budgets count. The mean arrivals below are those that the
-sign-off of each level measures on the final layouts of release 1.1 (run
-r16), midway between early and late arrival with 5% OCV; they are those of
-run r12 to within 0.01 ns.
+for each lane. Each lane builds its own tree from its ``clk`` pin. The port
+budgets count from the mean clock arrival at the top's own registers, so the
+lanes' registers are balanced to that mean in three steps.
+
+1. The tree builder balances the lanes' clock pins against the top's
+   registers with each lane's insertion delay, which the lane's slow view
+   carries as clock tree path arcs.
+2. The clock tree stage then reads the arrivals on a global route, with
+   sign-off's cut resistances and capacitance scale. A lane's registers
+   arrive at its ``clk`` pin's arrival plus the lane's own tree, midway
+   between the view's minimum and maximum clock tree paths. Buffers
+   (``sg13g2_buf_4``) are added ahead of a lane's clock gate while its
+   registers lead the mean of the top's own registers by more than 0.15 ns,
+   which is a lead of 0.1 ns with 0.05 ns of tolerance.
+3. The repair on the routed layout reads the routed wires in the same way
+   and trims each lane by the same rule.
+
+Buffers only delay a lane, so a lane that the tree leaves later than the
+mean keeps its arrival. The lead stays inside sign-off's port-skew rule (see
+Port timing). The routed repair may also put up to three buffers ahead of the clock pin of a
+log bank's capture gate, where the bank's read into its capture registers
+has less than 0.05 ns of setup slack at the slow corner. The capture is then
+later, and the path from the capture registers to the register file takes
+the difference.
+
+Flat timing of the top with its lanes (``make flat-timing``, and with
+``GRADE=133`` at 7.5 ns) gives the arrivals across the hierarchy. Clock
+arrivals do not depend on the grade. The figures of release 2.0 come from
+run r20.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 36 16 16 16 16
 
-   * - Mean arrival of the rising edge
-     - slow_1p08V_125C (ns)
-     - typ_1p20V_25C (ns)
-     - fast_1p32V_m40C (ns)
-   * - ``clk_core`` at the top's registers
-     - 2.82
-     - 1.76
-     - 1.16
-   * - ``clk_reg`` at the top's registers
-     - 0.63
-     - 0.39
-     - 0.25
-   * - a lane's ``clk`` pin to the lane's registers
-     - 1.30
-     - 0.81
-     - 0.52
-
-Flat timing of the top with its lanes of release 1.1 (``make flat-timing
-ECO=1``, run r16) gives the arrivals across the hierarchy. The lane's views
-carry its insertion delay as clock tree path arcs.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - Arrival of ``clk_core``, flat
-     - slow_1p08V_125C (ns)
-     - fast_1p32V_m40C (ns)
-   * - mean at the top's own 3,299 registers
+   * - Arrival of ``clk_core``, flat (ns)
+     - slow, release 1.1 (r16)
+     - slow, release 2.0
+     - fast, release 1.1 (r16)
+     - fast, release 2.0
+   * - mean at the top's own registers
      - 2.817
+     - 2.814
      - 1.164
-   * - at the lanes' ``clk`` pins
-     - 1.589 to 1.647
-     - 0.641 to 0.674
-   * - mean at each lane's 2,193 registers
+     - 1.145
+   * - mean at each lane's registers
      - 2.665 to 2.726
+     - 2.791 to 2.909
      - 1.083 to 1.118
-   * - mean at all 12,071 registers
-     - 2.725
-     - 1.118
-   * - worst port register against the top's own mean
-     - 0.197
-     - 0.115
-
-A lane's registers therefore clock about 2.4 to 2.7 ns after the
-``clk_core`` pin at the slow corner, near the top's mean.
+     - 1.140 to 1.213
 
 Port timing
 -----------
 
 Each budget is the delay outside the block, counted from the mean clock
 arrival at the block's port registers rather than from the clock pin. The
-budgets are those of the specification's Timing budgets section, set in
-``sdc/bungay_ed.sdc`` and in the port entries of the sign-off configuration
-``signoff/bungay_ed.toml`` and its limits. The minimum delays are 0 ns, so
-the chip may change an input from the reference arrival on.
+budgets are those of the specification's section Timing budgets, set in
+``sdc/bungay_ed.sdc`` and in the port entries of the sign-off configurations
+of each grade and their limits. The minimum delays are 0 ns, so the chip may
+change an input from the reference arrival on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 12 24 28
+   :widths: 28 10 22 20 20
 
    * - Ports
      - Clock
      - Outside the block, max
-     - Left inside at setup
+     - Left inside, 120 MHz
+     - Left inside, 133 MHz
    * - ``lane<n>_rx_data``, ``lane<n>_rx_valid``
      - ``clk_core``
      - 5.4 ns input delay
      - 8.333 - 5.4 - 0.25 = 2.68 ns
+     - 7.5 - 5.4 - 0.225 = 1.875 ns
    * - ``lane<n>_sync``, ``lane<n>_slip``
      - ``clk_core``
      - 5.4 ns output delay
      - 2.68 ns
+     - 1.875 ns
    * - ``trigger[3:0]``
      - ``clk_core``
      - 3.3 ns output delay
      - 8.333 - 3.3 - 0.25 = 4.78 ns
+     - 7.5 - 3.3 - 0.225 = 3.975 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``clk_reg``
      - 9 ns input delay
      - 20 - 9 - 0.6 = 10.4 ns
+     - 10.4 ns
    * - ``reg_ack``, ``reg_rdata``
      - ``clk_reg``
      - 9 ns output delay
      - 10.4 ns
+     - 10.4 ns
    * - ``scan_in[18:0]``, ``scan_out[18:0]``, ``mbist_done``,
        ``mbist_fail``
      - ``clk_core``
-     - a quarter of the period, 2.08 ns (10 ns in shift)
-     -
+     - a quarter of the period, 2.08 ns and 1.875 ns (10 ns in shift)
+     - 8.333 - 2.08 - 0.25 = 6.0 ns
+     - 7.5 - 1.875 - 0.225 = 5.4 ns
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``clk_reg``
      - a quarter of the period, 5 ns (10 ns in shift)
-     -
+     - 20 - 5 - 0.6 = 14.4 ns
+     - 14.4 ns
    * - ``rst_core_n``, ``rst_reg_n``, ``mbist_en``
      - none
      - asynchronous
      - 8 ns to their synchronizers
+     - 7 ns to their synchronizers
    * - ``test_mode``, ``scan_en``
      - none
      - held static in each mode
      -
+     -
 
 Sign-off drives every input from ``sg13g2_buf_4`` and loads every output with
 10 fF. In shift the functional ports keep their functional budgets. The
-front-end budgets leave 2.68 ns inside for the pin, the top's port buffer,
-the wire up to the lane and the lane's path to a register at its pin. The
-front end's retiming flops must meet the 5.4 ns on their side, in both
-directions. The chip's paths between the north pins and the host must fit in
-9 ns, and those from ``trigger[3:0]`` to their destinations in 3.3 ns.
+front-end budgets leave 2.68 ns inside at 120 MHz and 1.875 ns at 133 MHz for
+the pin, the top's port buffer, the wire up to the lane and the lane's path
+to a register at its pin. The front end's retiming flops must meet the 5.4 ns
+on their side, in both directions and in both grades. The chip's paths
+between the north pins and the host must fit in 9 ns, and those from
+``trigger[3:0]`` to their destinations in 3.3 ns.
 
-At the top's sign-off of release 1.1 (run r16), as at that of run r12,
-every port meets its budget in every mode and corner. The worst slack at an output is +0.88 ns for setup
-(``lane1_sync``, slow corner) and +0.19 ns for hold (``reg_ack``, fast
-corner). The top's port registers lie within 0.048 ns of the mean arrival of
-``clk_core`` and within 0.022 ns of that of ``clk_reg``, and the lane's
-within 0.104 ns of the lane's mean at the lane's sign-off (0.092 ns in
-release 1.0). In flat timing the worst path across a lane's edge is a
-lane's ``event_valid`` into the top's event queue, +0.272 ns at the slow
-corner, against +0.329 ns in release 1.0, since the ECO's tap buffer on
-``event_valid`` inside the lane loads that register's output.
+Every port register of the block is held to the mean clock arrival by
+sign-off's port-skew rule, 0.5 ns in both grades. The figures of release 2.0
+come from run r20 and hold for both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Worst port register against the mean arrival (ns)
+     - release 1.1 (r16)
+     - release 2.0
+   * - ``ed_lane``, at its own sign-off
+     - 0.103
+     - 0.047
+   * - ``bungay_ed``, ``clk_core``, at its own sign-off
+     - 0.047
+     - 0.096
+   * - top with its lanes, flat, against the top's own mean, slow corner
+     - 0.197
+     - 0.136
+
+Sign-off timing
+---------------
+
+The table gives the worst slack over every mode and corner. Setup is signed
+off at the slow corner and hold at the slow and fast corners, with 5% OCV.
+The figures of release 2.0 come from run r20. Release 1.1 was signed off at
+120 MHz alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 15 12 12 15 18
+
+   * - Worst slack (ns)
+     - setup, release 1.1 (r16)
+     - setup, 120 MHz
+     - setup, 133 MHz
+     - hold, release 1.1 (r16)
+     - hold, worst of both grades
+   * - ``ed_lane``
+     - +0.800
+     - +0.965
+     - +0.157
+     - +0.111
+     - +0.110
+   * - ``bungay_ed``
+     - +0.315
+     - +0.911
+     - +0.103
+     - +0.052
+     - +0.051
+   * - top with its lanes, flat
+     - +0.272
+     - +0.911
+     - +0.103
+     - +0.052
+     - +0.051
 
 Resets
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 16 24 24 36
 
    * - Reset
-     - Minimum low time
+     - Minimum low time, 120 MHz
+     - Minimum low time, 133 MHz
      - Notes
    * - ``rst_core_n``
-     - 6 cycles of ``clk_core`` (50 ns)
+     - 6 cycles of ``clk_core`` (50 ns, 5.7 ns to spare)
+     - 6 cycles of ``clk_core`` (45 ns, 1 ns to spare)
      - Asynchronous assertion. Release may be asynchronous, the block
        synchronizes it. The core leaves reset two or three ``clk_core``
        cycles after the pin rises.
    * - ``rst_reg_n``
      - 4 cycles of ``clk_reg`` (80 ns)
+     - 4 cycles of ``clk_reg`` (80 ns)
      - As above, on ``clk_reg``.
 
 The resets are independent. Either may be asserted alone at any time, and the
 interface document gives the outcome of each, also for a transfer in flight.
-A shorter ``rst_core_n`` can let a register write that the host has already
-seen completed be performed a second time after the reset.
+The minimum of ``rst_core_n`` follows from the register-port handshake and
+the crossing bound of each grade, as the interface document's section Clocks
+and resets derives it. A shorter ``rst_core_n`` can let a register write that
+the host has already seen completed be performed a second time after the
+reset.
 
 Reset and power-up sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,21 +570,37 @@ carries no word and may occur at any time.
 
 A ``slip`` pulse asks the front end to shift its word boundary by one bit.
 The lane discards the words presented in the cycle of the pulse and in the S
-cycles after it, where S is the lane's slip wait (L_SLIP, 32 cycles or 267 ns
-after reset, at most 255 cycles or 2.1 us), and then takes its next search
-word. The front end must therefore apply the slip to every word that it
-presents from S + 1 cycles after the pulse cycle on. If its response is
-slower, L_SLIP must be raised before slip enable is set. A lane issues a slip
-only after a full sweep of its pattern without lock, so slips come at least
-ceil(L/16) + S + 8 cycles apart.
+cycles after it, where S is the lane's slip wait (L_SLIP), and then takes its
+next search word. The front end must therefore apply the slip to every word
+that it presents from S + 1 cycles after the pulse cycle on. If its response
+is slower, L_SLIP must be raised before slip enable is set. A lane issues a
+slip only after a full sweep of its pattern without lock, so slips come at
+least ceil(L/16) + S + 8 cycles apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slip wait
+     - 120 MHz
+     - 133 MHz
+   * - after reset, 32 cycles
+     - 267 ns
+     - 240 ns
+   * - at most, 255 cycles
+     - 2.1 us
+     - 1.9 us
 
 Memory BIST
 -----------
 
 The memory BIST tests the eight pattern banks and the two log banks in
-parallel with March C-. In the simulation of the final netlists of release
-1.1 (run r16), as of run r12, ``mbist_done`` rises 5,152 ``clk_core`` cycles (42.9 us) after ``mbist_en``,
-with no transfer or snapshot copy in flight.
+parallel with March C-. ``mbist_done`` rises 5,152 ``clk_core`` cycles after
+``mbist_en`` (42.9 us at 120 MHz, 38.6 us at 133 MHz) when no transfer or
+snapshot copy is in flight, as the interface document's section Memory BIST
+states. The simulation of the final netlists at each grade runs it, and once
+with a stuck-at cell in each of the ten SRAMs in turn, which must end
+after the same count with ``mbist_fail`` high and that SRAM's fail bit set.
 
 1. With both clocks running and both resets released, raise ``mbist_en``.
    It may rise during traffic and log reads. The block finishes the register
@@ -444,10 +611,6 @@ with no transfer or snapshot copy in flight.
 3. Lower ``mbist_en``. ``mbist_done`` and ``mbist_fail`` fall.
 4. Enable the lanes again and load their patterns, which BIST has destroyed.
 
-The same simulation with a stuck-at-1 cell in each of the ten SRAMs in turn
-ends after the same count with ``mbist_fail`` high and that SRAM's fail bit
-set.
-
 Scan
 ----
 
@@ -456,38 +619,191 @@ high and both resets held high. ``test_mode`` opens every clock gate and
 bypasses the reset synchronizers. No chain mixes clock domains, so none has a
 lockup latch.
 
+Each of the lanes' 16 chains has a segment of the top's own ``clk_core``
+flops ahead of it. ``scan_in[4n+k]`` enters the segment nearest lane n,
+whose last flop drives the lane's ``scan_in[k]``, and the lane's
+``scan_out[k]`` drives ``scan_out[4n+k]``. The top's other ``clk_core`` flops
+form chains 16 to 18, and its ``clk_reg`` flops chain 19. The segments are
+sized from the lane chains, so that the 19 ``clk_core`` chains come to their
+mean of 635.3 flops within 0.5%. Spare flip-flops stay off the chains.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 24 18 24
+   :widths: 30 16 14 20 20
 
    * - Chains
      - ``scan_in``, ``scan_out`` bits
      - Clock
-     - Length (flops)
-   * - lane n, first three chains
+     - Length, release 2.0 (flops)
+     - Length, release 1.1 (r16)
+   * - lane n, chains 0 to 2
      - 4n to 4n+2
      - ``clk_core``
+     - 635 each, 86 in the top and 549 in the lane
      - 544 each
-   * - lane n, fourth chain
+   * - lane n, chain 3
      - 4n+3
      - ``clk_core``
-     - 561 (544 in release 1.0)
+     - 635, 89 in the top and 546 in the lane
+     - 561
    * - top
      - 16, 17, 18
      - ``clk_core``
+     - 637, 638, 636
      - 1,099, 1,102, 1,098
    * - top
      - 19
      - ``clk_reg``
      - 93
+     - 93
 
-The lengths are those of the floorplan check on the final layouts of
-release 1.1 (run r16), 12,164 flops in all. The ECO's 17 new flip-flops of
-each lane lie in its fourth chain, ahead of the flop nearest to the lane's
-read data. A full load still takes 1,102 shift cycles, 44.1 us at 25 MHz,
-since the top's longest chain is longer than any lane chain. The scan shift
-simulation of the final netlists of release 1.1 passes a pattern through all
-20 chains with these lengths.
+The lengths of release 2.0 are those traced in the final netlists of the
+layout that run r20 signs off, 12,164 flops in all as in release 1.1. A full
+load takes 638 shift cycles, 25.5 us at 25 MHz, against 1,102 cycles
+(44.1 us) in release 1.1. The order of the flops on every chain is new, so
+scan patterns made for release 1.1 do not apply to release 2.0. The scan
+shift simulation of the final netlists, at each grade, shifts a pattern
+through all 20 chains at these lengths, and the floorplan check holds every
+``clk_core`` chain within 10% of their mean.
+
+Spare cells
+-----------
+
+Each lane and the top's strip hold spare cells for metal-only ECOs, so that a
+later change of function can be made on the metal layers alone, over this
+base layout. The spares are named with the prefix ``spare_``:
+``spare_<group>_<cell>_<index>`` for the cells (for example
+``spare_4_nand2_1_0``) and ``spare_<group>_high_<index>`` and
+``spare_<group>_low_<index>`` for their tie nets, inside ``u_lane0`` to
+``u_lane3`` for the lanes' spares. They are placed by
+``flow/common/spares.tcl`` with the spare settings of each level's
+``settings.tcl``, and held to their targets by ``scripts/check_spares.tcl``
+(``make final-spares-check-ed_lane`` and ``make
+final-spares-check-bungay_ed``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Cells of a group
+     - ``ed_lane``
+     - ``bungay_ed``
+   * - ``sg13g2_sdfrbpq_1`` (scan flip-flop with reset)
+     - 1
+     - 1
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - 1 each
+   * - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - 1 each
+   * - tie cells, ``sg13g2_tiehi`` and ``sg13g2_tielo``
+     - 1 and 3
+     - 1 and 2
+   * - groups
+     - 20
+     - 27
+   * - spares, without their ties
+     - 180 a lane, 1.10% of the lane's other cells
+     - 162, 1.05% of the top's other cells
+
+A flip-flop's reset is tied high and its other inputs low, every gate's
+inputs are tied low, and every output is open. The gates, the tie cells and
+the tie nets are dont_touch, so that repair leaves them as they are. The
+flip-flops are not, because the tree builder stops at a dont_touch sink. Their
+clock pins are on the level's core clock (``clk`` in the lane, ``clk_core`` in
+the top), so each spare flip-flop is a leaf of the clock tree and an ECO
+that uses it needs no new clock wire.
+
+The groups are placed after the last global placement and legalized with the
+other cells. They stand on a lattice over the rows where cells can stand
+(outside the SRAMs, their halos and every placement blockage), with the
+fewest lattice cells that keep every point of those rows within 140 um of a
+group. Each lattice cell that has rows gets a group at the point of its rows
+nearest their centroid, a few rounds of averaging even out the spacing, and a
+point still out of reach gets a group of its own. A group is packed into
+lines of at most 24 um, one to a row near its place, before legalization.
+The spare check holds every sampled point of the rows within 160 um of a
+complete group. On the layout that run r20 signs off, the farthest point is
+138.2 um from a group in the lane and 132.0 um in the top.
+
+The group centres of that layout are given below, in each level's own
+coordinates. A lane's coordinates add to its origin in the top (see Outline
+and pins). The layout is built again from the same scripts, and the rule
+above, not these places, is what holds for a rebuilt layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - ``ed_lane`` groups
+     - Centre y (um)
+     - Centre x, west to east (um)
+   * - 0 to 3
+     - 15.1, in the port band
+     - 106.1, 325.9, 536.2, 756.0
+   * - 4 to 7
+     - 310.0
+     - 105.1, 330.2, 536.2, 755.8
+   * - 8 to 11
+     - 455.5 to 459.3
+     - 107.3, 325.9, 537.6, 752.2
+   * - 12 to 15
+     - 610.5 to 614.3
+     - 106.1, 325.7, 537.6, 756.5
+   * - 16 to 19
+     - 773.0 to 776.8
+     - 107.0, 326.6, 547.0, 760.3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - ``bungay_ed`` groups
+     - Centre y (um)
+     - Centre x, west to east (um)
+   * - 0 to 3, under log bank 0
+     - 1,137.8 to 1,156.7
+     - 154.6, 384.5, 634.8, 774.2
+   * - 4 to 12, between the banks
+     - 1,177.5 to 1,196.4
+     - 904.8, 1,112.2, 1,338.5, 1,568.4, 1,800.7, 2,040.7, 2,269.9,
+       2,491.0, 2,703.4
+   * - 13 to 15, under log bank 1
+     - 1,152.9 to 1,156.7
+     - 2,965.0, 3,204.5, 3,444.5
+   * - 16 and 26, beside the banks
+     - 1,289.0
+     - 50.9, 3,549.8
+   * - 17 to 25, between the banks
+     - 1,321.1 to 1,330.6
+     - 976.8, 1,189.9, 1,402.3, 1,598.2, 1,800.5, 2,002.1, 2,198.9,
+       2,419.7, 2,619.1
+
+The top's spares serve its strip alone. The top's port buffers under the
+lanes and the channels stand on soft blockages and have no group of their
+own.
+
+The spares are cells of the layout, the final netlist and the GDS, and
+sign-off takes them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Spare cells
+   * - equivalence, structure
+     - Compared and checked with the rest of the final netlist. Both
+       checks passed with the spares in a trial sign-off of the layouts.
+   * - LVS
+     - Cells of the layout and of the netlist alike.
+   * - cell counts
+     - Sign-off's ``size`` check counts the synthesized netlist, which has
+       no spares, so the synthesized cell counts leave them out.
+   * - utilization
+     - Counted. The floorplan check's bands, 49 to 51% in the lane and 53 to
+       55% in the top, hold with the spares in.
 
 Timing views and modes
 ----------------------
@@ -501,18 +817,24 @@ Timing views and modes
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib`` and ``LEVEL_fast.lib`` for
        slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, for both levels
+       and both grades
    * - LEF
      - each level's abstract with its pins, the top's up to TopMetal2
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_mbist.sdc`` and ``LEVEL_shift.sdc``
+     - ``LEVEL_GRADE_MODE.sdc`` for the grades 120 and 133 and the modes
+       ``func``, ``mbist`` and ``shift``, for example
+       ``bungay_ed_133_func.sdc``
 
-Each Liberty view is written from the final database and its parasitics in a
-session of its own, because with several corners loaded every model takes the
-slow corner's delays. In release 1.1 the top's view of each corner times the
-lanes with the lane's view of the same corner. The kit has no SRAM view at
--40 C, so the fast corner uses the SRAM's view at 1.32 V and -55 C. Setup
-is signed off at the slow corner with 5% OCV, and hold at the slow and fast
-corners.
+Each Liberty view is written from the final database in a session of its
+own, because with several corners loaded every model takes the slow corner's
+delays. The final stage extracts the parasitics with sign-off's cut
+resistances, and each view reads them with their capacitance scaled for its
+corner as sign-off scales it, 1.12 times at slow_1p08V_125C, 1.0 at
+typ_1p20V_25C and 0.88 at fast_1p32V_m40C. The top's view of each corner
+times the lanes with the lane's view of the same corner. The handed-over
+parasitics are the unscaled extraction, so a chip timer applies the same
+scale at each corner. The kit has no SRAM view at -40 C, so the fast corner
+uses the SRAM's view at 1.32 V and -55 C.
 
 .. list-table::
    :header-rows: 1
@@ -529,140 +851,104 @@ corners.
        40 ns
 
 The constraints are ``sdc/bungay_ed.sdc`` and ``sdc/ed_lane.sdc``, one file
-for each level with the mode chosen by the variable ``sdc_mode``. ``make
-handoff`` reads each one in each mode on the level's final netlist and
-parasitics with the slow Liberty and writes it out as plain SDC. The port
-budgets there name the register whose clock arrival is nearest the mean, so
-a chip timer counts them from the same point as the block's sign-off.
+for each level, with the mode chosen by the variable ``sdc_mode`` and the
+grade as described under Speed grades. ``make handoff`` reads each one in
+each grade and mode on the level's final netlist and parasitics with the slow
+Liberty and writes it out as plain SDC. The port budgets there name the
+register whose clock arrival is nearest the mean, so a chip timer counts
+them from the same point as the block's sign-off.
 
 Power and static drop
 ---------------------
 
 Power is taken at the typical corner with the activity of the testbench's
 full-load workload (all four lanes hunting in random data while the host
-reads the log) over its full-load window, 64,878 to 139,874 ns. The activity
-comes from a simulation without cell delays, so glitch power is left out. The
-SRAMs' power comes from their typical Liberty view alone, so every figure
-below is an estimate.
+reads the log) over its full-load window, which the testbench reports at
+each grade's clock. The activity comes from a simulation without cell
+delays, so glitch power is left out. The SRAMs' power comes from their
+typical Liberty view alone, so every figure below is an estimate. Each grade
+takes its full-load power, the two power ratios of the specification's
+section Power and the static drop at 1.25 times full load at its own clock,
+against the same limits.
 
-The sign-off runs of release 1.1 (run r16) read the figures below. The top
-counts each lane at the 13.93 mW of the lane's own run, and draws 4.11 mW of
-its own, its log SRAMs included. Release 1.0 read 13.91 and 59.76 mW, and
-the same drops to within 0.001 points.
+The figures of release 2.0 come from run r20. The full-load power is that of
+the top's sign-off run, which counts each lane at the power of the lane's own
+run. The drop is the sum of both levels' drops on each rail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 46 18 18 18
 
    * - Figure
-     - ``ed_lane``
-     - ``bungay_ed``
+     - release 1.1 at 120 MHz (r16)
+     - 120 MHz
+     - 133 MHz
    * - power at full load
-     - 13.93 mW
      - 59.83 mW
-   * - static drop, VDD
-     - 0.097%, 1.16 mV (limit 0.5%)
-     - 0.490%, 5.88 mV (limit 1.1%)
-   * - static drop, VSS
-     - 0.065%, 0.78 mV (limit 0.5%)
-     - 0.459%, 5.50 mV (limit 1.1%)
+     - 62.16 mW
+     - 69.05 mW
+   * - static drop at 1.25 times full load, VDD (limit 2%)
+     - 0.73%
+     - 0.76%
+     - 0.84%
+   * - static drop at 1.25 times full load, VSS (limit 2%)
+     - 0.65%
+     - 0.68%
+     - 0.75%
 
-The drops of the two levels add to 0.586% on VDD and 0.524% on VSS at full
-load, which is 0.73% and 0.65% at 1.25 times full load, against 2%. The
-top's largest drops of both rails lie on straps over lane 2.
-
-``make power ECO=1`` breaks the power of release 1.1 down by hierarchy with
-the same workload over 64,878 to 139,882 ns (run r16).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 20 18 14 14
-
-   * - Level
-     - Standard cells (mW)
-     - Clock tree (mW)
-     - SRAMs (mW)
-     - Total (mW)
-   * - ``u_lane0``
-     - 11.314
-     - 2.352
-     - 0.340
-     - 14.005
-   * - ``u_lane1``
-     - 11.307
-     - 2.352
-     - 0.340
-     - 13.998
-   * - ``u_lane2``
-     - 11.223
-     - 2.338
-     - 0.335
-     - 13.897
-   * - ``u_lane3``
-     - 11.310
-     - 2.352
-     - 0.340
-     - 14.001
-   * - top's own
-     - 1.807
-     - 2.259
-     - 0.094
-     - 4.161
-   * - total
-     - 46.961
-     - 11.652
-     - 1.448
-     - 60.062
-
-With all lanes disabled, each lane draws 0.25 mW and the top's own logic
-3.80 mW. In the one-lane workload the comparing lane draws 14.90 mW, of
-which 4.26 mW is its SRAMs. Run r13 gives the same breakdown for release
-1.0.
+``make power`` breaks each grade's power down by hierarchy for the three
+power workloads, and the hand-off carries those reports with the drop of
+each level and rail and a drop map of each level.
 
 Hand-off
 --------
 
 Each level is built by its own make targets, the lane first, since the top
-reads the lane's views. Release 1.0's levels are ``ed_lane`` and
-``bungay_ed``. Release 1.1's are ``ed_lane_eco``, the ECO on the routed
-lane, and ``bungay_ed_eco``, the released top with the ECO lane's views and
-GDS under it; both keep their modules' names, ``ed_lane`` and
-``bungay_ed``, in every view.
+reads the lane's views. One layout of each level serves both grades, and the
+project's checks of the final layouts run at each grade with ``GRADE=120``
+(the default) or ``GRADE=133``.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 64
 
    * - Target
-     - Writes
+     - Does
    * - ``make ed_lane-final``, ``make bungay_ed-final``
      - ``build/LEVEL/final.def``, ``final.odb``, the netlist ``final.v``
-       without fill and the parasitics ``final.spef``
+       without fill, the parasitics ``final.spef`` and their copies scaled
+       for each corner
    * - ``make ed_lane-gds``, ``make bungay_ed-gds``
      - ``build/LEVEL/final.gds``, the top with the lane's layout in its four
        places
    * - ``make ed_lane-views``, ``make bungay_ed-views``
      - ``build/LEVEL/views/LEVEL.lef`` and the three Liberty views
-   * - ``make eco-sources``, ``make ed_lane_eco-gds``, ``make bungay_ed_eco-gds``
-     - release 1.1: the patched sources in ``build/eco/src``, the ECO on
-       the lane's released final database (``build/ed_lane_eco``) and the
-       top's GDS with the ECO lane (``build/bungay_ed_eco``)
    * - ``make signoff``
-     - release 1.0 and release 1.1 rebuilt to GDS, the sign-off command on
-       each of the four levels (``build/signoff/LEVEL``) and the project's
-       own checks on each release
-   * - ``make power``, ``make sim-checks``
-     - power by hierarchy of the three power workloads (``build/power``), and
-       the memory BIST, scan shift and reset simulations of the final
-       netlists (``build/checks``); with ``ECO=1`` the same of release 1.1
-       (``build/power_eco``, ``build/checks_eco``)
+     - both levels built to GDS, the sign-off command on all four
+       configurations (``build/signoff/LEVEL`` and
+       ``build/signoff/LEVEL_133``), and every project check at both grades
+   * - ``make flat-timing``, ``make power``, ``make sim-checks``
+     - flat timing of the top with its lanes, power by hierarchy of the three
+       power workloads, and the memory BIST, scan shift and reset
+       simulations of the final netlists, into ``build/flat_timing``,
+       ``build/power`` and ``build/checks``, and with ``GRADE=133`` at
+       7.5 ns into ``build/flat_timing_133``, ``build/power_133`` and
+       ``build/checks_133``
+   * - ``make final-floorplan-check-LEVEL``,
+       ``make final-spares-check-LEVEL``
+     - the floorplan and scan targets of the final layout, the top's pins
+       against release 1.1 among them, and the spare cells' targets
+   * - ``make losses-proof``, ``make losses-proof-fault``
+     - the proof of L_LOSSES (saturation at 65,535, count, hold, clears and
+       read at 0x060), and the same proof on a counter that wraps, which must
+       fail
    * - ``make handoff``
-     - ``build/handoff``, release 1.1, as below
+     - ``build/handoff``, as below
 
-``make handoff`` builds the views of both levels of release 1.1 and gathers
-them with the reports on them, which ``make signoff`` and the checks with
-``ECO=1`` write. It runs none of the reports, and fails where one is missing
-or was made from other files than the views that it hands over.
+``make handoff`` gathers the views of both levels, once for both grades,
+with the reports of each grade that ``make signoff`` writes. It runs none of
+the reports, and fails where one is missing or was made from other files
+than the views that it hands over.
 
 .. list-table::
    :header-rows: 1
@@ -672,20 +958,58 @@ or was made from other files than the views that it hands over.
      - Contents
    * - ``LEVEL/``
      - GDS (the top with its four lanes merged), LEF, Liberty of each corner,
-       netlist, parasitics and the SDC of each mode, for each level
-   * - ``power/``
+       netlist and parasitics of each level, and its SDC of each grade and
+       mode
+   * - ``120/``, ``133/``
+     - the reports of that grade, in the folders below
+   * - ``GRADE/power/``
      - power by hierarchy of the workloads ``workload``,
        ``power_all_disabled`` and ``power_one_lane``, and their summary
-   * - ``signoff/``
-     - each level's sign-off report and its summary
-   * - ``ir/``
+   * - ``GRADE/signoff/``
+     - each level's sign-off report and its summary, of ``ed_lane`` and
+       ``bungay_ed`` in ``120/`` and of ``ed_lane_133`` and
+       ``bungay_ed_133`` in ``133/``
+   * - ``GRADE/ir/``
      - static drop of each rail at full and 1.25 times full load, and a drop
        map of each level
-   * - ``sim/``
+   * - ``GRADE/sim/``
      - the memory BIST, scan shift and reset simulations of the final
        netlists, with their logs and summaries
    * - ``manifest.txt``
      - each file's source and checksum
+
+Earlier releases
+----------------
+
+The current sources build release 2.0 alone. Each earlier release is built again from a
+fresh clone of its commit into an empty build folder, with ``make signoff``
+and then ``make handoff`` in that clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 64
+
+   * - Release
+     - Commit
+     - Run
+     - What its ``make signoff`` and ``make handoff`` do
+   * - 1.0
+     - b44b3ea
+     - r14
+     - Both levels built, signed off as ``ed_lane`` and ``bungay_ed`` with
+       the project's checks, and handed over.
+   * - 1.1
+     - fe74535
+     - r16
+     - Release 1.0 built with its ECO, all four configurations
+       (``ed_lane``, ``bungay_ed``, ``ed_lane_eco``, ``bungay_ed_eco``)
+       signed off with the project's checks of each release, and release
+       1.1 handed over.
+
+Release 1.0's top views at the typical and fast corners timed the lanes with
+the lane's slow view. Its fast view therefore overstates the lanes' delays
+and can hide a hold miss at the chip. The top views of releases 1.1 and 2.0
+take the lane's view of their own corner.
 
 Checks left to integration
 --------------------------
@@ -698,25 +1022,20 @@ be run on the chip.
   The lane runs both sets.
 - Metal density, on the filled chip. Neither level is filled with metal or
   checked for density, and the SRAMs are checked as black boxes.
-- Antennas at chip level. The block is clean on its own, but the chip's wires
-  to the block's pins add their own area.
+- Antennas at chip level. The block's antenna check covers its own wires,
+  and the chip's wires to the block's pins add their own area.
 - The chip grid's drop up to the taps, and TM2.bR between the chip's straps
   and the block's ring.
 - Power at corners other than typical, and glitch power. The SRAM power rests
   on its typical view only, so every power and drop figure is an estimate.
 - Four lanes comparing at once. A comparing lane draws about 0.5 mW more than
-  a hunting one (run r13), so that case is about 2 mW above full load as the
-  specification defines it.
+  a hunting one at 120 MHz (run r13), so that case is about 2 mW above full
+  load as the specification defines it.
 - Scan capture. Only shift is a timed mode, and capture with ``test_mode``
   high and ``scan_en`` low is not timed.
 - Chip-level timing of the front end's retiming flops and of the host against
-  the budgets above.
-- Release 1.0's top views at the typical and fast corners timed the lanes
-  with the lane's slow view, because the top's layout settings read that
-  view whenever one corner is loaded. Release 1.1's top views take the lane's
-  view of their own corner, so only they should be used: release 1.0's fast
-  view overstates the lanes' delays and can hide a hold miss at the chip.
+  the budgets of the grade that the chip uses.
 - L_LOSSES counts from 0 to 65,535. The testbench reaches at most 878
   losses in a lane (800 to 878 in its full-log test), so bits 10 to 15 and
-  the saturation are shown by the proof of the counter alone, not by a
-  simulation.
+  the saturation are shown by the proof of the counter alone
+  (``make losses-proof``), not by a simulation.

@@ -43,4 +43,6 @@ r17     top, 7.5 ns       routed, sign-off  -0.016    -0.361    +0.04   n/a     
 r18     lane, 7.5 ns      routed, final     0.00      0.00      +0.11   n/a       n/a    283,867
 r18     top, 7.5 ns       routed, final     0.00      0.00      +0.05   n/a       n/a    332,995
 r19     top with lanes    routed, flat      0.00      0.00      +0.05   n/a       n/a    n/a
+r20     lane              release 2.0       0.00      0.00      +0.11   0         0      283,867
+r20     top               release 2.0       0.00      0.00      +0.05   n/a       0      332,995
 ======  ================  ================  ========  ========  ======  ========  =====  ============

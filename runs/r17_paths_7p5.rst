@@ -11,14 +11,14 @@ top was read with the lanes' views and flat with its four lanes
 (``checks/flat_timing.sh`` and the same netlists and parasitics), both at
 slow_1p08V_125C.
 
-=================================================  ===========  ===========
-Path at 7.5 ns                                      release 1.1  r17 layout
-=================================================  ===========  ===========
-top, log capture registers to the register file     -0.493       +0.276
-flat, lane 3 ``event_valid`` to its event queue     -0.536       +1.384
-lane, ``rst_n`` to the cycle count's clock gate     -0.008       above +0.360
-flat, front-end outputs (worst of eight)            -0.035       +0.095
-=================================================  ===========  ===========
+===============================================  ===========  ============
+Path at 7.5 ns                                   release 1.1  r17 layout
+===============================================  ===========  ============
+top, log capture registers to the register file  -0.493       +0.276
+flat, lane 3 ``event_valid`` to its event queue  -0.536       +1.384
+lane, ``rst_n`` to the cycle count's clock gate  -0.008       above +0.360
+flat, front-end outputs (worst of eight)         -0.035       +0.095
+===============================================  ===========  ============
 
 On release 1.1 the flat check failed with 4.558 ns of TNS, and the lane
 and top configurations at 7.5 ns failed their slack check at the slow

@@ -16,12 +16,12 @@ Spare cells
 on a lattice over the rows whose farthest point lies within 140 um of a
 group, evened out and filled where a point is still out of reach:
 
-=======  ======  ===================================================  ======  ======  ===========
-Level    Groups  Cells a group                                        Spares  Share   Farthest
-=======  ======  ===================================================  ======  ======  ===========
-lane     20      scan flop, 2 NAND2, 2 NOR2, 2 inverters, MUX2, AOI21  180     1.10%   138.2 um
-top      27      one of each kind                                     162     1.05%   132.0 um
-=======  ======  ===================================================  ======  ======  ===========
+=====  ======  ====================================================  ======  =====  ========
+Level  Groups  Cells a group                                         Spares  Share  Farthest
+=====  ======  ====================================================  ======  =====  ========
+lane   20      scan flop, 2 NAND2, 2 NOR2, 2 inverters, MUX2, AOI21  180     1.10%  138.2 um
+top    27      one of each kind                                      162     1.05%  132.0 um
+=====  ======  ====================================================  ======  =====  ========
 
 The spares take 3,193 um2 of a lane (0.57 points) and about 3,300 um2 of
 the top. ``make final-spares-check-ed_lane`` and ``-bungay_ed`` pass on both
@@ -37,16 +37,15 @@ net cut out still fails it with 12 drivers without parasitics.
 Scan chains
 -----------
 
-=====================  ===========  ===========
-Chains                  release 1.1  release 2.0
-=====================  ===========  ===========
-lane n, 4n to 4n+2      544          86 + 549
-lane n, 4n+3            561          89 + 546
-top, 16 to 18           1,099 to     637, 638,
-                        1,102        636
-top, 19 (``clk_reg``)   93           93
-full load (cycles)      1,102        638
-=====================  ===========  ===========
+=====================  ==============  =============
+Chains                 release 1.1     release 2.0
+=====================  ==============  =============
+lane n, 4n to 4n+2     544             86 + 549
+lane n, 4n+3           561             89 + 546
+top, 16 to 18          1,099 to 1,102  637, 638, 636
+top, 19 (``clk_reg``)  93              93
+full load (cycles)     1,102           638
+=====================  ==============  =============
 
 The 19 ``clk_core`` chains lie within 0.4% of their mean of 635.3 flops. The
 top's equivalence in sign-off then found the 16 lane ``scan_in`` pins driven
@@ -58,21 +57,21 @@ Utilization
 
 The top at each step, 7.5 ns throughout (band 53 to 55%):
 
-=========================================================  =======
-Top                                                        Util.
-=========================================================  =======
-release 1.1 at 8.333 ns (run r16)                          54.6%
-merged RTL at 7.5 ns, release 1.1's flow (r17), 4          53.9%
-balanced chains, 4                                         54.8%
-and spare cells, 4                                         54.9%
-tree stage and repairs on sign-off's cut resistance         57.1%
-sign-off's values only to read the tree's arrivals          56.0%
-setup margins 0.15 ns (global route), 0.05 ns (routed)      55.4%
-hold margin 0.05 ns, one inverter a top group               55.2%
-paths with over 0.1 ns sized down after global route        55.1%
-routed hold margin 0.02 ns                                  54.7%
-repeaters for wires over 600 um, not 400 (final)            54.4%
-=========================================================  =======
+======================================================  =====
+Top                                                     Util.
+======================================================  =====
+release 1.1 at 8.333 ns (run r16)                       54.6%
+merged RTL at 7.5 ns, release 1.1's flow (r17), 4       53.9%
+balanced chains, 4                                      54.8%
+and spare cells, 4                                      54.9%
+tree stage and repairs on sign-off's cut resistance     57.1%
+sign-off's values only to read the tree's arrivals      56.0%
+setup margins 0.15 ns (global route), 0.05 ns (routed)  55.4%
+hold margin 0.05 ns, one inverter a top group           55.2%
+paths with over 0.1 ns sized down after global route    55.1%
+routed hold margin 0.02 ns                              54.7%
+repeaters for wires over 600 um, not 400 (final)        54.4%
+======================================================  =====
 
 The three trials marked 4 ran on the outline that the merged netlist alone
 gives (5.76 um wider, 3.78 um taller), before it was fixed at release 1.1's,

@@ -1,8 +1,9 @@
 # Bungay-ED
 
 Bungay-ED is the four-lane user-pattern error detector of a bit error ratio
-tester, in IHP SG13G2 at 120 MHz. Each lane takes a 64-bit word a cycle from
-the front end (7.68 Gb/s), finds the stream's position in a user pattern of
+tester, in IHP SG13G2 at 120 MHz, and from release 2.0 also as a 133 MHz
+speed grade of the same layout. Each lane takes a 64-bit word a cycle from
+the front end (7.68 Gb/s, or 8.53 Gb/s at 133 MHz), finds the stream's position in a user pattern of
 512 to 65,536 bits, and then compares every bit against the pattern, counting
 bits, bit errors and errored words exactly. A register port on its own 50 MHz
 clock carries setup, patterns, counter snapshots and a double-buffered
@@ -10,7 +11,7 @@ error-event log. The block has two hardened levels: the partition `ed_lane`,
 placed four times along the south edge, and the top `bungay_ed`, whose own
 logic and two log SRAMs fill a strip along the north edge.
 
-<img src="runs/r12_top_final.png" width="640" alt="bungay_ed routed, four ed_lane partitions along the south edge, log SRAMs in the north corners">
+<img src="runs/r20_top_final.png" width="640" alt="bungay_ed routed, four ed_lane partitions along the south edge, log SRAMs in the north corners">
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -20,42 +21,59 @@ decided the layout are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.1 is commit fe74535. It adds L_LOSSES to each lane, a count of
-the lane's losses of lock, as an ECO on the routed lane of release 1.0: the
-frozen design's RTL, testbench, constraints and layout scripts stay as they
-are, and the change is a pair of patches and a script on the released
-database, in [eco/](eco/) (the specification's section Release 1.1: count
-of losses of lock, and run r15). From a fresh clone of it into an empty
-build folder, `make signoff` builds release 1.0 and its ECO and gives SIGNOFF
-PASS for all four sign-off configurations, `ed_lane` (30 checks),
-`bungay_ed` (31), `ed_lane_eco` (31) and `bungay_ed_eco` (32, each with `frozen`),
-with every project check passing on both releases (flat timing, power of
-the three workloads, the netlist simulations, the floorplan checks of the
-final layouts and the TopMetal2 spacing rule). `signoff run --release` gives
-SIGNOFF PASS on `ed_lane_eco` and then `bungay_ed_eco`, and `make handoff`
-hands over release 1.1 with its reports (run r16). `signoff/pending` is
-empty.
+Main is between releases. Release 1.1 (commit fe74535, run r16) is the
+signed-off release. Release 2.0, the 133 MHz speed grade on a new base layout
+of release 1.1's function, is at commit 7c26ec7 (run r20) and is signed off at
+120 MHz only: from a fresh clone into an empty build folder, `make signoff`
+gives SIGNOFF PASS for `ed_lane` (29 checks) and `bungay_ed` (30), and
+`signoff run --release` gives SIGNOFF PASS for both; the 133 MHz
+configurations `ed_lane_133` and `bungay_ed_133` are open on one test of the
+locked testbench (below). Figures in this file come from run r20 unless a
+row names another run.
 
-Release 1.0 is commit b44b3ea (run r14). `make` still rebuilds it from the
-same files, and `make signoff` signs it off again in each run.
+Closed in release 2.0 so far:
 
-Closed in release 1.1:
-
-- L_LOSSES at 0x060 of each lane's window, in the interface document, with
-  its outcome where a loss meets a clear, a full log, run falling, a
-  disable, a snapshot or a read, and the ECO in the specification.
-- The ECO adds 141 cells to each lane against a goal of 268 (twice the 134
-  that the synthesis of the patched RTL adds), moves or removes no released
-  cell, and routes incrementally. The 17 new flip-flops are scan flops in
-  the lane's fourth chain (561 flops). The top keeps its layout in full.
-- The testbench patch's tests of the interface pass on the ECO design with
-  every release 1.0 test, and mutants and coverage meet the released bars.
-  The counter's saturation at 65,535 is proven (`make eco-proof`).
-- The review of the change against the interface, apart from its writing,
-  is in the design review, each row with the test that covers it.
+- Release 1.1's L_LOSSES patch is merged into `rtl/` as it stood; every run
+  of the locked testbench passes on it at 120 MHz, with mutants (lane 100%
+  and 75%, top 93% and 90%) and coverage (lane 100% and 99.2%, top 99.3% and
+  98.8%) at the released bars. The loss counter's saturation is proven
+  (`make losses-proof`).
+- Two grades on one layout: the constraints take the grade from the
+  configuration's mode variable, and every `set_max_delay` of the 133 MHz
+  constraints is 7.0 ns. The layout closes at 7.5 ns: sign-off's slack and
+  electrical checks pass for all four configurations, and flat timing of the
+  top with its lanes passes at both clocks (run r20).
+- The four long paths of release 1.1 met 7.5 ns without an added register or
+  stage (run r17).
+- Release 1.1's outline, pins and SRAM places are kept; the floorplan check
+  compares every top pin with a table from release 1.1's final DEF.
+- Spare cells, about 1% of each level's cells (run r18); scan chains of 635
+  to 638 flops on the same 20 ports, a full load of 638 shift cycles against
+  1,102; the lanes' clocks balanced at the tree stage on estimates within
+  0.02 ns of the routed arrival of the top's registers, with one routed trim
+  buffer (run r19).
+- The project's checks pass at both grades: flat timing, power of the three
+  workloads with their ratios, clock gates, SRAM enables and reads, the
+  scan, reset and memory BIST simulations of the final netlists, the
+  floorplan and spare-cell checks and the TopMetal2 rule.
 
 Open or not measured:
 
+- At 133 MHz the locked log test fails its R7 check, which allows at most
+  2,500 `clk_core` cycles between two snapshots while the host reads every
+  lane's counters and the snapshot bank over the 20 ns register port; at
+  7.5 ns those reads take 2,576 cycles (2,318 at 8.333 ns). The function is
+  unchanged. The run is listed in `tb/pending` for `bench`, `gatesim`,
+  `coverage` and `mutants` of both 133 MHz configurations, which are
+  therefore SIGNOFF OPEN and not signed off, and coverage and mutants at
+  7.5 ns are not measured (they are, on the same RTL, at 120 MHz).
+- The tree stage's estimate of the lanes' registers came within 0.06 to
+  0.14 ns of the routed arrivals, lanes 0 and 1 beyond the 0.1 ns aimed for.
+  The balance only adds delay, so lanes 2 and 3 end 0.04 and 0.02 ns after
+  the top's mean rather than 0.1 ns ahead of it.
+- The top's utilization (54.4%) is 0.6 points under its band's limit, and
+  the tree stage's cell area moved by up to 6,000 um2 between runs, so small
+  changes can take it out of the band (run r18).
 - The top's DRC runs the kit's main rules only, as a release of its size
   does, because the extra rules had not finished after two hours. The lane
   runs both sets. Metal density is not checked at either level. Chip
@@ -63,54 +81,45 @@ Open or not measured:
 - Power and drop rest on the SRAM's typical Liberty and are estimates.
   Power is taken at the typical corner only, without glitches.
 - The margins are small: the die areas are 0.9% and 0.7% within their
-  limits, and the top's hold slack at the fast corner is +0.052 ns.
-- The lanes' clocks are balanced to the top's own registers by buffers that
-  the repair on the routed database adds, not by the tree builder.
+  limits, and the top's hold slack at the fast corner is +0.051 ns.
 - The testbench counts at most 878 losses in a lane, so bits 10 to 15
   of L_LOSSES and its saturation are shown by the proof of the counter alone.
-- The top's ECO configuration takes its frozen start from the released
-  final netlist rather than its layout, because sign-off does not accept a
-  start that equals the final layout; its layout is the released one, copied
-  unchanged.
 - Release 1.0's top views at the typical and fast corners timed the lanes
-  with the lane's slow view; release 1.1's hand-off views do not, and only
-  they should be used.
+  with the lane's slow view; later releases' hand-off views do not.
 
 ## Targets and results
 
-| Target | Specification | Measured, release 1.1 | Run |
-| --- | --- | --- | --- |
-| Core clock, setup at slow_1p08V_125C with 5% OCV | 8.333 ns, slack >= 0 | lane +0.800 ns, top +0.315 ns | r16 |
-| Hold at slow and fast corners | slack >= 0 | lane +0.111 ns, top +0.052 ns | r16 |
-| Flat timing of the top with its lanes, every mode and corner | slack >= 0 | setup +0.272 ns, hold +0.052 ns | r16 (`make flat-timing ECO=1`) |
-| Register-port crossings | bounded at 8 ns | bounded, crossings check passes | r16 |
-| Port registers against the mean clock arrival | 3% or 500 ps | lane 0.103 ns, top 0.047 ns (0.197 ns flat) | r16 |
-| Compare throughput, four lanes | 256 bits a cycle | 256 | r16 (bench `throughput`) |
-| Full search of a 65,536-bit pattern | 65,536/N = 4,096 cycles | 4,096 | r16 (bench `search`) |
-| Pattern reads of a comparing lane | at most 1 a cycle | 0.875 to 1.000 a compared word at eight lengths, 0.9997 a cycle in the one-lane run | r16 (`make power-checks ECO=1`) |
-| Power, all lanes disabled | at most 15% of full-load cell power | 8.05% (4.72 of 58.61 mW) | r16 |
-| Power, one lane comparing | at most 35% | 25.87% (15.16 mW) | r16 |
-| Flip-flops behind clock gates | at least 90% | 97.90% (11,909 of 12,164) | r16 |
-| SRAM enables of disabled lanes | never | none | r16 |
-| Static drop at 1.25 times full load | 2% per rail | VDD 0.73%, VSS 0.65% (at full load: lane 0.097% and 0.065% at 13.93 mW, top 0.490% and 0.459% at 59.83 mW) | r16 |
-| Outline | about 2.5:1 | 3,600.96 x 1,440.18 um, 2.500:1 | r16 |
-| Die area | lane at most 930,000 um2, top at most 5,220,000 um2 | 921,800 and 5,186,030 um2 | r16 |
-| Utilization | 50% lane, 54% top | 50.5% and 54.6% | r16 floorplan check |
-| Cells | 14,000 a lane, 11,000 top, about 67,000 | synthesized cells: 14,013 a lane and 10,158 top, 66,210 at all levels (release 1.0: 13,879 and 65,674); logic cells as sign-off counts them (`all_levels_cells`): 62,306 (release 1.0: 61,990) | r16 |
-| ECO cells added | at most twice the estimate, 268 | 141, none moved or removed | r16 (`frozen`, `goals`) |
-| Match units | 8 or 16, nearer 14,000 cells | 16 (13,991 cells; 10,343 at 8) | r01 |
-| Channels between lanes | at most 30 um | 27.84 um | r16 floorplan check |
-| DRC, LVS, antennas | clean, no waiver | clean at both levels (top: main rules) | r16 |
-| Mutants caught, all and control | 85% and 70% | lane 100% and 75%, top 93% and 90% | r16 |
-| Coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.3% and 98.8% | r16 |
+| Target | Specification | 120 MHz | 133 MHz | Run |
+| --- | --- | --- | --- | --- |
+| Core clock, setup at slow_1p08V_125C with 5% OCV | 8.333 ns (120), 7.5 ns (133), slack >= 0 | lane +0.965 ns, top +0.911 ns | lane +0.157 ns, top +0.103 ns | r20 |
+| Hold at slow and fast corners | slack >= 0 | lane +0.110 ns, top +0.051 ns | the same | r20 |
+| Flat timing of the top with its lanes, every mode and corner | slack >= 0 | setup +0.911 ns, hold +0.051 ns | setup +0.103 ns, hold +0.051 ns | r20 (`make flat-timing`) |
+| Crossings and asynchronous inputs | bounded at 8 ns (120), 7 ns (133) | crossings check passes | crossings check passes | r20 |
+| Port registers against the mean clock arrival | 3% or 500 ps | lane 0.047 ns, top 0.096 ns (0.136 ns flat) | the same | r20 |
+| Compare throughput, four lanes | 256 bits a cycle | 256 | 256 | r20 (bench `throughput`) |
+| Full search of a 65,536-bit pattern | 4,096 cycles | 4,096 | 4,096 | r20 (bench `search`) |
+| Pattern reads of a comparing lane | at most 1 a cycle | 0.875 to 1.000 a compared word at eight lengths, 0.9997 a cycle in the one-lane run | 0.875 to 1.000 a compared word, 0.9997 a cycle in the one-lane run | r20 (`make power-checks`) |
+| Power, all lanes disabled | at most 15% of full-load cell power | 8.60% (5.24 of 60.96 mW) | 8.59% (5.81 of 67.72 mW) | r20 |
+| Power, one lane comparing | at most 35% | 26.44% (16.12 mW) | 26.43% (17.90 mW) | r20 |
+| Flip-flops behind clock gates | at least 90% | 97.70% (11,989 of 12,271, spare flops ungated) | the same | r20 |
+| SRAM enables of disabled lanes | never | none | none | r20 |
+| Static drop at 1.25 times full load | 2% per rail | VDD 0.76%, VSS 0.68% (at full load: lane 0.099%, top 0.507%, at 62.16 mW) | VDD 0.84%, VSS 0.75% (at full load: lane 0.110%, top 0.563%, at 69.05 mW) | r20 |
+| Outline | about 2.5:1, release 1.1's | 3,600.96 x 1,440.18 um, 2.500:1 | the same layout | r20 |
+| Die area | lane at most 930,000 um2, top at most 5,220,000 um2 | 921,800 and 5,186,031 um2 | the same | r20 |
+| Utilization | 50% lane, 54% top (bands 49 to 51%, 53 to 55%) | 50.8% and 54.4% | the same | r20 floorplan check |
+| Spare cells | about 1% of each level's cells, every point within about 150 um | lane 180 (1.10%), top 162 (1.05%); farthest 138.2 and 132.0 um | the same | r20 spare-cell check |
+| Scan chains | 20 ports, `clk_core` chains within 10% of their mean | 635 to 638 flops (mean 635.3), `clk_reg` 93; full load 638 cycles (release 1.1: 1,102) | the same | r20 floorplan check |
+| Cells | 14,000 a lane, 11,000 top, about 67,000 | synthesized: 13,930 a lane and 10,205 top, 65,925 at all levels; logic cells as sign-off counts them (`all_levels_cells`): 62,186 | the same | r20 |
+| Channels between lanes | at most 30 um | 27.84 um | the same | r20 floorplan check |
+| DRC, LVS, antennas | clean, no waiver | clean at both levels (top: main rules) | the same layout | r20 |
+| Mutants caught, all and control | 85% and 70% | lane 100% and 75%, top 93% and 90% | not measured (open, above) | r20 |
+| Coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.3% and 98.8% | not measured (open, above) | r20 |
 
-Figures come from the run named in each row: run r16 is the release of
-commit fe74535, whose lane layout is the ECO of run r15 on the lane of run
-r12, and whose top layout is that of run r12. Release 1.0's figures are in
-run r14. Pictures: `runs/r15_lane_eco.png` (the lane with the ECO's cells
-marked), `runs/r12_top_final.png` and `runs/r12_lane_final.png`. Power by
-hierarchy of release 1.1 is in the integration notes, and the reason for
-each level's full-load window in run r13.
+Run r20 is the sign-off of commit 7c26ec7 from a fresh clone. The 133 MHz
+column's power figures are the project's estimates at the typical corner
+with the testbench's clock at 7.5 ns. Pictures: `runs/r20_top_final.png`
+and `runs/r20_lane_final.png`. Release 1.1's figures are in run r16 and
+release 1.0's in run r14.
 
 ## Building and testing
 
@@ -123,15 +132,19 @@ counter runs in SymbiYosys (`sby`) with Yosys and the Z3 solver.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: lock, design, testbench, coverage and mutants of both levels of both releases, the lane through global placement with its checks and equivalence, the floorplan check of the placed lane and of the ECO lane, and early sign-off of both levels (about 14 minutes) |
-| `make LEVEL-STAGE` | the flow of `ed_lane` or `bungay_ed` up to a stage: `synth`, `floorplan`, `scan`, `pdn`, `place`, `repair`, `dplace`, `cts`, `groute`, `route`, `eco` (repair on the routed database), `final`, `gds` |
-| `make ed_lane-views` | the lane's LEF and Liberty of each corner for the top |
-| `make LEVEL-floorplan-check`, `make LEVEL-final-floorplan-check` | the floorplan and scan targets (utilization band, outline ratio, keep-outs, pins, macros, channels, layers, chains) of the placed layout at its planned growth, or of the final layout |
-| `make eco-sources`, `make ed_lane_eco-gds`, `make bungay_ed_eco-gds` | release 1.1: the patched sources in `build/eco/src`, the ECO on the lane's released final database, and the top's GDS with the ECO lane under it |
-| `make eco-proof`, `make eco-proof-fault` | the proof of the loss counter (saturation, count, hold, clears, read), and the same proof on a wrapping counter, which must fail |
-| `make eco-picture` | pictures of the ECO lane with its new cells marked |
-| `make handoff` | release 1.1: GDS, LEF, Liberty, netlist, SPEF and constraints of both levels into `build/handoff`, with the power reports by hierarchy and their summary, each level's sign-off report, static IR of each rail at full and 1.25 times full load with drop maps, and the memory BIST, scan shift and reset simulations of the final netlists; it runs none of these reports and fails on one that is missing or was made from other views |
-| `make signoff` | release 1.0 and its ECO from a clean checkout to GDS, the sign-off command on all four levels, and the project's own checks (flat timing, power, netlist simulations, floorplan and TopMetal2 spacing) on each release; a check with `ECO=1` runs on release 1.1 |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants of both levels at 120 MHz, lock, design and testbench at 133 MHz, the check that each 133 MHz configuration differs only by its grade, the loss counter's proof, the lane through global placement with its checks and equivalence, the floorplan check of the placed lane, and early sign-off of all four configurations (about 15 minutes) |
+| `make LEVEL-STAGE` | the flow of `ed_lane` or `bungay_ed` up to a stage: `synth`, `floorplan`, `scan`, `pdn`, `place`, `repair`, `dplace`, `cts`, `groute`, `route`, `eco` (repair on the routed database), `final`, `gds`; the flow closes at 7.5 ns |
+| `make LEVEL-views` | a level's LEF and Liberty of each corner |
+| `make LEVEL-floorplan-check`, `make final-floorplan-check-LEVEL` | the floorplan and scan targets (utilization band, outline ratio, keep-outs, pins against release 1.1's table, macros, channels, layers, chains and their balance) of the placed or the final layout |
+| `make final-spares-check-LEVEL` | the spare cells of a final layout: count, kinds, tied inputs, open outputs, clocks and reach |
+| `make flat-timing`, `make power-checks`, `make sim-checks` | the project's checks at 120 MHz; with `GRADE=133` at 7.5 ns |
+| `make losses-proof`, `make losses-proof-fault` | the proof of the loss counter (saturation, count, hold, clears, read), and the same proof on a wrapping counter, which must fail |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on all four configurations, and every project check at both grades; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make handoff` | GDS, LEF, Liberty, netlist and SPEF of both levels and the constraints of each grade and mode into `build/handoff`, with each grade's power reports by hierarchy and their summary, each configuration's sign-off report, static IR of each rail at full and 1.25 times full load with drop maps, and the memory BIST, scan shift and reset simulations of the final netlists; it runs none of these reports and fails on one that is missing or was made from other views |
+
+Releases 1.0 and 1.1 are rebuilt from their commits: a fresh clone of b44b3ea
+or fe74535 into an empty build folder, then `make signoff` and `make handoff`
+in it, gives the release as it was signed off (runs r14 and r16).
 
 `build/` may be a link to a folder elsewhere. Each stage is redone only when
 the content of its inputs changes.
