@@ -109,5 +109,10 @@ Figures of the final layout
   check_floorplan: PASS scan_balance: 19 clk_core chains of 635 to 638 flops, mean 635.3, at most 0.4% from it (target 10%), full load 638 shift cycles
   check_floorplan: PASS pin_table: 0 of 432 pins differ from scripts/bungay_ed_pins.txt
 
+The four lanes, the two log banks and each lane's two banks stand exactly
+where release 1.1's final DEFs place them (their placement lines compared
+with those of run r16's build; the floorplan check does not compare macro
+places, only the top's pins).
+
 Not covered here: timing and the other checks of the final layouts, which run
 r20 signs off.
