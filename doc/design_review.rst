@@ -351,7 +351,7 @@ The plan for release 2.0, the 133 MHz speed grade on a new base layout, was
 read against the requirements and release 1.1's documents and run records.
 Five faults were found. Each was fixed in the plan before the work began,
 and each has the test or run named below. The figures of those runs are in
-the run records r17 to r20.
+the run records r17 to r22.
 
 .. list-table::
    :header-rows: 1
@@ -395,10 +395,14 @@ the run records r17 to r20.
      - Margin is found in the output path itself. The tree stage reads the
        arrivals on estimates with sign-off's extraction values, a routed trim
        removes the rest and is recorded, and the lanes' lead over the top's
-       mean is an explicit target (0.1 ns) inside the port-skew rule.
+       mean is an explicit target (0.1 ns) inside the port-skew rule. The
+       stage's last round reads the arrivals on a fresh global route of the
+       legal placement, with the trunks on Metal4 and above and a tree cell
+       at least every 400 um; its estimates came within 0.04 ns of the routed
+       arrivals and no trim was needed (run r21).
      - flat timing of the top with its lanes at both clocks in every mode
        and corner with the port skew, and the tree stage's arrivals against
-       the routed ones (run r19)
+       the routed ones (runs r19 and r21)
    * - R13, a registered lane reset
      - Lane 2 locked, ``rst_core_n`` falls. With each region's reset behind a
        register, ``sync``, ``slip``, ``trigger`` and ``A_MEN`` stay up a

@@ -581,11 +581,20 @@ capacitance scale. The tree stage therefore reads the arrivals on a global
 route with sign-off's extraction values and adds buffers ahead of each lane
 clock gate until the lane's registers (the arrival at its ``clk`` pin plus
 the mean of its slow view's clock tree paths) lead the mean of the top's own
-registers by 0.1 ns, within 0.05 ns. The repair on the routed database trims
-what is left to the same target. Lane registers on port paths then clock well
-within the 0.5 ns of the mean arrival that the port budgets count from, both
-the top's own and the flat one. Without a balance they came 0.61 ns early in
-run r12. ``clk_reg`` has a
+registers by 0.1 ns, within 0.05 ns. Once repair has run and the cells are
+legal, the stage routes the whole top globally again, reads the arrivals
+afresh and mends each lane outside that window by one buffer more or less,
+or its last buffer in another size; that last reading is the stage's
+estimate. The top's trunks (the clock nets that reach no register or macro)
+are routed on Metal4 and above, and the tree has a cell at least every
+400 um, so that the global routes of one round and the next agree and no
+lane clock gate hangs on a long wire whose estimate and extraction differ.
+The estimates then come within 0.04 ns of the routed arrivals (run r21).
+The repair on the routed database trims what is left to the same target,
+with the buffer size that comes nearest it. Lane registers on port paths
+then clock well within the 0.5 ns of the mean arrival that the port budgets
+count from, both the top's own and the flat one. Without a balance they came
+0.61 ns early in run r12. ``clk_reg`` has a
 small tree of its own near the register port pins.
 
 Both resets are active low, asserted asynchronously and released through
