@@ -15,7 +15,7 @@ function, closed with ``clk_core`` at 7.5 ns and sold in two speed grades,
 change to its ports, pins, outline or supply taps. Release 2.0 is signed off
 at 120 MHz; the 133 MHz grade is open on one test of the testbench (section
 Open at 133 MHz), and until it closes release 1.1 remains the signed-off
-release. The measured figures of release 2.0 come from its sign-off run, r20. Figures of release 1.1 are given
+release. The measured figures of release 2.0 come from its sign-off run, r22. Figures of release 1.1 are given
 for comparison where a table names run r16.
 
 .. list-table::
@@ -39,7 +39,7 @@ for comparison where a table names run r16.
        full load takes 638 shift cycles instead of 1,102.
    * - clock arrivals
      - The lanes' registers are balanced to the top's own registers by the
-       clock tree stage, with a trim on the routed layout.
+       clock tree stage; a trim on the routed layout may add to it.
    * - hand-off
      - The views once, and the constraints and reports of each grade.
 
@@ -93,9 +93,14 @@ Open at 133 MHz
 
 The locked testbench's log test fails at 7.5 ns with the function unchanged.
 Its check of the snapshot gap allows at most 2,500 ``clk_core`` cycles between
-two snapshots. Between them the host reads every lane's counters and the
-snapshot bank over the 20 ns register port. Those reads take 19.3 us, which
-is 2,576 cycles at 7.5 ns and 2,318 cycles at 8.333 ns. The run
+two snapshots. Between them the host makes 81 transfers on the 20 ns
+register port, reading every lane's counters and the snapshot bank twice,
+and the test waits 500 cycles. At 7.5 ns the gap is 2,576 cycles (19.32 us:
+13.15 us in transfers of 162 ns on average, 2.42 us of the host's idle
+cycles between them, 3.75 us of wait); at 8.333 ns it is about 2,472 cycles
+(20.60 us). The transfers' time is set by the register clock and the
+crossing's synchronizers, and shortening it would change the cycles of
+``reg_ack``. The run
 ``test=log,seed=7`` and the sign-off checks that need every run to pass
 (bench, gatesim on the synthesized and the final netlist, coverage and
 mutants) are listed as open for ``ed_lane_133`` and ``bungay_ed_133`` in
@@ -328,12 +333,18 @@ lanes' registers are balanced to that mean in three steps.
    between the view's minimum and maximum clock tree paths. Buffers
    (``sg13g2_buf_4``) are added ahead of a lane's clock gate while its
    registers lead the mean of the top's own registers by more than 0.15 ns,
-   which is a lead of 0.1 ns with 0.05 ns of tolerance.
+   which is a lead of 0.1 ns with 0.05 ns of tolerance. Once repair has run
+   and the cells are legal, the stage routes the top globally again and
+   mends each lane outside that window by one buffer more or less, or its
+   last buffer in another size (``sg13g2_buf_1``, ``_2``, ``_4``, ``_8``),
+   until every lane holds or has no nearer state. The top's clock trunks
+   run on Metal4 and above, with a tree cell at least every 400 um.
 3. The repair on the routed layout reads the routed wires in the same way
-   and trims each lane by the same rule.
+   and trims a lane that leads by more than 0.15 ns with the buffer size
+   that brings it nearest the target.
 
-Buffers only delay a lane, so a lane that the tree leaves later than the
-mean keeps its arrival. The lead stays inside sign-off's port-skew rule (see
+The routed trim only delays a lane, so a lane that routing leaves later than
+its window keeps its arrival. The lead stays inside sign-off's port-skew rule (see
 Port timing). The routed repair may also put up to three buffers ahead of the clock pin of a
 log bank's capture gate, where the bank's read into its capture registers
 has less than 0.05 ns of setup slack at the slow corner. The capture is then
@@ -343,7 +354,7 @@ the difference.
 Flat timing of the top with its lanes (``make flat-timing``, and with
 ``GRADE=133`` at 7.5 ns) gives the arrivals across the hierarchy. Clock
 arrivals do not depend on the grade. The figures of release 2.0 come from
-run r20.
+run r22.
 
 .. list-table::
    :header-rows: 1
@@ -356,14 +367,19 @@ run r20.
      - fast, release 2.0
    * - mean at the top's own registers
      - 2.817
-     - 2.814
+     - 2.659
      - 1.164
-     - 1.145
+     - 1.136
    * - mean at each lane's registers
      - 2.665 to 2.726
-     - 2.791 to 2.909
+     - 2.606 to 2.648
      - 1.083 to 1.118
-     - 1.140 to 1.213
+     - 1.102 to 1.136
+
+The worst port register is 0.127 ns from the top's mean at the slow corner
+and 0.064 ns at the fast one, against the rule's 0.5 ns. The layout tool's
+reading with the kit's Liberty puts the lanes 0.08 to 0.13 ns ahead of the
+top's mean; flat timing, with the platform's Liberty, 0.01 to 0.05 ns.
 
 Port timing
 -----------
@@ -442,7 +458,7 @@ between the north pins and the host must fit in 9 ns, and those from
 
 Every port register of the block is held to the mean clock arrival by
 sign-off's port-skew rule, 0.5 ns in both grades. The figures of release 2.0
-come from run r20 and hold for both grades.
+come from run r22 and hold for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -456,17 +472,17 @@ come from run r20 and hold for both grades.
      - 0.047
    * - ``bungay_ed``, ``clk_core``, at its own sign-off
      - 0.047
-     - 0.096
+     - 0.097
    * - top with its lanes, flat, against the top's own mean, slow corner
      - 0.197
-     - 0.136
+     - 0.127
 
 Sign-off timing
 ---------------
 
 The table gives the worst slack over every mode and corner. Setup is signed
 off at the slow corner and hold at the slow and fast corners, with 5% OCV.
-The figures of release 2.0 come from run r20. Release 1.1 was signed off at
+The figures of release 2.0 come from run r22. Release 1.1 was signed off at
 120 MHz alone.
 
 .. list-table::
@@ -487,14 +503,14 @@ The figures of release 2.0 come from run r20. Release 1.1 was signed off at
      - +0.110
    * - ``bungay_ed``
      - +0.315
-     - +0.911
-     - +0.103
+     - +0.890
+     - +0.082
      - +0.052
      - +0.051
    * - top with its lanes, flat
      - +0.272
-     - +0.911
-     - +0.103
+     - +0.890
+     - +0.082
      - +0.052
      - +0.051
 
@@ -658,7 +674,7 @@ mean of 635.3 flops within 0.5%. Spare flip-flops stay off the chains.
      - 93
 
 The lengths of release 2.0 are those traced in the final netlists of the
-layout that run r20 signs off, 12,164 flops in all as in release 1.1. A full
+layout that run r22 signs off, 12,164 flops in all as in release 1.1. A full
 load takes 638 shift cycles, 25.5 us at 25 MHz, against 1,102 cycles
 (44.1 us) in release 1.1. The order of the flops on every chain is new, so
 scan patterns made for release 1.1 do not apply to release 2.0. The scan
@@ -724,10 +740,11 @@ nearest their centroid, a few rounds of averaging even out the spacing, and a
 point still out of reach gets a group of its own. A group is packed into
 lines of at most 24 um, one to a row near its place, before legalization.
 The spare check holds every sampled point of the rows within 160 um of a
-complete group. On the layout that run r20 signs off, the farthest point is
+complete group. On the layout that run r22 signs off, the farthest point is
 138.2 um from a group in the lane and 132.0 um in the top.
 
-The group centres of that layout are given below, in each level's own
+The group centres of that layout (the middle of each group's cell outlines)
+are given below, in each level's own
 coordinates. A lane's coordinates add to its origin in the top (see Outline
 and pins). The layout is built again from the same scripts, and the rule
 above, not these places, is what holds for a rebuilt layout.
@@ -763,22 +780,22 @@ above, not these places, is what holds for a rebuilt layout.
      - Centre y (um)
      - Centre x, west to east (um)
    * - 0 to 3, under log bank 0
-     - 1,137.8 to 1,156.7
-     - 154.6, 384.5, 634.8, 774.2
+     - 1,134.0 to 1,156.7
+     - 154.6, 384.5, 634.6, 774.0
    * - 4 to 12, between the banks
-     - 1,177.5 to 1,196.4
-     - 904.8, 1,112.2, 1,338.5, 1,568.4, 1,800.7, 2,040.7, 2,269.9,
-       2,491.0, 2,703.4
+     - 1,177.5 to 1,194.5
+     - 907.7, 1,112.6, 1,330.8, 1,568.4, 1,801.0, 2,040.7, 2,269.9,
+       2,490.7, 2,704.1
    * - 13 to 15, under log bank 1
-     - 1,152.9 to 1,156.7
+     - 1,154.8 to 1,156.7
      - 2,965.0, 3,204.5, 3,444.5
    * - 16 and 26, beside the banks
      - 1,289.0
      - 50.9, 3,549.8
    * - 17 to 25, between the banks
-     - 1,321.1 to 1,330.6
-     - 976.8, 1,189.9, 1,402.3, 1,598.2, 1,800.5, 2,002.1, 2,198.9,
-       2,419.7, 2,619.1
+     - 1,319.2 to 1,330.6
+     - 976.8, 1,189.9, 1,402.3, 1,597.9, 1,800.5, 2,002.1, 2,198.9,
+       2,420.6, 2,619.1
 
 The top's spares serve its strip alone. The top's port buffers under the
 lanes and the channels stand on soft blockages and have no group of their
@@ -871,7 +888,7 @@ takes its full-load power, the two power ratios of the specification's
 section Power and the static drop at 1.25 times full load at its own clock,
 against the same limits.
 
-The figures of release 2.0 come from run r20. The full-load power is that of
+The figures of release 2.0 come from run r22. The full-load power is that of
 the top's sign-off run, which counts each lane at the power of the lane's own
 run. The drop is the sum of both levels' drops on each rail.
 
@@ -885,8 +902,8 @@ run. The drop is the sum of both levels' drops on each rail.
      - 133 MHz
    * - power at full load
      - 59.83 mW
-     - 62.16 mW
-     - 69.05 mW
+     - 62.11 mW
+     - 68.98 mW
    * - static drop at 1.25 times full load, VDD (limit 2%)
      - 0.73%
      - 0.76%

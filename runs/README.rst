@@ -45,4 +45,7 @@ r18     top, 7.5 ns       routed, final     0.00      0.00      +0.05   n/a     
 r19     top with lanes    routed, flat      0.00      0.00      +0.05   n/a       n/a    n/a
 r20     lane              release 2.0       0.00      0.00      +0.11   0         0      283,867
 r20     top               release 2.0       0.00      0.00      +0.05   n/a       0      332,995
+r21     top, 7.5 ns       tree trials       0.00      0.00      +0.05   n/a       n/a    334,657
+r22     lane              release 2.0       0.00      0.00      +0.11   0         0      283,867
+r22     top               release 2.0       0.00      0.00      +0.05   n/a       0      334,657
 ======  ================  ================  ========  ========  ======  ========  =====  ============

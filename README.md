@@ -11,7 +11,7 @@ error-event log. The block has two hardened levels: the partition `ed_lane`,
 placed four times along the south edge, and the top `bungay_ed`, whose own
 logic and two log SRAMs fill a strip along the north edge.
 
-<img src="runs/r20_top_final.png" width="640" alt="bungay_ed routed, four ed_lane partitions along the south edge, log SRAMs in the north corners">
+<img src="runs/r22_top_final.png" width="640" alt="bungay_ed routed, four ed_lane partitions along the south edge, log SRAMs in the north corners">
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -23,13 +23,15 @@ decided the layout are recorded in [runs/](runs/README.rst).
 
 Main is between releases. Release 1.1 (commit fe74535, run r16) is the
 signed-off release. Release 2.0, the 133 MHz speed grade on a new base layout
-of release 1.1's function, is at commit 7c26ec7 (run r20) and is signed off at
+of release 1.1's function, is at commit 702ae81 (run r22) and is signed off at
 120 MHz only: from a fresh clone into an empty build folder, `make signoff`
 gives SIGNOFF PASS for `ed_lane` (29 checks) and `bungay_ed` (30), and
 `signoff run --release` gives SIGNOFF PASS for both; the 133 MHz
 configurations `ed_lane_133` and `bungay_ed_133` are open on one test of the
-locked testbench (below). Figures in this file come from run r20 unless a
-row names another run.
+locked testbench (below). Figures in this file come from run r22 unless a
+row names another run. Commit 7c26ec7 (run r20) signed off the same lane and
+an earlier top, whose tree stage left the lanes' estimates up to 0.14 ns off
+the routed arrivals.
 
 Closed in release 2.0 so far:
 
@@ -42,7 +44,7 @@ Closed in release 2.0 so far:
   configuration's mode variable, and every `set_max_delay` of the 133 MHz
   constraints is 7.0 ns. The layout closes at 7.5 ns: sign-off's slack and
   electrical checks pass for all four configurations, and flat timing of the
-  top with its lanes passes at both clocks (run r20).
+  top with its lanes passes at both clocks (run r22).
 - The four long paths of release 1.1 met 7.5 ns without an added register or
   stage (run r17).
 - Release 1.1's outline, pins and SRAM places are kept; the floorplan check
@@ -50,8 +52,9 @@ Closed in release 2.0 so far:
 - Spare cells, about 1% of each level's cells (run r18); scan chains of 635
   to 638 flops on the same 20 ports, a full load of 638 shift cycles against
   1,102; the lanes' clocks balanced at the tree stage on estimates within
-  0.02 ns of the routed arrival of the top's registers, with one routed trim
-  buffer (run r19).
+  0.04 ns of the routed arrivals of the top's registers and of every lane,
+  with no routed trim buffer and every lane 0.08 to 0.13 ns ahead of the
+  top's mean (runs r19 and r21).
 - The project's checks pass at both grades: flat timing, power of the three
   workloads with their ratios, clock gates, SRAM enables and reads, the
   scan, reset and memory BIST simulations of the final netlists, the
@@ -60,20 +63,21 @@ Closed in release 2.0 so far:
 Open or not measured:
 
 - At 133 MHz the locked log test fails its R7 check, which allows at most
-  2,500 `clk_core` cycles between two snapshots while the host reads every
-  lane's counters and the snapshot bank over the 20 ns register port; at
-  7.5 ns those reads take 2,576 cycles (2,318 at 8.333 ns). The function is
-  unchanged. The run is listed in `tb/pending` for `bench`, `gatesim`,
-  `coverage` and `mutants` of both 133 MHz configurations, which are
-  therefore SIGNOFF OPEN and not signed off, and coverage and mutants at
+  2,500 `clk_core` cycles between two snapshots. Between them the host makes
+  81 transfers on the 20 ns register port and the test waits 500 cycles: at
+  7.5 ns the gap is 2,576 cycles (19.32 us, of which 13.15 us are transfers
+  of 162 ns on average), against about 2,472 cycles at 8.333 ns (measured by
+  a monitor on the register port in a simulation of the locked test at each
+  period, run r22). The function is unchanged, and the only ways to shorten
+  the gap would change the cycles of `reg_ack` or of the snapshot command,
+  which the plan calls wrong. The run is listed in `tb/pending` for `bench`,
+  `gatesim`, `coverage` and `mutants` of both 133 MHz configurations, which
+  are therefore SIGNOFF OPEN and not signed off, and coverage and mutants at
   7.5 ns are not measured (they are, on the same RTL, at 120 MHz).
-- The tree stage's estimate of the lanes' registers came within 0.06 to
-  0.14 ns of the routed arrivals, lanes 0 and 1 beyond the 0.1 ns aimed for.
-  The balance only adds delay, so lanes 2 and 3 end 0.04 and 0.02 ns after
-  the top's mean rather than 0.1 ns ahead of it.
-- The top's utilization (54.4%) is 0.6 points under its band's limit, and
-  the tree stage's cell area moved by up to 6,000 um2 between runs, so small
-  changes can take it out of the band (run r18).
+- The top's utilization (54.7%) is 0.3 points under its band's limit, and
+  the top's cell area moved by up to 6,000 um2 between runs of the flow with
+  small changes to the tree stage (runs r18 and r21), so a later change can
+  take it out of the band.
 - The top's DRC runs the kit's main rules only, as a release of its size
   does, because the extra rules had not finished after two hours. The lane
   runs both sets. Metal density is not checked at either level. Chip
@@ -82,6 +86,17 @@ Open or not measured:
   Power is taken at the typical corner only, without glitches.
 - The margins are small: the die areas are 0.9% and 0.7% within their
   limits, and the top's hold slack at the fast corner is +0.051 ns.
+- Mutants that the locked testbench leaves alive (run r22), which this
+  release cannot answer with a better test, since the testbench is locked:
+  in the lane, five control mutants (`u_control.enable` stuck at 1 in
+  `live`, `~flush` stuck at 1 in the search's `valid_s4`, `~flush_compare`
+  stuck at 1 in the pointer's `compare_s2`, `mbist_enable` inverted in the
+  BIST's operation gate, `flush_search` stuck at 0); in the top, two of all
+  (`lane_active[2]` stuck at 1 in the snapshot's `copy_lanes`, and BIST
+  address bit 8 inverted at lane 3's even bank, a permutation of addresses
+  that a march test cannot see) and two control mutants (`!issue` stuck at 1
+  in the loader's `step_done`, and lane 2's word 3 enable of the snapshot
+  bank stuck at 1). The scores stay above the bars.
 - The testbench counts at most 878 losses in a lane, so bits 10 to 15
   of L_LOSSES and its saturation are shown by the proof of the counter alone.
 - Release 1.0's top views at the typical and fast corners timed the lanes
@@ -91,34 +106,34 @@ Open or not measured:
 
 | Target | Specification | 120 MHz | 133 MHz | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at slow_1p08V_125C with 5% OCV | 8.333 ns (120), 7.5 ns (133), slack >= 0 | lane +0.965 ns, top +0.911 ns | lane +0.157 ns, top +0.103 ns | r20 |
-| Hold at slow and fast corners | slack >= 0 | lane +0.110 ns, top +0.051 ns | the same | r20 |
-| Flat timing of the top with its lanes, every mode and corner | slack >= 0 | setup +0.911 ns, hold +0.051 ns | setup +0.103 ns, hold +0.051 ns | r20 (`make flat-timing`) |
-| Crossings and asynchronous inputs | bounded at 8 ns (120), 7 ns (133) | crossings check passes | crossings check passes | r20 |
-| Port registers against the mean clock arrival | 3% or 500 ps | lane 0.047 ns, top 0.096 ns (0.136 ns flat) | the same | r20 |
-| Compare throughput, four lanes | 256 bits a cycle | 256 | 256 | r20 (bench `throughput`) |
-| Full search of a 65,536-bit pattern | 4,096 cycles | 4,096 | 4,096 | r20 (bench `search`) |
-| Pattern reads of a comparing lane | at most 1 a cycle | 0.875 to 1.000 a compared word at eight lengths, 0.9997 a cycle in the one-lane run | 0.875 to 1.000 a compared word, 0.9997 a cycle in the one-lane run | r20 (`make power-checks`) |
-| Power, all lanes disabled | at most 15% of full-load cell power | 8.60% (5.24 of 60.96 mW) | 8.59% (5.81 of 67.72 mW) | r20 |
-| Power, one lane comparing | at most 35% | 26.44% (16.12 mW) | 26.43% (17.90 mW) | r20 |
-| Flip-flops behind clock gates | at least 90% | 97.70% (11,989 of 12,271, spare flops ungated) | the same | r20 |
-| SRAM enables of disabled lanes | never | none | none | r20 |
+| Core clock, setup at slow_1p08V_125C with 5% OCV | 8.333 ns (120), 7.5 ns (133), slack >= 0 | lane +0.965 ns, top +0.890 ns | lane +0.157 ns, top +0.082 ns | r22 |
+| Hold at slow and fast corners | slack >= 0 | lane +0.110 ns, top +0.051 ns | the same | r22 |
+| Flat timing of the top with its lanes, every mode and corner | slack >= 0 | setup +0.890 ns, hold +0.051 ns | setup +0.082 ns, hold +0.051 ns | r22 (`make flat-timing`) |
+| Crossings and asynchronous inputs | bounded at 8 ns (120), 7 ns (133) | crossings check passes | crossings check passes | r22 |
+| Port registers against the mean clock arrival | 3% or 500 ps | lane 0.047 ns, top 0.097 ns (0.127 ns flat) | the same | r22 |
+| Compare throughput, four lanes | 256 bits a cycle | 256 | 256 | r22 (bench `throughput`) |
+| Full search of a 65,536-bit pattern | 4,096 cycles | 4,096 | 4,096 | r22 (bench `search`) |
+| Pattern reads of a comparing lane | at most 1 a cycle | 0.875 to 1.000 a compared word at eight lengths, 0.9997 a cycle in the one-lane run | 0.875 to 1.000 a compared word, 0.9997 a cycle in the one-lane run | r22 (`make power-checks`) |
+| Power, all lanes disabled | at most 15% of full-load cell power | 8.46% (5.15 of 60.90 mW) | 8.45% (5.72 of 67.64 mW) | r22 |
+| Power, one lane comparing | at most 35% | 26.33% (16.03 mW) | 26.32% (17.81 mW) | r22 |
+| Flip-flops behind clock gates | at least 90% | 97.70% (11,989 of 12,271, spare flops ungated) | the same | r22 |
+| SRAM enables of disabled lanes | never | none | none | r22 |
 | Static drop at 1.25 times full load | 2% per rail | VDD 0.76%, VSS 0.68% (at full load: lane 0.099%, top 0.507%, at 62.16 mW) | VDD 0.84%, VSS 0.75% (at full load: lane 0.110%, top 0.563%, at 69.05 mW) | r20 |
-| Outline | about 2.5:1, release 1.1's | 3,600.96 x 1,440.18 um, 2.500:1 | the same layout | r20 |
-| Die area | lane at most 930,000 um2, top at most 5,220,000 um2 | 921,800 and 5,186,031 um2 | the same | r20 |
-| Utilization | 50% lane, 54% top (bands 49 to 51%, 53 to 55%) | 50.8% and 54.4% | the same | r20 floorplan check |
-| Spare cells | about 1% of each level's cells, every point within about 150 um | lane 180 (1.10%), top 162 (1.05%); farthest 138.2 and 132.0 um | the same | r20 spare-cell check |
-| Scan chains | 20 ports, `clk_core` chains within 10% of their mean | 635 to 638 flops (mean 635.3), `clk_reg` 93; full load 638 cycles (release 1.1: 1,102) | the same | r20 floorplan check |
-| Cells | 14,000 a lane, 11,000 top, about 67,000 | synthesized: 13,930 a lane and 10,205 top, 65,925 at all levels; logic cells as sign-off counts them (`all_levels_cells`): 62,186 | the same | r20 |
-| Channels between lanes | at most 30 um | 27.84 um | the same | r20 floorplan check |
-| DRC, LVS, antennas | clean, no waiver | clean at both levels (top: main rules) | the same layout | r20 |
-| Mutants caught, all and control | 85% and 70% | lane 100% and 75%, top 93% and 90% | not measured (open, above) | r20 |
-| Coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.3% and 98.8% | not measured (open, above) | r20 |
+| Outline | about 2.5:1, release 1.1's | 3,600.96 x 1,440.18 um, 2.500:1 | the same layout | r22 |
+| Die area | lane at most 930,000 um2, top at most 5,220,000 um2 | 921,800 and 5,186,031 um2 | the same | r22 |
+| Utilization | 50% lane, 54% top (bands 49 to 51%, 53 to 55%) | 50.8% and 54.7% | the same | r22 floorplan check |
+| Spare cells | about 1% of each level's cells, every point within about 150 um | lane 180 (1.10%), top 162 (1.04%); farthest 138.2 and 132.0 um | the same | r22 spare-cell check |
+| Scan chains | 20 ports, `clk_core` chains within 10% of their mean | 635 to 638 flops (mean 635.3), `clk_reg` 93; full load 638 cycles (release 1.1: 1,102) | the same | r22 floorplan check |
+| Cells | 14,000 a lane, 11,000 top, about 67,000 | synthesized: 13,930 a lane and 10,205 top, 65,925 at all levels; logic cells as sign-off counts them (`all_levels_cells`): 62,186 | the same | r22 |
+| Channels between lanes | at most 30 um | 27.84 um | the same | r22 floorplan check |
+| DRC, LVS, antennas | clean, no waiver | clean at both levels (top: main rules) | the same layout | r22 |
+| Mutants caught, all and control | 85% and 70% | lane 100% and 75%, top 93% and 90% | not measured (open, above) | r22 |
+| Coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.3% and 98.8% | not measured (open, above) | r22 |
 
-Run r20 is the sign-off of commit 7c26ec7 from a fresh clone. The 133 MHz
+Run r22 is the sign-off of commit 702ae81 from a fresh clone. The 133 MHz
 column's power figures are the project's estimates at the typical corner
-with the testbench's clock at 7.5 ns. Pictures: `runs/r20_top_final.png`
-and `runs/r20_lane_final.png`. Release 1.1's figures are in run r16 and
+with the testbench's clock at 7.5 ns. Pictures: `runs/r22_top_final.png`
+and `runs/r22_lane_final.png`. Release 1.1's figures are in run r16 and
 release 1.0's in run r14.
 
 ## Building and testing
