@@ -62,6 +62,26 @@ u_lane2             2.609       1.104
 u_lane3             2.607       1.102
 ==================  ==========  ===========
 
+``signoff run --release`` in the same clone, the lanes first:
+
+=================  =======================================================
+Configuration      Verdict
+=================  =======================================================
+``ed_lane``        SIGNOFF PASS, 30 checks (record compared)
+``bungay_ed``      SIGNOFF PASS, 31 checks (record compared)
+``ed_lane_133``    SIGNOFF FAIL: bench, coverage, mutants, gatesim
+``bungay_ed_133``  SIGNOFF FAIL: bench, coverage, mutants, gatesim, levels
+=================  =======================================================
+
+At a release an open item fails, so the 133 MHz configurations fail on their
+open rows and on nothing else. ``make handoff`` then handed over the views
+once, the constraints of each grade and mode and both grades' reports (88
+files in its manifest). Its static drop at 1.25 times full load, the sum of
+both levels' drops on each rail::
+
+  120: summary: IR within: VDD 0.7569%, VSS 0.6792% of 2% at 1.25 x full load
+  133: summary: IR within: VDD 0.8408%, VSS 0.7547% of 2% at 1.25 x full load
+
 Project checks
 --------------
 

@@ -118,7 +118,7 @@ Open or not measured:
 | Power, one lane comparing | at most 35% | 26.33% (16.03 mW) | 26.32% (17.81 mW) | r22 |
 | Flip-flops behind clock gates | at least 90% | 97.70% (11,989 of 12,271, spare flops ungated) | the same | r22 |
 | SRAM enables of disabled lanes | never | none | none | r22 |
-| Static drop at 1.25 times full load | 2% per rail | VDD 0.76%, VSS 0.68% (at full load: lane 0.099%, top 0.507%, at 62.16 mW) | VDD 0.84%, VSS 0.75% (at full load: lane 0.110%, top 0.563%, at 69.05 mW) | r20 |
+| Static drop at 1.25 times full load | 2% per rail | VDD 0.76%, VSS 0.68% (at full load: lane 0.099%, top 0.506%, at 62.11 mW) | VDD 0.84%, VSS 0.75% (at full load: lane 0.110%, top 0.562%, at 68.98 mW) | r22 (`make handoff`) |
 | Outline | about 2.5:1, release 1.1's | 3,600.96 x 1,440.18 um, 2.500:1 | the same layout | r22 |
 | Die area | lane at most 930,000 um2, top at most 5,220,000 um2 | 921,800 and 5,186,031 um2 | the same | r22 |
 | Utilization | 50% lane, 54% top (bands 49 to 51%, 53 to 55%) | 50.8% and 54.7% | the same | r22 floorplan check |
