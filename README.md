@@ -85,7 +85,8 @@ Open or not measured:
 - Power and drop rest on the SRAM's typical Liberty and are estimates.
   Power is taken at the typical corner only, without glitches.
 - The margins are small: the die areas are 0.9% and 0.7% within their
-  limits, and the top's hold slack at the fast corner is +0.051 ns.
+  limits, the top's setup slack at 7.5 ns is +0.082 ns and its hold slack
+  at the fast corner +0.051 ns.
 - Mutants that the locked testbench leaves alive (run r22), which this
   release cannot answer with a better test, since the testbench is locked:
   in the lane, five control mutants (`u_control.enable` stuck at 1 in
@@ -93,8 +94,8 @@ Open or not measured:
   stuck at 1 in the pointer's `compare_s2`, `mbist_enable` inverted in the
   BIST's operation gate, `flush_search` stuck at 0); in the top, two of all
   (`lane_active[2]` stuck at 1 in the snapshot's `copy_lanes`, and BIST
-  address bit 8 inverted at lane 3's even bank, a permutation of addresses
-  that a march test cannot see) and two control mutants (`!issue` stuck at 1
+  address bit 8 inverted at lane 3's even bank, which permutes the BIST's
+  addresses alike for its writes and reads) and two control mutants (`!issue` stuck at 1
   in the loader's `step_done`, and lane 2's word 3 enable of the snapshot
   bank stuck at 1). The scores stay above the bars.
 - The testbench counts at most 878 losses in a lane, so bits 10 to 15
