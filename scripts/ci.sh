@@ -61,6 +61,10 @@ done
 step losses_proof make losses-proof
 step losses_proof_fault make losses-proof-fault
 
+# the testbench patch for the lock: the patched log test at both clocks and
+# its fault cases
+step tb_patch make tb-patch
+
 # the lane through global placement, its checks and equivalence
 step ed_lane_checks make ed_lane-checks
 step ed_lane_equivalence make ed_lane-equivalence
