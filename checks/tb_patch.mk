@@ -3,7 +3,7 @@
 # checkout, run the patched log test at both clocks, and run it on four
 # faults that the new check must catch.
 
-TB_PATCH := patches/snapshot_gap.patch
+TB_PATCH := patches/testbench.patch
 PATCH_DIR := $(BUILD)/patched
 PATCH_COPY := $(PATCH_DIR)/project
 PATCH_FAULTS := snapshot_time_stops snapshot_time_half_rate snapshot_bracket_up snapshot_bracket_down

@@ -425,3 +425,37 @@ the run records r17 to r22.
        figure for each grade.
      - the 133 MHz configurations' constraints and crossings checks, and the
        reset simulation of the final netlist at 7.5 ns
+
+Found at the 133 MHz sign-off
+-----------------------------
+
+One fault was found by the sign-off run of release 2.0 rather than by the
+review. It lies in the locked testbench, so its fix is a patch that waits for
+the lock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 25 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15, the log test's snapshot-gap bound
+     - The log test requires two SNAP_TIME values to differ by at least 500
+       and less than 2,500 ``clk_core`` cycles. Between the two snapshots the
+       test makes 81 transfers on the 20 ns register port and waits 500
+       cycles: 2,576 cycles at 7.5 ns and about 2,472 at 8.333 ns (run r22).
+       The bound is a figure of the test's own traffic at one clock ratio,
+       and the interface document bounds no gap. R14's fix did not reach the
+       locked testbench.
+     - serious for the 133 MHz sign-off
+     - The upper bound gives way to brackets from the harness's own count of
+       ``clk_core`` cycles at each COMMAND and TIME_LO write's request and
+       ``reg_ack``, about 80 cycles wide at any clock ratio; the lower bound
+       stays. Written as a patch for the lock (``patches/testbench.patch``)
+       and tried on a copy at both clocks (run r23).
+     - the patched log test at both clocks and its four fault cases
+       (``make tb-patch``), and the bench, gatesim, coverage and mutants
+       checks of all four configurations on the patched copy (run r23)
