@@ -108,6 +108,14 @@ mutants) are listed as open for ``ed_lane_133`` and ``bungay_ed_133`` in
 stand, the 133 MHz configurations can reach SIGNOFF OPEN but not SIGNOFF
 PASS.
 
+The correction is written as a patch for the locked testbench
+(``patches/testbench.patch``). It replaces the bound by brackets from the
+harness's own count of ``clk_core`` cycles at the two snapshot commands'
+requests and acknowledgements, which hold at any clock ratio. On a copy with
+the patch and the layouts of run r22, the bench, gatesim, coverage and
+mutants checks pass for all four configurations (run r23). The 133 MHz grade
+is signed off only by a sign-off run once the lock holds the patch.
+
 Outline and pins
 ----------------
 

@@ -48,4 +48,5 @@ r20     top               release 2.0       0.00      0.00      +0.05   n/a     
 r21     top, 7.5 ns       tree trials       0.00      0.00      +0.05   n/a       n/a    334,657
 r22     lane              release 2.0       0.00      0.00      +0.11   0         0      283,867
 r22     top               release 2.0       0.00      0.00      +0.05   n/a       0      334,657
+r23     top with lanes    testbench trial   n/a       n/a       n/a     n/a       n/a    n/a
 ======  ================  ================  ========  ========  ======  ========  =====  ============

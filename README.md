@@ -33,6 +33,17 @@ row names another run. Commit 7c26ec7 (run r20) signed off the same lane and
 an earlier top, whose tree stage left the lanes' estimates up to 0.14 ns off
 the routed arrivals.
 
+The correction of the log test's snapshot check (design review R15) is
+written as a patch for the locked testbench, `patches/testbench.patch`
+(commit 5aee655), and waits for the lock; `tb/` and `model/` still equal the
+lock. The patch replaces the bound of 2,500 cycles between two snapshots by
+brackets from the harness's own count of core cycles and adds checks for
+three mutants that the locked testbench left alive. On a copy with the patch
+and run r22's layouts, bench, gatesim, coverage and mutants pass for all four
+configurations, 133 MHz included, and the project's netlist simulations pass
+at both grades (run r23). `make tb-patch` runs the patched log test and its
+fault cases.
+
 Closed in release 2.0 so far:
 
 - Release 1.1's L_LOSSES patch is merged into `rtl/` as it stood; every run
@@ -73,7 +84,10 @@ Open or not measured:
   which the plan calls wrong. The run is listed in `tb/pending` for `bench`,
   `gatesim`, `coverage` and `mutants` of both 133 MHz configurations, which
   are therefore SIGNOFF OPEN and not signed off, and coverage and mutants at
-  7.5 ns are not measured (they are, on the same RTL, at 120 MHz).
+  7.5 ns are not measured with the locked testbench (they are, on the same
+  RTL, at 120 MHz). The testbench patch answers this row once the lock
+  holds it; signing off the 133 MHz configurations then needs a sign-off
+  run on the patched testbench.
 - The top's utilization (54.7%) is 0.3 points under its band's limit, and
   the top's cell area moved by up to 6,000 um2 between runs of the flow with
   small changes to the tree stage (runs r18 and r21), so a later change can
@@ -87,17 +101,20 @@ Open or not measured:
 - The margins are small: the die areas are 0.9% and 0.7% within their
   limits, the top's setup slack at 7.5 ns is +0.082 ns and its hold slack
   at the fast corner +0.051 ns.
-- Mutants that the locked testbench leaves alive (run r22), which this
-  release cannot answer with a better test, since the testbench is locked:
-  in the lane, five control mutants (`u_control.enable` stuck at 1 in
-  `live`, `~flush` stuck at 1 in the search's `valid_s4`, `~flush_compare`
-  stuck at 1 in the pointer's `compare_s2`, `mbist_enable` inverted in the
-  BIST's operation gate, `flush_search` stuck at 0); in the top, two of all
-  (`lane_active[2]` stuck at 1 in the snapshot's `copy_lanes`, and BIST
-  address bit 8 inverted at lane 3's even bank, which permutes the BIST's
-  addresses alike for its writes and reads) and two control mutants (`!issue` stuck at 1
-  in the loader's `step_done`, and lane 2's word 3 enable of the snapshot
-  bank stuck at 1). The scores stay above the bars.
+- Mutants that the locked testbench leaves alive (run r22): five control
+  mutants in the lane, two of all and two control mutants in the top. The
+  scores stay above the bars. The testbench patch kills three of them (the
+  lane's `u_control.enable` stuck at 1 in `live`, the top's `lane_active[2]`
+  stuck at 1 in the snapshot's `copy_lanes`, and BIST address bit 8 inverted
+  at lane 3's even bank), but it waits for the lock. Four lane mutants
+  (`~flush` in the search's `valid_s4`, `~flush_compare` in the pointer's
+  `compare_s2`, `mbist_enable` inverted in the BIST's operation gate,
+  `flush_search` stuck at 0) cannot be told apart at the block's ports; the
+  last of them shows at the lane's own ports with lane-bus writes that the
+  top never issues. The top's `!issue` stuck at 1 in the loader's
+  `step_done` only acknowledges a load to no lane a few cycles sooner, which
+  the interface document leaves free, and lane 2's word 3 enable of the
+  snapshot bank stuck at 1 shows only after 2^32 bit errors (run r23).
 - The testbench counts at most 878 losses in a lane, so bits 10 to 15
   of L_LOSSES and its saturation are shown by the proof of the counter alone.
 - Release 1.0's top views at the typical and fast corners timed the lanes
@@ -128,8 +145,8 @@ Open or not measured:
 | Cells | 14,000 a lane, 11,000 top, about 67,000 | synthesized: 13,930 a lane and 10,205 top, 65,925 at all levels; logic cells as sign-off counts them (`all_levels_cells`): 62,186 | the same | r22 |
 | Channels between lanes | at most 30 um | 27.84 um | the same | r22 floorplan check |
 | DRC, LVS, antennas | clean, no waiver | clean at both levels (top: main rules) | the same layout | r22 |
-| Mutants caught, all and control | 85% and 70% | lane 100% and 75%, top 93% and 90% | not measured (open, above) | r22 |
-| Coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.3% and 98.8% | not measured (open, above) | r22 |
+| Mutants caught, all and control | 85% and 70% | lane 100% and 75%, top 93% and 90%; with the testbench patch lane 100% and 80%, top 100% and 90% | not measured with the locked testbench (open, above); with the patch as at 120 MHz | r22, r23 |
+| Coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.3% and 98.8%; with the patch lane 100% and 99.2%, top 99.3% and 99.0% | not measured with the locked testbench; with the patch as at 120 MHz | r22, r23 |
 
 Run r22 is the sign-off of commit 702ae81 from a fresh clone. The 133 MHz
 column's power figures are the project's estimates at the typical corner
@@ -148,12 +165,13 @@ counter runs in SymbiYosys (`sby`) with Yosys and the Z3 solver.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: lock, design, testbench, coverage and mutants of both levels at 120 MHz, lock, design and testbench at 133 MHz, the check that each 133 MHz configuration differs only by its grade, the loss counter's proof, the lane through global placement with its checks and equivalence, the floorplan check of the placed lane, and early sign-off of all four configurations (about 15 minutes) |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants of both levels at 120 MHz, lock, design and testbench at 133 MHz, the check that each 133 MHz configuration differs only by its grade, the loss counter's proof, the testbench patch's log test and fault cases, the lane through global placement with its checks and equivalence, the floorplan check of the placed lane, and early sign-off of all four configurations (about 15 minutes) |
 | `make LEVEL-STAGE` | the flow of `ed_lane` or `bungay_ed` up to a stage: `synth`, `floorplan`, `scan`, `pdn`, `place`, `repair`, `dplace`, `cts`, `groute`, `route`, `eco` (repair on the routed database), `final`, `gds`; the flow closes at 7.5 ns |
 | `make LEVEL-views` | a level's LEF and Liberty of each corner |
 | `make LEVEL-floorplan-check`, `make final-floorplan-check-LEVEL` | the floorplan and scan targets (utilization band, outline ratio, keep-outs, pins against release 1.1's table, macros, channels, layers, chains and their balance) of the placed or the final layout |
 | `make final-spares-check-LEVEL` | the spare cells of a final layout: count, kinds, tied inputs, open outputs, clocks and reach |
 | `make flat-timing`, `make power-checks`, `make sim-checks` | the project's checks at 120 MHz; with `GRADE=133` at 7.5 ns |
+| `make tb-patch` | the testbench patch applied to a copy of the checkout in `build/patched`, its log test at 8.333 and 7.5 ns, and four fault cases that must fail on the snapshot gap |
 | `make losses-proof`, `make losses-proof-fault` | the proof of the loss counter (saturation, count, hold, clears, read), and the same proof on a wrapping counter, which must fail |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on all four configurations, and every project check at both grades; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make handoff` | GDS, LEF, Liberty, netlist and SPEF of both levels and the constraints of each grade and mode into `build/handoff`, with each grade's power reports by hierarchy and their summary, each configuration's sign-off report, static IR of each rail at full and 1.25 times full load with drop maps, and the memory BIST, scan shift and reset simulations of the final netlists; it runs none of these reports and fails on one that is missing or was made from other views |
