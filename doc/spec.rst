@@ -1099,6 +1099,26 @@ is cleared at the edge of a clear and at the next one, and is read at 0x060.
 ``make losses-proof-fault`` runs the proof on a counter that wraps, which
 must fail. CI runs both.
 
+Proof of the snapshot bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The snapshot bank's upper words are shown by a proof as well, because a
+lane's bit-error count reaches bit 32 only after 2\ :sup:`32` errors, far
+beyond the testbench. ``make snapshot-proof`` proves on the snapshot unit
+alone, with the host's accesses and the lane buses' answers free within
+their protocols, that a read of SNAP lane n word k after a command returns
+exactly lane n's answer to its read of counter word k in that command (bits
+15:0 for a high word), 0 for a lane not active at the command and after
+reset, and SNAP_TIME as the timestamp of the cycle of the ``snapshot``
+pulse. It also proves that the pulse and the copy reach exactly the lanes
+active at the command, one transfer at a time per lane, each counter word
+once, and that the command is answered only after the copy. A symbolic lane
+and word are tracked, in one task for each lane. SNAP_TIME after a command
+with no active lane is not covered. ``make snapshot-proof-fault`` runs the
+proof on a unit whose lane 2 word 3 is written at every word of the copy and
+on one that fills a lane left out of the copy with bus data, and both must
+fail. CI runs both.
+
 Other checks
 ~~~~~~~~~~~~
 

@@ -101,9 +101,10 @@ brackets shifted up also put both SNAP_TIME values outside theirs.
 Surviving mutants
 -----------------
 
-Run r22 left nine mutants alive. The patch kills three. Four cannot be told
-apart from the design at the block's ports, and two differ in a way that the
-testbench cannot reach or that the documents leave free.
+Run r22 left nine mutants alive. The patch kills three, and the proof of
+the snapshot bank a fourth, which no run of the testbench can reach. Four
+cannot be told apart from the design at the block's ports. One differs only
+in a latency that the documents leave free.
 
 .. list-table::
    :header-rows: 1
@@ -161,12 +162,15 @@ testbench cannot reach or that the documents leave free.
        says what must be written before each acknowledgement and sets no
        least time, so no check from it can fail.
    * - top: lane 2's word 3 enable of the snapshot bank stuck at 1
-     - survives in the testbench
+     - survives in the testbench; killed by a proof
      - Lane 2's SNAP word at +0xC takes the errored-word count's bits 47:32,
        which equals the bit-error count's bits 47:32 until a lane has
        counted 2\ :sup:`32` bit errors: at least 67,108,864 words of 64
        errors, 0.56 s of traffic, about 1,400 to 2,200 s of simulation for
-       one run against 40 s for all twelve.
+       one run against 40 s for all twelve. The proof of the snapshot bank
+       (``make snapshot-proof``, 72 s) fails on the mutant written as a
+       patch: ``prove_lane2`` and the bounded check fail on ``copied_word``
+       (``make snapshot-proof-fault``, 113 s with its second fault case).
 
 The four equivalences rest on their arguments and on a lockstep simulation
 outside the project: a copy of the lane bound beside each mutated lane of

@@ -61,6 +61,10 @@ done
 step losses_proof make losses-proof
 step losses_proof_fault make losses-proof-fault
 
+# the snapshot bank's proof, and its fault cases
+step snapshot_proof make snapshot-proof
+step snapshot_proof_fault make snapshot-proof-fault
+
 # the testbench patch for the lock: the patched log test at both clocks and
 # its fault cases
 step tb_patch make tb-patch

@@ -113,8 +113,11 @@ Open or not measured:
   last of them shows at the lane's own ports with lane-bus writes that the
   top never issues. The top's `!issue` stuck at 1 in the loader's
   `step_done` only acknowledges a load to no lane a few cycles sooner, which
-  the interface document leaves free, and lane 2's word 3 enable of the
-  snapshot bank stuck at 1 shows only after 2^32 bit errors (run r23).
+  the interface document leaves free. Lane 2's word 3 enable of the
+  snapshot bank stuck at 1 shows only after 2^32 bit errors, beyond the
+  testbench, so the sign-off command's mutants check still counts it as a
+  survivor; the proof of the snapshot bank (`make snapshot-proof-fault`)
+  fails on it (run r23).
 - The testbench counts at most 878 losses in a lane, so bits 10 to 15
   of L_LOSSES and its saturation are shown by the proof of the counter alone.
 - Release 1.0's top views at the typical and fast corners timed the lanes
@@ -165,12 +168,13 @@ counter runs in SymbiYosys (`sby`) with Yosys and the Z3 solver.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: lock, design, testbench, coverage and mutants of both levels at 120 MHz, lock, design and testbench at 133 MHz, the check that each 133 MHz configuration differs only by its grade, the loss counter's proof, the testbench patch's log test and fault cases, the lane through global placement with its checks and equivalence, the floorplan check of the placed lane, and early sign-off of all four configurations (about 15 minutes) |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants of both levels at 120 MHz, lock, design and testbench at 133 MHz, the check that each 133 MHz configuration differs only by its grade, the proofs of the loss counter and the snapshot bank with their fault cases, the testbench patch's log test and fault cases, the lane through global placement with its checks and equivalence, the floorplan check of the placed lane, and early sign-off of all four configurations (about 15 minutes) |
 | `make LEVEL-STAGE` | the flow of `ed_lane` or `bungay_ed` up to a stage: `synth`, `floorplan`, `scan`, `pdn`, `place`, `repair`, `dplace`, `cts`, `groute`, `route`, `eco` (repair on the routed database), `final`, `gds`; the flow closes at 7.5 ns |
 | `make LEVEL-views` | a level's LEF and Liberty of each corner |
 | `make LEVEL-floorplan-check`, `make final-floorplan-check-LEVEL` | the floorplan and scan targets (utilization band, outline ratio, keep-outs, pins against release 1.1's table, macros, channels, layers, chains and their balance) of the placed or the final layout |
 | `make final-spares-check-LEVEL` | the spare cells of a final layout: count, kinds, tied inputs, open outputs, clocks and reach |
 | `make flat-timing`, `make power-checks`, `make sim-checks` | the project's checks at 120 MHz; with `GRADE=133` at 7.5 ns |
+| `make snapshot-proof`, `make snapshot-proof-fault` | the proof of the snapshot bank (each SNAP word is the lane's answer for that counter word, 0 for a lane left out, SNAP_TIME the pulse's cycle), and the same proof on two faulty units, which must fail |
 | `make tb-patch` | the testbench patch applied to a copy of the checkout in `build/patched`, its log test at 8.333 and 7.5 ns, and four fault cases that must fail on the snapshot gap |
 | `make losses-proof`, `make losses-proof-fault` | the proof of the loss counter (saturation, count, hold, clears, read), and the same proof on a wrapping counter, which must fail |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on all four configurations, and every project check at both grades; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
