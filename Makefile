@@ -93,7 +93,7 @@ help:
 	@echo "  tm2-check    TopMetal2 wide-line spacing (TM2.bR) on the GDS"
 	@echo "  views        LEF and Liberty (slow, typ, fast) of the routed level for the level above"
 	@echo "  signoff      full sign-off of the routed level; signoff-timing: slack and electrical only"
-	@echo "make tb-patch  the testbench patch on a copy: the log test at both clocks and its fault cases"
+	@echo "make gap-faults  the log test at both clocks and its snapshot-gap fault cases"
 
 %-synth: $(BUILD)/%/1_synth.stamp ;
 %-floorplan: $(BUILD)/%/2_floorplan.stamp ;

@@ -65,9 +65,8 @@ step losses_proof_fault make losses-proof-fault
 step snapshot_proof make snapshot-proof
 step snapshot_proof_fault make snapshot-proof-fault
 
-# the testbench patch for the lock: the patched log test at both clocks and
-# its fault cases
-step tb_patch make tb-patch
+# the log test's snapshot gap at both clocks, and its fault cases
+step gap_faults make gap-faults
 
 # the lane through global placement, its checks and equivalence
 step ed_lane_checks make ed_lane-checks
