@@ -430,8 +430,8 @@ Found at the 133 MHz sign-off
 -----------------------------
 
 One fault was found by the sign-off run of release 2.0 rather than by the
-review. It lies in the locked testbench, so its fix is a patch that waits for
-the lock.
+review. It lay in the testbench, whose correction was tried on a copy (run
+r23) and is part of the testbench from release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -454,8 +454,9 @@ the lock.
      - The upper bound gives way to brackets from the harness's own count of
        ``clk_core`` cycles at each COMMAND and TIME_LO write's request and
        ``reg_ack``, about 80 cycles wide at any clock ratio; the lower bound
-       stays. Written as a patch for the lock (``patches/testbench.patch``)
-       and tried on a copy at both clocks (run r23).
-     - the patched log test at both clocks and its four fault cases
-       (``make tb-patch``), and the bench, gatesim, coverage and mutants
-       checks of all four configurations on the patched copy (run r23)
+       stays. Tried on a copy at both clocks (run r23), then taken into the
+       testbench.
+     - the log test at both clocks and its four fault cases (``make
+       gap-faults``); closed by the release run of release 2.0 (run r24),
+       in which all four configurations give SIGNOFF PASS with nothing
+       pending

@@ -13,9 +13,12 @@ These notes hand over release 2.0. It is a new base layout of release 1.1's
 function, closed with ``clk_core`` at 7.5 ns and sold in two speed grades,
 120 MHz and 133 MHz. The chip takes it in place of release 1.1 without any
 change to its ports, pins, outline or supply taps. Release 2.0 is signed off
-at 120 MHz; the 133 MHz grade is open on one test of the testbench (section
-Open at 133 MHz), and until it closes release 1.1 remains the signed-off
-release. The measured figures of release 2.0 come from its sign-off run, r22. Figures of release 1.1 are given
+in both grades: commit 50ba055, run r24, in which all four configurations
+give SIGNOFF PASS with nothing pending and pass the release bars. Its
+layouts are those of run r22 (commit 702ae81): between the two commits no
+RTL, constraint or flow file changed, and the release run rebuilt the same
+final DEFs and netlists. The measured figures of release 2.0 come from
+run r24, and equal run r22's. Figures of release 1.1 are given
 for comparison where a table names run r16.
 
 .. list-table::
@@ -88,33 +91,20 @@ take the grade (120 or 133) from the mode variable ``grade`` of the sign-off
 configuration, else from the environment variable ``SDC_GRADE``, else 120.
 The layout flow runs them at grade 133.
 
-Open at 133 MHz
-~~~~~~~~~~~~~~~
+The testbench at 133 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked testbench's log test fails at 7.5 ns with the function unchanged.
-Its check of the snapshot gap allows at most 2,500 ``clk_core`` cycles between
-two snapshots. Between them the host makes 81 transfers on the 20 ns
-register port, reading every lane's counters and the snapshot bank twice,
-and the test waits 500 cycles. At 7.5 ns the gap is 2,576 cycles (19.32 us:
-13.15 us in transfers of 162 ns on average, 2.42 us of the host's idle
-cycles between them, 3.75 us of wait); at 8.333 ns it is about 2,472 cycles
-(20.60 us). The transfers' time is set by the register clock and the
-crossing's synchronizers, and shortening it would change the cycles of
-``reg_ack``. The run
-``test=log,seed=7`` and the sign-off checks that need every run to pass
-(bench, gatesim on the synthesized and the final netlist, coverage and
-mutants) are listed as open for ``ed_lane_133`` and ``bungay_ed_133`` in
-``tb/pending``. The 120 MHz configurations have no open row. While these rows
-stand, the 133 MHz configurations can reach SIGNOFF OPEN but not SIGNOFF
-PASS.
-
-The correction is written as a patch for the locked testbench
-(``patches/testbench.patch``). It replaces the bound by brackets from the
-harness's own count of ``clk_core`` cycles at the two snapshot commands'
-requests and acknowledgements, which hold at any clock ratio. On a copy with
-the patch and the layouts of run r22, the bench, gatesim, coverage and
-mutants checks pass for all four configurations (run r23). The 133 MHz grade
-is signed off only by a sign-off run once the lock holds the patch.
+Release 2.0's testbench checks the log test's snapshot gap against brackets
+from its own count of ``clk_core`` cycles at each register request and
+``reg_ack``, which hold at any ratio of the two clocks (the specification's
+section The snapshot gap). Until release 2.0 the test allowed at most 2,500
+cycles between two snapshots, a figure of its own register traffic at one
+clock ratio: at 7.5 ns the gap is 2,576 cycles with the function unchanged,
+and the 133 MHz grade could not be signed off (design review, finding R15).
+The correction was tried on a copy with the layouts of run r22 (run r23)
+and is part of the testbench from release 2.0. In the release run (r24) the
+gap is 2,470 cycles in its bracket of 2,431 to 2,507 at 8.333 ns, and 2,576
+in 2,536 to 2,616 at 7.5 ns.
 
 Outline and pins
 ----------------
@@ -362,7 +352,7 @@ the difference.
 Flat timing of the top with its lanes (``make flat-timing``, and with
 ``GRADE=133`` at 7.5 ns) gives the arrivals across the hierarchy. Clock
 arrivals do not depend on the grade. The figures of release 2.0 come from
-run r22.
+run r24.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +456,7 @@ between the north pins and the host must fit in 9 ns, and those from
 
 Every port register of the block is held to the mean clock arrival by
 sign-off's port-skew rule, 0.5 ns in both grades. The figures of release 2.0
-come from run r22 and hold for both grades.
+come from run r24 and hold for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +480,7 @@ Sign-off timing
 
 The table gives the worst slack over every mode and corner. Setup is signed
 off at the slow corner and hold at the slow and fast corners, with 5% OCV.
-The figures of release 2.0 come from run r22. Release 1.1 was signed off at
+The figures of release 2.0 come from run r24. Release 1.1 was signed off at
 120 MHz alone.
 
 .. list-table::
@@ -682,7 +672,7 @@ mean of 635.3 flops within 0.5%. Spare flip-flops stay off the chains.
      - 93
 
 The lengths of release 2.0 are those traced in the final netlists of the
-layout that run r22 signs off, 12,164 flops in all as in release 1.1. A full
+layout that run r24 signs off, 12,164 flops in all as in release 1.1. A full
 load takes 638 shift cycles, 25.5 us at 25 MHz, against 1,102 cycles
 (44.1 us) in release 1.1. The order of the flops on every chain is new, so
 scan patterns made for release 1.1 do not apply to release 2.0. The scan
@@ -748,7 +738,7 @@ nearest their centroid, a few rounds of averaging even out the spacing, and a
 point still out of reach gets a group of its own. A group is packed into
 lines of at most 24 um, one to a row near its place, before legalization.
 The spare check holds every sampled point of the rows within 160 um of a
-complete group. On the layout that run r22 signs off, the farthest point is
+complete group. On the layout that run r24 signs off, the farthest point is
 138.2 um from a group in the lane and 132.0 um in the top.
 
 The group centres of that layout (the middle of each group's cell outlines)
@@ -896,7 +886,7 @@ takes its full-load power, the two power ratios of the specification's
 section Power and the static drop at 1.25 times full load at its own clock,
 against the same limits.
 
-The figures of release 2.0 come from run r22. The full-load power is that of
+The figures of release 2.0 come from run r24. The full-load power is that of
 the top's sign-off run, which counts each lane at the power of the lane's own
 run. The drop is the sum of both levels' drops on each rail.
 
@@ -1006,7 +996,11 @@ than the views that it hands over.
 Earlier releases
 ----------------
 
-The current sources build release 2.0 alone. Each earlier release is built again from a
+The current sources build release 2.0 alone; release 2.0 itself is rebuilt
+from a fresh clone of commit 50ba055 into an empty build folder with ``make
+signoff``, then ``signoff run signoff/NAME.toml --release`` on ``ed_lane``,
+``ed_lane_133``, ``bungay_ed`` and ``bungay_ed_133`` in that order, and
+``make handoff`` (run r24). Each earlier release is built again from a
 fresh clone of its commit into an empty build folder, with ``make signoff``
 and then ``make handoff`` in that clone.
 
@@ -1044,7 +1038,8 @@ be run on the chip.
 
 - The kit's extra DRC rules on the top. The top's DRC runs the main rules
   only, because the extra rules had not finished after two hours (run r06).
-  The lane runs both sets.
+  The lane runs both sets in ``make signoff``; the release run runs the
+  main rules alone at both levels, each having over 10,000 cells (run r24).
 - Metal density, on the filled chip. Neither level is filled with metal or
   checked for density, and the SRAMs are checked as black boxes.
 - Antennas at chip level. The block's antenna check covers its own wires,

@@ -1059,7 +1059,9 @@ of time. The runs and what each covers are listed below.
        ``FIGURE compared_bits_per_cycle`` (256 at full rate) from two
        snapshots
    * - ``power_all_disabled``, ``power_one_lane``
-     - the workloads for the two power ratios
+     - the workloads for the two power ratios; with every lane disabled, a
+       snapshot copies no lane, so its COMMAND write is answered at most
+       nine ``clk_core`` cycles later than one that asks for no snapshot
    * - ``compare_lengths``
      - pattern reads per compared word and error-free compare at eight
        lengths from 512 to 65,536 (R1, R2)
@@ -1069,17 +1071,21 @@ of time. The runs and what each covers are listed below.
        review case 2). Then, after a reset, L_LOSSES in every lane's window
        against the losses that the harness sees as falls of ``sync`` with run
        and enable high, with and without a full log, its clears, no count on
-       run falling or a disable in lock, and reset.
+       run falling or a disable in lock, and reset; a word compared with
+       enable at 0 in lock is not counted.
    * - ``log``
      - loss of lock in the errored word's event, the snapshot bank against
-       the lanes' capture registers, full-bank swaps and time entries across
-       a 2\ :sup:`36` boundary (R7, R9, case 6)
+       the lanes' capture registers, the snapshot gap and each SNAP_TIME
+       against brackets (below), full-bank swaps and time entries across a
+       2\ :sup:`36` boundary (R7, R9, case 6)
    * - ``search``
      - the full sweep of a 65,536-bit pattern, a false hit in the group of
        the true offset, and a late slip (R6, cases 1 and 5)
    * - ``mbist``
      - BIST entered during traffic and during log reads, with the log's
-       discard count (R5, case 4)
+       discard count (R5, case 4), and the bank contents after a march
+       stopped part-way (ones below the stop address, found by lanes that
+       lock on an all-ones pattern without errors)
    * - ``reset_core``, ``reset_reg``, ``reset_both``
      - each reset alone and both together at their minimum lengths, in
        mid-traffic, in 48 positions of a register transfer, each followed by
@@ -1087,6 +1093,30 @@ of time. The runs and what each covers are listed below.
 
 Every run starts with both resets at their minimum length from the state in
 which the simulator starts.
+
+The snapshot gap
+~~~~~~~~~~~~~~~~
+
+The register-port model counts ``clk_core`` cycles and notes the count when
+it raises each request and when it sees each ``reg_ack``. The log test takes
+two snapshots with 500 cycles' wait and the host's reads between them, and
+checks the gap between their SNAP_TIME values, and each SNAP_TIME less the
+value that the TIME_LO write of case 6 set, against brackets from these
+counts: the earliest is the count at the request of the write that starts
+it, the latest the count at its ``reg_ack``, each widened by one cycle for
+edges that coincide. The brackets are about 80 cycles wide at any ratio of
+the two clocks; the gap itself is set by the test's own traffic (2,470 cycles
+at 8.333 ns and 2,576 at 7.5 ns in the sign-off bench of run r24), and a
+gap of at least 500 cycles is still required. From release 2.0 this check is part of the testbench. It replaced
+a fixed bound of 2,500 cycles, which the same function missed at 7.5 ns
+(design review, finding R15); a trial of the corrected testbench on release
+2.0's layouts passed at both grades before it was taken in (run r23).
+
+``make gap-faults`` runs the log test at both clocks, and then on four
+faults, each of which must fail on the gap at both clocks: the timestamp
+held while the crossing's core side is busy, the timestamp at half rate,
+and the brackets shifted up and down by 41 cycles, more than the crossing's
+latency. CI and ``make signoff`` run it.
 
 Proof of L_LOSSES
 ~~~~~~~~~~~~~~~~~
