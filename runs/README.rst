@@ -49,4 +49,6 @@ r21     top, 7.5 ns       tree trials       0.00      0.00      +0.05   n/a     
 r22     lane              release 2.0       0.00      0.00      +0.11   0         0      283,867
 r22     top               release 2.0       0.00      0.00      +0.05   n/a       0      334,657
 r23     top with lanes    testbench trial   n/a       n/a       n/a     n/a       n/a    n/a
+r24     lane              release 2.0       0.00      0.00      +0.11   0         0      283,867
+r24     top               release 2.0       0.00      0.00      +0.05   n/a       0      334,657
 ======  ================  ================  ========  ========  ======  ========  =====  ============
