@@ -70,8 +70,11 @@ GDS_CELLS_bungay_ed = $(BUILD)/ed_lane/final.gds
 
 include tools/tools.mk
 
-# rules of the project's own checks, one fragment each
--include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard checks/*.mk)
+# rules of the project's own checks and of the ECO, one fragment each
+# the grade and release that the checks run on, first, since other
+# fragments name its folders in their prerequisites
+-include checks/grade.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) \
+  $(filter-out checks/grade.mk,$(wildcard checks/*.mk eco/*.mk))
 
 # LEVEL-STAGE targets come from pattern rules, which make does not apply to
 # phony targets, so only these are declared
