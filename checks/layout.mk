@@ -5,8 +5,12 @@
 FINAL_FLOORPLAN_CHECKS := final-floorplan-check-ed_lane final-floorplan-check-bungay_ed
 .PHONY: $(FINAL_FLOORPLAN_CHECKS) tm2-check
 
-$(FINAL_FLOORPLAN_CHECKS): final-floorplan-check-%: $(BUILD)/%/12_final.stamp
-	CHECK_LEVEL=$* CHECK_DB=$(BUILD)/$*/12_final.odb \
+final-floorplan-check-ed_lane: $(LANE_BUILD)/12_final.stamp
+	CHECK_LEVEL=ed_lane CHECK_DB=$(LANE_BUILD)/12_final.odb \
+	  $(LAYOUT_RUN) scripts/check_floorplan.tcl
+
+final-floorplan-check-bungay_ed: $(TOP_BUILD)/12_final.stamp
+	CHECK_LEVEL=bungay_ed CHECK_DB=$(TOP_BUILD)/12_final.odb \
 	  $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
 tm2-check: $(TOP_BUILD)/final.gds
@@ -39,15 +43,22 @@ floorplan-pin-fault: $(PIN_FAULT_DB)
 # Spare cells of both levels' final layouts: their share of the cells, every
 # kind in every group, tied inputs, open outputs, flops on the core clock's
 # tree and the reach of the groups over the rows.
+# With ECO=1 the lane's check takes the ECO's list of used spares, whose
+# fault cases are in checks/eco_checks.mk.
 FINAL_SPARES_CHECKS := final-spares-check-ed_lane final-spares-check-bungay_ed
 SIGNOFF_CHECKS += $(FINAL_SPARES_CHECKS) final-spares-check-fault floorplan-pin-fault
 .PHONY: $(FINAL_SPARES_CHECKS) final-spares-check-fault
 
-$(FINAL_SPARES_CHECKS): final-spares-check-%: $(BUILD)/%/12_final.stamp
-	CHECK_LEVEL=$* CHECK_DB=$(BUILD)/$*/12_final.odb \
+final-spares-check-ed_lane: $(LANE_BUILD)/12_final.stamp
+	CHECK_LEVEL=ed_lane CHECK_DB=$(LANE_BUILD)/12_final.odb \
+	  $(if $(filter 1,$(ECO)),CHECK_SPARES_USED=$(LANE_BUILD)/used_spares.txt) \
 	  $(LAYOUT_RUN) scripts/check_spares.tcl
 
-# The spare check's fault cases on the lane's final layout, each of which must
+final-spares-check-bungay_ed: $(TOP_BUILD)/12_final.stamp
+	CHECK_LEVEL=bungay_ed CHECK_DB=$(TOP_BUILD)/12_final.odb \
+	  $(LAYOUT_RUN) scripts/check_spares.tcl
+
+# The spare check's fault cases on release 2.0's final lane, each of which must
 # fail its own items. Wiring: group 0 deleted (reach), a NAND input on rst_n
 # and an inverter's input on another spare's output (tied inputs, open
 # outputs), a flop's clock pin opened and another flop made dont_touch (clock
@@ -59,10 +70,10 @@ spares_fault_cases := wiring count
 spares_fault_lines_wiring := FAIL kinds: .*group 4 lacks mux2|FAIL inputs_tied: 2 |FAIL outputs_open: 1 |FAIL clock_tree: 17 of 19 |FAIL reach: [1-9]
 spares_fault_lines_count := FAIL count:
 
-final-spares-check-fault: $(LANE_BUILD)/12_final.stamp
+final-spares-check-fault: $(BUILD)/ed_lane/12_final.stamp
 	@mkdir -p $(SPARES_FAULT_DIR)
 	@for case in $(spares_fault_cases); do \
-	  if CHECK_LEVEL=ed_lane CHECK_DB=$(LANE_BUILD)/12_final.odb CHECK_EDIT=tests/cases/spares_fault_$$case.tcl \
+	  if CHECK_LEVEL=ed_lane CHECK_DB=$(BUILD)/ed_lane/12_final.odb CHECK_EDIT=tests/cases/spares_fault_$$case.tcl \
 	    $(LAYOUT_RUN) scripts/check_spares.tcl > $(SPARES_FAULT_DIR)/$$case.log 2>&1; then \
 	    echo "final-spares-check-fault: the $$case case passed"; exit 1; fi; \
 	  grep -q "^check_spares: ed_lane FAIL" $(SPARES_FAULT_DIR)/$$case.log \

@@ -113,7 +113,7 @@ def parse(path):
 
 
 class Netlist:
-    def __init__(self, module):
+    def __init__(self, module, used=()):
         self.module = module
         self.loads = defaultdict(list)
         self.flops = set()
@@ -122,7 +122,8 @@ class Netlist:
             if IGNORED.match(cell):
                 continue
             if SCAN_FLOP.match(cell):
-                (self.spares if instance.startswith(SPARE) else self.flops).add(instance)
+                spare = instance.startswith(SPARE) and instance not in used
+                (self.spares if spare else self.flops).add(instance)
             for pin, nets in pins.items():
                 if pin in ("Q", "X", "Y", "GCLK", "A_DOUT") or (cell == "ed_lane" and pin in OUTPUTS):
                     continue
@@ -197,11 +198,19 @@ def main():
     parser.add_argument("chains", type=int)
     parser.add_argument("--lane")
     parser.add_argument("--out")
+    parser.add_argument("--used", help="an ECO's list of used spares, whose flops join the lane's chains")
     arguments = parser.parse_args()
+
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as handle:
+            used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        if not used:
+            raise SystemExit(f"scan: no used spares in {arguments.used}")
 
     lane_chains = {}
     if arguments.lane:
-        lane = Netlist(parse(arguments.lane)["ed_lane"])
+        lane = Netlist(parse(arguments.lane)["ed_lane"], used)
         lane_flops = set()
         for chain in range(4):
             flops, invert, _ = trace(lane, chain, {})
@@ -211,7 +220,7 @@ def main():
             raise SystemExit(f"scan: {len(lane.flops - lane_flops)} lane scan flops on no chain")
 
     modules = parse(arguments.netlist)
-    netlist = Netlist(modules[arguments.module])
+    netlist = Netlist(modules[arguments.module], used if arguments.module == "ed_lane" else ())
     lines = []
     on_chain = set()
     total = 0
@@ -232,7 +241,8 @@ def main():
         lines.append(f"+chain_length_{chain}={length} +chain_invert_{chain}={int(invert)}")
     if netlist.spares & on_chain:
         raise SystemExit(f"scan: spare flops on a chain, e.g. {sorted(netlist.spares & on_chain)[:3]}")
-    print(f"scan: {len(netlist.spares)} spare flops off the chains")
+    print(f"scan: {len(netlist.spares)} spare flops off the chains"
+          f"{f', {len(used)} used spares listed' if used else ''}")
     missing = netlist.flops - on_chain
     if missing:
         raise SystemExit(f"scan: {len(missing)} scan flops on no chain, e.g. {sorted(missing)[:3]}")

@@ -51,19 +51,21 @@ endef
 netlist_identity = @md5sum $(1) | sed 's/^/netlist md5 /'
 
 # scan shift: chains traced in the netlist give each chain's length, and the
-# simulation shifts a marker and a 0110 stream through every chain at once
+# simulation shifts a marker and a 0110 stream through every chain at once.
+# With ECO=1 the ECO's used spare flops are on the lane's chains.
+SCAN_USED = $(if $(filter 1,$(ECO)),--used $(LANE_BUILD)/used_spares.txt)
 sim-scan: sim-scan-lane sim-scan-top sim-scan-faults
 
 sim-scan-lane: $(LANE_NETLIST)
 	$(call netlist_identity,$(LANE_NETLIST))
 	@mkdir -p $(CHECKS_DIR)
-	python3 checks/scan_chains.py $(LANE_NETLIST) ed_lane 4 --out $(CHECKS_DIR)/lane_chains.args
+	python3 checks/scan_chains.py $(LANE_NETLIST) ed_lane 4 $(SCAN_USED) --out $(CHECKS_DIR)/lane_chains.args
 	$(call sim_pass,scan_lane,$(MODELS) $(LANE_NETLIST) checks/scan_shift_tb.sv,scan_shift_tb,,$(CHECKS_DIR)/lane_chains.args,,SCAN PASS)
 
 sim-scan-top: $(NETLISTS)
 	$(call netlist_identity,$(NETLISTS))
 	@mkdir -p $(CHECKS_DIR)
-	python3 checks/scan_chains.py $(TOP_NETLIST) bungay_ed 20 --lane $(LANE_NETLIST) --out $(CHECKS_DIR)/top_chains.args
+	python3 checks/scan_chains.py $(TOP_NETLIST) bungay_ed 20 --lane $(LANE_NETLIST) $(SCAN_USED) --out $(CHECKS_DIR)/top_chains.args
 	$(call sim_pass,scan_top,$(MODELS) $(NETLISTS) checks/scan_shift_tb.sv,scan_shift_tb,SCAN_TOP,$(CHECKS_DIR)/top_chains.args,,SCAN PASS)
 
 # lane chain 2 with its 301st flop's scan input tied low, top chain 19 with
