@@ -113,3 +113,24 @@ eco-picture: $(ECO_LANE)/12_final.stamp
 	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(abspath $(ECO_LANE)) $(OPENROAD) -gui -no_init -no_splash -exit eco/picture.tcl \
 	  > $(ECO_LANE)/logs/picture.log 2>&1 || { tail -20 $(ECO_LANE)/logs/picture.log; exit 1; }
 	@grep "^picture:" $(ECO_LANE)/logs/picture.log
+
+# Views of the ECO top for the hand-off: its layout is release 2.0's, timed
+# with the ECO lane's views, one session a corner. The top's settings read
+# the lane's slow view whenever one corner is loaded, so each session gets a
+# folder of its own in which that name holds the lane's view of the
+# session's corner; the fast view would else carry slow lane delays and hide
+# hold misses at the chip.
+ECO_TOP_VIEW_INPUTS = $(ECO_TOP)/12_final.odb $(ECO_TOP)/final.spef \
+  $(foreach corner,slow typ fast,$(ECO_LANE)/views/ed_lane_$(corner).lib) $(ECO_LANE)/views/ed_lane.lef \
+  flow/common/load.tcl flow/common/views.tcl flow/bungay_ed/settings.tcl sdc/bungay_ed.sdc eco/eco.mk
+$(ECO_TOP)/views.stamp: $(ECO_TOP)/12_final.stamp $(ECO_LANE)/views.stamp FORCE
+	@mkdir -p $(ECO_TOP)/views $(ECO_TOP)/logs
+	@env STAMP_SETTINGS='$(TOOL_VERSIONS) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) SDC_GRADE=$(FLOW_GRADE)' $(STAMP) $@ \
+	  "$(ECO_TOP_VIEW_INPUTS)" "$(foreach corner,slow typ fast,$(ECO_TOP)/views/bungay_ed_$(corner).lib) $(ECO_TOP)/views/bungay_ed.lef" \
+	  sh -c 'for corner in slow typ fast; do \
+	    lane=$(ECO_TOP)/lane_views_$$corner; rm -rf $$lane; mkdir -p $$lane; \
+	    cp $(ECO_LANE)/views/ed_lane.lef $$lane/; cp $(ECO_LANE)/views/ed_lane_$$corner.lib $$lane/ed_lane_slow.lib; \
+	    LEVEL=bungay_ed BUILD_DIR=$(ECO_TOP) LANE_VIEWS=$$lane STAGE=views BEFORE=12_final SDC_GRADE=$(FLOW_GRADE) \
+	      VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/common/views.tcl > $(ECO_TOP)/logs/views_$$corner.log 2>&1 \
+	      || { tail -20 $(ECO_TOP)/logs/views_$$corner.log; exit 1; }; \
+	  done'
