@@ -181,7 +181,10 @@ Ports of ``ed_lane``
 --------------------
 
 Every lane port is synchronous to ``clk``, which is ``clk_core`` after the
-lane's clock gate in the top. Outputs are driven from registers.
+lane's clock gate in the top. Outputs are driven from registers, but for
+``lreg_rdata[10:9]``, which from release 2.1 pass two or three gates after
+their registers (see History flags). Both settle within 1.6 ns of the edge
+and change only after it.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +310,8 @@ synchronized reset is replaced by its pin, which shift holds inactive.
      - Minimum length
    * - ``rst_core_n``
      - Every ``clk_core`` register of the top and, through ``rst_n``, all four
-       lanes: lanes disabled with their gates closed and patterns invalid,
+       lanes: lanes disabled with their gates closed and patterns invalid
+       (the gates are open while the reset is asserted and close as it ends),
        counters, snapshot bank, loader, log (bank 0 active and empty, bank 1
        released, LOG_LOST 0), BIST controller, timestamp and STICKY. REG_STATUS
        reads core not ready within three ``clk_reg`` cycles. The ``clk_reg``
@@ -594,7 +598,8 @@ Each lane has its own bus from a master in the top, which runs on the ungated
 2. The lane samples the request. At the first edge where ``lreg_req`` is high
    and ``lreg_ack`` is low it performs the access and drives ``lreg_ack``
    high for the next cycle, with ``lreg_rdata`` holding the register's value
-   from before that edge (``ack <= req & ~ack``).
+   from before that edge (``ack <= req & ~ack``). L_STATUS[10:9] are the
+   exception, see History flags.
 3. The master samples ``lreg_ack`` and drops ``lreg_req`` in the next cycle.
    It may raise the next request one cycle after that.
 
@@ -633,10 +638,11 @@ Write-only registers read 0 and writes to read-only registers are ignored.
        [7] slip. Run is cleared when the lane enters the disabled state.
    * - 0x004
      - L_STATUS
-     - RO, [8] W1C
+     - RO, [10:8] W1C
      - [2:0] state (0 disabled, 1 idle, 2 hunt, 3 verify, 4 lock), [4]
        pattern valid, [8] pattern write rejected (sticky, a set wins over a
-       clear).
+       clear). [9] error history and [10] loss-of-lock history (0), added
+       in release 2.1, see History flags.
    * - 0x008
      - L_LENGTH
      - RW
@@ -925,6 +931,48 @@ of a snapshot and is read live through the lane's window.
    * - Loss at 65,535
      - Not counted. The count stays at 65,535 until a clear or reset.
 
+History flags
+~~~~~~~~~~~~~
+
+L_STATUS[9] and [10] tell the host that the lane has seen an errored word or
+a loss of lock since the host last cleared them, without a snapshot. Bit 9 is
+set at the edge that ends a cycle in which the lane presents an event of code
+0 or 2, and bit 10 at the edge that ends a cycle in which it presents an
+event of code 2, so bit 10 is set by each passage that L_LOSSES counts. Both
+are set whether or not the top's event queue takes the event, and whatever
+the trigger mask. Events of code 1 and 3, and bit errors in hunt or verify,
+set neither. A write of 1 to a bit clears it at the edge at which the lane
+takes the write, a write of 0 leaves it, and reset clears both. The flags
+were added in release 2.1 on spare cells and run on the lane's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - Set and clear in one cycle
+     - The set wins: an event presented in the cycle in which the lane takes
+       the write leaves the bit at 1.
+   * - Read in the cycle of a set
+     - Bits 9 and 10 read as they stand after the edge at which the lane
+       takes the read, so an event presented in that cycle is seen by the
+       read. The other bits of L_STATUS read as before that edge.
+   * - Clear of one bit
+     - Writing 1 to bit 9 alone leaves bit 10, and the reverse. Bit 8 is
+       cleared by its own write of 1 in the same way.
+   * - Counter clear, run and snapshot
+     - L_CONTROL[2], run rising or falling and a snapshot leave both bits
+       as they are.
+   * - Disable and enable
+     - The bits hold while the lane's clock is stopped. Reads through the
+       top's window return 0 and writes are dropped by the master, as for
+       every lane register, and the bits read as they were once the lane is
+       enabled again. An event presented in the cycle in which the lane
+       enters disabled sets its bits.
+   * - Memory BIST
+     - The lane presents no event, so the bits hold.
+
 Pattern storage
 ---------------
 
@@ -1176,4 +1224,4 @@ Requests that meet
    * - LOG_LOST write and a drop in one cycle
      - The write clears first, then the drop counts.
    * - Sticky bit set and clear in one cycle
-     - The set wins (STICKY, L_STATUS[8], LOG_STATUS[27]).
+     - The set wins (STICKY, L_STATUS[10:8], LOG_STATUS[27]).

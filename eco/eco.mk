@@ -88,8 +88,8 @@ eco-probe: $(BUILD)/ed_lane/12_final.stamp $(ECO_LANE)/12_final.stamp
 ECO_SETUP_BAR_120 := 0.965
 ECO_SETUP_BAR_133 := 0.157
 ECO_HOLD_BAR := 0.050
-SIGNOFF_CHECKS += eco-paths
-.PHONY: eco-paths
+SIGNOFF_CHECKS += eco-paths eco-paths-fault
+.PHONY: eco-paths eco-paths-fault
 eco-paths: $(ECO_LANE)/12_final.stamp
 	@for mode in func mbist shift; do \
 	  SDC_MODE=$$mode SDC_GRADE=$(GRADE) LEVEL=ed_lane BUILD_DIR=$(ECO_LANE) STAGE=paths BEFORE=12_final \
@@ -98,13 +98,23 @@ eco-paths: $(ECO_LANE)/12_final.stamp
 	done
 	@grep -h "^paths:" $(foreach mode,func mbist shift,$(ECO_LANE)/logs/paths_$(mode)_$(GRADE).log) \
 	  | awk -v setup=$(ECO_SETUP_BAR_$(GRADE)) -v hold=$(ECO_HOLD_BAR) ' \
-	    { print; count++ } \
-	    $$6 == "-" || $$8 == "-" { unread++ } \
-	    $$6 != "-" && $$6 + 0 < setup { low++ } \
-	    $$8 != "-" && $$8 + 0 < hold { low++ } \
-	    END { if (count == 0 || unread > 0 || low > 0) { \
-	            printf "eco-paths: FAIL, %d pins, %d without a path, %d under setup %s or hold %s ns\n", count, unread, low, setup, hold; exit 1 } \
-	          printf "eco-paths: PASS, %d pins, setup at least %s and hold at least %s ns\n", count, setup, hold }'
+	    { print; pins[$$4] = 1 } \
+	    $$6 != "-" { timed[$$4] = 1; if ($$6 + 0 < setup) low++ } \
+	    $$8 != "-" && $$10 != "-" { held[$$4] = 1; if ($$8 + 0 < hold || $$10 + 0 < hold) low++ } \
+	    END { for (pin in pins) { count++; if (!(pin in timed) || !(pin in held)) unread++ } \
+	          if (count == 0 || unread > 0 || low > 0) { \
+	            printf "eco-paths: FAIL, %d pins, %d without a path in any mode, %d under setup %s or hold %s ns\n", count, unread, low, setup, hold; exit 1 } \
+	          printf "eco-paths: PASS, %d pins, setup at least %s and hold at least %s ns at both corners\n", count, setup, hold }'
+
+# the same check with a setup bar of 100 ns, which it must fail on every pin
+eco-paths-fault: $(ECO_LANE)/12_final.stamp
+	@if $(MAKE) --no-print-directory eco-paths ECO_SETUP_BAR_$(GRADE)=100 > $(ECO_LANE)/logs/paths_fault_$(GRADE).log 2>&1; then \
+	  echo "eco-paths-fault: the check passed at a setup bar of 100 ns"; exit 1; fi
+	@grep -q "^eco-paths: FAIL, \([0-9]*\) pins, 0 without a path in any mode, [1-9][0-9]* under setup 100 " \
+	  $(ECO_LANE)/logs/paths_fault_$(GRADE).log || { tail -3 $(ECO_LANE)/logs/paths_fault_$(GRADE).log; \
+	  echo "eco-paths-fault: the check did not fail on the bar"; exit 1; }
+	@grep "^eco-paths:" $(ECO_LANE)/logs/paths_fault_$(GRADE).log
+	@echo "eco-paths-fault: fails as it must"
 
 # pictures of the ECO lane with its used spares and changed nets highlighted
 # (the view needs the graphical mode, drawn off screen)

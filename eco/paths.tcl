@@ -1,7 +1,10 @@
 # Paths through the ECO's cells on the final lane, in one mode and grade
-# (SDC_MODE, SDC_GRADE): for each used cell, its worst setup path at the slow
-# corner and worst hold path at the fast one, each corner on its own
-# extraction. Prints one line a cell and pin, and the full paths to a report.
+# (SDC_MODE, SDC_GRADE): for each used cell's outputs, and the data, scan
+# data and reset pins of its flops, the worst setup path at the slow
+# corner and the worst hold path at the fast and at the slow corner, each
+# corner on its own extraction. Prints one line a cell and pin, and the full
+# paths to a report. A pin that a mode holds constant has no path there
+# ("-"); scan enable is constant in every mode, so it is left out.
 set corners {slow fast}
 set clock_tree_built 1
 set sdc_mode $::env(SDC_MODE)
@@ -27,13 +30,15 @@ proc worst {side corner args} {
 foreach name $used {
   set pins {}
   foreach pin [get_pins -of_objects [get_cells $name]] {
-    if {[get_property $pin direction] eq "output" || [get_name [get_property $pin liberty_port]] in {D SCD}} { lappend pins $pin }
+    if {[get_property $pin direction] eq "output" || [get_name [get_property $pin liberty_port]] in {D SCD RESET_B}} {
+      lappend pins $pin
+    }
   }
   foreach pin $pins {
     set pin_name [get_full_name $pin]
     set option [expr {[get_property $pin direction] eq "output" ? "-through" : "-to"}]
     set figures {}
-    foreach {side corner} {max slow min fast} {
+    foreach {side corner} {max slow min fast min slow} {
       set path [worst $side $corner $option $pin]
       if {$path eq ""} {
         lappend figures "-"
@@ -42,6 +47,6 @@ foreach name $used {
       lappend figures [format %.3f [get_property $path slack]]
       report_checks -path_delay $side -corner $corner $option $pin -format full -digits 3 -fields {cap fanout} >> $report
     }
-    puts [format "paths: %s %s %s setup %s hold %s" $sdc_mode $::env(SDC_GRADE) $pin_name {*}$figures]
+    puts [format "paths: %s %s %s setup %s hold %s slow_hold %s" $sdc_mode $::env(SDC_GRADE) $pin_name {*}$figures]
   }
 }

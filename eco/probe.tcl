@@ -9,14 +9,15 @@ foreach corner $corners { read_spef -corner $corner $build/final_$corner.spef }
 source eco/cells.tcl
 
 set report $::env(PROBE_REPORT)
-set out [open $report w]
+close [open $report w]
 foreach endpoint [list {u_registers.lreg_rdata[9]$_DFF_PN0_/D} {u_registers.lreg_rdata[10]$_DFF_PN0_/D} \
     {u_registers.rejected$_DFFE_PN0P_/D}] {
   foreach {side corner} {max slow min fast} {
     set path [lindex [find_timing_paths -path_delay $side -corner $corner -to [get_pins $endpoint]] 0]
+    if {$path eq ""} { error "probe: no path to $endpoint" }
     puts [format "probe: %s %s %s slack %.3f ns" $endpoint $side $corner [get_property $path slack]]
-    puts $out "== $endpoint $side $corner"
-    puts $out [report_checks -path_delay $side -corner $corner -to [get_pins $endpoint] -format full -digits 3 -fields {cap fanout}]
+    report_checks -path_delay $side -corner $corner -to [get_pins $endpoint] -format full -digits 3 \
+      -fields {cap fanout} >> $report
   }
 }
 
@@ -32,7 +33,7 @@ foreach signal [lsort [dict keys $tapped]] {
   set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
   set capacitance [get_property $net capacitance]
   set path [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins $signal]] 0]
+  if {$path eq ""} { error "probe: no path through $signal" }
   puts [format "probe: tap %s net %s, %d loads, %s pF, worst setup through it %.3f ns" $signal [get_full_name $net] \
     $loads $capacitance [get_property $path slack]]
 }
-close $out

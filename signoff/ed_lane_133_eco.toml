@@ -14,6 +14,15 @@ start = "build/ed_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["Metal5", "Via4", "TopVia1", "TopMetal1"]
 
+# The history flags and their read capture are spare flops of the ECO, named
+# by their place (spare_17_sdfrbpq_1_0 the capture, spare_18_ the loss flag,
+# spare_19_ the error flag), not as the RTL names them, so the check against
+# the RTL finds them no partner by name. equiv proves them against the
+# synthesis of the patched RTL, register by register.
+[[retimed]]
+registers = ["u_registers.history*", "u_registers.status_read"]
+reason = "the ECO's spare flops hold these registers under the spare cells' names; equiv matches them against the synthesis of the patched RTL"
+
 [[goal]]
 figure = "cells_added"
 max = 0
