@@ -460,3 +460,140 @@ r23) and is part of the testbench from release 2.0.
        gap-faults``); closed by the release run of release 2.0 (run r24),
        in which all four configurations give SIGNOFF PASS with nothing
        pending
+
+Release 2.1 review
+------------------
+
+The plan for release 2.1, the history flags of L_STATUS made in metal on
+release 2.0's spare cells, was reviewed before the work began. Four faults
+were found, each fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 25 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16, the top's frozen start
+     - The top does not change, so a start at release 2.0's final top
+       database equals the final layout, which sign-off refuses. A netlist
+       start serves only ports, netlist, clock tree and logic.
+     - serious
+     - The top starts at release 2.0's final netlist with those four kept,
+       and a project check holds its final DEF to release 2.0's md5.
+     - the frozen check of ``bungay_ed_eco`` and ``bungay_ed_133_eco``;
+       ``make top-def-check``, and ``make top-def-faults``, which fails on a
+       DEF with one cell moved one site
+   * - R17, an incremental route moves frozen wires
+     - TopMetal1 carries the lane's clock, reset, scan enable and the buses
+       over the banks. The router moves neighbouring nets and clock trunks
+       even when they are marked fixed (release 1.1 rerouted 215 nets), which
+       changes the frozen layers and the lane's clock insertion delay that the
+       top's tree is balanced to. No diode can be added for an antenna.
+     - serious
+     - The changed nets are routed alone, on Metal1 to Metal4, in a session in
+       which every other net is special wiring with its shapes, and spliced
+       into the patched DEF; reset and scan enable come from buffered branches
+       inside the lane; antennas by bridges on those layers.
+     - the lane's frozen check with base layers, clock tree and the four upper
+       layers; the lane views' clock tree paths against release 2.0's;
+       antenna and DRC at sign-off
+   * - R18, the flags' read and clear on the register bus
+     - ``lreg_addr`` and ``lreg_wdata`` enter at the west end of the north
+       edge and ``lreg_rdata`` leaves, registered, at its east end. Two 1x
+       spare gates and a detour in the read multiplexer of bit 9 or 10, or
+       between ``lreg_wdata`` and the flags, can miss 7.5 ns with no sizing or
+       buffering left.
+     - serious at 7.5 ns
+     - The read and write paths and the load on each tapped net are timed on
+       release 2.0's lane before the groups are chosen (read multiplexer of
+       bit 9 at 0.08 ns in the flow's timing), the read is captured in a spare
+       flop at the edge that loads ``lreg_rdata`` and ORed after it, and every
+       path through an ECO cell keeps release 2.0's worst lane slack of its
+       grade and 0.050 ns of hold.
+     - ``make eco-probe``; ``make eco-paths`` at both grades in every mode,
+       with its fault case; the ECO configurations' slack check; flat timing
+       of the top with the new lane views
+   * - R19, the spare-cell check on used spares
+     - The check holds every spare to its ties and open outputs, so it fails
+       on the used ones, and its reach to a complete group grows to about
+       270 um in the lane's north-east corner.
+     - serious
+     - The check takes the ECO's list of used cells, holds the unused ones to
+       ties and open outputs, each used one to the list's nets, and reports
+       the unused spares' reach by kind.
+     - the spare-cell check of the ECO lane, and its fault cases: an unused
+       spare's input moved, a used one's input moved, a used one deleted and
+       a pin left out of the list
+
+The change and its layout were then read against the interface document by
+a reviewer who had not written them. The gate logic was compared with the
+RTL patch over every input combination, and a gate-level bench of the ECO
+lane forced the event nets. No fault of function was found. These cases
+were found sound: a set meeting a clear or a read, reset with the clock
+stopped, a disabled lane, scan shift and memory BIST, and ``lreg_rdata`` at 0
+outside an acknowledged read. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 25 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20, three flops with no partner in the RTL check
+     - The flags and the read capture are the spare flops
+       ``spare_19_sdfrbpq_1_0``, ``spare_18_`` and ``spare_17_``, which the
+       check against the RTL cannot pair by name with ``history[1:0]`` and
+       ``status_read``. Started from unrelated states, they make
+       ``lreg_rdata[10:9]`` differ, and 280 registers fail as undecided.
+     - serious for sign-off
+     - The three RTL registers are listed under ``retimed`` in the lane's ECO
+       configurations; equivalence with the synthesis of the patched RTL
+       proves them register by register.
+     - the ``rtl`` and ``equiv`` checks of ``ed_lane_eco`` and
+       ``ed_lane_133_eco``
+   * - R21, the path report's pins and corners
+     - The report of paths through ECO cells held hold at the fast corner
+       alone and left out the flops' reset pins.
+     - minor
+     - Hold at both corners and the reset pins' recovery and removal are
+       reported and held to the bars. Scan enable is constant in every mode.
+     - ``make eco-paths`` and ``make eco-paths-fault``
+   * - R22, the probe's empty report
+     - The report of the paths before the change held headings and no paths.
+     - minor
+     - The paths are written to the report, and a missing one fails the probe.
+     - ``make eco-probe``
+   * - R23, outputs no longer straight from registers
+     - ``lreg_rdata[10:9]`` now pass two or three gates after three registers.
+       After the edge that ends an acknowledged read of L_STATUS in which an
+       event sets bit 9, the bit rises about 0.4 ns before the capture falls,
+       a pulse after the master's sampling edge. The master samples only at
+       that edge (flat hold at its read-data flops at least +0.337 ns).
+     - minor, document
+     - The interface document states the exception in the lane's port table.
+     - flat timing of the top with the new lane views, hold at the master's
+       read data
+   * - R24, scan chain lengths in the integration notes
+     - The traced lane chains are 549, 550, 550 and 547 flops and the top's
+       chains through lanes 635 or 636, where the notes gave 549, 549, 549
+       and 546, and 635.
+     - minor to moderate
+     - The notes give the new lengths, and the scan shift simulation runs on
+       the traced chains.
+     - ``make sim-checks ECO=1`` at both grades
+   * - R25, the lanes' gates during the core reset
+     - The interface document gave the lanes' gates as closed under
+       ``rst_core_n``; the gate control holds them open while the reset is
+       asserted, so that a reset without a clock edge still clears the lanes
+       in simulation, and they close as it ends. The flags clear
+       asynchronously either way.
+     - minor, document
+     - The interface document's reset table says so.
+     - the reset simulations of the final netlists

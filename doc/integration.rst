@@ -9,42 +9,50 @@ along its north edge. The ports, their behaviour and the registers are
 specified in the Bungay-ED interface document, and the design in the
 Bungay-ED specification.
 
-These notes hand over release 2.0. It is a new base layout of release 1.1's
-function, closed with ``clk_core`` at 7.5 ns and sold in two speed grades,
-120 MHz and 133 MHz. The chip takes it in place of release 1.1 without any
-change to its ports, pins, outline or supply taps. Release 2.0 is signed off
-in both grades: commit 50ba055, run r24, in which all four configurations
-give SIGNOFF PASS with nothing pending and pass the release bars. Its
-layouts are those of run r22 (commit 702ae81): between the two commits no
-RTL, constraint or flow file changed, and the release run rebuilt the same
-final DEFs and netlists. The measured figures of release 2.0 come from
-run r24, and equal run r22's. Figures of release 1.1 are given
-for comparison where a table names run r16.
+These notes hand over release 2.1. It is release 2.0 with the error and
+loss-of-lock history flags of L_STATUS[10:9] added in metal alone: every cell
+of both levels, fill included, stays where release 2.0 put it, the top's own
+layout is release 2.0's unchanged, and each lane's logic is made from 22 of
+its spare cells. The chip takes it in place of release 2.0 without any change
+to its ports, pins, outline, supply taps or base-layer masks. Release 2.1 is
+signed off in both grades by run r26, in which all eight configurations of
+releases 2.0 and 2.1 give SIGNOFF PASS. The measured figures of release 2.1
+come from run r26. Release 2.0 (commit 50ba055, run r24) is described for
+comparison where a table names it.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Release 2.0 against release 1.1
+     - Release 2.1 against release 2.0
    * - function, ports and registers
-     - Unchanged. L_LOSSES, which release 1.1 added by an ECO, is part of
-       the RTL.
-   * - outline, pins, layers, supply taps, SRAM places
-     - Unchanged, and every top pin is checked against release 1.1's layout.
-   * - layout, netlists and views
-     - New, closed at 7.5 ns, with spare cells in every lane and in the top's
-       strip.
-   * - speed grades
-     - 120 MHz as before, and 133 MHz.
-   * - scan
-     - The same 20 chains on the same ports, with new order and lengths. A
-       full load takes 638 shift cycles instead of 1,102.
+     - L_STATUS[9] (error history) and [10] (loss-of-lock history) added,
+       sticky and write-1-to-clear. Nothing else changes.
+   * - base layers
+     - Unchanged: the same cells in the same places, fill included.
+   * - lane wiring
+     - 53 nets changed on Metal1 to Metal4 (22 new, 3 with a branch added
+       to their wires, the rest routed anew). Metal5, Via4, TopVia1 and
+       TopMetal1 unchanged.
+   * - top layout, netlist and clock tree
+     - Release 2.0's, checked by the md5 of its DEF. Only the lane's GDS and
+       views under it are new.
    * - clock arrivals
-     - The lanes' registers are balanced to the top's own registers by the
-       clock tree stage; a trim on the routed layout may add to it.
+     - Unchanged: no clock wire moved, and the lane views' clock tree paths
+       equal release 2.0's at every corner.
+   * - lane outputs
+     - ``lreg_rdata[10:9]`` pass two or three gates after their registers.
+   * - scan
+     - The three used spare flops join lane chains 1 to 3, which grow by one
+       flop; a full load still takes 638 shift cycles.
+   * - spare cells
+     - 158 spares remain in each lane; the unused ones reach the lane's
+       north-east corner from about 270 um (see Spare cells).
    * - hand-off
-     - The views once, and the constraints and reports of each grade.
+     - The views once, and the constraints and reports of each grade, as in
+       release 2.0. The top's typical and fast views now take the lane's
+       view of their own corner (see Earlier releases).
 
 Speed grades
 ------------
@@ -639,44 +647,59 @@ whose last flop drives the lane's ``scan_in[k]``, and the lane's
 ``scan_out[k]`` drives ``scan_out[4n+k]``. The top's other ``clk_core`` flops
 form chains 16 to 18, and its ``clk_reg`` flops chain 19. The segments are
 sized from the lane chains, so that the 19 ``clk_core`` chains come to their
-mean of 635.3 flops within 0.5%. Spare flip-flops stay off the chains.
+mean of 635.3 flops (635.9 in release 2.1) within 0.5%. Unused spare
+flip-flops stay off the chains.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 14 20 20
+   :widths: 22 16 12 18 16 16
 
    * - Chains
      - ``scan_in``, ``scan_out`` bits
      - Clock
-     - Length, release 2.0 (flops)
-     - Length, release 1.1 (r16)
-   * - lane n, chains 0 to 2
-     - 4n to 4n+2
+     - Length, release 2.1 (r26)
+     - Release 2.0 (r24)
+     - Release 1.1 (r16)
+   * - lane n, chain 0
+     - 4n
      - ``clk_core``
-     - 635 each, 86 in the top and 549 in the lane
+     - 635, 86 in the top and 549 in the lane
+     - 635
+     - 544
+   * - lane n, chains 1 and 2
+     - 4n+1, 4n+2
+     - ``clk_core``
+     - 636 each, 86 in the top and 550 in the lane
+     - 635 each
      - 544 each
    * - lane n, chain 3
      - 4n+3
      - ``clk_core``
-     - 635, 89 in the top and 546 in the lane
+     - 636, 89 in the top and 547 in the lane
+     - 635
      - 561
    * - top
      - 16, 17, 18
      - ``clk_core``
      - 637, 638, 636
+     - the same
      - 1,099, 1,102, 1,098
    * - top
      - 19
      - ``clk_reg``
      - 93
      - 93
+     - 93
 
-The lengths of release 2.0 are those traced in the final netlists of the
-layout that run r24 signs off, 12,164 flops in all as in release 1.1. A full
-load takes 638 shift cycles, 25.5 us at 25 MHz, against 1,102 cycles
-(44.1 us) in release 1.1. The order of the flops on every chain is new, so
-scan patterns made for release 1.1 do not apply to release 2.0. The scan
-shift simulation of the final netlists, at each grade, shifts a pattern
+The lengths are those traced in the final netlists. Release 2.0 has 12,164
+flops on its chains, as release 1.1, and release 2.1 12,176: its three used
+spare flops go on the lane's chains 1 to 3, each ahead of the nearest scan
+flop (``u_registers.length[11]``, ``u_control.window_remaining[10]`` and
+``u_compare.errors_captured[9]``). A full load takes 638 shift cycles,
+25.5 us at 25 MHz, in both releases, against 1,102 cycles (44.1 us) in
+release 1.1. Shift hold on the new links is at least +0.108 ns at the fast
+corner. Scan patterns made for one release do not apply to another. The
+scan shift simulation of the final netlists, at each grade, shifts a pattern
 through all 20 chains at these lengths, and the floorplan check holds every
 ``clk_core`` chain within 10% of their mean.
 
@@ -740,6 +763,17 @@ lines of at most 24 um, one to a row near its place, before legalization.
 The spare check holds every sampled point of the rows within 160 um of a
 complete group. On the layout that run r24 signs off, the farthest point is
 138.2 um from a group in the lane and 132.0 um in the top.
+
+Release 2.1 uses 22 spares of lane groups 17 to 19: three flops, seven
+inverters and NAND2, four NOR2, three multiplexers and two AOI21 (eco/cells.tcl
+and the specification give the logic). Their list, with the net on every pin,
+is ``build/ed_lane_eco/used_spares.txt``, and the spare check with ``ECO=1``
+holds the used cells to it and the others to their ties. With those cells
+used, the unused spares of each kind reach every point of the lane's rows
+from at most 267 to 275 um (flop 267.4, NAND2 274.6, NOR2 272.5, inverter
+272.3, multiplexer 267.7, AOI21 267.1 um), the farthest points lying in the
+north-east corner beside the register block, and a group with every kind
+unused from 270.3 um. A later ECO in that corner needs longer wires.
 
 The group centres of that layout (the middle of each group's cell outlines)
 are given below, in each level's own
@@ -938,17 +972,23 @@ project's checks of the final layouts run at each grade with ``GRADE=120``
        places
    * - ``make ed_lane-views``, ``make bungay_ed-views``
      - ``build/LEVEL/views/LEVEL.lef`` and the three Liberty views
+   * - ``make eco``
+     - release 2.1 from release 2.0's final layouts: the patched sources,
+       their synthesis, the ECO lane (``build/ed_lane_eco``) with its views
+       and GDS, and the top (``build/bungay_ed_eco``), a copy of release
+       2.0's with the ECO lane's GDS
    * - ``make signoff``
-     - both levels built to GDS, the sign-off command on all four
-       configurations (``build/signoff/LEVEL`` and
-       ``build/signoff/LEVEL_133``), and every project check at both grades
+     - both levels of release 2.0 and the ECO built to GDS, the sign-off
+       command on all eight configurations (``build/signoff/NAME``), and every
+       project check on release 2.1 at both grades (``ECO=1``)
    * - ``make flat-timing``, ``make power``, ``make sim-checks``
      - flat timing of the top with its lanes, power by hierarchy of the three
        power workloads, and the memory BIST, scan shift and reset
        simulations of the final netlists, into ``build/flat_timing``,
        ``build/power`` and ``build/checks``, and with ``GRADE=133`` at
        7.5 ns into ``build/flat_timing_133``, ``build/power_133`` and
-       ``build/checks_133``
+       ``build/checks_133``; with ``ECO=1`` on release 2.1, into folders
+       ending in ``_eco``
    * - ``make final-floorplan-check-LEVEL``,
        ``make final-spares-check-LEVEL``
      - the floorplan and scan targets of the final layout, the top's pins
@@ -957,10 +997,15 @@ project's checks of the final layouts run at each grade with ``GRADE=120``
      - the proof of L_LOSSES (saturation at 65,535, count, hold, clears and
        read at 0x060), and the same proof on a counter that wraps, which must
        fail
+   * - ``make eco-probe``, ``make eco-paths``, ``make top-def-check``
+     - the read and write paths and the tapped nets before and after the ECO,
+       every path through an ECO cell against release 2.0's worst lane slack
+       (with ``GRADE``), and the top's DEF against release 2.0's md5
    * - ``make handoff``
-     - ``build/handoff``, as below
+     - ``build/handoff``, release 2.1, as below
 
-``make handoff`` gathers the views of both levels, once for both grades,
+``make handoff`` gathers the views of both levels of release 2.1, once for
+both grades,
 with the reports of each grade that ``make signoff`` writes. It runs none of
 the reports, and fails where one is missing or was made from other files
 than the views that it hands over.
@@ -981,9 +1026,9 @@ than the views that it hands over.
      - power by hierarchy of the workloads ``workload``,
        ``power_all_disabled`` and ``power_one_lane``, and their summary
    * - ``GRADE/signoff/``
-     - each level's sign-off report and its summary, of ``ed_lane`` and
-       ``bungay_ed`` in ``120/`` and of ``ed_lane_133`` and
-       ``bungay_ed_133`` in ``133/``
+     - each level's sign-off report and its summary, of ``ed_lane_eco`` and
+       ``bungay_ed_eco`` in ``120/`` and of ``ed_lane_133_eco`` and
+       ``bungay_ed_133_eco`` in ``133/``
    * - ``GRADE/ir/``
      - static drop of each rail at full and 1.25 times full load, and a drop
        map of each level
@@ -996,11 +1041,16 @@ than the views that it hands over.
 Earlier releases
 ----------------
 
-The current sources build release 2.0 alone; release 2.0 itself is rebuilt
-from a fresh clone of commit 50ba055 into an empty build folder with ``make
-signoff``, then ``signoff run signoff/NAME.toml --release`` on ``ed_lane``,
-``ed_lane_133``, ``bungay_ed`` and ``bungay_ed_133`` in that order, and
-``make handoff`` (run r24). Each earlier release is built again from a
+The current sources build release 2.0 and its ECO, release 2.1. ``make
+signoff`` in a fresh clone with an empty build folder builds both, signs off
+all eight configurations and runs the project's checks on release 2.1 at
+both grades; ``signoff run signoff/NAME.toml --release`` follows on
+``ed_lane_eco``, ``ed_lane_133_eco``, ``bungay_ed_eco`` and
+``bungay_ed_133_eco`` in that order, and ``make handoff`` hands over release
+2.1 (run r26). Release 2.0 is also rebuilt from a fresh clone of commit
+50ba055 with ``make signoff``, the release runs of ``ed_lane``,
+``ed_lane_133``, ``bungay_ed`` and ``bungay_ed_133``, and ``make handoff``
+(run r24). Each earlier release is built again from a
 fresh clone of its commit into an empty build folder, with ``make signoff``
 and then ``make handoff`` in that clone.
 
@@ -1025,10 +1075,64 @@ and then ``make handoff`` in that clone.
        signed off with the project's checks of each release, and release
        1.1 handed over.
 
-Release 1.0's top views at the typical and fast corners timed the lanes with
-the lane's slow view. Its fast view therefore overstates the lanes' delays
-and can hide a hold miss at the chip. The top views of releases 1.1 and 2.0
-take the lane's view of their own corner.
+The top views of releases 1.0 and 2.0 at the typical and fast corners timed
+the lanes with the lane's slow view, because the top's settings read that
+view whenever one corner is loaded. Their fast views therefore overstate the
+lanes' delays and can hide a hold miss at the chip. This was found in release
+2.0's hand-off rule while the one of release 2.1 was written. The top views
+of releases 1.1 and 2.1 take the lane's view of their own corner.
+
+Open items
+----------
+
+These stand at release 2.1 and are listed one line each in the README.
+
+- Mutants that the testbench leaves alive, the same at both grades. In the
+  lane, four control mutants cannot be told apart at the block's ports
+  (arguments and lockstep runs in run r23): ``~flush`` stuck at 1 in the
+  search's ``valid_s4`` (the group that survives a flush shows
+  ``search_valid`` three cycles after the lane leaves hunt, which returns
+  eight cycles after at the earliest), ``~flush_compare`` stuck at 1 in the
+  pointer's ``compare_s2`` (the surviving word reaches stage 6 before verify
+  or lock can return), ``mbist_enable`` inverted in the BIST's operation
+  gate (the top changes the collar's inputs only in its march state, when
+  the gate is open either way) and ``flush_search`` stuck at 0 (a new hunt
+  needs another register transfer; at the lane's own ports it shows with
+  lane-bus writes three edges apart, which the top never issues). In the
+  top, the loader's ``!issue`` stuck at 1 in ``step_done`` only acknowledges
+  a LOAD_LENGTH or LOAD_DATA write to no accepted lane 2 to 8 cycles sooner,
+  which the interface document leaves free; and lane 2's word 3 enable of
+  the snapshot bank stuck at 1 shows only after 2^32 bit errors, beyond the
+  testbench, so the sign-off command counts it as a survivor while the proof
+  of the snapshot bank fails on it (``make snapshot-proof-fault``). The
+  scores are above the bars.
+- The history test's own mutants: of 16 hand mutants of the patched RTL it
+  kills 15; the one left decodes L_STATUS without ignoring address bits 1
+  and 0, which the top's master never sets, so it is equivalent at the
+  block's ports.
+- The history test runs in the sign-off simulator. In the project's
+  four-state simulator the locked test ``search`` (seed 8) fails with
+  "verify errors clamped" at 150,636 ns, on release 2.0 as on release 2.1,
+  while it passes in the sign-off simulator; the cause was not looked into.
+- The flags' read is captured beside the read data and ORed after it, so
+  ``lreg_rdata[10:9]`` are not driven straight from registers (see the
+  interface document). The top's master samples them at one edge only.
+- The flags were taken on the lane's clock with the fanout limit of the
+  status select reached (8 loads); a later ECO on that decode has no load
+  to spare.
+- The spare cells left in the lane reach its north-east corner from about
+  270 um (see Spare cells).
+- The top's DRC runs the kit's main rules only; metal density is not
+  checked (see Checks left to integration).
+- Power and drop rest on the SRAM's typical Liberty and are estimates at the
+  typical corner, without glitches.
+- Small margins: the top's hold slack at the fast corner is +0.051 ns and
+  its setup slack at 7.5 ns +0.082 ns; the lane's paths through ECO cells
+  have +0.167 ns at 7.5 ns and +0.975 ns at 8.333 ns in the flow's own timing,
+  against release 2.0's worst lane slack of +0.157 and +0.965 ns; the top's
+  utilization (54.7%) is 0.3 points under its band's limit.
+- The testbench counts at most 878 losses in a lane, so bits 10 to 15 of
+  L_LOSSES and its saturation are shown by the proof of the counter alone.
 
 Checks left to integration
 --------------------------

@@ -529,6 +529,110 @@ period follows. The layout flow runs the constraints at grade 133. With
 run the project's own checks for the 133 MHz grade into folders of their
 own.
 
+Release 2.1: history flags by a metal-only ECO
+----------------------------------------------
+
+Release 2.1 adds the error and loss-of-lock history flags of L_STATUS[10:9]
+(see the interface document, History flags) to release 2.0 in metal alone.
+Every cell of both levels, fill included, stays where release 2.0 put it,
+the top is release 2.0's layout unchanged, and the lane's logic is made from
+its spare cells. Release 2.0's sources stay as they are, and the change is a
+set of patches in ``eco/`` that make applies to a copy under
+``build/eco/src``.
+
+The RTL patch adds two flags and one capture flop on the lane's ungated
+clock. The read multiplexer of ``lreg_rdata`` has no slack to spare at
+7.5 ns (0.08 ns on bit 9 in the flow's timing of release 2.0), so the flags
+are not read through it. A flop captures an acknowledged read of L_STATUS at
+the edge that loads ``lreg_rdata``, and each flag is ANDed with it and ORed
+into its bit after the register. The capture flop is 0 outside the cycle
+after an acknowledged read, so ``lreg_rdata`` still reads 0 there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Signal
+     - Function
+     - Spare cells (group)
+   * - clear data of bit 9
+     - not a write access inverted, ANDed with ``lreg_wdata[9]``
+     - MUX2 (18)
+   * - clear of bit 9, low
+     - NAND of status select and clear data
+     - NAND2 (18)
+   * - status write
+     - NOR of inverted status select and not a write access
+     - INV, NOR2 (18)
+   * - clear of bit 10, low
+     - NAND of status write and ``lreg_wdata[10]``
+     - NAND2 (18)
+   * - read capture input
+     - NOR of inverted status select and not a read access
+     - NOR2 (18)
+   * - error set
+     - ``event_valid`` with ``event_code[0]`` at 0 (codes 0 and 2)
+     - MUX2 (17)
+   * - loss set
+     - error set with ``event_code[1]`` at 1 (code 2)
+     - NAND2, INV (17)
+   * - flag next state
+     - set, or the flag with its clear low: AOI21 and an inverter
+     - AOI21, INV each (19 for bit 9, 18 for bit 10)
+   * - flags and capture
+     - scan flops with reset
+     - SDFRBPQ (19 bit 9, 18 bit 10, 17 capture)
+   * - read data bit 9
+     - register bit, or capture AND flag: NAND2, inverter, NAND2
+     - NAND2, NAND2, INV (19)
+   * - read data bit 10
+     - register bit, or capture AND flag: MUX2, NOR2, NOR2 with its inputs
+       joined as the inverter
+     - MUX2, NOR2, NOR2 (19)
+
+The status select (``rebuffer2113/X``), not a write access
+(``rebuffer2555/X``) and not a read access (``_16798_/Y``) are the register
+block's own decodes, and ``lreg_wdata[10:9]`` are taken behind their hold
+buffers. The status select arrives late and may take only two more loads
+under the kit's fanout limit of 8, so it drives the clear of bit 9 directly
+and an inverter beside the loss flag's flop, which serves the status write
+and the read capture. Groups 17 to 19 lie along the register block, and the
+flop of bit 9 is 210 um from the decode, so its clear is the one gate that
+drives that distance.
+
+Each used flop takes the lane's reset and scan enable from the nearest
+buffered branch of their trees with room under the fanout limit, and goes on
+the lane's scan chain ahead of the nearest scan flop whose scan data net lies
+on Metal1 to Metal4. Lane chains 1 to 3 grow to 550, 550 and 547 flops, the
+top's chains through them by one flop, and a full load still takes 638 shift
+cycles.
+
+The changed nets are routed alone (``eco/ed_lane.tcl``). In a session from the
+lane's final database every other net is held as special wiring with its own
+shapes, so that the router can neither route nor move it, and only the
+changed nets are routed, on Metal1 to Metal4. A new net, or a released net
+that loses a pin, is routed anew and must lie on those layers already. A
+released net with wires above Metal4 may only gain loads: it keeps its wires
+and gets a branch from its pin nearest the new loads, and the splice joins the
+branch at that pin's via. ``eco/splice.py`` writes the session's wires into the
+patched DEF, and the flow's final stage writes the lane from it. Metal5,
+Via4, TopVia1 and TopMetal1 and every other net, the clock nets included, keep
+their shapes, so the lane's views keep release 2.0's clock insertion delays
+and the top's flat arrivals are release 2.0's. No antenna fault arose, so no
+bridge was needed.
+
+Sign-off runs the ECO as ``ed_lane_eco``, ``bungay_ed_eco``,
+``ed_lane_133_eco`` and ``bungay_ed_133_eco`` on the locked limits of each
+grade. The lane's frozen table starts at release 2.0's final lane and keeps
+ports, pins, pin order, outline, base layers and the clock tree, with Metal5,
+Via4, TopVia1 and TopMetal1 unchanged and no cell added, removed, resized or
+moved. Sign-off refuses a start equal to the final layout, so the top's table
+starts at release 2.0's final netlist and keeps ports, netlist, clock tree and
+logic, and ``make top-def-check`` holds the top's DEF to release 2.0's by its
+md5. ``make eco-paths`` holds every path through an ECO cell, in each mode,
+to release 2.0's worst setup slack of the lane at the grade (0.965 ns at
+8.333 ns, 0.157 ns at 7.5 ns) and to 0.050 ns of hold at the fast corner.
+
 Clocks, modes and resets
 ------------------------
 
@@ -1021,7 +1125,11 @@ clocks and reach on the final layouts. Sign-off's equivalence compares the
 registers and outputs of the design, which no spare drives, and passed with
 the spares in place (run r18), as did its structure check. LVS compares them
 as cells of both the layout and its netlist, and sign-off's cell count is that
-of the synthesized netlist, which has none.
+of the synthesized netlist, which has none. Release 2.1 uses 22 spares of
+lane groups 17 to 19, including three flops, and the check then takes the
+ECO's list of used cells: it holds the unused ones to their ties and open
+outputs, each used one to the nets that the list gives, and reports the reach
+of the unused ones by kind.
 
 Memory BIST
 ~~~~~~~~~~~

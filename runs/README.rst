@@ -51,4 +51,5 @@ r22     top               release 2.0       0.00      0.00      +0.05   n/a     
 r23     top with lanes    testbench trial   n/a       n/a       n/a     n/a       n/a    n/a
 r24     lane              release 2.0       0.00      0.00      +0.11   0         0      283,867
 r24     top               release 2.0       0.00      0.00      +0.05   n/a       0      334,657
+r25     lane ECO, 7.5 ns  ECO trials        0.00      0.00      +0.11   n/a       n/a    283,867
 ======  ================  ================  ========  ========  ======  ========  =====  ============
