@@ -71,3 +71,24 @@ final-spares-check-eco-fault: $(BUILD)/ed_lane_eco/12_final.stamp
 	done &&) true
 	@grep -H "^fault:\|^check_spares: FAIL" $(foreach case,$(eco_spares_fault_cases),$(ECO_SPARES_DIR)/$(case).log)
 	@echo "final-spares-check-eco-fault: fails as it must"
+
+# The floorplan check of the ECO lane on its two scan faults: without the list
+# of used spares the used flops count as spares on a chain, and with an
+# unused spare flop added to the list that flop is a used one on no chain.
+FLOORPLAN_ECO_DIR = $(BUILD)/checks/floorplan_eco
+SIGNOFF_CHECKS += final-floorplan-check-eco-fault
+.PHONY: final-floorplan-check-eco-fault
+final-floorplan-check-eco-fault: $(BUILD)/ed_lane_eco/12_final.stamp
+	@rm -rf $(FLOORPLAN_ECO_DIR) && mkdir -p $(FLOORPLAN_ECO_DIR)
+	@{ cat $(ECO_SPARES_USED); echo "spare_0_sdfrbpq_1_0 CLK=clk"; } > $(FLOORPLAN_ECO_DIR)/used_plus.txt
+	@for case in unlisted extra; do \
+	  list=; [ $$case = extra ] && list=$(FLOORPLAN_ECO_DIR)/used_plus.txt; \
+	  if CHECK_LEVEL=ed_lane CHECK_DB=$(ECO_SPARES_DB) CHECK_SPARES_USED=$$list $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	    > $(FLOORPLAN_ECO_DIR)/$$case.log 2>&1; then echo "final-floorplan-check-eco-fault: the $$case case passed"; exit 1; fi; \
+	done
+	@grep -q "^check_floorplan: FAIL scan_chains: .*spare spare_1[789]_sdfrbpq_1_0 is on a chain" $(FLOORPLAN_ECO_DIR)/unlisted.log \
+	  || { grep "^check_floorplan" $(FLOORPLAN_ECO_DIR)/unlisted.log; echo "final-floorplan-check-eco-fault: no spare on a chain"; exit 1; }
+	@grep -q "^check_floorplan: FAIL scan_chains: .*used spare spare_0_sdfrbpq_1_0 is on no chain" $(FLOORPLAN_ECO_DIR)/extra.log \
+	  || { grep "^check_floorplan" $(FLOORPLAN_ECO_DIR)/extra.log; echo "final-floorplan-check-eco-fault: no used spare off the chains"; exit 1; }
+	@grep -h "^check_floorplan: FAIL" $(FLOORPLAN_ECO_DIR)/unlisted.log $(FLOORPLAN_ECO_DIR)/extra.log
+	@echo "final-floorplan-check-eco-fault: fails as it must"

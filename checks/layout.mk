@@ -7,6 +7,7 @@ FINAL_FLOORPLAN_CHECKS := final-floorplan-check-ed_lane final-floorplan-check-bu
 
 final-floorplan-check-ed_lane: $(LANE_BUILD)/12_final.stamp
 	CHECK_LEVEL=ed_lane CHECK_DB=$(LANE_BUILD)/12_final.odb \
+	  $(if $(filter 1,$(ECO)),CHECK_SPARES_USED=$(LANE_BUILD)/used_spares.txt) \
 	  $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
 final-floorplan-check-bungay_ed: $(TOP_BUILD)/12_final.stamp

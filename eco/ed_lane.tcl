@@ -12,6 +12,13 @@ source eco/cells.tcl
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The DEF keeps no core area, and its rows stop short of the north bank, so
+# the released one goes with the stage for the import to restore.
+set core [$block getCoreArea]
+set file [open $build/core_area.txt w]
+puts $file "[$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+close $file
 set eco_layers {Metal1 Metal2 Metal3 Metal4}
 set fanout_limit 8
 

@@ -7,6 +7,8 @@
 #   CHECK_DB     the layout (.odb or .def): a checkpoint up to global placement, whose
 #                cells grow by the level's planned growth, or the final one
 #   CHECK_EDIT   optional Tcl applied to the layout first (the faults of a test case)
+#   CHECK_SPARES_USED  optional list of an ECO's used spares (first word of each line),
+#                whose flops belong on the chains; every other spare flop stays off them
 
 set level $::env(CHECK_LEVEL)
 set failures 0
@@ -37,6 +39,16 @@ if {[file extension $::env(CHECK_DB)] eq ".def"} {
   read_db $::env(CHECK_DB)
 }
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} { source $::env(CHECK_EDIT) }
+set used_spares {}
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+  set file [open $::env(CHECK_SPARES_USED)]
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    dict set used_spares [lindex [split [string trim $line] " "] 0] 1
+  }
+  close $file
+  if {![dict size $used_spares]} { error "check_floorplan: no used spares in $::env(CHECK_SPARES_USED)" }
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -394,7 +406,12 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
 set off_chain 0
 foreach inst $cells {
   if {[string match spare_* [$inst getName]]} {
-    if {[dict exists $on_chain [$inst getName]]} { lappend chain_problems "spare [$inst getName] is on a chain" }
+    set used [dict exists $used_spares [$inst getName]]
+    set scan [string match sg13g2_sdf* [[$inst getMaster] getName]]
+    if {!$used && [dict exists $on_chain [$inst getName]]} { lappend chain_problems "spare [$inst getName] is on a chain" }
+    if {$used && $scan && ![dict exists $on_chain [$inst getName]]} {
+      lappend chain_problems "used spare [$inst getName] is on no chain"
+    }
     continue
   }
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} { incr off_chain }
