@@ -360,7 +360,11 @@ the difference.
 Flat timing of the top with its lanes (``make flat-timing``, and with
 ``GRADE=133`` at 7.5 ns) gives the arrivals across the hierarchy. Clock
 arrivals do not depend on the grade. The figures of release 2.0 come from
-run r24.
+run r24. Release 2.1's arrivals (run r26) equal them to the picosecond at
+2,496 of the 3,188 port registers at the slow corner and 2,853 at the fast
+one, and differ by at most 7 ps and 2 ps: no clock wire moved, and the ECO's
+new wires add coupling beside a few clock leaves of the lanes' register
+block.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +468,7 @@ between the north pins and the host must fit in 9 ns, and those from
 
 Every port register of the block is held to the mean clock arrival by
 sign-off's port-skew rule, 0.5 ns in both grades. The figures of release 2.0
-come from run r24 and hold for both grades.
+come from run r24, hold for both grades and are release 2.1's (run r26).
 
 .. list-table::
    :header-rows: 1
@@ -488,8 +492,9 @@ Sign-off timing
 
 The table gives the worst slack over every mode and corner. Setup is signed
 off at the slow corner and hold at the slow and fast corners, with 5% OCV.
-The figures of release 2.0 come from run r24. Release 1.1 was signed off at
-120 MHz alone.
+The figures of release 2.0 come from run r24. Release 2.1 gives the same but
+for the lane's setup, +0.96553 and +0.15753 ns against +0.96547 and
++0.15747 ns, and hold, +0.11034 against +0.11038 ns (run r26). Release 1.1 was signed off at 120 MHz alone.
 
 .. list-table::
    :header-rows: 1
@@ -920,7 +925,9 @@ takes its full-load power, the two power ratios of the specification's
 section Power and the static drop at 1.25 times full load at its own clock,
 against the same limits.
 
-The figures of release 2.0 come from run r24. The full-load power is that of
+The figures of release 2.0 come from run r24. Release 2.1's differ by at
+most 0.002 mW of power and 0.0001 points of drop (run r26). The full-load
+power is that of
 the top's sign-off run, which counts each lane at the power of the lane's own
 run. The drop is the sum of both levels' drops on each rail.
 
