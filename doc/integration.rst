@@ -15,9 +15,10 @@ of both levels, fill included, stays where release 2.0 put it, the top's own
 layout is release 2.0's unchanged, and each lane's logic is made from 22 of
 its spare cells. The chip takes it in place of release 2.0 without any change
 to its ports, pins, outline, supply taps or base-layer masks. Release 2.1 is
-signed off in both grades by run r26, in which all eight configurations of
-releases 2.0 and 2.1 give SIGNOFF PASS. The measured figures of release 2.1
-come from run r26. Release 2.0 (commit 50ba055, run r24) is described for
+signed off in both grades by run r28 (commit 7374d18), in which all eight
+configurations of releases 2.0 and 2.1 give SIGNOFF PASS. The measured
+figures of release 2.1 come from run r26 and were read again, equal, in run
+r28 on the same layouts. Release 2.0 (commit 50ba055, run r24) is described for
 comparison where a table names it.
 
 .. list-table::
@@ -1054,7 +1055,7 @@ all eight configurations and runs the project's checks on release 2.1 at
 both grades; ``signoff run signoff/NAME.toml --release`` follows on
 ``ed_lane_eco``, ``ed_lane_133_eco``, ``bungay_ed_eco`` and
 ``bungay_ed_133_eco`` in that order, and ``make handoff`` hands over release
-2.1 (run r26). Release 2.0 is also rebuilt from a fresh clone of commit
+2.1 (runs r26 and r28). Release 2.0 is also rebuilt from a fresh clone of commit
 50ba055 with ``make signoff``, the release runs of ``ed_lane``,
 ``ed_lane_133``, ``bungay_ed`` and ``bungay_ed_133``, and ``make handoff``
 (run r24). Each earlier release is built again from a

@@ -54,6 +54,8 @@ r24     top               release 2.0       0.00      0.00      +0.05   n/a     
 r25     lane ECO, 7.5 ns  ECO trials        0.00      0.00      +0.11   n/a       n/a    283,867
 r26     lane ECO          release 2.1       0.00      0.00      +0.11   n/a       0      283,867
 r26     top with ECO      release 2.1       0.00      0.00      +0.05   n/a       0      334,657
-r27     lane ECO          release 2.1       0.00      0.00      +0.11   n/a       0      283,867
-r27     top with ECO      release 2.1       0.00      0.00      +0.05   n/a       0      334,657
+r27     lane ECO          sign-off, cut     0.00      0.00      +0.11   n/a       0      283,867
+r27     top with ECO      sign-off, cut     0.00      0.00      +0.05   n/a       0      334,657
+r28     lane ECO          release 2.1       0.00      0.00      +0.11   n/a       0      283,867
+r28     top with ECO      release 2.1       0.00      0.00      +0.05   n/a       0      334,657
 ======  ================  ================  ========  ========  ======  ========  =====  ============

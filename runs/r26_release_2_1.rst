@@ -1,5 +1,5 @@
-Runs r26 and r27: release 2.1 signed off at 120 and 133 MHz
-===========================================================
+Runs r26 to r28: release 2.1 signed off at 120 and 133 MHz
+==========================================================
 
 In run r26 a fresh clone of commit dec36f4 into an empty build folder ran
 ``SIGNOFF_JOBS=8 SIGNOFF_RECORD=1 make signoff`` (8,507 s). It built
@@ -9,8 +9,10 @@ off all eight configurations and ran every project check on release 2.1 at
 both grades. ``signoff run --release`` then ran on the four ECO
 configurations, the lanes first. Two project checks failed, and so did the
 hand-off; both faults lay in the project's scripts, not in the layouts, and
-were mended in commits 39b7836 and 0361725 (below). Run r27 is the sign-off
-of the mended sources from a fresh clone.
+were mended in commits 39b7836 and 0361725 (below). Run r27, the sign-off
+of the mended sources from a fresh clone, was cut off before its end, and
+run r28 is that sign-off in full, from a fresh clone of commit 7374d18
+(below): it signs release 2.1 off.
 
 Release 2.0's layouts were rebuilt to run r24's checksums (final DEFs
 642c6a23 and 5f700c6b), and the ECO lane equals the one of run r25's last
@@ -264,13 +266,88 @@ passed: 88 files, the sign-off reports of the release runs, power, drop
 and the scan, reset and memory BIST simulations of the ECO netlists at
 each grade.
 
-Run r27 is a fresh clone of commit 39b7836 into an empty build folder,
+Run r27 was a fresh clone of commit 39b7836 into an empty build folder,
 brought to 0361725 during the run (that commit changes the hand-off's report
-script alone), with ``SIGNOFF_JOBS=6 SIGNOFF_RECORD=1 make signoff`` and
-``make handoff``. At the time of this record it had given SIGNOFF PASS for
-``ed_lane``, ``bungay_ed``, ``ed_lane_133``, ``bungay_ed_133`` and
-``ed_lane_eco``, with the same layouts as run r26 (final DEFs, netlists and
-GDS by md5); the rest of it was still running.
+script alone), with ``SIGNOFF_JOBS=6 SIGNOFF_RECORD=1 make signoff``. It
+gave SIGNOFF PASS for all eight configurations in ``make signoff`` and
+``signoff run --release`` passed on ``ed_lane_eco``, ``ed_lane_133_eco`` and
+``bungay_ed_eco``, with the same layouts as run r26 (final DEFs, netlists
+and GDS by md5). The machine then stopped: its project checks, the release
+run of ``bungay_ed_133_eco`` and ``make handoff`` did not finish, and its
+build folder was lost.
+
+Run r28
+-------
+
+A fresh clone of commit 7374d18 (whose sources are those of 0361725) into an
+empty build folder, beside the lock that the sign-off command compares, ran
+``SIGNOFF_JOBS=8 SIGNOFF_RECORD=1 make signoff`` (7,702 s). A first attempt
+from a clone placed where the sign-off command finds no lock gave ``lock``
+as not applicable; it was stopped after six sign-offs and its results are
+not used. Then ``signoff run signoff/NAME.toml --release`` ran on
+``ed_lane_eco`` and ``ed_lane_133_eco`` (4 cores each, each started once its
+configuration had passed in ``make signoff``), then on ``bungay_ed_eco`` and
+``bungay_ed_133_eco`` (3 cores each), each with its own ``--out``, and last
+``make handoff`` in the same clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Configuration
+     - ``make signoff``
+     - ``--release``
+     - Notes
+   * - ``ed_lane``, ``bungay_ed``
+     - PASS, 29 and 30
+     - not run
+     - release 2.0 at 8.333 ns
+   * - ``ed_lane_133``, ``bungay_ed_133``
+     - PASS, 29 and 30
+     - not run
+     - release 2.0 at 7.5 ns
+   * - ``ed_lane_eco``, ``bungay_ed_eco``
+     - PASS, 30 and 31
+     - PASS, 31 and 32
+     - release 2.1 at 8.333 ns
+   * - ``ed_lane_133_eco``, ``bungay_ed_133_eco``
+     - PASS, 30 and 31
+     - PASS, 31 and 32
+     - release 2.1 at 7.5 ns
+
+::
+
+  signoff: pass signoff_ed_lane_eco (499 s)
+  signoff: pass signoff_bungay_ed_eco (636 s)
+  signoff: pass signoff_ed_lane_133_eco (568 s)
+  signoff: pass signoff_bungay_ed_133_eco (670 s)
+  signoff: PASS
+  SIGNOFF PASS ed_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS ed_lane_133_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS bungay_ed_eco: 32 passed; not applicable: rebuilt, faults
+  SIGNOFF PASS bungay_ed_133_eco: 32 passed; not applicable: rebuilt, faults
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  frozen       10 of 10 items passed, 74 s
+  handoff: build/handoff
+
+All 45 steps of ``make signoff`` passed: the three builds, the eight
+sign-offs and the 17 project checks at each grade, the lane's floorplan
+check and the fault cases of the top's DEF, spare-cell and floorplan checks
+included. ``make handoff`` passed with 88 files in its manifest. The
+layouts are run r26's: final DEFs 642c6a23 (lane) and 5f700c6b (top) of
+release 2.0, 3c31b8f9 of the ECO lane, ECO netlist db1f7c09.
+``runs/signoff.csv``, written again by ``--record``, is the same to the
+byte as run r26's. These figures were read again in run r28 and equal run
+r26's: the sign-off slacks, port skews, power and areas of the eight
+configurations, flat timing (setup +0.890 and +0.082 ns, hold +0.051 ns,
+port skew 0.127 ns), the ECO paths (+0.975 and +0.167 ns, hold at least
++0.108 ns), power ratios (8.46% and 26.33%; 8.45% and 26.32%), gating
+97.70%, drop at 1.25 times full load (VDD 0.7569% and VSS 0.6793%; 0.8409%
+and 0.7547%), chains (lane 549, 550, 550, 547; top 635 to 638, full load
+638), mutants and coverage. The others (frozen counts and shapes, the clock
+tree views, the flat arrivals, the spares' reach, the hand mutants of the
+history test) were not read again; they follow from layouts and sources
+that are the same by md5.
 
 Pictures: ``r26_lane_eco.png``, the lane with the used spares and changed
 nets highlighted, and ``r26_lane_eco_zoom.png``, groups 17 to 19 along the

@@ -18,19 +18,18 @@ and the notes for chip integration, with every open item in detail,
 
 ## Status
 
-Release 2.1 is the signed-off release, at 120 and 133 MHz: commit 0361725,
-runs r26 and r27 (`runs/r26_release_2_1.rst`). It adds the error and
-loss-of-lock history flags L_STATUS[10:9] to release 2.0 in metal alone, on
-22 spare cells of each lane. In run r27, a fresh clone of those sources,
-`make signoff` gives SIGNOFF PASS for all eight configurations (`ed_lane`,
-`bungay_ed`, `ed_lane_133`, `bungay_ed_133` of release 2.0 and
-`ed_lane_eco`, `bungay_ed_eco`, `ed_lane_133_eco`, `bungay_ed_133_eco` of
-release 2.1) with nothing pending, every project check passes on release 2.1
-at both grades, and `make handoff` hands release 2.1 over. `signoff run
---release` passes on the four ECO configurations in run r26, whose clone of
-commit dec36f4 built the same layouts; its lane floorplan check and
-hand-off had two faults of the project's scripts, mended in commits 39b7836
-and 0361725 with every layout file unchanged. Figures come from these runs.
+Release 2.1 is the signed-off release, at 120 and 133 MHz: commit 7374d18,
+run r28 (`runs/r26_release_2_1.rst`). It adds the error and loss-of-lock
+history flags L_STATUS[10:9] to release 2.0 in metal alone, on 22 spare
+cells of each lane. In run r28, a fresh clone of that commit, `make signoff`
+gives SIGNOFF PASS for all eight configurations (`ed_lane`, `bungay_ed`,
+`ed_lane_133`, `bungay_ed_133` of release 2.0 and `ed_lane_eco`,
+`bungay_ed_eco`, `ed_lane_133_eco`, `bungay_ed_133_eco` of release 2.1)
+with nothing pending, every project check passes on release 2.1 at both
+grades, `signoff run --release` passes on the four ECO configurations, and
+`make handoff` hands release 2.1 over. Runs r26 and r27 built the same
+layouts; r26 found two faults of the project's scripts (mended in 39b7836
+and 0361725) and r27 was cut off. Figures come from run r28.
 
 Closed:
 
@@ -53,7 +52,7 @@ Open (detail in the integration notes, section Open items):
 
 ## Targets and results
 
-Runs r26 and r27, both grades on one layout.
+Run r28, both grades on one layout.
 
 | Target | Specification | 120 MHz | 133 MHz |
 | --- | --- | --- | --- |
@@ -96,7 +95,7 @@ level off. The kit is expected in `$PDK_ROOT` and the flow platform in
 
 A release is rebuilt from a fresh clone of its commit into an empty build
 folder with `make signoff` and `make handoff`: b44b3ea (1.0, run r14),
-fe74535 (1.1, r16), 50ba055 (2.0, r24) and 0361725 (2.1, r27). Release runs
+fe74535 (1.1, r16), 50ba055 (2.0, r24) and 7374d18 (2.1, r28). Release runs
 (`signoff run signoff/NAME.toml --release`) follow on the lanes first: for
 2.0 on `ed_lane`, `ed_lane_133`, `bungay_ed`, `bungay_ed_133`, for 2.1 on
 their `_eco` configurations. `build/` may be a link; a stage is redone only
