@@ -40,8 +40,10 @@ comparison where a table names it.
      - Release 2.0's, checked by the md5 of its DEF. Only the lane's GDS and
        views under it are new.
    * - clock arrivals
-     - Unchanged: no clock wire moved, and the lane views' clock tree paths
-       equal release 2.0's at every corner.
+     - No clock wire moved. The lane views' clock tree paths equal release
+       2.0's at the slow and typical corners and are 0.03 ps longer at the
+       fast one; flat arrivals differ at some port registers by up to 7 ps
+       (see Clocks and Open items).
    * - lane outputs
      - ``lreg_rdata[10:9]`` pass two or three gates after their registers.
    * - scan
@@ -1141,6 +1143,14 @@ These stand at release 2.1 and are listed one line each in the README.
   utilization (54.7%) is 0.3 points under its band's limit.
 - The testbench counts at most 878 losses in a lane, so bits 10 to 15 of
   L_LOSSES and its saturation are shown by the proof of the counter alone.
+- Clock arrivals are not all equal to release 2.0's: flat timing gives the
+  same arrival to the picosecond at 2,496 of the 3,188 port registers at
+  the slow corner and 2,853 at the fast one, and the rest differ by at most
+  7 ps and 2 ps, by the new wires' coupling beside unchanged clock wires;
+  the lane views' fastest clock path is 0.03 ps longer at the fast corner.
+  Port skew (0.127 ns) and hold (+0.051 ns) are unchanged.
+- Release 2.0's hand-off top views at the typical and fast corners timed the
+  lanes with the lane's slow view (see above); release 2.1's do not.
 
 Checks left to integration
 --------------------------

@@ -617,9 +617,11 @@ and gets a branch from its pin nearest the new loads, and the splice joins the
 branch at that pin's via. ``eco/splice.py`` writes the session's wires into the
 patched DEF, and the flow's final stage writes the lane from it. Metal5,
 Via4, TopVia1 and TopMetal1 and every other net, the clock nets included, keep
-their shapes, so the lane's views keep release 2.0's clock insertion delays
-and the top's flat arrivals are release 2.0's. No antenna fault arose, so no
-bridge was needed.
+their shapes. The lane's views keep release 2.0's clock insertion delays at
+the slow and typical corners (0.03 ps longer at the fast one), and the top's
+flat arrivals are release 2.0's at 2,496 of the 3,188 port registers, the
+rest within 7 ps, by the new wires' coupling to clock wires beside them
+(run r26). No antenna fault arose, so no bridge was needed.
 
 Sign-off runs the ECO as ``ed_lane_eco``, ``bungay_ed_eco``,
 ``ed_lane_133_eco`` and ``bungay_ed_133_eco`` on the locked limits of each

@@ -49,6 +49,10 @@ Open (detail in the integration notes, section Open items):
 - Small margins: top hold +0.051 ns, top setup at 7.5 ns +0.082 ns, ECO paths 10 ps over their bars, top utilization 0.3 points under its band.
 - Spare reach in the lane's north-east corner about 270 um after the ECO.
 - Release 2.0's hand-off top views at typical and fast corners used the lane's slow view; release 2.1's do not.
+- Flat clock arrivals: 2,496 of 3,188 port registers equal release 2.0's, the rest up to 7 ps off (coupling).
+- The flags' read passes two or three gates after its registers, and the status select has no load to spare.
+- The locked `search` test fails in the four-state simulator alone; cause not looked into.
+- L_LOSSES bits 10 to 15 and its saturation are shown by proof alone.
 
 ## Targets and results
 
