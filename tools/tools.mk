@@ -36,7 +36,7 @@ $(BUILD)/%/1_synth.stamp: FORCE
 # layout stages: flow/common/NAME.tcl on the checkpoint before
 LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 # the same under a neutral name, for the rules outside tools/ that run a
-# layout script (the ECO, the floorplan check)
+# layout script (the floorplan and spare checks)
 LAYOUT_RUN = $(LAYPNR_RUN)
 
 # Options of the layout tool's own that the stages pass through: its tree
