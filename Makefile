@@ -34,8 +34,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 all_rtl := rtl/ed_pkg.sv $(filter-out rtl/ed_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 rtl_files = $(or $(RTL_$(1)),$(call design_files,$(1)),$(all_rtl))
 
-# the module of a level: TOP_LEVEL where a level is a variant of a module, as an
-# ECO is, else the level's own name
+# the module of a level: TOP_LEVEL where a level is a variant of a module,
+# else the level's own name
 level_top = $(or $(TOP_$(1)),$(1))
 
 # layout stages in order, each a checkpoint (NAME.def, NAME.odb) in build/LEVEL
@@ -70,11 +70,11 @@ GDS_CELLS_bungay_ed = $(BUILD)/ed_lane/final.gds
 
 include tools/tools.mk
 
-# rules of the project's own checks and of the ECO, one fragment each
+# rules of the project's own checks, one fragment each
 # the grade and release that the checks run on, first, since other
 # fragments name its folders in their prerequisites
 -include checks/grade.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) \
-  $(filter-out checks/grade.mk,$(wildcard checks/*.mk eco/*.mk))
+  $(filter-out checks/grade.mk,$(wildcard checks/*.mk))
 
 # LEVEL-STAGE targets come from pattern rules, which make does not apply to
 # phony targets, so only these are declared

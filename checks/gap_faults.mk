@@ -12,11 +12,6 @@ GAP_FAULTS := snapshot_time_stops snapshot_time_half_rate snapshot_bracket_up sn
 GAP_PERIODS := 8.333 7.5
 GAP_FAIL := R7: snapshot gap: [0-9]* cycles, outside the bracket
 
-# With ECO=1 the log test runs on the ECO's patched sources, and each fault
-# copy takes the ECO's patches ahead of its fault.
-GAP_SOURCES := $(if $(filter 1,$(ECO)),$(BUILD)/eco/src,.)
-GAP_ECO_PATCHES = $(if $(filter 1,$(ECO)),$(ECO_PATCHES))
-
 # design and bench sources of the top's description, in the folder $(1)
 bench_sources = $(addprefix $(abspath $(1))/,$(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
   print(" ".join(dict.fromkeys(d["files"] + d["bench"]["files"])))' designs/bungay_ed.json))
@@ -31,8 +26,8 @@ gap-faults: gap-log gap-fault-runs
 define gap_log_rule
 gap-log: gap-log-$(1)
 .PHONY: gap-log-$(1)
-gap-log-$(1): $$(CHECK_SOURCES)
-	$$(call sim_pass,gap_log_$(1),$$(MODELS) $$(call bench_sources,$$(GAP_SOURCES)),bungay_ed_tb,,,+test=log +seed=7 +period_ns=$(1),BENCH PASS)
+gap-log-$(1):
+	$$(call sim_pass,gap_log_$(1),$$(MODELS) $$(call bench_sources,.),bungay_ed_tb,,,+test=log +seed=7 +period_ns=$(1),BENCH PASS)
 	@grep "^R7: " $$(CHECKS_DIR)/gap_log_$(1).log | sed 's/^/gap_log_$(1): /'
 endef
 
@@ -43,7 +38,6 @@ define gap_copy_rule
 gap-copy-$(1):
 	rm -rf $$(GAP_DIR)/$(1) && mkdir -p $$(GAP_DIR)/$(1)
 	git ls-files -z | tar --null -cf - -T - | tar -xf - -C $$(GAP_DIR)/$(1)
-	$$(foreach patch,$$(GAP_ECO_PATCHES),patch -p1 --forward --no-backup-if-mismatch -s -d $$(GAP_DIR)/$(1) < $$(patch) &&) true
 	patch -p1 --forward --no-backup-if-mismatch -s -d $$(GAP_DIR)/$(1) < tests/cases/$(1).patch
 endef
 

@@ -1,4 +1,4 @@
-# make handoff: release 2.1 in build/handoff: GDS, LEF, Liberty of
+# make handoff: the release in build/handoff: GDS, LEF, Liberty of
 # each corner, netlist, parasitics and per-mode SDC of both levels from their
 # final layouts, and the reports on them: power by hierarchy and the power
 # summary of make power, each level's sign-off report, static IR of
@@ -10,9 +10,7 @@ HANDOFF_LIBS := $(SLOW_LIBS)
 
 export HANDOFF_LIBS PYTHON_EXE
 
-# The release handed over is release 2.1, the ECO of release 2.0.
 .PHONY: handoff
 handoff:
-	$(MAKE) ed_lane-gds ed_lane-views bungay_ed-gds
-	$(MAKE) eco $(BUILD)/bungay_ed_eco/views.stamp
-	checks/handoff.sh $(BUILD) $(BUILD)/handoff _eco
+	$(MAKE) ed_lane-gds ed_lane-views bungay_ed-gds bungay_ed-views
+	checks/handoff.sh $(BUILD) $(BUILD)/handoff

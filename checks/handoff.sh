@@ -14,26 +14,17 @@
 # reports come from make power, make signoff and make sim-checks (with
 # GRADE=133 for the 133 MHz grade), which this script never runs. Exits 1 on
 # a missing view or report, or on a report that names other files than the
-# views handed over, or files changed since. RELEASE is empty for release
-# 2.0's levels, or _eco for release 2.1's (ed_lane_eco and the rest, with
-# their reports from ECO=1).
-#   checks/handoff.sh BUILD OUT [RELEASE]
+# views handed over, or files changed since.
+#   checks/handoff.sh BUILD OUT
 # HANDOFF_LIBS names the slow corner's Liberty, STA the timer, PYTHON_EXE a
 # Python with KLayout.
 set -u
-if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-  echo "usage: $0 BUILD OUT [RELEASE]" >&2
+if [ $# -ne 2 ]; then
+  echo "usage: $0 BUILD OUT" >&2
   exit 2
 fi
 build=$1
 out=$2
-release=${3:-}
-case $release in
-  ""|_eco) ;;
-  *) echo "handoff: release is empty or _eco, not $release" >&2; exit 2 ;;
-esac
-eco_option=""
-[ -n "$release" ] && eco_option=" ECO=1"
 sta=${STA:-sta}
 python=${PYTHON_EXE:-python3}
 reports=checks/handoff_reports.py
@@ -89,7 +80,7 @@ current() {
 
 for level in ed_lane bungay_ed; do
   mkdir -p "$out/$level"
-  folder=$build/$level$release
+  folder=$build/$level
   take $folder/final.gds "$out/$level/$level.gds"
   take $folder/views/$level.lef "$out/$level/$level.lef"
   for corner in slow typ fast; do
@@ -100,7 +91,7 @@ for level in ed_lane bungay_ed; do
 
   # the top reads the lane as its slow view
   libs=$HANDOFF_LIBS
-  if [ "$level" = bungay_ed ]; then libs="$libs $build/ed_lane$release/views/ed_lane_slow.lib"; fi
+  if [ "$level" = bungay_ed ]; then libs="$libs $build/ed_lane/views/ed_lane_slow.lib"; fi
   for grade in 120 133; do
     for mode in func mbist shift; do
       sdc=$out/$level/${level}_${grade}_$mode.sdc
@@ -133,7 +124,6 @@ for grade in 120 133; do
     suffix=_133
     grade_option=" GRADE=133"
   fi
-  suffix=$suffix$release
   grade_out=$out/$grade
   mkdir -p "$grade_out"
 
@@ -146,7 +136,7 @@ for grade in 120 133; do
     report=$power/$run/hierarchy.txt
     hierarchies+=("$report")
     if [ ! -s "$report" ]; then
-      echo "handoff: missing $report (make power$grade_option$eco_option)"
+      echo "handoff: missing $report (make power$grade_option)"
       current_power=no
       continue
     fi
@@ -212,7 +202,7 @@ for grade in 120 133; do
   for run in scan_lane scan_top reset_netlist reset_netlist_at_zero $mbist_runs; do
     log=$checks/$run.log
     if [ ! -s "$log" ] || [ ! -s "$checks/$run.md5" ]; then
-      echo "handoff: missing $log or its record $run.md5 (make sim-checks$grade_option$eco_option)"
+      echo "handoff: missing $log or its record $run.md5 (make sim-checks$grade_option)"
       current_sim=no
       continue
     fi

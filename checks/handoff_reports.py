@@ -38,7 +38,7 @@ def read_json(path):
 def inputs(report, build):
     # sign-off's own sha256 of each file it read, build/ being the build folder
     # the configuration's folder; a 133 MHz configuration signs off its level's
-    # layout, ed_lane_133_eco that of ed_lane_eco
+    # layout
     level = report.split("/")[-2].replace("_133", "")
     files = read_json(report).get("inputs") or fail("%s names no inputs" % report)
     for name in ("final.gds", "final.def"):

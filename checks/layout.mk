@@ -7,7 +7,6 @@ FINAL_FLOORPLAN_CHECKS := final-floorplan-check-ed_lane final-floorplan-check-bu
 
 final-floorplan-check-ed_lane: $(LANE_BUILD)/12_final.stamp
 	CHECK_LEVEL=ed_lane CHECK_DB=$(LANE_BUILD)/12_final.odb \
-	  $(if $(filter 1,$(ECO)),CHECK_SPARES_USED=$(LANE_BUILD)/used_spares.txt) \
 	  $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
 final-floorplan-check-bungay_ed: $(TOP_BUILD)/12_final.stamp
@@ -44,15 +43,12 @@ floorplan-pin-fault: $(PIN_FAULT_DB)
 # Spare cells of both levels' final layouts: their share of the cells, every
 # kind in every group, tied inputs, open outputs, flops on the core clock's
 # tree and the reach of the groups over the rows.
-# With ECO=1 the lane's check takes the ECO's list of used spares, whose
-# fault cases are in checks/eco_checks.mk.
 FINAL_SPARES_CHECKS := final-spares-check-ed_lane final-spares-check-bungay_ed
 SIGNOFF_CHECKS += $(FINAL_SPARES_CHECKS) final-spares-check-fault floorplan-pin-fault
 .PHONY: $(FINAL_SPARES_CHECKS) final-spares-check-fault
 
 final-spares-check-ed_lane: $(LANE_BUILD)/12_final.stamp
 	CHECK_LEVEL=ed_lane CHECK_DB=$(LANE_BUILD)/12_final.odb \
-	  $(if $(filter 1,$(ECO)),CHECK_SPARES_USED=$(LANE_BUILD)/used_spares.txt) \
 	  $(LAYOUT_RUN) scripts/check_spares.tcl
 
 final-spares-check-bungay_ed: $(TOP_BUILD)/12_final.stamp

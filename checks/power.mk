@@ -93,7 +93,7 @@ define power_hierarchy
 	@grep -E '^power: \S+ hierarchy (u_lane.|top|sum|design|PASS)( |$$)' $(POWER_DIR)/$(1)/hierarchy.log
 endef
 
-power-activity-%: $(CHECK_SOURCES)
+power-activity-%:
 	$(call power_activity,$*,$*,$(LANE_NETLIST),$(TOP_NETLIST))
 
 power-analysis-%: power-activity-%
@@ -150,7 +150,7 @@ power-fault-partial:
 
 # A_MEN of both banks tied high: the disabled lanes' SRAMs and the reads per
 # compared word must fail
-power-fault-sram: $(CHECK_SOURCES)
+power-fault-sram:
 	@mkdir -p $(POWER_FAULTS)
 	python3 tests/cases/power_faults.py netlist $(LANE_NETLIST) $(SRAM) A_MEN 1 $(POWER_ENABLED_LANE)
 	$(call power_activity,fault_sram_disabled,power_all_disabled,$(POWER_ENABLED_LANE),$(TOP_NETLIST))
@@ -171,7 +171,7 @@ power-fault-gates:
 # The lane's search path gates left open (the match-unit input register, the
 # match units' stages and the search's last stages), which the testbench does
 # not see: the comparing lane's match units switch as in a hunt.
-power-fault-ratio: $(CHECK_SOURCES)
+power-fault-ratio:
 	@mkdir -p $(POWER_FAULTS)
 	python3 tests/cases/power_faults.py netlist $(LANE_NETLIST) sg13g2_slgcp_1 GATE 1 $(POWER_FAULTS)/lane_search_open_1.v u_rotator.u_search_gate
 	python3 tests/cases/power_faults.py netlist $(POWER_FAULTS)/lane_search_open_1.v sg13g2_slgcp_1 GATE 1 $(POWER_FAULTS)/lane_search_open_2.v u_search.g_unit

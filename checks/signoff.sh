@@ -1,11 +1,9 @@
 #!/usr/bin/env bash
-# The project's sign-off run: both levels of release 2.0 built to GDS (the
-# lane, its views, then the top) and release 2.1's ECO on them, the sign-off
-# command on each level in each configuration (ed_lane, bungay_ed at 120 MHz,
-# ed_lane_133, bungay_ed_133 at 133 MHz, and the ECO's ed_lane_eco,
-# bungay_ed_eco, ed_lane_133_eco, bungay_ed_133_eco), and then the project's
-# own checks on release 2.1, each a make target given as an argument, at each
-# grade (ECO=1 with GRADE=120 and GRADE=133). Every step's output goes to
+# The project's sign-off run: both levels built to GDS (the lane, its views,
+# then the top), the sign-off command on each level in each configuration
+# (ed_lane, bungay_ed at 120 MHz, ed_lane_133, bungay_ed_133 at 133 MHz), and
+# then the project's own checks, each a make target given as an argument, at
+# each grade (GRADE=120 and GRADE=133). Every step's output goes to
 # build/signoff_steps/STEP.log. Exits 1 unless every level says SIGNOFF PASS
 # and every check passes.
 #   SIGNOFF_JOBS    cores for each sign-off run (default 4)
@@ -47,40 +45,26 @@ level_signoff() {
   [ $status -eq 0 ] && tail -1 "$out/signoff_$level.log" | grep -q '^SIGNOFF PASS'
 }
 
-# build, lane first: the top's synthesis and layout read the lane's views;
-# then release 2.1, the ECO on release 2.0's routed lane
+# build, lane first: the top's synthesis and layout read the lane's views
 built=no
-eco=no
 if step build_ed_lane $make ed_lane-final ed_lane-gds ed_lane-views \
   && step build_bungay_ed $make bungay_ed-final bungay_ed-gds; then
   built=yes
-  if step build_eco $make eco; then
-    eco=yes
-  else
-    echo "signoff: the ECO's build failed, so neither its sign-off nor the checks ran"
-  fi
 else
   echo "signoff: the build failed, so neither sign-off nor the checks ran"
 fi
 
 # sign-off of each level in each configuration, lane before top: the top's
-# levels check reads the lane's report
+# levels check reads the lane's report; then the project's checks at each
+# grade
 if [ $built = yes ]; then
   for suffix in "" _133; do
     step signoff_ed_lane$suffix level_signoff ed_lane$suffix
     step signoff_bungay_ed$suffix level_signoff bungay_ed$suffix
   done
-fi
-if [ $eco = yes ]; then
-  for suffix in _eco _133_eco; do
-    step signoff_ed_lane$suffix level_signoff ed_lane$suffix
-    step signoff_bungay_ed$suffix level_signoff bungay_ed$suffix
-  done
-
-  # the project's checks on release 2.1 at each grade
   for grade in 120 133; do
     for check in "$@"; do
-      step "${check}_$grade" $make "$check" ECO=1 GRADE=$grade
+      step "${check}_$grade" $make "$check" GRADE=$grade
     done
   done
 fi
@@ -89,7 +73,7 @@ echo
 echo "signoff summary"
 for line in "${results[@]}"; do echo "  $line"; done
 open_levels=()
-for level in ed_lane bungay_ed ed_lane_133 bungay_ed_133 ed_lane_eco bungay_ed_eco ed_lane_133_eco bungay_ed_133_eco; do
+for level in ed_lane bungay_ed ed_lane_133 bungay_ed_133; do
   verdict=$(tail -1 "$out/signoff_$level.log" 2>/dev/null)
   echo "  $level: ${verdict:-not run}"
   case $verdict in "SIGNOFF OPEN"*) open_levels+=("$level") ;; esac

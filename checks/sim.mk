@@ -52,20 +52,18 @@ netlist_identity = @md5sum $(1) | sed 's/^/netlist md5 /'
 
 # scan shift: chains traced in the netlist give each chain's length, and the
 # simulation shifts a marker and a 0110 stream through every chain at once.
-# With ECO=1 the ECO's used spare flops are on the lane's chains.
-SCAN_USED = $(if $(filter 1,$(ECO)),--used $(LANE_BUILD)/used_spares.txt)
 sim-scan: sim-scan-lane sim-scan-top sim-scan-faults
 
 sim-scan-lane: $(LANE_NETLIST)
 	$(call netlist_identity,$(LANE_NETLIST))
 	@mkdir -p $(CHECKS_DIR)
-	python3 checks/scan_chains.py $(LANE_NETLIST) ed_lane 4 $(SCAN_USED) --out $(CHECKS_DIR)/lane_chains.args
+	python3 checks/scan_chains.py $(LANE_NETLIST) ed_lane 4 --out $(CHECKS_DIR)/lane_chains.args
 	$(call sim_pass,scan_lane,$(MODELS) $(LANE_NETLIST) checks/scan_shift_tb.sv,scan_shift_tb,,$(CHECKS_DIR)/lane_chains.args,,SCAN PASS)
 
 sim-scan-top: $(NETLISTS)
 	$(call netlist_identity,$(NETLISTS))
 	@mkdir -p $(CHECKS_DIR)
-	python3 checks/scan_chains.py $(TOP_NETLIST) bungay_ed 20 --lane $(LANE_NETLIST) $(SCAN_USED) --out $(CHECKS_DIR)/top_chains.args
+	python3 checks/scan_chains.py $(TOP_NETLIST) bungay_ed 20 --lane $(LANE_NETLIST) --out $(CHECKS_DIR)/top_chains.args
 	$(call sim_pass,scan_top,$(MODELS) $(NETLISTS) checks/scan_shift_tb.sv,scan_shift_tb,SCAN_TOP,$(CHECKS_DIR)/top_chains.args,,SCAN PASS)
 
 # lane chain 2 with its 301st flop's scan input tied low, top chain 19 with
@@ -89,7 +87,7 @@ sim-reset: sim-reset-rtl sim-reset-netlist sim-reset-faults
 
 # each with the resets falling at 1 ns and with them low from time 0, which
 # gives no falling edge
-sim-reset-rtl: $(CHECK_SOURCES)
+sim-reset-rtl:
 	$(call sim_pass,reset_rtl,$(MODELS) $(TOP_RTL) checks/reset_x_tb.sv,reset_x_tb,,,,RESET X PASS)
 	$(call sim_pass,reset_rtl_at_zero,$(MODELS) $(TOP_RTL) checks/reset_x_tb.sv,reset_x_tb,RESET_AT_ZERO,,,RESET X PASS)
 
@@ -103,7 +101,7 @@ sim-reset-netlist: $(NETLISTS)
 # disabled register in a copy of the lane's netlist, which its clock in
 # reset would still clear
 MBIST_RTL = $(filter %/ed_mbist.sv,$(TOP_RTL))
-sim-reset-faults: $(CHECK_SOURCES)
+sim-reset-faults:
 	@mkdir -p $(FAULTS_DIR)
 	python3 tests/cases/reset_faults.py rtl $(MBIST_RTL) "mbist_fail <= 1'b0;" $(FAULTS_DIR)/ed_mbist.sv
 	$(call sim_fault,reset_rtl_removed,$(MODELS) $(subst $(MBIST_RTL),$(FAULTS_DIR)/ed_mbist.sv,$(TOP_RTL)) checks/reset_x_tb.sv,reset_x_tb,,,,RESET X FAIL)

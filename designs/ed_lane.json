@@ -68,7 +68,7 @@
       "+test=power_all_disabled +seed=3",
       "+test=power_one_lane +seed=4",
       "+test=compare_lengths +seed=5",
-      "+test=disable,losses +seed=6",
+      "+test=disable,losses,history +seed=6",
       "+test=log +seed=7",
       "+test=search +seed=8",
       "+test=mbist +seed=9",

@@ -181,10 +181,8 @@ Ports of ``ed_lane``
 --------------------
 
 Every lane port is synchronous to ``clk``, which is ``clk_core`` after the
-lane's clock gate in the top. Outputs are driven from registers, but for
-``lreg_rdata[10:9]``, which from release 2.1 pass two or three gates after
-their registers (see History flags). Both settle within 1.6 ns of the edge
-and change only after it.
+lane's clock gate in the top. Outputs are driven from registers, settle
+within 1.6 ns of the edge and change only after it.
 
 .. list-table::
    :header-rows: 1
@@ -641,8 +639,8 @@ Write-only registers read 0 and writes to read-only registers are ignored.
      - RO, [10:8] W1C
      - [2:0] state (0 disabled, 1 idle, 2 hunt, 3 verify, 4 lock), [4]
        pattern valid, [8] pattern write rejected (sticky, a set wins over a
-       clear). [9] error history and [10] loss-of-lock history (0), added
-       in release 2.1, see History flags.
+       clear). [9] error history and [10] loss-of-lock history (0), see
+       History flags.
    * - 0x008
      - L_LENGTH
      - RW
@@ -943,7 +941,8 @@ are set whether or not the top's event queue takes the event, and whatever
 the trigger mask. Events of code 1 and 3, and bit errors in hunt or verify,
 set neither. A write of 1 to a bit clears it at the edge at which the lane
 takes the write, a write of 0 leaves it, and reset clears both. The flags
-were added in release 2.1 on spare cells and run on the lane's clock.
+run on the lane's clock, and a read of L_STATUS loads bits 9 and 10 of the
+read data with the flags' next state.
 
 .. list-table::
    :header-rows: 1

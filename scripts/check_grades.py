@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Each level's 133 MHz configuration differs from its 120 MHz one only by
-the grade, for release 2.0 and for its ECO (NAME_eco, NAME_133_eco): the
-design file by clk_core's period and target (7.5 ns), the sign-off
+the grade: the design file by clk_core's period and target (7.5 ns), the sign-off
 configuration by its limits, design file, mode variable grade and the lane
 report that the top's levels check reads.
 
@@ -27,42 +26,41 @@ def design_at_133(design, clock_port):
     return changed
 
 
-def config_at_133(text, level, suffix):
+def config_at_133(text, level):
     text = text.replace(f'"signoff/{level}.limits.toml"', f'"signoff/{level}_133.limits.toml"')
-    text = text.replace(f'"designs/{level}{suffix}.json"', f'"designs/{level}_133{suffix}.json"')
+    text = text.replace(f'"designs/{level}.json"', f'"designs/{level}_133.json"')
     text = text.replace('grade = "120"', 'grade = "133"')
-    text = text.replace(f'"build/signoff/ed_lane{suffix}/report.json"', f'"build/signoff/ed_lane_133{suffix}/report.json"')
+    text = text.replace(f'"build/signoff/ed_lane/report.json"', f'"build/signoff/ed_lane_133/report.json"')
     return text
 
 
 def main():
     root = Path(sys.argv[1] if len(sys.argv) > 1 else ".")
     failures = []
-    for suffix in ("", "_eco"):
-        for level, clock_port in LEVELS.items():
-            base_name = f"{level}{suffix}"
-            grade_name = f"{level}_133{suffix}"
-            try:
-                base = json.loads((root / f"designs/{base_name}.json").read_text())
-                grade = json.loads((root / f"designs/{grade_name}.json").read_text())
-                if design_at_133(base, clock_port) != grade:
-                    failures.append(f"designs/{grade_name}.json differs from designs/{base_name}.json by more than the clock")
-                base_text = (root / f"signoff/{base_name}.toml").read_text()
-                grade_text = (root / f"signoff/{grade_name}.toml").read_text()
-            except (OSError, ValueError, KeyError) as error:
-                failures.append(f"{base_name}: {error}")
-                continue
-            if base_text.count('grade = "120"') != 3:
-                failures.append(f"signoff/{base_name}.toml: not three modes with grade 120")
-            if config_at_133(base_text, level, suffix).splitlines() != grade_text.splitlines():
-                failures.append(f"signoff/{grade_name}.toml differs from signoff/{base_name}.toml by more than the grade")
-            if level == "bungay_ed" and f'report = "build/signoff/ed_lane_133{suffix}/report.json"' not in grade_text:
-                failures.append(f"signoff/{grade_name}.toml: no report of ed_lane_133{suffix} for the levels check")
+    for level, clock_port in LEVELS.items():
+        base_name = level
+        grade_name = f"{level}_133"
+        try:
+            base = json.loads((root / f"designs/{base_name}.json").read_text())
+            grade = json.loads((root / f"designs/{grade_name}.json").read_text())
+            if design_at_133(base, clock_port) != grade:
+                failures.append(f"designs/{grade_name}.json differs from designs/{base_name}.json by more than the clock")
+            base_text = (root / f"signoff/{base_name}.toml").read_text()
+            grade_text = (root / f"signoff/{grade_name}.toml").read_text()
+        except (OSError, ValueError, KeyError) as error:
+            failures.append(f"{base_name}: {error}")
+            continue
+        if base_text.count('grade = "120"') != 3:
+            failures.append(f"signoff/{base_name}.toml: not three modes with grade 120")
+        if config_at_133(base_text, level).splitlines() != grade_text.splitlines():
+            failures.append(f"signoff/{grade_name}.toml differs from signoff/{base_name}.toml by more than the grade")
+        if level == "bungay_ed" and 'report = "build/signoff/ed_lane_133/report.json"' not in grade_text:
+            failures.append(f"signoff/{grade_name}.toml: no report of ed_lane_133 for the levels check")
     for failure in failures:
         print(f"grades: FAIL {failure}")
     if failures:
         return 1
-    print(f"grades: PASS ({len(LEVELS)} levels, release 2.0 and its ECO)")
+    print(f"grades: PASS ({len(LEVELS)} levels)")
     return 0
 
 

@@ -57,18 +57,6 @@ for level in bungay_ed_133 ed_lane_133; do
     --only lock,design,bench --out "$out/signoff_$level"
 done
 
-# release 2.1: the ECO's patched sources, and the function of its levels at
-# both grades
-step eco_sources make eco-sources
-for level in bungay_ed_eco ed_lane_eco; do
-  step "signoff_$level" signoff_step "$out/signoff_$level" signoff/$level.toml \
-    --only lock,design,bench,coverage,mutants --out "$out/signoff_$level"
-done
-for level in bungay_ed_133_eco ed_lane_133_eco; do
-  step "signoff_$level" signoff_step "$out/signoff_$level" signoff/$level.toml \
-    --only lock,design,bench --out "$out/signoff_$level"
-done
-
 # the loss counter's saturation by proof, and its fault case
 step losses_proof make losses-proof
 step losses_proof_fault make losses-proof-fault
