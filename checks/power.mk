@@ -42,7 +42,7 @@ power: power-gating power-analysis-workload power-analysis-power_all_disabled po
   power-activity-compare_lengths
 	tclsh checks/power_summary.tcl -workload $(POWER_DIR)/workload -disabled $(POWER_DIR)/power_all_disabled \
 	  -one_lane $(POWER_DIR)/power_one_lane -lengths $(POWER_DIR)/compare_lengths -gating $(POWER_DIR)/gating \
-	  -out $(POWER_DIR)/summary.txt
+	  -grade $(GRADE) -out $(POWER_DIR)/summary.txt
 
 # $(1) folder, $(2) the testbench's run, $(3) lane netlist, $(4) top netlist
 define power_activity
@@ -118,9 +118,9 @@ POWER_ENABLED_LANE := $(POWER_FAULTS)/lane_srams_enabled.v
 POWER_SEARCH_OPEN := $(POWER_FAULTS)/lane_search_open.v
 
 .PHONY: power-fault-missing power-fault-scope power-fault-partial power-fault-sram power-fault-gates power-fault-ratio
-.PHONY: power-fault-hierarchy
+.PHONY: power-fault-hierarchy power-fault-target
 power-faults: power-fault-missing power-fault-scope power-fault-partial power-fault-sram power-fault-gates power-fault-ratio \
-  power-fault-hierarchy
+  power-fault-hierarchy power-fault-target
 
 # $(1) case, $(2) its log, $(3) a line it must print
 define power_failed
@@ -215,3 +215,15 @@ POWER_NO_LANE1_CLOCK = -run workload -figures $(POWER_DIR)/workload/power.txt \
   -instances $(POWER_HIERARCHY_FAULTS)/no_lane1_clock.tsv -log $(POWER_DIR)/workload/activity.log \
   -sources "$(LANE_NETLIST) $(TOP_NETLIST) $(POWER_LANE_SPEF) $(POWER_TOP_SPEF) $(POWER_DIR)/workload/activity.vcd" \
   -out $(POWER_HIERARCHY_FAULTS)/no_lane1_clock.txt
+
+# The disabled run's figures with its standard-cell power set to release
+# 2.1's at the grade must miss release 3.0's target.
+POWER_TARGET_FAULT := $(POWER_FAULTS)/target
+power-fault-target:
+	@rm -rf $(POWER_TARGET_FAULT) && mkdir -p $(POWER_TARGET_FAULT)
+	@cp $(POWER_DIR)/power_all_disabled/activity.log $(POWER_TARGET_FAULT)/
+	@before=$$(if [ $(GRADE) = 133 ]; then echo 5.7160; else echo 5.1544; fi); \
+	  sed -E "s/^standard_cell_mw .*/standard_cell_mw $$before/" $(POWER_DIR)/power_all_disabled/power.txt > $(POWER_TARGET_FAULT)/power.txt
+	@if tclsh checks/power_summary.tcl -workload $(POWER_DIR)/workload -disabled $(POWER_TARGET_FAULT) -grade $(GRADE) \
+	  > $(POWER_TARGET_FAULT)/summary.log; then tail -3 $(POWER_TARGET_FAULT)/summary.log; echo "power-fault-target: passed"; exit 1; fi
+	$(call power_failed,target,$(POWER_TARGET_FAULT)/summary.log,FAIL disabled: release 3.0 target at $(GRADE) MHz)

@@ -2,13 +2,23 @@
 # figures of checks/power.tcl (power.txt) and the probe's counts in each
 # run's simulation log (activity.log):
 #   tclsh checks/power_summary.tcl [-workload DIR] [-disabled DIR]
-#     [-one_lane DIR] [-lengths DIR] [-gating DIR] [-out FILE]
-# The ratios need the workload. Exits 1 on a miss or on a missing figure.
+#     [-one_lane DIR] [-lengths DIR] [-gating DIR] [-grade 120|133] [-out FILE]
+# The ratios need the workload. With -grade, each run is also held to release
+# 3.0's targets at that grade. Exits 1 on a miss or on a missing figure.
 
 set max_disabled_ratio 0.15
 set max_one_lane_ratio 0.35
 set max_reads_per_cycle 1.0
 set min_gated_pct 90.0
+
+# release 2.1's standard-cell power in mW (run r28) and release 3.0's bound on
+# each run as a share of it: lanes disabled at least 25% below, one lane
+# comparing and full load no higher
+set release_2_1 {
+  120 {disabled 5.1544 one_lane 16.0355 workload 60.8975}
+  133 {disabled 5.7160 one_lane 17.8064 workload 67.6451}
+}
+set target_share {disabled 0.75 one_lane 1.0 workload 1.0}
 set lane_srams {}
 foreach lane {0 1 2 3} {
   lappend lane_srams u_lane$lane.u_bank_even u_lane$lane.u_bank_odd
@@ -27,10 +37,18 @@ proc fail {text} {
 
 array set folder {}
 set out ""
+set grade ""
 foreach {option value} $argv {
   switch -- $option {
     -workload - -disabled - -one_lane - -lengths - -gating { set folder([string range $option 1 end]) $value }
     -out { set out $value }
+    -grade {
+      if {![dict exists $release_2_1 $value]} {
+        puts "power: FAIL no release 2.1 figures for grade $value"
+        exit 2
+      }
+      set grade $value
+    }
     default {
       puts "power: FAIL unknown option $option"
       exit 2
@@ -194,6 +212,20 @@ foreach {run limit} [list disabled $max_disabled_ratio one_lane $max_one_lane_ra
     fail $text
   } else {
     say $text
+  }
+}
+
+# release 3.0's targets against release 2.1's power at the grade
+if {$grade ne ""} {
+  foreach run {workload disabled one_lane} {
+    if {![info exists folder($run)]} continue
+    set mw [figure [figures $folder($run)] standard_cell_mw $folder($run)]
+    if {$mw eq ""} continue
+    set before [dict get $release_2_1 $grade $run]
+    set bound [expr {[dict get $target_share $run] * $before}]
+    set text [format "%s: release 3.0 target at %s MHz: standard cells %.4f mW, at most %.4f mW (release 2.1 %.4f mW), %+.1f%%" \
+      $run $grade $mw $bound $before [expr {100.0 * ($mw - $before) / $before}]]
+    if {$mw > $bound} { fail $text } else { say $text }
   }
 }
 
