@@ -40,8 +40,11 @@ LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 LAYOUT_RUN = $(LAYPNR_RUN)
 
 # Options of the layout tool's own that the stages pass through: its tree
-# builder spends skew on timing unless a bound is given.
-CTS_OPTIONS := -max_skew 0.15
+# builder spends skew on timing unless a bound is given, and with the coarse
+# gates it kept to buffers alone unless given inverters too, which made the
+# top's tree 0.5 ns deeper.
+CTS_OPTIONS := -max_skew 0.15 -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 \
+  sg13g2_buf_8 sg13g2_buf_16}
 export CTS_OPTIONS
 define layout_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(before_$(1)).stamp FORCE
