@@ -8,18 +8,18 @@ gds = "build/ed_lane/final.gds"
 
 # Port budgets that the top gives the lane, from the mean clock arrival at
 # the lane's registers. The front end keeps the top's 5.4 ns plus 0.1 ns for
-# the top's port buffer and wire.
+# the top's port buffer and wire in, and 0.3 ns out.
 [[timing.port]]
 name = "rx_*"
 input_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = "sync"
-output_ns = [0.0, 5.5]
+output_ns = [0.0, 5.7]
 
 [[timing.port]]
 name = "slip"
-output_ns = [0.0, 5.5]
+output_ns = [0.0, 5.7]
 
 # scan ports: scan_in from the last flop of a top segment, scan_out straight to
 # the top's scan pins
