@@ -58,4 +58,5 @@ r27     lane ECO          sign-off, cut     0.00      0.00      +0.11   n/a     
 r27     top with ECO      sign-off, cut     0.00      0.00      +0.05   n/a       0      334,657
 r28     lane ECO          release 2.1       0.00      0.00      +0.11   n/a       0      283,867
 r28     top with ECO      release 2.1       0.00      0.00      +0.05   n/a       0      334,657
+r29     top with lanes    power breakdown   n/a       n/a       n/a     n/a       n/a    n/a
 ======  ================  ================  ========  ========  ======  ========  =====  ============
