@@ -597,3 +597,130 @@ outside an acknowledged read. The findings:
      - minor, document
      - The interface document's reset table says so.
      - the reset simulations of the final netlists
+
+Release 3.0 review
+------------------
+
+The plan of release 3.0 was read against the requirements, release 2.1's
+documents, RTL and run records before design work. Four faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 25 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26, coarse-gate wakes that name starts only
+     - Memory BIST waits in DONE for the synchronized ``mbist_en`` to fall.
+       With the group idle in DONE and its gate closed, the synchronizer
+       inside the unit sees no edge and ``mbist_done`` stays high. A lane
+       presents its last event in the cycle after its enable falls, and a
+       log gate keyed to enabled lanes drops it, unwritten and uncounted in
+       LOG_LOST. ``bist_entry`` ends an idle load between two LOAD_DATA
+       writes.
+     - serious
+     - Each enable is the group's busy flag or an input away from its idle
+       value, ends and tails included: ``mbist_en`` both ways through a
+       synchronizer on the ungated clock, with DONE counted as busy; the
+       lanes' masks, which stay high for the cycle after a lane's enable
+       falls; queues, swap, BIST clear and read; ``bist_entry`` at the
+       loader; the masters' three starts and their outstanding transfers.
+     - ``make gate-proof`` and ``make gate-proof-fault``, one fault case
+       for each listed term; the locked ``mbist``, ``disable`` and ``log``
+       runs at both grades; the memory BIST simulation of the final
+       netlists
+   * - R27, no area for the gates in the top
+     - Release 2.1's top stood at 54.7% of a fixed outline against its
+       band's 55% ceiling, about 1,800 um2 of cells, and eight gates with
+       their enables, trunks and repair take about 1,900 to 2,200 um2.
+     - serious
+     - The recovery was named first: one request choice in the top for all
+       four masters, and the register file's read-data masks and choice
+       made an OR, for 3,290 um2 of synthesized area less than release 2.1
+       with the gates in. The trial was placed and read with the floorplan
+       check before the layout was judged.
+     - the floorplan check of the trial placement and of the final layout
+       at both grades
+   * - R28, a power breakdown that cannot show the target is reachable
+     - The netlist is flat and the power check reports level and part
+       alone, so the tree's share by unit, which the coarse gates save, is
+       not defined.
+     - serious
+     - Tree cells go to the units below them by sink count and logic cells
+       to the unit of the flops they drive, the rest is reported, and the
+       parts sum to the total within 0.5%. The saving was estimated on a
+       placed trial before the full layout.
+     - ``make power-breakdown`` and its fault case, then the power checks
+       of the final netlists at both grades
+   * - R29, a four-state check that can fail for good
+     - The locked ``search`` run (seed 8) fails in the four-state simulator
+       at 150,636 ns on releases 2.0 and 2.1, cause unknown. If the cause
+       lies in the harness, a check that runs it fails in every
+       ``make signoff``.
+     - serious
+     - The cause was found on release 2.1's RTL: the run's last check wants
+       a relock for every loss, but stops the streams 200 cycles after
+       random errored words, and lane 1's second, correct loss leaves it in
+       verify. The check lists that run as a miss with its cause, fails on
+       any other failure or on that run passing, and a patch of the test is
+       kept for the lock.
+     - ``make four-state`` and ``make four-state-faults`` at both grades
+
+The gated RTL was then read against the interface document by a reviewer
+who had not written it, case by case: a register access, an event, a
+snapshot, a BIST start or end, a reset, a disable or a change of
+``test_mode`` meeting a closed gate, scan shift and capture, the shared
+request choice, the read-data OR and the history flags' read. A random
+side-by-side simulation of the gated top against release 2.1's RTL, kept
+outside the project, compared every port, lane bus, log bank input and unit
+register each cycle over 64 million cycles and found no difference. No fault
+of function was found. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 25 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30, documents that give release 2.1's clocking
+     - The interface document and the specification said each bus master
+       runs on the ungated ``clk_core``. Behind its coarse gate a master's
+       clock has no edge after reset until a transfer starts. The
+       specification had no text on the coarse gates.
+     - minor, document
+     - The interface document's lane register bus and the specification's
+       release 3.0 section give the gates, their groups and enables.
+     - none (document)
+   * - R31, the log gate's comment
+     - The comment placed a lane's last event in the cycle after its gate
+       enable falls. The lane presents it in the cycle after its enable
+       falls, while the gate enable and the mask are still high. The enable
+       term is right.
+     - minor, comment
+     - The comment says so.
+     - none (comment)
+
+Found sound by the same reading, each with what covers it: every start and
+answer flag in its gate's enable (the locked ``disable``, ``log`` and
+``mbist`` runs and the gate proofs); an event in the cycle in which a lane's
+enable falls (the gate proof's mask term alone, since no locked run presents
+an event there); SNAP_TIME with the timestamp on the ungated clock (the
+locked ``log`` run and the snapshot proof); BIST start and end, with
+``mbist_done`` and ``mbist_fail`` falling two or three cycles after
+``mbist_en`` (the locked ``mbist`` run, which allows 16 cycles, and the gate
+proof of the BIST unit); reset with every gate open while ``rst_core_n`` is
+asserted (the locked reset runs); lane disable and enable (the locked
+``disable`` run); every gate forced on by ``test_mode`` (the scan shift
+simulation and the capture timing of the final netlists); the shared
+request choice, whose three requesters start only in one state of one
+register transfer (the assertion ``one_unit_requests`` in every locked run);
+every source of the register file's read-data OR at 0 outside its answer
+(the locked runs' register checks); and the history flags' read, which the
+master samples at the same edge and value as in release 2.1 (the locked
+history test at both grades).

@@ -9,53 +9,48 @@ along its north edge. The ports, their behaviour and the registers are
 specified in the Bungay-ED interface document, and the design in the
 Bungay-ED specification.
 
-These notes hand over release 2.1. It is release 2.0 with the error and
-loss-of-lock history flags of L_STATUS[10:9] added in metal alone: every cell
-of both levels, fill included, stays where release 2.0 put it, the top's own
-layout is release 2.0's unchanged, and each lane's logic is made from 22 of
-its spare cells. The chip takes it in place of release 2.0 without any change
-to its ports, pins, outline, supply taps or base-layer masks. Release 2.1 is
-signed off in both grades by run r28 (commit 7374d18), in which all eight
-configurations of releases 2.0 and 2.1 give SIGNOFF PASS. The measured
-figures of release 2.1 come from run r26 and were read again, equal, in run
-r28 on the same layouts. Release 2.0 (commit 50ba055, run r24) is described for
-comparison where a table names it.
+These notes describe release 3.0. It has the function of release 2.1 on a new
+base layout of both levels, with coarse clock gates that stop the top's idle
+units and lower its idle power. The chip takes it in place of release 2.1 with
+new base-layer masks and new views, and with no change to its ports, pins,
+outline, supply taps or scan ports. Its layouts are not yet signed off, so
+these notes give the limits and the checks that hold each figure of the
+layout, not the figures themselves. Releases 1.0 to 2.1 are rebuilt from their
+release commits (see Earlier releases).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Release 2.1 against release 2.0
+     - Release 3.0 against release 2.1
    * - function, ports and registers
-     - L_STATUS[9] (error history) and [10] (loss-of-lock history) added,
-       sticky and write-1-to-clear. Nothing else changes.
+     - Unchanged. Every cycle at the ports, in the registers and in the log
+       is that of release 2.1. The history flags L_STATUS[10:9] are
+       ordinary registers of the lane, so every bit of ``lreg_rdata``
+       leaves its register again.
    * - base layers
-     - Unchanged: the same cells in the same places, fill included.
-   * - lane wiring
-     - 53 nets changed on Metal1 to Metal4 (22 new, 3 with a branch added
-       to their wires, the rest routed anew). Metal5, Via4, TopVia1 and
-       TopMetal1 unchanged.
-   * - top layout, netlist and clock tree
-     - Release 2.0's, checked by the md5 of its DEF. Only the lane's GDS and
-       views under it are new.
-   * - clock arrivals
-     - No clock wire moved. The lane views' clock tree paths equal release
-       2.0's at the slow and typical corners and are 0.03 ps longer at the
-       fast one; flat arrivals differ at some port registers by up to 7 ps
-       (see Clocks and Open items).
-   * - lane outputs
-     - ``lreg_rdata[10:9]`` pass two or three gates after their registers.
+     - New. Both levels are laid out afresh at 7.5 ns, and one layout of
+       each serves both grades.
+   * - outline, pins, SRAM places, supply taps, scan ports
+     - Those of release 2.1, held item by item by ``make
+       pin-views-check`` (see Outline and pins).
+   * - clock tree
+     - Eight coarse gates on a root buffer of their own beside the
+       ``clk_core`` pin (see Clocks). The arrivals are those of the new
+       layout, so the chip times the block with release 3.0's views.
+   * - idle power
+     - The top's event log, snapshot unit, loader, memory BIST controller
+       and lane bus masters stop while they are idle (see Power and static
+       drop).
    * - scan
-     - The three used spare flops join lane chains 1 to 3, which grow by one
-       flop; a full load still takes 638 shift cycles.
+     - Chains stitched anew on the same 20 ports, with the lengths of the
+       new layout. Capture is timed (see Scan).
    * - spare cells
-     - 158 spares remain in each lane; the unused ones reach the lane's
-       north-east corner from about 270 um (see Spare cells).
+     - Placed afresh on the new layout, none used.
    * - hand-off
      - The views once, and the constraints and reports of each grade, as in
-       release 2.0. The top's typical and fast views now take the lane's
-       view of their own corner (see Earlier releases).
+       release 2.1.
 
 Speed grades
 ------------
@@ -105,17 +100,12 @@ The layout flow runs them at grade 133.
 The testbench at 133 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0's testbench checks the log test's snapshot gap against brackets
-from its own count of ``clk_core`` cycles at each register request and
+The log test checks the gap between two snapshots against brackets from the
+testbench's own count of ``clk_core`` cycles at each register request and
 ``reg_ack``, which hold at any ratio of the two clocks (the specification's
-section The snapshot gap). Until release 2.0 the test allowed at most 2,500
-cycles between two snapshots, a figure of its own register traffic at one
-clock ratio: at 7.5 ns the gap is 2,576 cycles with the function unchanged,
-and the 133 MHz grade could not be signed off (design review, finding R15).
-The correction was tried on a copy with the layouts of run r22 (run r23)
-and is part of the testbench from release 2.0. In the release run (r24) the
-gap is 2,470 cycles in its bracket of 2,431 to 2,507 at 8.333 ns, and 2,576
-in 2,536 to 2,616 at 7.5 ns.
+section The snapshot gap). A fixed bound of 2,500 cycles, which the same
+function misses at 7.5 ns, was replaced in release 2.0 (design review,
+finding R15).
 
 Outline and pins
 ----------------
@@ -126,11 +116,14 @@ rectangle at the die edge, at y = 0 to 0.8 um on the south edge and
 y = 1,439.38 to 1,440.18 um on the north edge.
 
 The outline, the places of the lanes and the log banks, and every pin of the
-block, supply taps included, are those of release 1.1. The floorplan check
+block, supply taps included, are those of release 1.1, kept through release
+2.1. Two checks hold them and fail on any difference. The floorplan check
 compares each of the block's 432 pins with a table written from release
 1.1's final DEF (``scripts/bungay_ed_pins.txt``, made by
-``scripts/pin_table.py``) and fails where a pin's net, direction, layer or
-shape differs.
+``scripts/pin_table.py``). ``make pin-views-check`` compares both outlines,
+every pin of both levels, the places of the lanes and the ten SRAMs, and
+the TopMetal2 taps with a table written from release 2.1's views
+(``scripts/pin_views_2_1.txt``, made by ``scripts/pin_views.py``).
 
 .. list-table::
    :header-rows: 1
@@ -328,10 +321,16 @@ Both clocks must run during every reset and from then on. The block stops
 the clocks of disabled lanes itself. ``clk_core`` enters at the middle of the
 north edge and ``clk_reg`` beside it.
 
-``clk_core`` drives the top's registers, the two log banks and one clock gate
-for each lane. Each lane builds its own tree from its ``clk`` pin. The port
-budgets count from the mean clock arrival at the top's own registers, so the
-lanes' registers are balanced to that mean in three steps.
+``clk_core`` drives the top's registers, the two log banks, one clock gate
+for each lane, and eight coarse gates that stop the top's event log,
+snapshot unit, loader, memory BIST controller and four lane bus masters
+while they are idle (see the specification, section Release 3.0: idle-power
+recovery). The coarse gates hang on a root buffer of their own beside the
+``clk_core`` pin, so the tree reaches them early and the registers behind
+them are clocked with the rest of the top's registers. Each lane builds its
+own tree from its ``clk`` pin. The port budgets count from the mean clock
+arrival at the top's own registers, so the lanes' registers are balanced to
+that mean in three steps.
 
 1. The tree builder balances the lanes' clock pins against the top's
    registers with each lane's insertion delay, which the lane's slow view
@@ -346,53 +345,24 @@ lanes' registers are balanced to that mean in three steps.
    and the cells are legal, the stage routes the top globally again and
    mends each lane outside that window by one buffer more or less, or its
    last buffer in another size (``sg13g2_buf_1``, ``_2``, ``_4``, ``_8``),
-   until every lane holds or has no nearer state. The top's clock trunks
-   run on Metal4 and above, with a tree cell at least every 400 um.
+   in up to 12 rounds, until every lane holds or has no nearer state. The
+   top's clock trunks run on Metal4 and above, with a tree cell at least
+   every 400 um.
 3. The repair on the routed layout reads the routed wires in the same way
    and trims a lane that leads by more than 0.15 ns with the buffer size
    that brings it nearest the target.
 
 The routed trim only delays a lane, so a lane that routing leaves later than
-its window keeps its arrival. The lead stays inside sign-off's port-skew rule (see
-Port timing). The routed repair may also put up to three buffers ahead of the clock pin of a
-log bank's capture gate, where the bank's read into its capture registers
-has less than 0.05 ns of setup slack at the slow corner. The capture is then
-later, and the path from the capture registers to the register file takes
-the difference.
+its window keeps its arrival. The lead stays inside sign-off's port-skew
+rule (see Port timing). The routed repair may also put up to six buffers
+ahead of the clock pin of a log bank's capture gate, where the bank's read
+into its capture registers has less than 0.05 ns of setup slack at the slow
+corner. The capture is then later, and the path from the capture registers
+to the register file takes the difference.
 
 Flat timing of the top with its lanes (``make flat-timing``, and with
 ``GRADE=133`` at 7.5 ns) gives the arrivals across the hierarchy. Clock
-arrivals do not depend on the grade. The figures of release 2.0 come from
-run r24. Release 2.1's arrivals (run r26) equal them to the picosecond at
-2,496 of the 3,188 port registers at the slow corner and 2,853 at the fast
-one, and differ by at most 7 ps and 2 ps: no clock wire moved, and the ECO's
-new wires add coupling beside a few clock leaves of the lanes' register
-block.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 16 16 16 16
-
-   * - Arrival of ``clk_core``, flat (ns)
-     - slow, release 1.1 (r16)
-     - slow, release 2.0
-     - fast, release 1.1 (r16)
-     - fast, release 2.0
-   * - mean at the top's own registers
-     - 2.817
-     - 2.659
-     - 1.164
-     - 1.136
-   * - mean at each lane's registers
-     - 2.665 to 2.726
-     - 2.606 to 2.648
-     - 1.083 to 1.118
-     - 1.102 to 1.136
-
-The worst port register is 0.127 ns from the top's mean at the slow corner
-and 0.064 ns at the fast one, against the rule's 0.5 ns. The layout tool's
-reading with the kit's Liberty puts the lanes 0.08 to 0.13 ns ahead of the
-top's mean; flat timing, with the platform's Liberty, 0.01 to 0.05 ns.
+arrivals do not depend on the grade.
 
 Port timing
 -----------
@@ -470,63 +440,36 @@ between the north pins and the host must fit in 9 ns, and those from
 ``trigger[3:0]`` to their destinations in 3.3 ns.
 
 Every port register of the block is held to the mean clock arrival by
-sign-off's port-skew rule, 0.5 ns in both grades. The figures of release 2.0
-come from run r24, hold for both grades and are release 2.1's (run r26).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Worst port register against the mean arrival (ns)
-     - release 1.1 (r16)
-     - release 2.0
-   * - ``ed_lane``, at its own sign-off
-     - 0.103
-     - 0.047
-   * - ``bungay_ed``, ``clk_core``, at its own sign-off
-     - 0.047
-     - 0.097
-   * - top with its lanes, flat, against the top's own mean, slow corner
-     - 0.197
-     - 0.127
+sign-off's port-skew rule, 0.5 ns in both grades, at the lane's and the
+top's own sign-off.
 
 Sign-off timing
 ---------------
 
-The table gives the worst slack over every mode and corner. Setup is signed
-off at the slow corner and hold at the slow and fast corners, with 5% OCV.
-The figures of release 2.0 come from run r24. Release 2.1 gives the same but
-for the lane's setup, +0.96553 and +0.15753 ns against +0.96547 and
-+0.15747 ns, and hold, +0.11034 against +0.11038 ns (run r26). Release 1.1 was signed off at 120 MHz alone.
+Setup is signed off at the slow corner and hold at the slow and fast
+corners, with 5% OCV, in every mode. Each level's worst slack must be at
+least 0 at its sign-off, and so must that of the top with its lanes in flat
+timing. Release 3.0's target is that no level's worst slack at either grade
+falls more than 0.05 ns below release 2.1's (run r28), which gives the
+floors below. No project check holds these floors. They are read from the
+sign-off reports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 15 12 12 15 18
+   :widths: 34 22 22 22
 
-   * - Worst slack (ns)
-     - setup, release 1.1 (r16)
+   * - Worst slack at least (ns)
      - setup, 120 MHz
      - setup, 133 MHz
-     - hold, release 1.1 (r16)
-     - hold, worst of both grades
+     - hold, both grades
    * - ``ed_lane``
-     - +0.800
-     - +0.965
-     - +0.157
-     - +0.111
-     - +0.110
+     - +0.916
+     - +0.108
+     - +0.060
    * - ``bungay_ed``
-     - +0.315
-     - +0.890
-     - +0.082
-     - +0.052
-     - +0.051
-   * - top with its lanes, flat
-     - +0.272
-     - +0.890
-     - +0.082
-     - +0.052
-     - +0.051
+     - +0.840
+     - +0.032
+     - +0.001
 
 Resets
 ------
@@ -645,71 +588,61 @@ Scan
 ----
 
 In shift mode both clocks run at 25 MHz with ``test_mode`` and ``scan_en``
-high and both resets held high. ``test_mode`` opens every clock gate and
-bypasses the reset synchronizers. No chain mixes clock domains, so none has a
-lockup latch.
+high and both resets held high. ``test_mode`` opens every clock gate, the
+coarse gates included, and bypasses the reset synchronizers. No chain mixes
+clock domains, so none has a lockup latch.
 
 Each of the lanes' 16 chains has a segment of the top's own ``clk_core``
 flops ahead of it. ``scan_in[4n+k]`` enters the segment nearest lane n,
 whose last flop drives the lane's ``scan_in[k]``, and the lane's
 ``scan_out[k]`` drives ``scan_out[4n+k]``. The top's other ``clk_core`` flops
 form chains 16 to 18, and its ``clk_reg`` flops chain 19. The segments are
-sized from the lane chains, so that the 19 ``clk_core`` chains come to their
-mean of 635.3 flops (635.9 in release 2.1) within 0.5%. Unused spare
+sized from the lane chains, so that the 19 ``clk_core`` chains come near
+their mean, and the floorplan check holds each within 10% of it. Spare
 flip-flops stay off the chains.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 12 18 16 16
+   :widths: 22 18 14 46
 
    * - Chains
      - ``scan_in``, ``scan_out`` bits
      - Clock
-     - Length, release 2.1 (r26)
-     - Release 2.0 (r24)
-     - Release 1.1 (r16)
-   * - lane n, chain 0
-     - 4n
+     - Flops
+   * - lane n, chain k (n, k = 0 to 3)
+     - 4n+k
      - ``clk_core``
-     - 635, 86 in the top and 549 in the lane
-     - 635
-     - 544
-   * - lane n, chains 1 and 2
-     - 4n+1, 4n+2
-     - ``clk_core``
-     - 636 each, 86 in the top and 550 in the lane
-     - 635 each
-     - 544 each
-   * - lane n, chain 3
-     - 4n+3
-     - ``clk_core``
-     - 636, 89 in the top and 547 in the lane
-     - 635
-     - 561
+     - a segment of the top's flops near lane n, then the lane's chain k
    * - top
      - 16, 17, 18
      - ``clk_core``
-     - 637, 638, 636
-     - the same
-     - 1,099, 1,102, 1,098
+     - the top's other ``clk_core`` flops
    * - top
      - 19
      - ``clk_reg``
-     - 93
-     - 93
-     - 93
+     - the top's ``clk_reg`` flops
 
-The lengths are those traced in the final netlists. Release 2.0 has 12,164
-flops on its chains, as release 1.1, and release 2.1 12,176: its three used
-spare flops go on the lane's chains 1 to 3, each ahead of the nearest scan
-flop (``u_registers.length[11]``, ``u_control.window_remaining[10]`` and
-``u_compare.errors_captured[9]``). A full load takes 638 shift cycles,
-25.5 us at 25 MHz, in both releases, against 1,102 cycles (44.1 us) in
-release 1.1. Shift hold on the new links is at least +0.108 ns at the fast
-corner. Scan patterns made for one release do not apply to another. The
-scan shift simulation of the final netlists, at each grade, shifts a pattern
-through all 20 chains at these lengths, and the floorplan check holds every
-``clk_core`` chain within 10% of their mean.
+The chain lengths are those of release 3.0's final netlists, and scan
+patterns made for one release do not apply to another. The scan shift
+simulation of the final netlists, at each grade, traces the chains and
+shifts a pattern through all 20 of them.
+
+Capture runs with ``test_mode`` high, ``scan_en`` low and both resets held
+high, and each capture edge comes at least one shift period (40 ns) after the
+last shift edge. The test program pulses one of ``clk_core`` and ``clk_reg``
+in each capture, so a pattern set has ``clk_core`` captures and ``clk_reg``
+captures, and a path between the two domains only carries a value shifted in.
+Pulsing both clocks in one capture is not allowed. On release 2.1's netlists
+(run r28) the ``clk_reg`` tree reaches its flops about 2.2 ns earlier than the
+``clk_core`` tree, so the register port's held address and data then miss hold
+into the bridge by up to 1.649 ns at the slow corner and 0.735 ns at the fast
+corner. ``scan_en`` is timed only as a static pin, so it changes at least one
+shift period before the next clock edge. In capture every data port,
+``mbist_en`` included, has a quarter of the period outside the block (10 ns).
+``make capture-timing`` times capture flat on the final netlists, setup at the
+slow corner and hold at both. On release 2.1's netlists (run r28) its worst
+slacks are +25.523 ns (setup), +0.232 ns (hold, slow corner) and +0.052 ns
+(hold, fast corner).
 
 Spare cells
 -----------
@@ -745,12 +678,6 @@ final-spares-check-bungay_ed``).
    * - tie cells, ``sg13g2_tiehi`` and ``sg13g2_tielo``
      - 1 and 3
      - 1 and 2
-   * - groups
-     - 20
-     - 27
-   * - spares, without their ties
-     - 180 a lane, 1.10% of the lane's other cells
-     - 162, 1.05% of the top's other cells
 
 A flip-flop's reset is tied high and its other inputs low, every gate's
 inputs are tied low, and every output is open. The gates, the tie cells and
@@ -769,73 +696,9 @@ nearest their centroid, a few rounds of averaging even out the spacing, and a
 point still out of reach gets a group of its own. A group is packed into
 lines of at most 24 um, one to a row near its place, before legalization.
 The spare check holds every sampled point of the rows within 160 um of a
-complete group. On the layout that run r24 signs off, the farthest point is
-138.2 um from a group in the lane and 132.0 um in the top.
-
-Release 2.1 uses 22 spares of lane groups 17 to 19: three flops, seven
-inverters and NAND2, four NOR2, three multiplexers and two AOI21 (eco/cells.tcl
-and the specification give the logic). Their list, with the net on every pin,
-is ``build/ed_lane_eco/used_spares.txt``, and the spare check with ``ECO=1``
-holds the used cells to it and the others to their ties. With those cells
-used, the unused spares of each kind reach every point of the lane's rows
-from at most 267 to 275 um (flop 267.4, NAND2 274.6, NOR2 272.5, inverter
-272.3, multiplexer 267.7, AOI21 267.1 um), the farthest points lying in the
-north-east corner beside the register block, and a group with every kind
-unused from 270.3 um. A later ECO in that corner needs longer wires.
-
-The group centres of that layout (the middle of each group's cell outlines)
-are given below, in each level's own
-coordinates. A lane's coordinates add to its origin in the top (see Outline
-and pins). The layout is built again from the same scripts, and the rule
-above, not these places, is what holds for a rebuilt layout.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 24 60
-
-   * - ``ed_lane`` groups
-     - Centre y (um)
-     - Centre x, west to east (um)
-   * - 0 to 3
-     - 15.1, in the port band
-     - 106.1, 325.9, 536.2, 756.0
-   * - 4 to 7
-     - 310.0
-     - 105.1, 330.2, 536.2, 755.8
-   * - 8 to 11
-     - 455.5 to 459.3
-     - 107.3, 325.9, 537.6, 752.2
-   * - 12 to 15
-     - 610.5 to 614.3
-     - 106.1, 325.7, 537.6, 756.5
-   * - 16 to 19
-     - 773.0 to 776.8
-     - 107.0, 326.6, 547.0, 760.3
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 24 60
-
-   * - ``bungay_ed`` groups
-     - Centre y (um)
-     - Centre x, west to east (um)
-   * - 0 to 3, under log bank 0
-     - 1,134.0 to 1,156.7
-     - 154.6, 384.5, 634.6, 774.0
-   * - 4 to 12, between the banks
-     - 1,177.5 to 1,194.5
-     - 907.7, 1,112.6, 1,330.8, 1,568.4, 1,801.0, 2,040.7, 2,269.9,
-       2,490.7, 2,704.1
-   * - 13 to 15, under log bank 1
-     - 1,154.8 to 1,156.7
-     - 2,965.0, 3,204.5, 3,444.5
-   * - 16 and 26, beside the banks
-     - 1,289.0
-     - 50.9, 3,549.8
-   * - 17 to 25, between the banks
-     - 1,319.2 to 1,330.6
-     - 976.8, 1,189.9, 1,402.3, 1,597.9, 1,800.5, 2,002.1, 2,198.9,
-       2,420.6, 2,619.1
+complete group, and the spares at 0.8% to 1.5% of the level's other cells.
+Release 3.0 places the spares afresh on its new layout and uses none of
+them.
 
 The top's spares serve its strip alone. The top's port buffers under the
 lanes and the channels stand on soft blockages and have no group of their
@@ -860,7 +723,7 @@ sign-off takes them as follows.
        no spares, so the synthesized cell counts leave them out.
    * - utilization
      - Counted. The floorplan check's bands, 49 to 51% in the lane and 53 to
-       55% in the top, hold with the spares in.
+       55% in the top, are held with the spares in.
 
 Timing views and modes
 ----------------------
@@ -882,16 +745,17 @@ Timing views and modes
        ``func``, ``mbist`` and ``shift``, for example
        ``bungay_ed_133_func.sdc``
 
-Each Liberty view is written from the final database in a session of its
-own, because with several corners loaded every model takes the slow corner's
+Each Liberty view is written from the final database in a session of its own,
+because with several corners loaded every model takes the slow corner's
 delays. The final stage extracts the parasitics with sign-off's cut
 resistances, and each view reads them with their capacitance scaled for its
 corner as sign-off scales it, 1.12 times at slow_1p08V_125C, 1.0 at
 typ_1p20V_25C and 0.88 at fast_1p32V_m40C. The top's view of each corner
 times the lanes with the lane's view of the same corner. The handed-over
-parasitics are the unscaled extraction, so a chip timer applies the same
-scale at each corner. The kit has no SRAM view at -40 C, so the fast corner
-uses the SRAM's view at 1.32 V and -55 C.
+parasitics are
+the unscaled extraction, so a chip timer applies the same scale at each
+corner. The kit has no SRAM view at -40 C, so the fast corner uses the SRAM's
+view at 1.32 V and -55 C.
 
 .. list-table::
    :header-rows: 1
@@ -919,41 +783,20 @@ Power and static drop
 ---------------------
 
 Power is taken at the typical corner with the activity of the testbench's
-full-load workload (all four lanes hunting in random data while the host
-reads the log) over its full-load window, which the testbench reports at
-each grade's clock. The activity comes from a simulation without cell
-delays, so glitch power is left out. The SRAMs' power comes from their
-typical Liberty view alone, so every figure below is an estimate. Each grade
-takes its full-load power, the two power ratios of the specification's
-section Power and the static drop at 1.25 times full load at its own clock,
-against the same limits.
+power workloads, each over the window that the testbench reports at the
+grade's clock. Full load is all four lanes hunting in random data while the
+host reads the log. The activity comes from a simulation without cell delays,
+so glitch power is left out. The SRAMs' power comes from their typical Liberty
+view alone, so every power and drop figure is an estimate. The full-load power
+is that of the top's sign-off run, which counts each lane at the power of the
+lane's own run, and the drop is the sum of both levels' drops on each rail.
 
-The figures of release 2.0 come from run r24. Release 2.1's differ by at
-most 0.002 mW of power and 0.0001 points of drop (run r26). The full-load
-power is that of
-the top's sign-off run, which counts each lane at the power of the lane's own
-run. The drop is the sum of both levels' drops on each rail.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 18 18 18
-
-   * - Figure
-     - release 1.1 at 120 MHz (r16)
-     - 120 MHz
-     - 133 MHz
-   * - power at full load
-     - 59.83 mW
-     - 62.11 mW
-     - 68.98 mW
-   * - static drop at 1.25 times full load, VDD (limit 2%)
-     - 0.73%
-     - 0.76%
-     - 0.84%
-   * - static drop at 1.25 times full load, VSS (limit 2%)
-     - 0.65%
-     - 0.68%
-     - 0.75%
+Each grade takes its full-load power, the two power ratios of the
+specification's section Power and the static drop at 1.25 times full load at
+its own clock, and is held to the same limits. The ratios are at most 15% and
+35%, and the drop at most 2% of 1.2 V on each rail. The power summary also
+holds release 3.0's targets against release 2.1's standard-cell power, which
+the same section gives for each workload and grade.
 
 ``make power`` breaks each grade's power down by hierarchy for the three
 power workloads, and the hand-off carries those reports with the drop of
@@ -982,43 +825,48 @@ project's checks of the final layouts run at each grade with ``GRADE=120``
        places
    * - ``make ed_lane-views``, ``make bungay_ed-views``
      - ``build/LEVEL/views/LEVEL.lef`` and the three Liberty views
-   * - ``make eco``
-     - release 2.1 from release 2.0's final layouts: the patched sources,
-       their synthesis, the ECO lane (``build/ed_lane_eco``) with its views
-       and GDS, and the top (``build/bungay_ed_eco``), a copy of release
-       2.0's with the ECO lane's GDS
    * - ``make signoff``
-     - both levels of release 2.0 and the ECO built to GDS, the sign-off
-       command on all eight configurations (``build/signoff/NAME``), and every
-       project check on release 2.1 at both grades (``ECO=1``)
+     - both levels built to GDS, the sign-off command on ``ed_lane``,
+       ``bungay_ed``, ``ed_lane_133`` and ``bungay_ed_133``
+       (``build/signoff/NAME``), and every project check at both grades
    * - ``make flat-timing``, ``make power``, ``make sim-checks``
      - flat timing of the top with its lanes, power by hierarchy of the three
        power workloads, and the memory BIST, scan shift and reset
        simulations of the final netlists, into ``build/flat_timing``,
        ``build/power`` and ``build/checks``, and with ``GRADE=133`` at
        7.5 ns into ``build/flat_timing_133``, ``build/power_133`` and
-       ``build/checks_133``; with ``ECO=1`` on release 2.1, into folders
-       ending in ``_eco``
+       ``build/checks_133``
    * - ``make final-floorplan-check-LEVEL``,
        ``make final-spares-check-LEVEL``
      - the floorplan and scan targets of the final layout, the top's pins
        against release 1.1 among them, and the spare cells' targets
+   * - ``make pin-views-check``, ``make pin-views-fault``
+     - both levels' pins, outlines, SRAM places and taps against release
+       2.1's views, and its fault cases; ``make pin-views-check-handoff``
+       checks the views in ``build/handoff`` in the same way
+   * - ``make capture-timing``, ``make capture-timing-fault``
+     - scan capture timed flat on the final netlists (see Scan), and its
+       fault cases: a 4 ns period, both clocks in one capture and
+       ``scan_en`` left free
+   * - ``make four-state``, ``make four-state-faults``
+     - every run of the testbench on the RTL in the four-state simulator at
+       the grade's period, and its fault cases: the reset of ``mbist_fail``
+       left out, and the harness patch applied while the ``search`` run is
+       still listed as a miss
+   * - ``make gate-proof``, ``make gate-proof-fault``
+     - the proofs of the coarse gates' enables, and the same proofs with each
+       listed term of an enable removed, which must fail
    * - ``make losses-proof``, ``make losses-proof-fault``
      - the proof of L_LOSSES (saturation at 65,535, count, hold, clears and
        read at 0x060), and the same proof on a counter that wraps, which must
        fail
-   * - ``make eco-probe``, ``make eco-paths``, ``make top-def-check``
-     - the read and write paths and the tapped nets before and after the ECO,
-       every path through an ECO cell against release 2.0's worst lane slack
-       (with ``GRADE``), and the top's DEF against release 2.0's md5
    * - ``make handoff``
-     - ``build/handoff``, release 2.1, as below
+     - ``build/handoff``, release 3.0, as below
 
-``make handoff`` gathers the views of both levels of release 2.1, once for
-both grades,
-with the reports of each grade that ``make signoff`` writes. It runs none of
-the reports, and fails where one is missing or was made from other files
-than the views that it hands over.
+``make handoff`` gathers the views of both levels of release 3.0, once for
+both grades, with the reports of each grade that ``make signoff`` writes.
+It runs none of the reports, and fails where one is missing or was made from
+other files than the views that it hands over.
 
 .. list-table::
    :header-rows: 1
@@ -1036,9 +884,9 @@ than the views that it hands over.
      - power by hierarchy of the workloads ``workload``,
        ``power_all_disabled`` and ``power_one_lane``, and their summary
    * - ``GRADE/signoff/``
-     - each level's sign-off report and its summary, of ``ed_lane_eco`` and
-       ``bungay_ed_eco`` in ``120/`` and of ``ed_lane_133_eco`` and
-       ``bungay_ed_133_eco`` in ``133/``
+     - each level's sign-off report and its summary, of ``ed_lane`` and
+       ``bungay_ed`` in ``120/`` and of ``ed_lane_133`` and
+       ``bungay_ed_133`` in ``133/``
    * - ``GRADE/ir/``
      - static drop of each rail at full and 1.25 times full load, and a drop
        map of each level
@@ -1051,18 +899,10 @@ than the views that it hands over.
 Earlier releases
 ----------------
 
-The current sources build release 2.0 and its ECO, release 2.1. ``make
-signoff`` in a fresh clone with an empty build folder builds both, signs off
-all eight configurations and runs the project's checks on release 2.1 at
-both grades; ``signoff run signoff/NAME.toml --release`` follows on
-``ed_lane_eco``, ``ed_lane_133_eco``, ``bungay_ed_eco`` and
-``bungay_ed_133_eco`` in that order, and ``make handoff`` hands over release
-2.1 (runs r26 and r28). Release 2.0 is also rebuilt from a fresh clone of commit
-50ba055 with ``make signoff``, the release runs of ``ed_lane``,
-``ed_lane_133``, ``bungay_ed`` and ``bungay_ed_133``, and ``make handoff``
-(run r24). Each earlier release is built again from a
-fresh clone of its commit into an empty build folder, with ``make signoff``
-and then ``make handoff`` in that clone.
+The current sources build release 3.0 alone. Each earlier release is built
+again from a fresh clone of its release commit into an empty build folder,
+with ``make signoff`` and then ``make handoff`` in that clone. Its documents
+at that commit give its figures.
 
 .. list-table::
    :header-rows: 1
@@ -1084,73 +924,97 @@ and then ``make handoff`` in that clone.
        (``ed_lane``, ``bungay_ed``, ``ed_lane_eco``, ``bungay_ed_eco``)
        signed off with the project's checks of each release, and release
        1.1 handed over.
+   * - 2.0
+     - 50ba055
+     - r24
+     - Both levels built, signed off as ``ed_lane``, ``bungay_ed``,
+       ``ed_lane_133`` and ``bungay_ed_133`` with the project's checks at
+       both grades, and handed over. The release runs (``signoff run
+       signoff/NAME.toml --release``) follow on the same four, lanes first.
+   * - 2.1
+     - 7374d18
+     - r28
+     - Release 2.0 built with its metal-only ECO, all eight configurations
+       (release 2.0's four and ``ed_lane_eco``, ``bungay_ed_eco``,
+       ``ed_lane_133_eco``, ``bungay_ed_133_eco``) signed off, the
+       project's checks run on release 2.1 at both grades, and release 2.1
+       handed over. The release runs follow on the four ECO configurations,
+       lanes first.
+
+Release 2.1 built the history flags from 22 spare cells of each lane in
+metal alone, on release 2.0's base layers. The following held for it and do
+not apply to release 3.0:
+
+- ``lreg_rdata[10:9]`` passed two or three gates after their registers,
+  since the flags' read was captured beside the read-data register and ORed
+  after it.
+- The status select that the flags tapped had reached the kit's fanout
+  limit of 8 loads.
+- The unused spares reached the lane's north-east corner from about 270 um.
+- No clock wire moved, but the new wires' coupling left the flat arrivals
+  at 2,496 of the 3,188 port registers equal to release 2.0's and the rest
+  up to 7 ps off at the slow corner (run r26).
+- The paths through its ECO cells had +0.167 ns of setup slack at 7.5 ns and
+  +0.975 ns at 8.333 ns in the flow's own timing, against release 2.0's
+  worst lane slack of +0.157 and +0.965 ns.
 
 The top views of releases 1.0 and 2.0 at the typical and fast corners timed
 the lanes with the lane's slow view, because the top's settings read that
 view whenever one corner is loaded. Their fast views therefore overstate the
-lanes' delays and can hide a hold miss at the chip. This was found in release
-2.0's hand-off rule while the one of release 2.1 was written. The top views
-of releases 1.1 and 2.1 take the lane's view of their own corner.
+lanes' delays and can hide a hold miss at the chip. The top views of
+releases 1.1, 2.1 and 3.0 take the lane's view of their own corner.
 
 Open items
 ----------
 
-These stand at release 2.1 and are listed one line each in the README.
+These stand at release 3.0.
 
-- Mutants that the testbench leaves alive, the same at both grades. In the
-  lane, four control mutants cannot be told apart at the block's ports
+- Mutants that the testbench left alive in release 2.1 (run r28), the same at
+  both grades. Release 3.0's sign-off runs the mutants again on its RTL. In
+  the lane, four control mutants cannot be told apart at the block's ports
   (arguments and lockstep runs in run r23): ``~flush`` stuck at 1 in the
   search's ``valid_s4`` (the group that survives a flush shows
   ``search_valid`` three cycles after the lane leaves hunt, which returns
   eight cycles after at the earliest), ``~flush_compare`` stuck at 1 in the
   pointer's ``compare_s2`` (the surviving word reaches stage 6 before verify
-  or lock can return), ``mbist_enable`` inverted in the BIST's operation
-  gate (the top changes the collar's inputs only in its march state, when
-  the gate is open either way) and ``flush_search`` stuck at 0 (a new hunt
-  needs another register transfer; at the lane's own ports it shows with
-  lane-bus writes three edges apart, which the top never issues). In the
-  top, the loader's ``!issue`` stuck at 1 in ``step_done`` only acknowledges
-  a LOAD_LENGTH or LOAD_DATA write to no accepted lane 2 to 8 cycles sooner,
-  which the interface document leaves free; and lane 2's word 3 enable of
-  the snapshot bank stuck at 1 shows only after 2^32 bit errors, beyond the
+  or lock can return), ``mbist_enable`` inverted in the BIST's operation gate
+  (the top changes the collar's inputs only in its march state, when the gate
+  is open either way) and ``flush_search`` stuck at 0 (a new hunt needs
+  another register transfer; at the lane's own ports it shows with lane-bus
+  writes three edges apart, which the top never issues). In the top, the
+  loader's ``!issue`` stuck at 1 in ``step_done`` only acknowledges a
+  LOAD_LENGTH or LOAD_DATA write to no accepted lane 2 to 8 cycles sooner,
+  which the interface document leaves free; and lane 2's word 3 enable of the
+  snapshot bank stuck at 1 shows only after 2^32 bit errors, beyond the
   testbench, so the sign-off command counts it as a survivor while the proof
-  of the snapshot bank fails on it (``make snapshot-proof-fault``). The
-  scores are above the bars.
-- The history test's own mutants: of 16 hand mutants of the patched RTL it
-  kills 15; the one left decodes L_STATUS without ignoring address bits 1
-  and 0, which the top's master never sets, so it is equivalent at the
-  block's ports.
-- The history test runs in the sign-off simulator. In the project's
-  four-state simulator the locked test ``search`` (seed 8) fails with
-  "verify errors clamped" at 150,636 ns, on release 2.0 as on release 2.1,
-  while it passes in the sign-off simulator; the cause was not looked into.
-- The flags' read is captured beside the read data and ORed after it, so
-  ``lreg_rdata[10:9]`` are not driven straight from registers (see the
-  interface document). The top's master samples them at one edge only.
-- The flags were taken on the lane's clock with the fanout limit of the
-  status select reached (8 loads); a later ECO on that decode has no load
-  to spare.
-- The spare cells left in the lane reach its north-east corner from about
-  270 um (see Spare cells).
+  of the snapshot bank fails on it (``make snapshot-proof-fault``). The scores
+  were above the bars.
+- The history test's own mutants: in release 2.1 it killed 15 of 16 hand
+  mutants of the flags' logic. The one left decodes L_STATUS without
+  ignoring address bits 1 and 0, which the top's master never sets, so it
+  is equivalent at the block's ports. The hand mutants have not been run on
+  release 3.0's RTL.
+- The locked test ``search`` (seed 8) fails in the four-state simulator at
+  8.333 ns, passes there at 7.5 ns, and passes in the sign-off simulator. It
+  is a fault of the harness (design review, finding R29). Its last check wants
+  one relock for every loss of lock, but it stops the streams 200 cycles after
+  random errored words, and lane 1's second loss, which is correct, leaves
+  that lane 9 cycles into verify when the check runs at 150,636 ns. The
+  sign-off simulator runs the testbench's nonblocking drives in tasks one edge
+  early, so there the loss comes sooner and relocks in time. ``make
+  four-state`` lists the run as a miss with that cause and fails on any other
+  failure or on that run passing. The patch
+  ``tests/cases/search_relock.patch`` mends the test, and the check's fault
+  case shows every run passing with it in the four-state simulator. The item
+  stands until the locked testbench takes the patch.
+- The timing floors of section Sign-off timing are read from the sign-off
+  reports; no project check holds them.
 - The top's DRC runs the kit's main rules only; metal density is not
   checked (see Checks left to integration).
 - Power and drop rest on the SRAM's typical Liberty and are estimates at the
   typical corner, without glitches.
-- Small margins: the top's hold slack at the fast corner is +0.051 ns and
-  its setup slack at 7.5 ns +0.082 ns; the lane's paths through ECO cells
-  have +0.167 ns at 7.5 ns and +0.975 ns at 8.333 ns in the flow's own timing,
-  against release 2.0's worst lane slack of +0.157 and +0.965 ns; the top's
-  utilization (54.7%) is 0.3 points under its band's limit.
 - The testbench counts at most 878 losses in a lane, so bits 10 to 15 of
   L_LOSSES and its saturation are shown by the proof of the counter alone.
-- Clock arrivals are not all equal to release 2.0's: flat timing gives the
-  same arrival to the picosecond at 2,496 of the 3,188 port registers at
-  the slow corner and 2,853 at the fast one, and the rest differ by at most
-  7 ps and 2 ps, by the new wires' coupling beside unchanged clock wires;
-  the lane views' fastest clock path is 0.03 ps longer at the fast corner.
-  Port skew (0.127 ns) and hold (+0.051 ns) are unchanged.
-- Release 2.0's hand-off top views at the typical and fast corners timed the
-  lanes with the lane's slow view (see above); release 2.1's do not.
 
 Checks left to integration
 --------------------------
@@ -1173,8 +1037,6 @@ be run on the chip.
 - Four lanes comparing at once. A comparing lane draws about 0.5 mW more than
   a hunting one at 120 MHz (run r13), so that case is about 2 mW above full
   load as the specification defines it.
-- Scan capture. Only shift is a timed mode, and capture with ``test_mode``
-  high and ``scan_en`` low is not timed.
 - Chip-level timing of the front end's retiming flops and of the host against
   the budgets of the grade that the chip uses.
 - L_LOSSES counts from 0 to 65,535. The testbench reaches at most 878

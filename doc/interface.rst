@@ -588,8 +588,10 @@ ignores writes and is acknowledged. Reset values are 0 unless stated.
 Lane register bus
 -----------------
 
-Each lane has its own bus from a master in the top, which runs on the ungated
-``clk_core``. Master and lane share one clock, so the bus is synchronous.
+Each lane has its own bus from a master in the top. Master and lane are both
+clocked from ``clk_core``, so the bus is synchronous. The master's clock
+passes a coarse clock gate of its own, which opens in the cycle in which a
+transfer starts and closes after the transfer has ended.
 
 1. The master raises ``lreg_req`` with ``lreg_write``, ``lreg_addr`` and
    ``lreg_wdata`` stable, and holds them until it samples ``lreg_ack``.

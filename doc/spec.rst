@@ -11,10 +11,12 @@ errored words exactly in 48 bits. A host reaches the
 setup, the patterns, the counters and a double-buffered error-event log
 through a register port on its own 50 MHz clock.
 
-The ports, registers and protocols are specified in the Bungay-ED interface
-document, and this specification does not repeat them. The findings of the
-design review and the rules that answer them are listed in the design review
-document.
+This specification describes release 3.0, which has the function of release
+2.1 on a new layout with less idle power (see Release 3.0: idle-power
+recovery). The ports, registers and protocols are specified in the Bungay-ED
+interface document, and this specification does not repeat them. The
+findings of the design review and the rules that answer them are listed in
+the design review document.
 
 Design
 ------
@@ -70,7 +72,8 @@ verified over a set number of words before the lane locks.
 The top holds the register port and its crossing into ``clk_core``, a
 register file, one lane register bus master per lane, the counter snapshot
 bank, the pattern loader, the error-event log, the lane clock gates, the
-memory BIST controller, trigger retiming and the reset synchronizers.
+coarse clock gates that stop idle units, the memory BIST controller, trigger
+retiming and the reset synchronizers.
 
 Normal operation
 ~~~~~~~~~~~~~~~~
@@ -177,6 +180,15 @@ event, a clear, the delayed clear or reset. The read multiplexer returns it
 at 0x060 with bits 31:16 at 0. The count and the delayed clear take 17
 flip-flops. L_LOSSES is read over the lane register bus and has no port of
 its own.
+
+The history flags L_STATUS[9] (error) and [10] (loss of lock) are two
+flip-flops of the register block on the lane's clock, set from the same event
+registers as L_LOSSES: bit 9 by an event of code 0 or 2, bit 10 by an event
+of code 2.
+A write of 1 clears a flag, and a set in the same cycle wins. A read of
+L_STATUS loads bits 9 and 10 of the read-data register with the flags' next
+state rather than their present one, so a read in the cycle of a set sees
+it, as the interface document's section History flags requires.
 
 Sync search
 ~~~~~~~~~~~
@@ -386,12 +398,14 @@ Register file and lane bus masters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register file holds the global control and status and the lane enables,
-and decodes the address. Each lane has its own register bus master on the
-ungated ``clk_core``. A master completes a transfer to a disabled lane itself,
-with a read of 0, a dropped write and a sticky status bit, so that the
-register port never waits on a stopped clock and a disabled lane's SRAMs stay
-off. The lane register bus runs beside bank O in the side gaps (see
-Floorplan).
+and decodes the address. Each lane has its own register bus master, clocked
+through a coarse gate of its own. A master completes a transfer to a
+disabled lane itself, with a read of 0, a dropped write and a sticky status
+bit, so that the register port never waits on a stopped clock and a disabled
+lane's SRAMs stay off. The host's window, the snapshot unit and the loader
+never start a lane transfer in the same cycle, so one choice of direction,
+address and write data in the top serves all four masters. The lane register
+bus runs beside bank O in the side gaps (see Floorplan).
 
 Counter snapshots
 ~~~~~~~~~~~~~~~~~
@@ -454,6 +468,14 @@ beside the lane's ``clk`` pin, drives that lane's clock. It is open while the
 lane is enabled or has not yet raised ``disabled``, during BIST, and in test
 mode. Events and triggers from a lane whose gate is closed are masked.
 
+Coarse clock gates
+~~~~~~~~~~~~~~~~~~
+
+Eight more gates stop whole units of the top while they are idle: the
+event log with its queues, the snapshot unit, the loader, the memory BIST
+controller and each of the four bus masters. Their enables and the tree
+that feeds them are given in section Release 3.0: idle-power recovery.
+
 Memory BIST controller
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -461,7 +483,8 @@ One controller runs March C- on all ten SRAMs in parallel through their BIST
 ports, using the lane collars for the eight pattern banks and its own collars
 for the two log banks. The march makes 10 operations an address, 5,120 in
 all, about 43 us at 120 MHz and 38 us at 133 MHz. ``mbist_en`` is
-synchronized into ``clk_core``. On its rise the controller waits for the
+synchronized into ``clk_core`` on the ungated clock, outside the
+controller's coarse gate. On its rise the controller waits for the
 register transfer in flight and any snapshot copy, holds the loader, the log
 writer and the host's log reads, clears the log as above, takes every lane
 through the disable handshake with its clock kept running for the collar,
@@ -529,111 +552,149 @@ period follows. The layout flow runs the constraints at grade 133. With
 run the project's own checks for the 133 MHz grade into folders of their
 own.
 
-Release 2.1: history flags by a metal-only ECO
-----------------------------------------------
+Release 3.0: idle-power recovery
+--------------------------------
 
-Release 2.1 adds the error and loss-of-lock history flags of L_STATUS[10:9]
-(see the interface document, History flags) to release 2.0 in metal alone.
-Every cell of both levels, fill included, stays where release 2.0 put it,
-the top is release 2.0's layout unchanged, and the lane's logic is made from
-its spare cells. Release 2.0's sources stay as they are, and the change is a
-set of patches in ``eco/`` that make applies to a copy under
-``build/eco/src``.
+Release 3.0 is a new base layout of both levels with the function of release
+2.1. Every cycle seen at the ports, in a register or in the log is that of
+release 2.1, and so are the reference model and the testbench. The release
+takes the history flags into the RTL, stops the top's idle units with coarse
+clock gates, and recovers the area that the gates need. Both levels are laid
+out afresh at 7.5 ns, and one layout of each is signed off in both grades.
+The ports, the pin places and layers, the outline (3,600.96 x 1,440.18 um),
+the lane outline, the places of the ten SRAMs, the TopMetal2 taps and the 20
+scan ports are those of release 2.1, so the chip takes the new base layers
+and views without any other change.
 
-The RTL patch adds two flags and one capture flop on the lane's ungated
-clock. The read multiplexer of ``lreg_rdata`` has no slack to spare at
-7.5 ns (0.08 ns on bit 9 in the flow's timing of release 2.0), so the flags
-are not read through it. A flop captures an acknowledged read of L_STATUS at
-the edge that loads ``lreg_rdata``, and each flag is ANDed with it and ORed
-into its bit after the register. The capture flop is 0 outside the cycle
-after an acknowledged read, so ``lreg_rdata`` still reads 0 there.
+The history flags are ordinary registers of the lane (see Counters and
+snapshot capture), and every lane output leaves a register again.
+
+Coarse clock gates
+~~~~~~~~~~~~~~~~~~
+
+With every lane disabled, most of the power that remains is the top's: its
+clock tree, its leaf clock gates, which are clocked every cycle whether or not
+they are enabled, and its ungated registers. Release 3.0 therefore places a
+coarse gate ahead of each unit that can be idle for many cycles. Each is an
+``ed_clock_gate``, forced open by ``test_mode`` and held open while the core
+reset is asserted, as the leaf gates are. Its enable is the unit's busy output
+or any input that can move one of the unit's registers, counting the ends and
+tails of the unit's work as well as its starts. The inputs enter the enable
+directly, not through a register, so a unit is clocked at the edge that takes
+its start and no cycle changes at the ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 40 32
+   :widths: 24 20 56
 
-   * - Signal
-     - Function
-     - Spare cells (group)
-   * - clear data of bit 9
-     - not a write access inverted, ANDed with ``lreg_wdata[9]``
-     - MUX2 (18)
-   * - clear of bit 9, low
-     - NAND of status select and clear data
-     - NAND2 (18)
-   * - status write
-     - NOR of inverted status select and not a write access
-     - INV, NOR2 (18)
-   * - clear of bit 10, low
-     - NAND of status write and ``lreg_wdata[10]``
-     - NAND2 (18)
-   * - read capture input
-     - NOR of inverted status select and not a read access
-     - NOR2 (18)
-   * - error set
-     - ``event_valid`` with ``event_code[0]`` at 0 (codes 0 and 2)
-     - MUX2 (17)
-   * - loss set
-     - error set with ``event_code[1]`` at 1 (code 2)
-     - NAND2, INV (17)
-   * - flag next state
-     - set, or the flag with its clear low: AOI21 and an inverter
-     - AOI21, INV each (19 for bit 9, 18 for bit 10)
-   * - flags and capture
-     - scan flops with reset
-     - SDFRBPQ (19 bit 9, 18 bit 10, 17 capture)
-   * - read data bit 9
-     - register bit, or capture AND flag: NAND2, inverter, NAND2
-     - NAND2, NAND2, INV (19)
-   * - read data bit 10
-     - register bit, or capture AND flag: MUX2, NOR2, NOR2 with its inputs
-       joined as the inverter
-     - MUX2, NOR2, NOR2 (19)
+   * - Gate
+     - Unit
+     - Open while
+   * - ``u_log_gate``
+     - event log with its four queues
+     - any lane's mask is high, a log register is accessed, the BIST clears
+       the log (``bist_entry``) or reads its banks, or the log is busy: a
+       queue holds an event, a drop is being counted, an entry is being
+       written, a swap is pending or the active bank is full while the host
+       owns no bank, a host read or its answer is in progress, or the BIST
+       clear or capture is in progress
+   * - ``u_snapshot_gate``
+     - snapshot unit and bank
+     - a snapshot is commanded, the bank is read, or the unit is copying or
+       answering
+   * - ``u_loader_gate``
+     - pattern loader
+     - a LOAD register is accessed, ``bist_entry`` is high, or the loader is
+       not idle or is answering
+   * - ``u_mbist_gate``
+     - memory BIST controller
+     - the synchronized ``mbist_en`` is high, the controller is not idle
+       (DONE counts as busy), or its wait counter runs
+   * - ``gen_master[n].u_master_gate``
+     - bus master of lane n
+     - the host's window, the snapshot unit or the loader starts a transfer
+       to lane n, a request to the lane is outstanding, the master answers a
+       transfer to a disabled lane itself, or its answer pulse is high
 
-The status select (``rebuffer2113/X``), not a write access
-(``rebuffer2555/X``) and not a read access (``_16798_/Y``) are the register
-block's own decodes, and ``lreg_wdata[10:9]`` are taken behind their hold
-buffers. The status select arrives late and may take only two more loads
-under the kit's fanout limit of 8, so it drives the clear of bit 9 directly
-and an inverter beside the loss flag's flop, which serves the status write
-and the read capture. Groups 17 to 19 lie along the register block, and the
-flop of bit 9 is 210 um from the decode, so its clear is the one gate that
-drives that distance.
+Three enables cover a tail that the unit's starts alone would miss (design
+review, finding R26).
 
-Each used flop takes the lane's reset and scan enable from the nearest
-buffered branch of their trees with room under the fanout limit, and goes on
-the lane's scan chain ahead of the nearest scan flop whose scan data net lies
-on Metal1 to Metal4. Lane chains 1 to 3 grow to 550, 550 and 547 flops, the
-top's chains through them by one flop, and a full load still takes 638 shift
-cycles.
+* A lane presents its last event in the cycle after its enable falls. A
+  lane's mask is its gate enable one cycle late, so the mask still holds the
+  log's gate open in that cycle, and the log writes that event or counts it
+  in LOG_LOST.
+* The controller waits in DONE for the synchronized ``mbist_en`` to fall.
+  DONE counts as busy, and the synchronizer of ``mbist_en``
+  (``u_mbist_en_sync``) runs on the ungated clock, so ``mbist_done`` and
+  ``mbist_fail`` fall within four cycles of ``mbist_en`` as before.
+* ``bist_entry`` ends a load that waits between two LOAD_DATA writes, so it
+  opens the loader's gate.
 
-The changed nets are routed alone (``eco/ed_lane.tcl``). In a session from the
-lane's final database every other net is held as special wiring with its own
-shapes, so that the router can neither route nor move it, and only the
-changed nets are routed, on Metal1 to Metal4. A new net, or a released net
-that loses a pin, is routed anew and must lie on those layers already. A
-released net with wires above Metal4 may only gain loads: it keeps its wires
-and gets a branch from its pin nearest the new loads, and the splice joins the
-branch at that pin's via. ``eco/splice.py`` writes the session's wires into the
-patched DEF, and the flow's final stage writes the lane from it. Metal5,
-Via4, TopVia1 and TopMetal1 and every other net, the clock nets included, keep
-their shapes. The lane's views keep release 2.0's clock insertion delays at
-the slow and typical corners (0.03 ps longer at the fast one), and the top's
-flat arrivals are release 2.0's at 2,496 of the 3,188 port registers, the
-rest within 7 ps, by the new wires' coupling to clock wires beside them
-(run r26). No antenna fault arose, so no bridge was needed.
+The timestamp, the core side of the register bridge, the register file, the
+lane gate control with the trigger retiming, and the synchronizers keep the
+ungated clock. SNAP_TIME and each event's timestamp therefore count every
+``clk_core`` cycle, as in release 2.1.
 
-Sign-off runs the ECO as ``ed_lane_eco``, ``bungay_ed_eco``,
-``ed_lane_133_eco`` and ``bungay_ed_133_eco`` on the locked limits of each
-grade. The lane's frozen table starts at release 2.0's final lane and keeps
-ports, pins, pin order, outline, base layers and the clock tree, with Metal5,
-Via4, TopVia1 and TopMetal1 unchanged and no cell added, removed, resized or
-moved. Sign-off refuses a start equal to the final layout, so the top's table
-starts at release 2.0's final netlist and keeps ports, netlist, clock tree and
-logic, and ``make top-def-check`` holds the top's DEF to release 2.0's by its
-md5. ``make eco-paths`` holds every path through an ECO cell, in each mode,
-to release 2.0's worst setup slack of the lane at the grade (0.965 ns at
-8.333 ns, 0.157 ns at 7.5 ns) and to 0.050 ns of hold at the fast corner.
+For each coarse gate, ``make gate-proof`` proves with every input of the unit
+free that no register of the unit would change in a cycle in which the
+gate's enable is low. ``make gate-proof-fault`` removes each listed term of
+an enable in turn, and the proof must then fail.
+
+Clock tree and layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The eight coarse gates hang on a root buffer of their own (``sg13g2_buf_8``),
+placed beside the ``clk_core`` pin, so the tree reaches them early. The
+registers behind them are then clocked with the rest of the top's registers,
+and the ungated branches need no delay chains to match the longer path through
+a gate. A coarse gate sees the clock earlier than the registers that drive its
+enable, so the enable has the period less that lead. The tree builder is given
+inverters as well as buffers. With buffers alone it built a deeper tree for
+the gated top, with delay chains on the ungated branches.
+
+The lanes' clocks are balanced to the top's registers as Clocks, modes and
+resets describes, and the routed repair may put up to six buffers ahead of
+the clock of a log bank's capture registers where the bank's read into them
+lacks setup slack. The top's hold repair delays the lanes' ``sync`` and
+``slip`` on their way to the top's pins, so the lane's output budget for
+them is 5.7 ns rather than 5.5 ns (see Timing budgets).
+
+``make pin-views-check`` compares the lane's LEF, both levels' final DEFs and
+the power sources of the top's sign-off configuration with a table written
+from release 2.1's views by its own generator, item by item: both outlines,
+every pin's layer and shape, the places of the lanes and the ten SRAMs, and
+the TopMetal2 taps. It fails on any difference. ``make pin-views-fault``
+shows that it fails on one pin moved by a track, a pin left out or given
+twice, a bank moved, a power source moved and an input that cannot be read.
+
+Area
+~~~~
+
+Release 2.1's top used 54.7% of its core against its band's limit of 55%
+(run r28), which left less area than the gates with their enable logic and
+trees need. Two changes of the top recover it.
+
+* One choice of direction, address and write data serves all four bus
+  masters (see Register file and lane bus masters), in place of one in each
+  master.
+* The register file takes the read data of the snapshot, loader and log
+  units as an OR, since each of them is 0 outside its own answer, in place
+  of a masked choice. A bus master holds its last read data, so its read
+  data is still masked by its answer.
+
+The top synthesizes to 227,261 um\ :sup:`2` of standard cells with 97 clock
+gates, 1.43% less than release 2.1's 230,550 um\ :sup:`2` (synthesis of
+commit d175fa8).
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 added the history flags to release 2.0 in metal alone. Every
+cell of both levels, fill included, stayed where release 2.0 put it, the top
+kept release 2.0's layout, and each lane's flags were built from 22 of its
+spare cells, with the flags' read captured beside the read-data register and
+ORed after it. Release 2.1 is rebuilt from its release commit (see the
+integration notes, section Earlier releases).
 
 Clocks, modes and resets
 ------------------------
@@ -677,31 +738,32 @@ uncertainty is 50 ps. Timing is signed off at slow_1p08V_125C with 5% OCV, and
 hold also at fast_1p32V_m40C.
 
 ``clk_core`` enters on the north edge. The top's tree drives its own
-registers, the two log banks and the four lane clock gates. Each lane builds
-its own tree from ``clk`` to its registers and both banks, with the banks'
-clock pins balanced against their capture registers. The top's tree builder
-balances the lanes' registers against the top's own with each lane's
-insertion delay from its timing view, but on placement estimates, which miss
-the detours of the routed trunks and sign-off's cut resistance and
-capacitance scale. The tree stage therefore reads the arrivals on a global
-route with sign-off's extraction values and adds buffers ahead of each lane
-clock gate until the lane's registers (the arrival at its ``clk`` pin plus
-the mean of its slow view's clock tree paths) lead the mean of the top's own
-registers by 0.1 ns, within 0.05 ns. Once repair has run and the cells are
-legal, the stage routes the whole top globally again, reads the arrivals
-afresh and mends each lane outside that window by one buffer more or less,
-or its last buffer in another size; that last reading is the stage's
-estimate. The top's trunks (the clock nets that reach no register or macro)
-are routed on Metal4 and above, and the tree has a cell at least every
-400 um, so that the global routes of one round and the next agree and no
-lane clock gate hangs on a long wire whose estimate and extraction differ.
-The estimates then come within 0.04 ns of the routed arrivals (run r21).
-The repair on the routed database trims what is left to the same target,
-with the buffer size that comes nearest it. Lane registers on port paths
-then clock well within the 0.5 ns of the mean arrival that the port budgets
-count from, both the top's own and the flat one. Without a balance they came
-0.61 ns early in run r12. ``clk_reg`` has a
-small tree of its own near the register port pins.
+registers, the two log banks and the four lane clock gates, and through a root
+buffer of its own the eight coarse gates (see Release 3.0: idle-power
+recovery). Each lane builds its own tree from ``clk`` to its registers and
+both banks, with the banks' clock pins balanced against their capture
+registers. The top's tree builder balances the lanes' registers against the
+top's own with each lane's insertion delay from its timing view, but on
+placement estimates, which miss the detours of the routed trunks and
+sign-off's cut resistance and capacitance scale. The tree stage therefore
+reads the arrivals on a global route with sign-off's extraction values and
+adds buffers ahead of each lane clock gate until the lane's registers (the
+arrival at its ``clk`` pin plus the mean of its slow view's clock tree paths)
+lead the mean of the top's own registers by 0.1 ns, within 0.05 ns. Once
+repair has run and the cells are legal, the stage routes the whole top
+globally again, reads the arrivals afresh and mends each lane outside that
+window by one buffer more or less, or its last buffer in another size, in up
+to 12 rounds; that last reading is the stage's estimate. The top's trunks (the
+clock nets that reach no register or macro) are routed on Metal4 and above,
+and the tree has a cell at least every 400 um, so that the global routes of
+one round and the next agree and no lane clock gate hangs on a long wire whose
+estimate and extraction differ. The estimates then come within 0.04 ns of the
+routed arrivals (run r21). The repair on the routed database trims what is
+left to the same target, with the buffer size that comes nearest it. Lane
+registers on port paths then clock well within the 0.5 ns of the mean arrival
+that the port budgets count from, both the top's own and the flat one. Without
+a balance they came 0.61 ns early in run r12. ``clk_reg`` has a small tree of
+its own near the register port pins.
 
 Both resets are active low, asserted asynchronously and released through
 ``ed_sync`` in their own domain. Their behaviour alone, their minimum lengths
@@ -1043,11 +1105,16 @@ budget leaves outside it.
      - Outside the lane
      - Left in the lane, 120 MHz
      - Left in the lane, 133 MHz
-   * - ``rx_data``, ``rx_valid``, ``sync``, ``slip``
+   * - ``rx_data``, ``rx_valid``
      - 5.5 ns, which is 5.4 ns at the top's pins and 0.1 ns for the top's
        port buffer and the 53 um drop
      - 8.333 - 5.5 - 0.25 = 2.58 ns
      - 7.5 - 5.5 - 0.225 = 1.775 ns
+   * - ``sync``, ``slip``
+     - 5.7 ns, which is 5.4 ns at the top's pins and 0.3 ns for the top's
+       buffers and wire, which hold repair delays
+     - 8.333 - 5.7 - 0.25 = 2.38 ns
+     - 7.5 - 5.7 - 0.225 = 1.575 ns
    * - north inputs and outputs
      - 4.0 ns for the top's register and wire to the lane's pin
      - 8.333 - 4.0 - 0.25 = 4.08 ns
@@ -1065,31 +1132,49 @@ Power
 A disabled lane has its clock stopped by the top and never asserts ``A_MEN``.
 The match-unit inputs are held still outside hunt, the capture registers are
 enabled only in the cycle after a read, and the counters, the log banks'
-paths and the top's register banks are clock-gated. At least 90% of
-flip-flops sit behind clock gates.
+paths and the top's register banks are clock-gated. The top's event log,
+snapshot unit, loader, memory BIST controller and bus masters are stopped by
+their coarse gates while they are idle. At least 90% of flip-flops sit behind
+clock gates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 28 32 40
 
    * - Workload
      - Target
+     - Release 3.0's target against release 2.1 (run r28)
    * - all lanes disabled, clock running
      - at most 15% of full-load standard-cell power
+     - at most 75% of release 2.1's standard-cell power: 3.8658 mW at
+       120 MHz, 4.2870 mW at 133 MHz
    * - one lane comparing, three disabled
      - at most 35% of full-load standard-cell power
+     - no more than release 2.1's 16.0355 mW at 120 MHz and 17.8064 mW at
+       133 MHz
+   * - full load
+     -
+     - no more than release 2.1's 60.8975 mW at 120 MHz and 67.6451 mW at
+       133 MHz
    * - comparing lane
      - at most one pattern read a cycle on average
+     -
    * - disabled lane
      - no SRAM enable
+     -
 
-With all lanes disabled only the top's clock tree, its ungated registers and
-the timestamp run, and the top is about 11,000 of 67,000 cells. A comparing
-lane has its match units still and reads about one bank word a cycle,
-against a hunting lane whose N match units switch every cycle while it reads
-a new word only every 64/N groups, so one comparing lane is well under a
-third of full load. Both targets are measured on the final netlist with the
-testbench workloads, in each speed grade at its own clock.
+With all lanes disabled and the host idle, only the top's clock tree up to
+its gates, the gate cells, the timestamp, the core side of the register
+bridge, the register file and the gate control run, and the stopped lanes
+draw a little from the front end's data at their inputs. A comparing lane
+has its match units still and reads about one bank word a cycle, against a
+hunting lane whose N match units switch every cycle while it reads a new
+word only every 64/N groups, so one comparing lane is well under a third of
+full load. Every power target is measured as standard-cell power on the
+final netlist at the typical corner with the testbench workloads, in each
+speed grade at its own clock. The power summary of ``make power`` holds each
+run to these targets, and its fault case ``make power-fault-target``, with
+the disabled run's power set to release 2.1's, must fail.
 
 Test
 ----
@@ -1107,9 +1192,17 @@ drives the lane's ``scan_in[k]``, and the lane's ``scan_out[k]`` leaves on
 none needs a lockup latch. The segments are sized so that the 19 ``clk_core``
 chains come within 10% of their mean (about 636 flops), which sets a full load
 at about 640 shift cycles. No chain ends on a synchronizer's first stage. In
-shift both clocks run at 25 MHz, the clock gates are forced on by
-``test_mode``, and the resets are held inactive. A scan
-shift simulation passes a pattern through every chain.
+shift both clocks run at 25 MHz, every clock gate, the coarse gates included,
+is forced on by ``test_mode``, and the resets are held inactive. A scan shift
+simulation passes a pattern through every chain.
+
+Capture runs with ``test_mode`` high, ``scan_en`` low and both clocks at the
+shift period, and the test program pulses one of the two clocks in each
+capture, as the integration notes' section Scan states. ``make
+capture-timing`` times capture flat on the final netlists of both levels,
+setup at the slow corner and hold at both corners. The hold paths between
+``clk_core`` and ``clk_reg`` are left out, since that procedure never
+clocks both in one capture.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1123,15 +1216,12 @@ high, every other input low), their outputs are open, and their names begin
 with ``spare_``. The flops hang on the core clock's tree and stay off the scan
 chains. The floorplan check counts spares in the utilization, and
 ``scripts/check_spares.tcl`` checks their count, kinds, ties, open outputs,
-clocks and reach on the final layouts. Sign-off's equivalence compares the
+clocks and reach on the final layouts. Release 3.0 places them afresh on its
+new layout and uses none of them. Sign-off's equivalence compares the
 registers and outputs of the design, which no spare drives, and passed with
 the spares in place (run r18), as did its structure check. LVS compares them
 as cells of both the layout and its netlist, and sign-off's cell count is that
-of the synthesized netlist, which has none. Release 2.1 uses 22 spares of
-lane groups 17 to 19, including three flops, and the check then takes the
-ECO's list of used cells: it holds the unused ones to their ties and open
-outputs, each used one to the nets that the list gives, and reports the reach
-of the unused ones by kind.
+of the synthesized netlist, which has none.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1175,14 +1265,20 @@ of time. The runs and what each covers are listed below.
    * - ``compare_lengths``
      - pattern reads per compared word and error-free compare at eight
        lengths from 512 to 65,536 (R1, R2)
-   * - ``disable,losses``
+   * - ``disable,losses,history``
      - accesses to disabled lanes, a load that includes one, disabling
        locked lanes, and a disable just after a snapshot (R3, R4, second
        review case 2). Then, after a reset, L_LOSSES in every lane's window
        against the losses that the harness sees as falls of ``sync`` with run
        and enable high, with and without a full log, its clears, no count on
        run falling or a disable in lock, and reset; a word compared with
-       enable at 0 in lock is not counted.
+       enable at 0 in lock is not counted. Then the history flags: sets by
+       codes 0 and 2 with the queue full and the trigger mask at 0, no set by
+       lock, slip or errors in hunt and verify, the clear of each bit, a set
+       winning over a clear, a read in the cycle of a set, the flags kept
+       across a counter clear, run, a snapshot, a disable and BIST, the
+       cycles in which a read and a clear take effect against a loss of
+       lock, and the flags cleared by reset.
    * - ``log``
      - loss of lock in the errored word's event, the snapshot bank against
        the lanes' capture registers, the snapshot gap and each SNAP_TIME
@@ -1262,12 +1358,47 @@ fail. CI runs both.
 Other checks
 ~~~~~~~~~~~~
 
-Besides the sign-off checks, short scripts of the project cover a scan shift
-simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, flat timing across the hierarchy, and the
-floorplan targets (utilization, keep-outs, pin sides, macro orientation,
-channel widths, chains and routing layers), which CI runs on every placed
-layout.
+Besides the sign-off checks, short scripts of the project cover what the
+sign-off command does not measure. ``make signoff`` runs those below at both
+grades after signing both levels off, and each check has fault cases that
+must fail. The proofs of L_LOSSES and of the snapshot bank, above, run in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Holds
+   * - floorplan check
+     - utilization, keep-outs, pin sides, macro orientation, channel widths,
+       chains and routing layers, on every placed layout in CI and on the
+       final layouts, with the top's pins against release 1.1's table
+   * - ``pin-views-check``
+     - ports, pins, outlines, SRAM places and taps against release 2.1's
+       views (see Release 3.0: idle-power recovery)
+   * - spare-cell check
+     - count, kinds, ties, open outputs, clocks and reach of the spares
+   * - TopMetal2 spacing
+     - the kit's TM2.bR on the top's GDS, straps and rings included
+   * - ``flat-timing``
+     - setup and hold of the top with its lanes across the hierarchy
+   * - ``capture-timing``
+     - scan capture, flat, on the final netlists (see Scan)
+   * - netlist simulations
+     - a scan shift through every chain, the memory BIST with and without a
+       stuck-at cell in each SRAM, and no control output unknown after
+       reset from a four-state start, on the RTL and the final netlists
+   * - ``four-state``
+     - every run of the testbench on the RTL in the four-state simulator at
+       the grade's period, with one listed miss at 120 MHz (the ``search``
+       run, a fault of the harness given in the integration notes' section
+       Open items); it also fails if the listed run passes
+   * - ``power-checks``
+     - the power targets of section Power, gating and SRAM enables
+   * - ``gate-proof``
+     - the coarse gates' enables (see Release 3.0: idle-power recovery)
+   * - ``gap-faults``
+     - the snapshot gap (see The snapshot gap)
 
 Review rules
 ~~~~~~~~~~~~
