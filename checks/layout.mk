@@ -82,3 +82,12 @@ final-spares-check-fault: $(BUILD)/ed_lane/12_final.stamp
 	done &&) true
 	@grep -h "^check_spares: FAIL" $(foreach case,$(spares_fault_cases),$(SPARES_FAULT_DIR)/$(case).log)
 	@echo "final-spares-check-fault: fails as it must"
+
+# clock-gating setup of the top's coarse gates on a stage (GATE_TIMING_STAGE)
+GATE_TIMING_STAGE ?= 12_final
+.PHONY: gate-timing
+gate-timing: $(TOP_BUILD)/$(GATE_TIMING_STAGE).stamp
+	@SDC_GRADE=$(FLOW_GRADE) LEVEL=bungay_ed BUILD_DIR=$(TOP_BUILD) STAGE=gate_timing BEFORE=$(GATE_TIMING_STAGE) \
+	  $(LAYOUT_RUN) scripts/gate_timing.tcl > $(TOP_BUILD)/logs/gate_timing_$(GATE_TIMING_STAGE).log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/logs/gate_timing_$(GATE_TIMING_STAGE).log; exit 1; }
+	@grep "^gate timing:" $(TOP_BUILD)/logs/gate_timing_$(GATE_TIMING_STAGE).log
