@@ -65,6 +65,13 @@ step losses_proof_fault make losses-proof-fault
 step snapshot_proof make snapshot-proof
 step snapshot_proof_fault make snapshot-proof-fault
 
+# the coarse gates' proofs, directed tests and their fault cases
+step gate_proof make gate-proof
+step gate_proof_fault make gate-proof-fault
+step gate_tests make gate-tests
+step gate_tests_mutants make gate-tests-mutants
+step gate_tests_fault make gate-tests-fault
+
 # the log test's snapshot gap at both clocks, and its fault cases
 step gap_faults make gap-faults
 
