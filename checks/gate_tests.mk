@@ -5,7 +5,7 @@
 # RTL, each with one mutant of tests/cases/gate_mutants.py applied, and tables
 # which are caught. It fails where a run gives no verdict, where the bench
 # fails without a mutant, or where a mutant of the default set survives
-# without being listed below. Not part of make signoff.
+# without being listed below. make signoff runs all three at each grade.
 #   GATE_TESTS_MUTANTS  mutants to run, with spaces between them (default the
 #                       13 that the locked bench left and that were taken to
 #                       change function; all: every mutant, as a control,
@@ -14,6 +14,7 @@
 #   GATE_TESTS_PLUSARGS more plusargs of every run (+reg_phase_ns=T moves
 #                       clk_reg against clk_core, +scenario=NAME runs one)
 
+SIGNOFF_CHECKS += gate-tests gate-tests-mutants gate-tests-fault
 GATE_TESTS_DIR := $(BUILD)/checks$(LEVEL_SUFFIX)/gate_tests
 GATE_TESTS_BENCH := model/ed_model_pkg.sv tb/ed_bench_pkg.sv tb/ed_frontend_bfm.sv tb/ed_register_bfm.sv \
   tb/ed_test_pin_bfm.sv tests/gate_tests/gate_tests_tb.sv

@@ -47,10 +47,11 @@ proc number {text what} {
   return $text
 }
 
-# within 0.5% of the larger of the two, or within 1 nW for rows near zero
+# within 0.5% of the larger of the two, or within the rounding of a row's
+# ten parts, each printed to 1 nW, for rows near zero
 proc agree {value total what} {
   set scale [expr {max(abs($value), abs($total))}]
-  if {$scale < 1e-6} return
+  if {$scale < 1e-6 || abs($value - $total) <= 5e-6} return
   set error_pct [expr {100.0 * abs($value - $total) / $scale}]
   if {$error_pct > $::max_error_pct} {
     fail [format "%s: %.6f mW against %.6f mW, %.2f%% off (at most %.1f%%)" $what $value $total $error_pct $::max_error_pct]
