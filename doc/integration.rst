@@ -13,10 +13,10 @@ These notes describe release 3.0. It has the function of release 2.1 on a new
 base layout of both levels, with coarse clock gates that stop the top's idle
 units and lower its idle power. The chip takes it in place of release 2.1 with
 new base-layer masks and new views, and with no change to its ports, pins,
-outline, supply taps or scan ports. Its layouts are not yet signed off, so
-these notes give the limits and the checks that hold each figure of the
-layout, not the figures themselves. Releases 1.0 to 2.1 are rebuilt from their
-release commits (see Earlier releases).
+outline, supply taps or scan ports. Run r30 signs it off at both grades.
+These notes give the limits and the checks that hold each figure of the
+layout; the figures themselves are in that run's record. Releases 1.0 to 2.1
+are rebuilt from their release commits (see Earlier releases).
 
 .. list-table::
    :header-rows: 1
@@ -856,6 +856,12 @@ project's checks of the final layouts run at each grade with ``GRADE=120``
    * - ``make gate-proof``, ``make gate-proof-fault``
      - the proofs of the coarse gates' enables, and the same proofs with each
        listed term of an enable removed, which must fail
+   * - ``make gate-tests``, ``make gate-tests-mutants``, ``make gate-tests-fault``
+     - directed runs of the coarse gates' tails on the RTL, the hand mutants
+       of the gates' logic that the locked tests leave, run against them,
+       and a mutant that must be caught
+   * - ``make power-breakdown``, ``make power-breakdown-faults``
+     - each power run by level, unit and part, and its fault cases
    * - ``make losses-proof``, ``make losses-proof-fault``
      - the proof of L_LOSSES (saturation at 65,535, count, hold, clears and
        read at 0x060), and the same proof on a counter that wraps, which must

@@ -1397,6 +1397,14 @@ must fail. The proofs of L_LOSSES and of the snapshot bank, above, run in CI.
      - the power targets of section Power, gating and SRAM enables
    * - ``gate-proof``
      - the coarse gates' enables (see Release 3.0: idle-power recovery)
+   * - ``gate-tests``
+     - directed runs of the coarse gates' tails on the RTL (a lane's last
+       event for each lane, events queued and dropped as the last lane
+       stops, BIST entry during a load, log reads and swaps with every lane
+       disabled), and the hand mutants of the gates' logic that they catch
+   * - ``power-breakdown``
+     - each power run by level, unit and part, summing to the total within
+       0.5%
    * - ``gap-faults``
      - the snapshot gap (see The snapshot gap)
 
