@@ -975,9 +975,8 @@ Open items
 
 These stand at release 3.0.
 
-- Mutants that the testbench left alive in release 2.1 (run r28), the same at
-  both grades. Release 3.0's sign-off runs the mutants again on its RTL. In
-  the lane, four control mutants cannot be told apart at the block's ports
+- Mutants that the testbench leaves alive, the same at both grades in run
+  r30 as in release 2.1 (run r28). In the lane, four control mutants cannot be told apart at the block's ports
   (arguments and lockstep runs in run r23): ``~flush`` stuck at 1 in the
   search's ``valid_s4`` (the group that survives a flush shows
   ``search_valid`` three cycles after the lane leaves hunt, which returns
@@ -1013,8 +1012,23 @@ These stand at release 3.0.
   ``tests/cases/search_relock.patch`` mends the test, and the check's fault
   case shows every run passing with it in the four-state simulator. The item
   stands until the locked testbench takes the patch.
+- Hand mutants of the coarse gates' logic that no test catches (run r30):
+  eight enables stuck at 1, which only clock a unit every cycle; eight reset
+  terms removed, which matter only for a reset without a falling edge from
+  random values; four terms that other terms always cover; and the log's
+  ``dropped``, ``swap_pending`` and ``active_end`` terms, which never hold
+  the log's gate open alone by a reading of the RTL, not by proof. Each
+  listed term's removal fails the gate proofs.
 - The timing floors of section Sign-off timing are read from the sign-off
-  reports; no project check holds them.
+  reports; no project check holds them. The top's hold (+0.058 ns) and the
+  port registers' spread around their mean clock arrival (0.252 ns of
+  0.5 ns, against 0.127 ns in release 2.1) are the smallest margins of run
+  r30, and capture's hold into ``mbist_en``'s synchronizer at the fast
+  corner is +0.001 ns.
+- The 27 spare flops of the top are on the ungated ``clk_core`` tree and
+  are its largest idle load (0.641 mW at 120 MHz in run r30).
+- The trial of the gated RTL was estimated for power at 133 MHz before the
+  layout was judged, and at 120 MHz only afterwards.
 - The top's DRC runs the kit's main rules only; metal density is not
   checked (see Checks left to integration).
 - Power and drop rest on the SRAM's typical Liberty and are estimates at the
