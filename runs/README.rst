@@ -59,4 +59,7 @@ r27     top with ECO      sign-off, cut     0.00      0.00      +0.05   n/a     
 r28     lane ECO          release 2.1       0.00      0.00      +0.11   n/a       0      283,867
 r28     top with ECO      release 2.1       0.00      0.00      +0.05   n/a       0      334,657
 r29     top with lanes    power breakdown   n/a       n/a       n/a     n/a       n/a    n/a
+r30     top, 7.5 ns       trial, routed     -0.05     -2.80     n/a     n/a       n/a    338,680
+r30     lane              release 3.0       0.00      0.00      +0.10   n/a       0      282,778
+r30     top               release 3.0       0.00      0.00      +0.06   n/a       0      333,485
 ======  ================  ================  ========  ========  ======  ========  =====  ============

@@ -9,7 +9,7 @@ port on its own 50 MHz clock carries setup, patterns, counter snapshots and a
 double-buffered error-event log. The partition `ed_lane` is placed four times
 along the south edge of the top `bungay_ed`.
 
-<img src="runs/r26_lane_eco.png" width="640" alt="ed_lane of release 2.1, the used spare cells and changed nets marked along the register block">
+<img src="runs/r30_top_final.png" width="640" alt="bungay_ed of release 3.0: the four lanes along the south edge, the log banks and the top's logic above them">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 [doc/interface.rst](doc/interface.rst), the review [doc/design_review.rst](doc/design_review.rst)
@@ -18,64 +18,64 @@ and the notes for chip integration, with every open item in detail,
 
 ## Status
 
-Release 2.1 is the signed-off release, at 120 and 133 MHz: commit 7374d18,
-run r28 (`runs/r26_release_2_1.rst`). It adds the error and loss-of-lock
-history flags L_STATUS[10:9] to release 2.0 in metal alone, on 22 spare
-cells of each lane. In run r28, a fresh clone of that commit, `make signoff`
-gives SIGNOFF PASS for all eight configurations (`ed_lane`, `bungay_ed`,
-`ed_lane_133`, `bungay_ed_133` of release 2.0 and `ed_lane_eco`,
-`bungay_ed_eco`, `ed_lane_133_eco`, `bungay_ed_133_eco` of release 2.1)
-with nothing pending, every project check passes on release 2.1 at both
-grades, `signoff run --release` passes on the four ECO configurations, and
-`make handoff` hands release 2.1 over. Runs r26 and r27 built the same
-layouts; r26 found two faults of the project's scripts (mended in 39b7836
-and 0361725) and r27 was cut off. Figures come from run r28.
+Release 3.0 is the signed-off release, at 120 and 133 MHz: commit c581e33,
+run r30 (`runs/r30_release_3_0.rst`). It lays both
+levels out afresh with release 2.1's ports, pins, outlines, SRAM places and
+supply taps, takes release 2.1's history flags into the lane's RTL, and
+stops the top's idle units with eight coarse clock gates. In run r30, a
+fresh clone of that commit, `make signoff` gives SIGNOFF PASS for `ed_lane`,
+`bungay_ed`, `ed_lane_133` and `bungay_ed_133` with nothing pending, every
+project check passes at both grades, `signoff run --release` passes on the
+four, and `make handoff` hands release 3.0 over. Figures come from run r30.
 
 Closed:
 
-- History flags by metal-only ECO: no cell added, removed, resized or moved; Metal5 and above, and every clock wire, unchanged.
-- The top is release 2.0's layout, held to its DEF's md5.
-- Every path through an ECO cell keeps release 2.0's worst lane slack at each grade.
-- Used spare flops on the scan chains; full load still 638 cycles.
-- Spare-cell check on the ECO's list of used cells, with fault cases.
-- Release 2.0 still rebuilt and signed off by the same sources.
+- Idle power: lanes disabled 32.1% below release 2.1 at both grades; one lane and full load below it too.
+- History flags L_STATUS[10:9] as lane registers, with release 2.1's cycles at the ports.
+- Coarse gates proven: no register of a gated unit changes while its gate is closed, all inputs free; each term's removal fails.
+- Ports, pins, outlines, SRAM places, taps and scan ports equal release 2.1's, item by item.
+- Four-state run of the locked tests: its one failure is a harness fault, found and patched.
+- Scan capture timed flat on the final netlists.
+- The top's typical and fast views take the lane's view of their corner (releases 1.0 and 2.0 took the slow one).
 
 Open (detail in the integration notes, section Open items):
 
-- Six mutants alive: four in the lane equivalent at its ports, one in the top whose effect the interface leaves free, one killed only by proof; scores above the bars.
-- One history-test mutant equivalent at the ports (address bits 1 and 0).
+- The locked `search` test fails in the four-state simulator at 8.333 ns, a harness fault; the lock's patch is `tests/cases/search_relock.patch`.
+- Six sign-off mutants alive, as in release 2.1: four in the lane equivalent at its ports, one in the top whose effect the interface leaves free, one killed only by proof.
+- Coarse gates' hand mutants alive: 8 enables stuck at 1 (power alone), 8 reset terms, 4 terms that others cover, and 3 log terms shown equivalent by reading, not by proof.
 - Top DRC on the kit's main rules only; no metal density check.
 - Power and drop are typical-corner estimates.
-- Small margins: top hold +0.051 ns, top setup at 7.5 ns +0.082 ns, ECO paths 10 ps over their bars, top utilization 0.3 points under its band.
-- Spare reach in the lane's north-east corner about 270 um after the ECO.
-- Release 2.0's hand-off top views at typical and fast corners used the lane's slow view; release 2.1's do not.
-- Flat clock arrivals: 2,496 of 3,188 port registers equal release 2.0's, the rest up to 7 ps off (coupling).
-- The flags' read passes two or three gates after its registers, and the status select has no load to spare.
-- The locked `search` test fails in the four-state simulator alone; cause not looked into.
+- Small margins: top hold +0.058 ns; top setup at 7.5 ns +0.155 ns; port skew 0.252 ns of 0.5 ns (release 2.1: 0.127 ns).
+- Capture hold into `mbist_en`'s synchronizer +0.001 ns at the fast corner.
+- The top's spare flops are its largest idle load (0.64 mW at 120 MHz).
+- The trial's power was estimated at 133 MHz before the layout was judged, at 120 MHz after.
 - L_LOSSES bits 10 to 15 and its saturation are shown by proof alone.
 
 ## Targets and results
 
-Run r28, both grades on one layout.
+Run r30, both grades on one layout; release 2.1 (run r28) in brackets.
 
 | Target | Specification | 120 MHz | 133 MHz |
 | --- | --- | --- | --- |
-| Setup, slow corner, 5% OCV | slack >= 0 | lane +0.966 ns, top +0.890 ns | lane +0.158 ns, top +0.082 ns |
-| Paths through ECO cells | release 2.0's worst lane slack, hold 0.05 ns | setup +0.975 ns, hold +0.108 ns (project check) | setup +0.167 ns, hold +0.108 ns |
-| Hold, slow and fast | slack >= 0 | lane +0.110 ns, top +0.051 ns | the same |
-| Flat timing, every mode and corner | slack >= 0 | setup +0.890 ns, hold +0.051 ns | setup +0.082 ns, hold +0.051 ns |
-| Port registers against mean clock | 3% or 500 ps | lane 0.047 ns, top 0.097 ns, flat 0.127 ns | the same |
+| Lanes disabled, standard cells | 3.0: at least 25% below 2.1 (5.1544 / 5.7160 mW) | 3.4994 mW, -32.1% | 3.8787 mW, -32.1% |
+| Lanes disabled, share of full load | at most 15% | 5.85% (8.46%) | 5.84% (8.45%) |
+| One lane comparing | at most 35%, no more mW than 2.1 | 25.53%, 15.2706 mW (16.0355) | 25.52%, 16.9582 mW (17.8064) |
+| Full load, standard cells | no more than 2.1 | 59.8207 mW (60.8975) | 66.4520 mW (67.6451) |
+| Flops behind clock gates | at least 90% | 99.33% (97.70%) | the same |
+| Setup, slow corner, 5% OCV | slack >= 0, at most 0.05 ns below 2.1 | lane +0.984 ns, top +0.963 ns | lane +0.176 ns, top +0.155 ns |
+| Hold, slow and fast | slack >= 0, at most 0.05 ns below 2.1 | lane +0.100 ns, top +0.058 ns | the same |
+| Flat timing, every mode and corner | slack >= 0 | setup +0.963 ns, hold +0.058 ns | setup +0.155 ns, hold +0.058 ns |
+| Port registers against mean clock | 500 ps | lane 0.080 ns, top and flat 0.252 ns | the same |
+| Coarse gates' enables at 7.5 ns | setup >= 0 | +3.26 to +4.02 ns | the same |
+| Scan capture, flat, 40 ns | slack >= 0 | setup +25.81 ns, hold +0.001 ns (fast) | the same |
 | Throughput, four lanes | 256 bits a cycle | 256 | 256 |
 | Full search, 65,536 bits | 4,096 cycles | 4,096 | 4,096 |
-| Power, lanes disabled | at most 15% of full load | 8.46% | 8.45% |
-| Power, one lane comparing | at most 35% | 26.33% | 26.32% |
-| Flops behind clock gates | at least 90% | 97.70% (spare flops ungated) | the same |
-| Static drop, 1.25x full load, both levels | 2% per rail | VDD 0.76%, VSS 0.68% | VDD 0.84%, VSS 0.75% |
-| Outline, die area | 2.5:1; 930,000 and 5,220,000 um2 | 2.500:1; 921,800 and 5,186,031 um2 | the same |
-| Utilization | 50% lane, 54% top | 50.8%, 54.7% | the same |
-| Frozen (lane) | no cell added, removed, resized, moved | 0 added, removed, resized, moved; 53 nets rerouted on Metal1 to Metal4 | the same |
-| Scan chains | 20 ports, within 10% of mean | 635 to 638, full load 638 | the same |
-| Cells, all levels | about 67,000 | 65,925 synthesized, the layout's cells unchanged by the ECO | the same |
+| Static drop, 1.25x full load, both levels | 2% per rail | VDD 0.7506%, VSS 0.6648% | VDD 0.8339%, VSS 0.7385% |
+| Outline, die area | 2.5:1; 930,000 and 5,220,000 um2 | release 2.1's (2.500:1; 921,800 and 5,186,031 um2) | the same |
+| Utilization | bands 49 to 51%, 53 to 55% | lane 50.6%, top 54.5% (50.8%, 54.7%) | the same |
+| Spare cells | about 1%, 140 um | lane 1.10%, 139.0 um; top 1.07%, 133.5 um | the same |
+| Scan chains | 20 ports, within 10% of mean | 634 to 636, full load 636 | the same |
+| Cells, all levels | about 67,000 | 65,387 synthesized | the same |
 | DRC, LVS, antennas | clean | clean (top: main rules) | the same |
 | Mutants, all and control | 85% and 70% | lane 100% and 80%, top 100% and 90% | the same |
 | Coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.3% and 99.0% | the same |
@@ -89,18 +89,15 @@ level off. The kit is expected in `$PDK_ROOT` and the flow platform in
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function of all eight configurations, proofs and fault cases, the lane through placement with equivalence, early sign-off (about 25 minutes) |
+| `make ci` | the test command: function of the four configurations, proofs, directed tests, fault cases, the lane placed with equivalence, early sign-off (25 minutes) |
 | `make LEVEL-STAGE` | flow of `ed_lane` or `bungay_ed` up to a stage, `synth` to `final`, `gds`, `views` |
-| `make eco` | release 2.1 from release 2.0's final layouts |
-| `make signoff` | both releases built, all eight configurations signed off, every check on release 2.1 at both grades; `SIGNOFF_RECORD=1` writes `runs/signoff.csv` |
-| `make handoff` | release 2.1's views and reports in `build/handoff` |
-| `make flat-timing`, `power-checks`, `sim-checks` | the project's checks; `GRADE=133`, `ECO=1` |
-| `make eco-paths`, `eco-probe`, `top-def-check` | the ECO's paths and the top's DEF |
+| `make signoff` | both levels built, all four configurations signed off, every project check at both grades; `SIGNOFF_RECORD=1` writes `runs/signoff.csv` |
+| `make handoff` | release 3.0's views and reports in `build/handoff` |
+| `make flat-timing`, `capture-timing`, `power-checks`, `power-breakdown`, `sim-checks`, `four-state`, `gate-proof`, `gate-tests`, `gate-mutants`, `pin-views-check` | project checks; `GRADE=133` for 133 MHz |
 
 A release is rebuilt from a fresh clone of its commit into an empty build
 folder with `make signoff` and `make handoff`: b44b3ea (1.0, run r14),
-fe74535 (1.1, r16), 50ba055 (2.0, r24) and 7374d18 (2.1, r28). Release runs
-(`signoff run signoff/NAME.toml --release`) follow on the lanes first: for
-2.0 on `ed_lane`, `ed_lane_133`, `bungay_ed`, `bungay_ed_133`, for 2.1 on
-their `_eco` configurations. `build/` may be a link; a stage is redone only
-when its inputs' content changes.
+fe74535 (1.1, r16), 50ba055 (2.0, r24), 7374d18 (2.1, r28), c581e33 (3.0,
+r30). Release runs (`signoff run signoff/NAME.toml --release`) follow, lanes
+first, on each level's configurations (for 2.1 the `_eco` ones). `build/`
+may be a link; a stage is redone only when its inputs' content changes.
