@@ -105,7 +105,7 @@ Top unit, lanes disabled           release 2.1  release 3.0
 =================================  ===========  ===========
 event log with its queues          1.223        0.217
 loader                             0.498        0.048
-memory BIST (with its synchronizer)  0.487      0.098
+memory BIST, its synchronizer      0.487        0.098
 snapshot bank                      0.410        0.062
 bus masters (four)                 0.319        0.230
 spare flops                        0.386        0.641
