@@ -14,24 +14,14 @@ FOUR_STATE_ROOT ?= .
 FOUR_STATE_DIR ?= $(CHECKS_DIR)/four_state
 FOUR_STATE_FAULTS = $(CHECKS_DIR)/four_state_faults
 
-# Listed miss at 8.333 ns. The search run's last check wants one relock for
-# each loss of lock, but it stops the streams 200 cycles after turning on
-# random errored words under a loss threshold of 5 in 100 words. A loss there
-# is correct, and the scoreboard predicts and logs it, but the lane may still
-# be hunting or verifying when the streams stop. At 8.333 ns lane 1 loses lock
-# on a sixth errored word in one window, and the streams stop 9 cycles into
-# its verify, so 2 losses meet 1 relock. The sign-off simulator runs the
-# bench's nonblocking assignments in initial blocks and tasks as blocking
-# ones, so the design takes each word and register request one edge earlier
-# than the language gives; there the same loss comes 17 cycles sooner and
-# relocks in time. tests/cases/search_relock.patch mends the test for the
-# lock to take. The run passes at 7.5 ns as it stands, so only the 120 MHz
-# grade lists it.
-FOUR_STATE_MISS_120 := test=search,seed=8
-FOUR_STATE_MISS_133 :=
-FOUR_STATE_MISS ?= $(FOUR_STATE_MISS_$(GRADE))
-FOUR_STATE_CAUSE := verify errors clamped: lane [0-3]: [0-9]+ locks and [0-9]+ losses, expected a relock after each loss
-FOUR_STATE_MISS_NOTE := a fault of the harness, a random loss of lock with no time to relock (tests/cases/search_relock.patch)
+# No run is listed as a miss. The search run's harness fault of release 3.0
+# (a random loss of lock with no time to relock before the streams stop) is
+# mended in the locked testbench, tests/cases/search_relock.patch. The
+# listing is kept for a later miss: FOUR_STATE_MISS names the run as sign-off
+# names it, FOUR_STATE_CAUSE the expected error.
+FOUR_STATE_MISS ?=
+FOUR_STATE_CAUSE ?=
+FOUR_STATE_MISS_NOTE ?=
 
 # runs of the design file as NAME@PLUSARGS, with ^ for a space in the
 # plusargs; NAME is the plusargs without their leading + joined by commas
@@ -47,7 +37,7 @@ four_state_sources = $(addprefix $(FOUR_STATE_ROOT)/,$(shell python3 -c 'import 
 FOUR_STATE_INDEXES := $(shell seq 1 $(words $(FOUR_STATE_RUNS)))
 FOUR_STATE_VERDICTS = $(foreach index,$(FOUR_STATE_INDEXES),$(FOUR_STATE_DIR)/$(index).verdict)
 
-.PHONY: four-state four-state-runs four-state-faults four-state-fault-reset four-state-fault-mended
+.PHONY: four-state four-state-runs four-state-faults four-state-fault-reset four-state-fault-harness
 
 # Each run writes its verdict and goes on, so that one report holds every run;
 # the verdicts are judged together below.
@@ -88,7 +78,7 @@ four_state_copy = rm -rf $(1) && mkdir -p $(1)/designs && cd $(FOUR_STATE_ROOT) 
   print(" ".join(dict.fromkeys(d["files"] + d["bench"]["files"] + d["bench"]["data"])))' $(FOUR_STATE_ROOT)/designs/bungay_ed.json) \
   $(abspath $(1))/
 
-four-state-faults: four-state-fault-reset four-state-fault-mended
+four-state-faults: four-state-fault-reset four-state-fault-harness
 	@echo "four-state-faults: PASS"
 
 # The reset of the memory test's mbist_fail register left out: an unknown
@@ -108,19 +98,17 @@ four-state-fault-reset:
 	@grep "^four-state: FAIL (" $(FOUR_STATE_FAULTS)/reset.log | sed 's/^/four-state-fault-reset: /'
 	@echo "four-state-fault-reset: fails as it must"
 
-# The harness patch applied, with the search run listed at either grade: the
-# listed run passes, so the check fails on it alone, and every other run
-# passes with the patch.
-four-state-fault-mended:
-	$(call four_state_copy,$(FOUR_STATE_FAULTS)/mended)
-	patch -p1 --forward --no-backup-if-mismatch -s -d $(FOUR_STATE_FAULTS)/mended < tests/cases/search_relock.patch
-	@if $(MAKE) --no-print-directory four-state FOUR_STATE_ROOT=$(FOUR_STATE_FAULTS)/mended \
-	  FOUR_STATE_DIR=$(FOUR_STATE_FAULTS)/mended_runs FOUR_STATE_MISS=test=search,seed=8 \
-	  > $(FOUR_STATE_FAULTS)/mended.log 2>&1; then \
-	  cat $(FOUR_STATE_FAULTS)/mended.log; echo "four-state-fault-mended: the fault case passed"; exit 1; fi
-	@grep -q "^four-state: FAIL: test=search,seed=8 .*the listed miss passed" $(FOUR_STATE_FAULTS)/mended.log \
-	  || { cat $(FOUR_STATE_FAULTS)/mended.log; echo "four-state-fault-mended: the passing listed run was not reported"; exit 1; }
-	@test $$(grep -c "^four-state: pass: " $(FOUR_STATE_FAULTS)/mended.log) -eq $$(($(words $(FOUR_STATE_INDEXES)) - 1)) \
-	  || { cat $(FOUR_STATE_FAULTS)/mended.log; echo "four-state-fault-mended: a run failed with the patch"; exit 1; }
-	@grep "^four-state: FAIL" $(FOUR_STATE_FAULTS)/mended.log | sed 's/^/four-state-fault-mended: /'
-	@echo "four-state-fault-mended: fails as it must"
+# Release 3.0's harness, taken back out of the testbench: at 8.333 ns lane 1
+# of the search run (seed 8) is still in verify when the streams stop, so
+# that run fails, and the check fails on it.
+four-state-fault-harness:
+	$(call four_state_copy,$(FOUR_STATE_FAULTS)/harness)
+	patch -p1 --reverse --no-backup-if-mismatch -s -d $(FOUR_STATE_FAULTS)/harness < tests/cases/search_relock.patch
+	@if $(MAKE) --no-print-directory four-state FOUR_STATE_ROOT=$(FOUR_STATE_FAULTS)/harness \
+	  FOUR_STATE_DIR=$(FOUR_STATE_FAULTS)/harness_runs FOUR_STATE_PERIOD=8.333 \
+	  > $(FOUR_STATE_FAULTS)/harness.log 2>&1; then \
+	  cat $(FOUR_STATE_FAULTS)/harness.log; echo "four-state-fault-harness: the fault case passed"; exit 1; fi
+	@grep -q "^four-state: FAIL: test=search,seed=8 .*verify errors clamped" $(FOUR_STATE_FAULTS)/harness.log \
+	  || { cat $(FOUR_STATE_FAULTS)/harness.log; echo "four-state-fault-harness: the search run's failure was not reported"; exit 1; }
+	@grep "^four-state: FAIL" $(FOUR_STATE_FAULTS)/harness.log | sed 's/^/four-state-fault-harness: /'
+	@echo "four-state-fault-harness: fails as it must"

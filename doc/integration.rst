@@ -851,8 +851,8 @@ project's checks of the final layouts run at each grade with ``GRADE=120``
    * - ``make four-state``, ``make four-state-faults``
      - every run of the testbench on the RTL in the four-state simulator at
        the grade's period, and its fault cases: the reset of ``mbist_fail``
-       left out, and the harness patch applied while the ``search`` run is
-       still listed as a miss
+       left out, and release 3.0's harness of the ``search`` run, taken
+       back out of the testbench, which fails at 8.333 ns
    * - ``make gate-proof``, ``make gate-proof-fault``
      - the proofs of the coarse gates' enables, and the same proofs with each
        listed term of an enable removed, which must fail
@@ -999,19 +999,6 @@ These stand at release 3.0.
   ignoring address bits 1 and 0, which the top's master never sets, so it
   is equivalent at the block's ports. The hand mutants have not been run on
   release 3.0's RTL.
-- The locked test ``search`` (seed 8) fails in the four-state simulator at
-  8.333 ns, passes there at 7.5 ns, and passes in the sign-off simulator. It
-  is a fault of the harness (design review, finding R29). Its last check wants
-  one relock for every loss of lock, but it stops the streams 200 cycles after
-  random errored words, and lane 1's second loss, which is correct, leaves
-  that lane 9 cycles into verify when the check runs at 150,636 ns. The
-  sign-off simulator runs the testbench's nonblocking drives in tasks one edge
-  early, so there the loss comes sooner and relocks in time. ``make
-  four-state`` lists the run as a miss with that cause and fails on any other
-  failure or on that run passing. The patch
-  ``tests/cases/search_relock.patch`` mends the test, and the check's fault
-  case shows every run passing with it in the four-state simulator. The item
-  stands until the locked testbench takes the patch.
 - Hand mutants of the coarse gates' logic that no test catches (run r30):
   eight enables stuck at 1, which only clock a unit every cycle; eight reset
   terms removed, which matter only for a reset without a falling edge from

@@ -1390,9 +1390,9 @@ must fail. The proofs of L_LOSSES and of the snapshot bank, above, run in CI.
        reset from a four-state start, on the RTL and the final netlists
    * - ``four-state``
      - every run of the testbench on the RTL in the four-state simulator at
-       the grade's period, with one listed miss at 120 MHz (the ``search``
-       run, a fault of the harness given in the integration notes' section
-       Open items); it also fails if the listed run passes
+       the grade's period, with no listed miss. Its fault cases are the
+       reset of ``mbist_fail`` left out, and release 3.0's harness of the
+       ``search`` run, which fails at 120 MHz
    * - ``power-checks``
      - the power targets of section Power, gating and SRAM enables
    * - ``gate-proof``

@@ -62,4 +62,5 @@ r29     top with lanes    power breakdown   n/a       n/a       n/a     n/a     
 r30     top, 7.5 ns       trial, routed     -0.05     -2.80     n/a     n/a       n/a    338,680
 r30     lane              release 3.0       0.00      0.00      +0.10   n/a       0      282,778
 r30     top               release 3.0       0.00      0.00      +0.06   n/a       0      333,485
+r31     top, RTL          four-state runs   n/a       n/a       n/a     n/a       n/a    n/a
 ======  ================  ================  ========  ========  ======  ========  =====  ============

@@ -34,13 +34,12 @@ Closed:
 - History flags L_STATUS[10:9] as lane registers, with release 2.1's cycles at the ports.
 - Coarse gates proven: no register of a gated unit changes while its gate is closed, all inputs free; each term's removal fails.
 - Ports, pins, outlines, SRAM places, taps and scan ports equal release 2.1's, item by item.
-- Four-state run of the locked tests: its one failure is a harness fault, found and patched.
+- Four-state run of the locked tests: every run passes at both grades with no listed miss, now that the locked testbench holds the harness fix of the `search` test (run r31).
 - Scan capture timed flat on the final netlists.
 - The top's typical and fast views take the lane's view of their corner (releases 1.0 and 2.0 took the slow one).
 
 Open (detail in the integration notes, section Open items):
 
-- The locked `search` test fails in the four-state simulator at 8.333 ns, a harness fault; the lock's patch is `tests/cases/search_relock.patch`.
 - Six sign-off mutants alive, as in release 2.1: four in the lane equivalent at its ports, one in the top whose effect the interface leaves free, one killed only by proof.
 - Coarse gates' hand mutants alive: 8 enables stuck at 1 (power alone), 8 reset terms, 4 terms that others cover, and 3 log terms shown equivalent by reading, not by proof.
 - Top DRC on the kit's main rules only; no metal density check.
