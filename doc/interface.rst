@@ -11,7 +11,9 @@ four times as ``u_lane0`` to ``u_lane3``.
 
 This document gives what is seen at the ports and registers of both levels.
 Every number that verification needs is stated here once. The internal
-structure and the pipeline are in the specification.
+structure and the pipeline are in the specification. The long-pattern
+configuration of release 4.0 differs only as given in its own section at the
+end.
 
 Conventions
 -----------
@@ -1226,3 +1228,150 @@ Requests that meet
      - The write clears first, then the drop counts.
    * - Sticky bit set and clear in one cycle
      - The set wins (STICKY, L_STATUS[10:8], LOG_STATUS[27]).
+
+Long-pattern configuration
+--------------------------
+
+Release 4.0 adds a second memory configuration of the same design for longer
+user patterns. Its top is the module ``bungay_ed_128k`` and its lane the
+hardened partition ``ed_lane_128k``, placed four times as ``u_lane0`` to
+``u_lane3``. Each lane's two pattern banks hold 1,024 words of 64 bits
+instead of 512, so a lane holds patterns of 512 to 131,072 bits. The log
+banks keep 512 entries. Everything in this document holds for the
+long-pattern configuration as it stands, except for the fields and figures
+given in this section. The configuration has the 120 MHz grade only.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+Ports of ``bungay_ed_128k`` are those of ``bungay_ed``, by name, width,
+edge and timing. The lane's ports are those of ``ed_lane`` except for two
+widths. The fields that carry a length, a word address or a position in the
+pattern gain the bits that the longer patterns need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port or field
+     - Release 3.0
+     - Long-pattern configuration
+   * - largest pattern length
+     - 65,536
+     - 131,072
+   * - ``event_position`` (lane port)
+     - [15:0]
+     - [16:0]
+   * - ``mbist_addr`` (lane port)
+     - [8:0]
+     - [9:0]
+   * - L_LENGTH
+     - [16:0], legal lengths 512 to 65,536
+     - [17:0], legal lengths 512 to 131,072
+   * - L_PADDR
+     - [10:0]
+     - [11:0]
+   * - L_PDATA
+     - h advances modulo 2,048
+     - h advances modulo 4,096
+   * - LOAD_LENGTH
+     - [16:0], a load for 512 to 65,536
+     - [17:0], a load for 512 to 131,072
+   * - LOAD_STATUS[31:16]
+     - up to 2,048 data words
+     - up to 4,096 data words
+   * - CONFIG (0x0020)
+     - outside the map, reads 0
+     - RO, [17:0] the largest pattern length, 131,072 (0x20000)
+   * - event entry
+     - see Entry formats
+     - see Event entry of the long-pattern configuration
+
+Software tells the two configurations apart by CONFIG. A read of 0 is
+release 3.0, whose largest length is 65,536, and any other value is the
+largest pattern length of the configuration. Writes to CONFIG are ignored.
+
+A length outside 512 to 131,072 (511 and 131,073 among them) is illegal in
+this configuration. A LOAD_LENGTH write with such a length starts no load and
+sets LOAD_STATUS[1], and L_COMMIT with an illegal L_LENGTH leaves the pattern
+invalid, as in release 3.0. A 131,072-bit pattern is 2,048 words, 1,024 in
+each bank, and its load takes 4,096 LOAD_DATA writes.
+
+Compare and search
+~~~~~~~~~~~~~~~~~~
+
+The bit pointer advances 64 bits a valid cycle modulo L over 17 bits, and
+wraps at L for every legal length, 131,072 included. The lane keeps 16 match
+units, so a full sweep of a 131,072-bit pattern takes 131,072/16 = 8,192
+cycles, twice release 3.0's 4,096 for 65,536 bits. A hit still reaches its
+first verify compare within 7 cycles, and every latency under Latencies is
+unchanged.
+
+Event entry of the long-pattern configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 64-bit event entry has no spare bit in release 3.0, so the 17-bit position
+takes bit 35 from the entry's timestamp.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Entry
+     - Bits
+     - Field
+   * - event
+     - [63]
+     - 0
+   * -
+     - [62:61]
+     - lane
+   * -
+     - [60:59]
+     - event code
+   * -
+     - [58:42]
+     - position
+   * -
+     - [41:35]
+     - errors
+   * -
+     - [34:0]
+     - timestamp bits 34:0
+   * - time
+     - [63]
+     - 1
+   * -
+     - [62:48]
+     - 0
+   * -
+     - [47:0]
+     - full timestamp
+
+Each bank starts with a time entry, and a time entry is written before every
+event whose timestamp bits 47:35 differ from those of the bank's last time
+entry. The full timestamp of an event entry is bits 47:35 of the nearest time
+entry before it in the same bank with its own bits 34:0. Time entries
+therefore come at least once every 2\ :sup:`35` cycles of logging (286 s at
+120 MHz) instead of every 2\ :sup:`36`. The two-entries-free rule, the queues,
+the banks and reading are those of release 3.0.
+
+Memory BIST of the long-pattern configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The march is release 3.0's March C- on 1,024 addresses, which is 10,240
+operations. The eight pattern banks take every address. The two log banks
+take addresses 0 to 511 only: at addresses 512 to 1,023 neither log bank is
+accessed or checked. From the rise of ``mbist_en`` to ``mbist_done`` takes
+10,272 ``clk_core`` cycles (85.6 us at 120 MHz) when no transfer or snapshot
+copy is in flight. The sequence, the fail bits, MBIST_STATUS and the collar's
+timing are those of release 3.0.
+
+Speed grade
+~~~~~~~~~~~
+
+The long-pattern configuration is sold in the 120 MHz grade alone, with
+``clk_core`` at 8.333 ns and every budget of that grade. The 1024x64 SRAM's
+read from clock to ``A_DOUT`` takes 7.27 to 7.44 ns at the slow corner,
+against 6.42 to 6.59 ns for the 512x64, and at 7.5 ns it exceeds the period
+less the clock uncertainty. There is no 133 MHz part of this configuration.

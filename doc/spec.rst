@@ -13,8 +13,9 @@ through a register port on its own 50 MHz clock.
 
 This specification describes release 3.0, which has the function of release
 2.1 on a new layout with less idle power (see Release 3.0: idle-power
-recovery). The ports, registers and protocols are specified in the Bungay-ED
-interface document, and this specification does not repeat them. The
+recovery), and the long-pattern configuration of release 4.0, which is being
+built (see Release 4.0: the long-pattern configuration). The ports, registers
+and protocols are specified in the Bungay-ED interface document, and this specification does not repeat them. The
 findings of the design review and the rules that answer them are listed in
 the design review document.
 
@@ -695,6 +696,122 @@ kept release 2.0's layout, and each lane's flags were built from 22 of its
 spare cells, with the flags' read captured beside the read-data register and
 ORed after it. Release 2.1 is rebuilt from its release commit (see the
 integration notes, section Earlier releases).
+
+Release 4.0: the long-pattern configuration
+-------------------------------------------
+
+Release 4.0 adds a second memory configuration of release 3.0's design for a
+tester that needs longer user patterns. Each lane's two pattern banks are
+the kit's ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (784.48 x 336.46 um, the
+512x64's width and pin edge), so a lane holds patterns of 512 to 131,072
+bits. Release 3.0 stays the released configuration with 512-word banks at
+120 and 133 MHz, and both are built from one RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 3.0
+     - Long-pattern configuration
+   * - partition, top
+     - ``ed_lane``, ``bungay_ed``
+     - ``ed_lane_128k``, ``bungay_ed_128k``
+   * - pattern banks, a lane
+     - two 512x64 in ``ed_sram_512x64``
+     - two 1024x64 in ``ed_sram_1024x64``
+   * - log banks
+     - two 512x64
+     - two 512x64
+   * - pattern lengths
+     - 512 to 65,536 bits
+     - 512 to 131,072 bits
+   * - full sweep of the longest pattern
+     - 4,096 cycles
+     - 8,192 cycles
+   * - memory BIST
+     - 5,152 cycles
+     - 10,272 cycles
+   * - speed grades
+     - 120 and 133 MHz
+     - 120 MHz
+   * - sign-off configurations
+     - ``ed_lane``, ``bungay_ed``, ``ed_lane_133``, ``bungay_ed_133``
+     - ``ed_lane_128k``, ``bungay_ed_128k``
+   * - planned cells, lane and top
+     - 14,000 and 11,000 (13,921 and 9,703 synthesized)
+     - about 14,100 and 9,800
+
+The interface document gives the configuration's fields, its event entry, its
+memory BIST and the register CONFIG by which software tells the two apart.
+Every clock, mode, port name and budget is release 3.0's at 120 MHz, and so
+are the coarse gates, the idle-power measures, the snapshot, the loader,
+reset and ``test_mode``.
+
+RTL
+~~~
+
+The bank depth is the parameter ``BANK_WORDS`` of the lane and the top, 512
+by default. The widths of lengths, word addresses and positions follow from
+it. The lane's and the top's bodies are shared by both configurations, and
+thin modules of their own names set the depth, so the two lane macros never
+meet in one netlist and every instance path is the same in both. With the
+default depth the RTL synthesizes to release 3.0's netlists.
+
+The bit pointer advances 64 bits a valid cycle modulo L over 17 bits in one
+cycle. The match units stay at 16, and a hit reaches its first verify compare
+within 7 cycles as in release 3.0. The log writer takes the entry of the
+long-pattern configuration, with the 17-bit position at [58:42], and writes a
+time entry before every event whose timestamp bits 47:35 differ from the
+bank's last time entry. The BIST controller runs March C- over 1,024
+addresses and masks the log banks' operations at addresses 512 and above.
+
+Read timing
+~~~~~~~~~~~
+
+The 1024x64's read from clock to ``A_DOUT`` is 7.27 to 7.44 ns at the slow
+corner, against 6.42 to 6.59 ns for the 512x64. At 8.333 ns less 0.25 ns of
+setup uncertainty, and with 5% OCV on the read (about 7.80 ns), about 0.28 ns
+is left, less than the capture flop's own setup of about 0.32 ns. Three
+measures close the read.
+
+* The capture registers sit at the bank's pins, as in release 3.0.
+* The read data goes nowhere else in that cycle. The BIST compares from the
+  same capture registers.
+* The banks' clock pins are given a designed early arrival against their
+  capture registers, a named skew in the clock tree script. This also eases
+  hold at the bank's inputs. The bank inputs' setup (address, enables and
+  data from registers beside the bank) and hold are timed at both corners.
+
+At 7.5 ns the read alone exceeds the period less its uncertainty, so the
+configuration has no 133 MHz grade.
+
+Outline
+~~~~~~~
+
+The taller banks leave gaps of about 100 um beside them in a lane of release
+3.0's shape. Without rows there the lane comes out so wide that the top's
+strip is set by the log banks' height (243 um with halo and rows) and not by
+its cells, and the top falls to about 50.8%. The lane therefore has rows
+beside its banks, behind a side halo of 7.56 um, for logic that is not on the
+banks' read path. The outline solver steps the lane's width on the site grid,
+sizes the lane at 50%, sizes the top's strip for the log bank's own size at
+54%, and takes, within 2.4:1 to 2.6:1, the width that brings the top nearest
+54%. Release 3.0's fixed outline applies to release 3.0's configurations
+only. The die-area goals are 1,210,000 um\ :sup:`2` for the lane and
+6,460,000 um\ :sup:`2` for the top.
+
+Verification
+~~~~~~~~~~~~
+
+Release 3.0's reference model and testbench stay locked. The interface
+document's section on the long-pattern configuration was written before its
+RTL, and the model and testbench take the bank depth from it as a parameter,
+with release 3.0's depth as the default and one harness for both
+configurations. That change is kept as a patch against the locked files
+until the lock takes it, and a project check applies it on a copy. On
+release 3.0's RTL it must pass every locked test at both grades with the same
+checks, and on the long-pattern RTL every test in both simulators.
 
 Clocks, modes and resets
 ------------------------
