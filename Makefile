@@ -33,6 +33,8 @@ export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF SLOW_LIBS TYP_
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 all_rtl := rtl/ed_pkg.sv $(filter-out rtl/ed_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 rtl_files = $(or $(RTL_$(1)),$(call design_files,$(1)),$(all_rtl))
+# files that the RTL includes, for the stamps
+rtl_includes := $(wildcard rtl/*.svh)
 
 # the module of a level: TOP_LEVEL where a level is a variant of a module,
 # else the level's own name

@@ -72,11 +72,12 @@ four-state: four-state-runs
 	  echo "four-state: PASS ($$runs runs at $(FOUR_STATE_PERIOD) ns, listed misses: $$misses)"
 
 # Fault cases, each the whole check on a copy of the sources that the design
-# file names (files not yet in git among them), which must fail.
+# file names and the files that they include (files not yet in git among
+# them), which must fail.
 four_state_copy = rm -rf $(1) && mkdir -p $(1)/designs && cd $(FOUR_STATE_ROOT) && cp designs/bungay_ed.json $(abspath $(1))/designs/ \
   && cp --parents $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
   print(" ".join(dict.fromkeys(d["files"] + d["bench"]["files"] + d["bench"]["data"])))' $(FOUR_STATE_ROOT)/designs/bungay_ed.json) \
-  $(abspath $(1))/
+  $(patsubst $(FOUR_STATE_ROOT)/%,%,$(wildcard $(FOUR_STATE_ROOT)/rtl/*.svh)) $(abspath $(1))/
 
 four-state-faults: four-state-fault-reset four-state-fault-harness
 	@echo "four-state-faults: PASS"

@@ -44,13 +44,13 @@ endef
 # the snapshot gate's line twice in the file: its edit would apply twice
 gate-mutants-fault-twice:
 	$(call gate_mutants_root,$(GATE_MUTANTS_FAULTS)/twice_root)
-	sed -i '/\.enable(snapshot_command /p' $(GATE_MUTANTS_FAULTS)/twice_root/rtl/bungay_ed.sv
+	sed -i '/\.enable(snapshot_command /p' $(GATE_MUTANTS_FAULTS)/twice_root/rtl/bungay_ed_body.svh
 	$(call gate_mutants_expect_failure,twice,--root $(GATE_MUTANTS_FAULTS)/twice_root --only snapshot_read,snapshot_read: the edit applies 2 times)
 
 # the log gate's line rewritten: its edits no longer find their text
 gate-mutants-fault-missing:
 	$(call gate_mutants_root,$(GATE_MUTANTS_FAULTS)/missing_root)
-	sed -i 's/|| log_read || log_busy ||/|| log_busy || log_read ||/' $(GATE_MUTANTS_FAULTS)/missing_root/rtl/bungay_ed.sv
+	sed -i 's/|| log_read || log_busy ||/|| log_busy || log_read ||/' $(GATE_MUTANTS_FAULTS)/missing_root/rtl/bungay_ed_body.svh
 	$(call gate_mutants_expect_failure,missing,--root $(GATE_MUTANTS_FAULTS)/missing_root --only log_read$(comma)log_start,log_start: the edit applies 0 times)
 
 # the checkout's snapshot gate left to the reset alone: the bench fails
@@ -58,7 +58,7 @@ gate-mutants-fault-missing:
 gate-mutants-fault-baseline:
 	$(call gate_mutants_root,$(GATE_MUTANTS_FAULTS)/baseline_root)
 	sed -i 's/\.enable(snapshot_command || snapshot_read || snapshot_busy || !core_rst_n)/.enable(!core_rst_n)/' \
-	  $(GATE_MUTANTS_FAULTS)/baseline_root/rtl/bungay_ed.sv
+	  $(GATE_MUTANTS_FAULTS)/baseline_root/rtl/bungay_ed_body.svh
 	$(call gate_mutants_expect_failure,baseline,--root $(GATE_MUTANTS_FAULTS)/baseline_root --only log_start,no mutant was run)
 	@! grep -q "gate-mutants: log_start: " $(GATE_MUTANTS_FAULTS)/baseline.log \
 	  || { echo "gate-mutants-fault-baseline: a mutant ran after the baseline failed"; exit 1; }

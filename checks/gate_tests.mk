@@ -101,7 +101,7 @@ gate-tests-verilator:
 	@mkdir -p $(GATE_TESTS_VERILATOR_DIR)
 	@printf '%s\n' $(SRAM_CORE_MODEL) $(SRAM_MODEL) tests/gate_tests/sg13g2_slgcp_1.sv $(TOP_RTL) $(GATE_TESTS_BENCH) \
 	  > $(GATE_TESTS_VERILATOR_DIR)/files.f
-	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module gate_tests_tb -j 4 \
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module gate_tests_tb -j 4 -Irtl \
 	  --Mdir $(GATE_TESTS_VERILATOR_DIR)/obj -f $(GATE_TESTS_VERILATOR_DIR)/files.f > $(GATE_TESTS_VERILATOR_DIR)/build.log 2>&1 \
 	  || { grep -A3 "%Error" $(GATE_TESTS_VERILATOR_DIR)/build.log | head -20; echo "gate-tests-verilator: FAIL to build"; exit 1; }
 	@status=0; $(GATE_TESTS_VERILATOR_DIR)/obj/Vgate_tests_tb +period_ns=$(GATE_TESTS_PERIOD) +verilator+rand+reset+2 \

@@ -7,7 +7,7 @@ import sys
 import time
 from pathlib import Path
 
-TOP = "rtl/bungay_ed.sv"
+TOP = "rtl/bungay_ed_body.svh"
 STUCK_OFF = "1'b0"
 RUN_LIMIT_SECONDS = 3600
 MOST_PARALLEL = 6

@@ -14,7 +14,7 @@ def main():
     parser.add_argument("--root", default=".", help="checkout whose RTL is copied")
     parser.add_argument("mutant", nargs="?")
     parser.add_argument("out", nargs="?", help="folder of the copy; its file list is OUT/rtl.f")
-    parser.add_argument("files", nargs="*", help="the level's RTL files, in order")
+    parser.add_argument("files", nargs="*", help="the level's RTL files, in order; the include files beside them are copied too")
     arguments = parser.parse_args()
 
     mutants = gate_mutants.mutant_list()
@@ -29,8 +29,10 @@ def main():
     if len(chosen) != 1:
         sys.exit(f"gate-mutant-copy: no mutant {arguments.mutant}")
     mutant = chosen[0]
-    if mutant.file not in arguments.files:
-        sys.exit(f"gate-mutant-copy: {mutant.name} edits {mutant.file}, which is not among the RTL files")
+    folders = sorted({str(Path(name).parent) for name in arguments.files})
+    includes = [str(path.relative_to(root)) for folder in folders for path in sorted((root / folder).glob("*.svh"))]
+    if mutant.file not in arguments.files + includes:
+        sys.exit(f"gate-mutant-copy: {mutant.name} edits {mutant.file}, which is not among the RTL files or their includes")
     reason = gate_mutants.locate(root, mutant)
     if reason:
         sys.exit(f"gate-mutant-copy: {mutant.name}: {reason}")
@@ -38,7 +40,7 @@ def main():
     out = Path(arguments.out).resolve()
     if out.exists():
         shutil.rmtree(out)
-    for name in arguments.files:
+    for name in arguments.files + includes:
         target = out / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(root / name, target)
