@@ -29,7 +29,7 @@ synth_env = SYNTH_TOP=$(call level_top,$(1)) SYNTH_FILES="$(call rtl_files,$(1))
 $(BUILD)/%/1_synth.stamp: FORCE
 	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
 	@env STAMP_SETTINGS='$(filter-out SYNTH_THREADS=%,$(call synth_env,$*)) $(TOOL_VERSIONS)' $(call synth_env,$*) \
-	  $(STAMP) $@ "$(call rtl_files,$*) $(wildcard sdc/$(call level_top,$*)*.sdc) tools/synth.tcl $(SYNTH_LIBS_$*)" $(BUILD)/$*/1_synth.v \
+	  $(STAMP) $@ "$(call rtl_files,$*) $(rtl_includes) $(wildcard sdc/$(call level_top,$*)*.sdc) tools/synth.tcl $(SYNTH_LIBS_$*)" $(BUILD)/$*/1_synth.v \
 	  sh -c '$(GATESYN) --run-record $(BUILD)/$*/logs/1_synth.run.json tools/synth.tcl \
 	    > $(BUILD)/$*/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/$*/logs/1_synth.log; exit 1; }'
 
