@@ -1,4 +1,4 @@
-LEVELS := ed_lane bungay_ed
+LEVELS := ed_lane bungay_ed ed_lane_128k bungay_ed_128k
 # The layout closes at the faster speed grade, clk_core at 7.5 ns; sign-off
 # times the same layout at both (checks/grade.mk).
 FLOW_GRADE := 133
@@ -27,6 +27,28 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
 export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF SLOW_LIBS TYP_LIBS FAST_LIBS THREADS
+
+# The SRAMs of a level (SRAMS_LEVEL, else release 3.0's 512x64) and their
+# views beside the cells'. A level's layout scripts take them in SRAM_LEF and
+# the corners' Liberty lists, as level_env passes them.
+level_srams = $(or $(SRAMS_$(1)),$(SRAM))
+kit_lefs = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(call level_srams,$(1)),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+sram_lefs = $(foreach sram,$(call level_srams,$(1)),$(PLATFORM_DIR)/lef/$(sram).lef)
+slow_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(call level_srams,$(1)),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+typ_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(call level_srams,$(1)),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+fast_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(call level_srams,$(1)),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+sram_gds = $(foreach sram,$(call level_srams,$(1)),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+level_env = SRAM_LEF="$(call sram_lefs,$(1))" SLOW_LIBS="$(call slow_libs,$(1))" TYP_LIBS="$(call typ_libs,$(1))" \
+  FAST_LIBS="$(call fast_libs,$(1))"
+
+# the speed grade that a level's layout closes at, and the constraints that it
+# reads (sdc/NAME.sdc of the level's module, else of SDC_LEVEL)
+flow_grade = $(or $(FLOW_GRADE_$(1)),$(FLOW_GRADE))
+level_sdc = sdc/$(or $(SDC_$(1)),$(call level_top,$(1))).sdc
 
 # RTL of a level: RTL_LEVEL for a private trial, else the files of its design
 # description, else all of rtl/
@@ -69,6 +91,31 @@ LAYOUT_INPUTS_bungay_ed = $(wildcard $(BUILD)/ed_lane/views/ed_lane.lef $(BUILD)
 # The top's GDS takes the routed lane's layout for each lane instance.
 GDS_LEFS_bungay_ed = $(BUILD)/ed_lane/views/ed_lane.lef
 GDS_CELLS_bungay_ed = $(BUILD)/ed_lane/final.gds
+
+# The long-pattern configuration of release 4.0: a lane with 1024x64 pattern
+# banks and its top, which keeps release 3.0's 512x64 log banks, both at
+# 120 MHz alone and on release 3.0's constraints. Each level's settings and
+# stage scripts build on those of the release 3.0 level it derives from
+# (BASE_LEVEL), which are inputs of its stages too.
+SRAMS_ed_lane_128k := RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAMS_bungay_ed_128k := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+FLOW_GRADE_ed_lane_128k := 120
+FLOW_GRADE_bungay_ed_128k := 120
+SDC_ed_lane_128k := ed_lane
+SDC_bungay_ed_128k := bungay_ed
+BASE_LEVEL_ed_lane_128k := ed_lane
+BASE_LEVEL_bungay_ed_128k := bungay_ed
+
+# The 128k top reads the 128k lane's views and layout as release 3.0's top
+# reads its lane's.
+SYNTH_BLACKBOXES_bungay_ed_128k := ed_lane_128k
+EQ_CLOCKS_bungay_ed_128k := clk_core clk_reg
+SYNTH_LIBS_bungay_ed_128k = $(wildcard $(BUILD)/ed_lane_128k/views/ed_lane_128k_slow.lib)
+LAYOUT_INPUTS_bungay_ed_128k = $(wildcard $(BUILD)/ed_lane_128k/views/ed_lane_128k.lef \
+  $(BUILD)/ed_lane_128k/views/ed_lane_128k_slow.lib $(BUILD)/ed_lane_128k/views/ed_lane_128k_fast.lib \
+  $(BUILD)/ed_lane_128k/final.v)
+GDS_LEFS_bungay_ed_128k = $(BUILD)/ed_lane_128k/views/ed_lane_128k.lef
+GDS_CELLS_bungay_ed_128k = $(BUILD)/ed_lane_128k/final.gds
 
 include tools/tools.mk
 
@@ -116,11 +163,11 @@ help:
 # GDS: the final DEF with the kit's layouts of the cells and SRAMs, streamed
 # by KLayout with the platform's layer map
 PYTHON_EXE ?= /opt/eda/bin/python3
-GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 %-gds: $(BUILD)/%/final.gds ;
 $(BUILD)/%/final.gds: $(BUILD)/%/12_final.stamp flow/common/gds.py
 	GDS_DEF=$(BUILD)/$*/final.def GDS_OUT=$@ GDS_TECH=$(PLATFORM_DIR)/sg13g2.lyt \
-	  GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(GDS_LEFS_$*)" GDS_CELLS="$(GDS_CELLS) $(GDS_CELLS_$*)" \
+	  GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $(call sram_lefs,$*) $(GDS_LEFS_$*)" \
+	  GDS_CELLS="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(call sram_gds,$*) $(GDS_CELLS_$*)" \
 	  $(PYTHON_EXE) flow/common/gds.py > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$*/logs/gds.log
 

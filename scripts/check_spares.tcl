@@ -79,7 +79,7 @@ set unused [expr {$with_list ? "unused " : ""}]
 # views and layout
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
-read_lef $::env(SRAM_LEF)
+foreach lef $::env(SRAM_LEF) { read_lef $lef }
 set ::env(BUILD_DIR) [file dirname $::env(CHECK_DB)]
 source flow/$level/settings.tcl
 read_db $::env(CHECK_DB)

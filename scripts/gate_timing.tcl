@@ -10,7 +10,7 @@ if {$::env(BEFORE) eq "12_final"} {
   estimate_parasitics -placement
 }
 set clock_tree_built 1
-read_sdc sdc/$level.sdc
+read_sdc $level_sdc
 
 foreach pin [get_pins $tree_root_gates] {
   set gate [get_full_name [get_cells -of_objects $pin]]
