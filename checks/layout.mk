@@ -91,3 +91,63 @@ gate-timing: $(TOP_BUILD)/$(GATE_TIMING_STAGE).stamp
 	  $(LAYOUT_RUN) scripts/gate_timing.tcl > $(TOP_BUILD)/logs/gate_timing_$(GATE_TIMING_STAGE).log 2>&1 \
 	  || { tail -5 $(TOP_BUILD)/logs/gate_timing_$(GATE_TIMING_STAGE).log; exit 1; }
 	@grep "^gate timing:" $(TOP_BUILD)/logs/gate_timing_$(GATE_TIMING_STAGE).log
+
+# The long-pattern levels on their placed layouts: release 3.0's items and
+# their own (die areas, pin order along each edge, the log banks' corners, the
+# taps, the lane's grid layers), and the fault cases of their own items, each
+# of which must fail (tests/cases/floorplan_128k_*faults.tcl).
+FLOORPLAN_128K_FAULT_DIR = $(BUILD)/checks/floorplan_128k_fault
+floorplan_128k_edit_ed_lane_128k := tests/cases/floorplan_128k_lane_faults.tcl
+floorplan_128k_edit_bungay_ed_128k := tests/cases/floorplan_128k_faults.tcl
+floorplan_128k_lines_ed_lane_128k := FAIL die_area: |FAIL grid_layers: supply straps on Metal1, Metal5, TopMetal1, TopMetal2
+floorplan_128k_lines_bungay_ed_128k := FAIL die_area: |FAIL pin_order: .*north edge differs at its pin [0-9]+ from the west: rst_core_n, want reg_ack|\
+  FAIL log_banks: .*u_log_bank1 not at the core.s north edge|FAIL taps: .*VSS has 3 south and 2 north
+.PHONY: floorplan-128k-fault
+
+# $(1) level: its placed layout must pass, and with its faults fail on each line
+define floorplan_128k_case
+	@$(call level_env,$(1)) CHECK_LEVEL=$(1) CHECK_DB=$(BUILD)/$(1)/5_place.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	  > $(FLOORPLAN_128K_FAULT_DIR)/$(1).log 2>&1 \
+	  || { grep "^check_floorplan" $(FLOORPLAN_128K_FAULT_DIR)/$(1).log; echo "floorplan-128k-fault: $(1) fails already"; exit 1; }
+	@grep "^check_floorplan: $(1) PASS" $(FLOORPLAN_128K_FAULT_DIR)/$(1).log
+	@if $(call level_env,$(1)) CHECK_LEVEL=$(1) CHECK_DB=$(BUILD)/$(1)/5_place.odb CHECK_EDIT=$(floorplan_128k_edit_$(1)) \
+	  $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(FLOORPLAN_128K_FAULT_DIR)/$(1)_fault.log 2>&1; then \
+	  echo "floorplan-128k-fault: the $(1) case passed"; exit 1; fi
+	@printf '%s\n' '$(floorplan_128k_lines_$(1))' | tr '|' '\n' | sed 's/^ *//' | while IFS= read -r line; do \
+	  grep -q -E -- "^check_floorplan: $$line" $(FLOORPLAN_128K_FAULT_DIR)/$(1)_fault.log \
+	    || { grep "^check_floorplan\|Error" $(FLOORPLAN_128K_FAULT_DIR)/$(1)_fault.log; \
+	         echo "floorplan-128k-fault: $(1): no line '$$line'"; exit 1; }; \
+	done
+	@grep "^fault:\|^check_floorplan: FAIL" $(FLOORPLAN_128K_FAULT_DIR)/$(1)_fault.log | sed 's/^/$(1): /'
+
+endef
+
+floorplan-128k-fault: $(BUILD)/ed_lane_128k/5_place.stamp $(BUILD)/bungay_ed_128k/5_place.stamp
+	@mkdir -p $(FLOORPLAN_128K_FAULT_DIR)
+	$(call floorplan_128k_case,ed_lane_128k)
+	$(call floorplan_128k_case,bungay_ed_128k)
+	@echo "floorplan-128k-fault: every case fails as it must"
+
+# Timing of the long-pattern lane's pattern banks on a stage (BANK_TIMING_STAGE):
+# the read with the banks' early clock, and the banks' inputs at both corners.
+BANK_TIMING_STAGE ?= 8_cts
+.PHONY: bank-timing
+bank-timing: $(BUILD)/ed_lane_128k/$(BANK_TIMING_STAGE).stamp
+	@SDC_GRADE=$(call flow_grade,ed_lane_128k) $(call level_env,ed_lane_128k) LEVEL=ed_lane_128k \
+	  BUILD_DIR=$(BUILD)/ed_lane_128k STAGE=bank_timing BEFORE=$(BANK_TIMING_STAGE) $(LAYOUT_RUN) scripts/bank_timing.tcl \
+	  > $(BUILD)/ed_lane_128k/logs/bank_timing_$(BANK_TIMING_STAGE).log 2>&1 \
+	  || { grep "^bank timing\|Error" $(BUILD)/ed_lane_128k/logs/bank_timing_$(BANK_TIMING_STAGE).log; exit 1; }
+	@grep "^bank timing:" $(BUILD)/ed_lane_128k/logs/bank_timing_$(BANK_TIMING_STAGE).log
+
+# Its fault case: the banks' skew buffers taken out, so that the read misses
+# (tests/cases/bank_timing_fault.tcl).
+.PHONY: bank-timing-fault
+bank-timing-fault: $(BUILD)/ed_lane_128k/$(BANK_TIMING_STAGE).stamp
+	@if SDC_GRADE=$(call flow_grade,ed_lane_128k) $(call level_env,ed_lane_128k) LEVEL=ed_lane_128k \
+	  BUILD_DIR=$(BUILD)/ed_lane_128k STAGE=bank_timing BEFORE=$(BANK_TIMING_STAGE) BANK_TIMING_EDIT=tests/cases/bank_timing_fault.tcl \
+	  $(LAYOUT_RUN) scripts/bank_timing.tcl > $(BUILD)/ed_lane_128k/logs/bank_timing_fault.log 2>&1; then \
+	  grep "^bank timing" $(BUILD)/ed_lane_128k/logs/bank_timing_fault.log; echo "bank-timing-fault: the fault case passed"; exit 1; fi
+	@grep -q -E "^bank timing: u_bank_even.u_macro read, .* setup slack -" $(BUILD)/ed_lane_128k/logs/bank_timing_fault.log \
+	  || { tail -5 $(BUILD)/ed_lane_128k/logs/bank_timing_fault.log; echo "bank-timing-fault: no failing read"; exit 1; }
+	@grep "^fault:\|^bank timing: .* read\|negative" $(BUILD)/ed_lane_128k/logs/bank_timing_fault.log
+	@echo "bank-timing-fault: fails as it must"

@@ -3,7 +3,7 @@
 # sides, macro orientation, channel widths, routing layers, scan chains and their
 # balance, and at the top the released pins. Prints one line an item and exits 1 on
 # any failure or on a figure it cannot read.
-#   CHECK_LEVEL  ed_lane or bungay_ed
+#   CHECK_LEVEL  ed_lane, bungay_ed, ed_lane_128k or bungay_ed_128k
 #   CHECK_DB     the layout (.odb or .def): a checkpoint up to global placement, whose
 #                cells grow by the level's planned growth, or the final one
 #   CHECK_EDIT   optional Tcl applied to the layout first (the faults of a test case)
@@ -19,18 +19,27 @@ proc result {ok item text} {
 }
 
 # targets of each level, from the specification
+# The long-pattern levels have an outline of their own: their pins keep release
+# 3.0's order along each edge, and their die areas, the log banks' corners, the
+# taps and the lane's grid layers are checked as well.
 set targets {
-  ed_lane   {utilization_pct {49 51} top_layer TopMetal1 chains 4}
-  bungay_ed {utilization_pct {53 55} ratio {2.4 2.6} top_layer TopMetal2 chains 20 lane_chains 4 register_chains {19}
-             balance_pct 10 max_channel_um 30 pin_table scripts/bungay_ed_pins.txt}
+  ed_lane   {kind lane utilization_pct {49 51} top_layer TopMetal1 chains 4}
+  bungay_ed {kind top utilization_pct {53 55} ratio {2.4 2.6} top_layer TopMetal2 chains 20 lane_chains 4
+             register_chains {19} balance_pct 10 max_channel_um 30 pin_table scripts/bungay_ed_pins.txt}
+  ed_lane_128k   {kind lane utilization_pct {49 51} top_layer TopMetal1 chains 4 max_die_area_um2 1210000
+                  grid_layers {Metal5 TopMetal1}}
+  bungay_ed_128k {kind top utilization_pct {53 55} ratio {2.4 2.6} top_layer TopMetal2 chains 20 lane_chains 4
+                  register_chains {19} balance_pct 10 max_channel_um 30 max_die_area_um2 6460000
+                  pin_order scripts/bungay_ed_pins.txt taps 3}
 }
 if {![dict exists $targets $level]} { error "check_floorplan: unknown level $level" }
 set target [dict get $targets $level]
+set kind [dict get $target kind]
 
 # views and layout
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
-read_lef $::env(SRAM_LEF)
+foreach lef $::env(SRAM_LEF) { read_lef $lef }
 set ::env(BUILD_DIR) [file dirname $::env(CHECK_DB)]
 source flow/$level/settings.tcl
 if {[file extension $::env(CHECK_DB)] eq ".def"} {
@@ -39,6 +48,7 @@ if {[file extension $::env(CHECK_DB)] eq ".def"} {
   read_db $::env(CHECK_DB)
 }
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} { source $::env(CHECK_EDIT) }
+if {![info exists lane_master]} { set lane_master "" }
 set used_spares {}
 if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
   set file [open $::env(CHECK_SPARES_USED)]
@@ -99,6 +109,11 @@ if {[dict exists $target ratio]} {
   result [expr {$ratio >= $low && $ratio <= $high}] ratio \
     [format "die %.2f x %.2f um, %.3f:1 (target %g to %g)" [um [$die dx]] [um [$die dy]] $ratio $low $high]
 }
+if {[dict exists $target max_die_area_um2]} {
+  set area [expr {[um [$die dx]] * [um [$die dy]]}]
+  result [expr {$area < [dict get $target max_die_area_um2]}] die_area \
+    [format "%.0f um2 (goal under %d)" $area [dict get $target max_die_area_um2]]
+}
 
 # keep-outs
 # No cell in a hard blockage, and only buffers, delay cells and inverters in a soft one,
@@ -147,7 +162,7 @@ foreach bterm [$block getBTerms] {
   if {![llength $pins]} { lappend misplaced "$name unplaced"; continue }
   set box [[lindex $pins 0] getBBox]
   set side [expr {[$box yMin] <= [$die yMin] ? "south" : ([$box yMax] >= [$die yMax] ? "north" : "east or west")}]
-  if {$level eq "ed_lane"} {
+  if {$kind eq "lane"} {
     set want [expr {[regexp {^(rx_data|rx_valid|sync|slip)} $name] ? "south" : "north"}]
   } else {
     set want [expr {[regexp {^lane(\d+)_} $name -> index] ? "south" : "north"}]
@@ -164,7 +179,7 @@ result [expr {![llength $misplaced]}] pin_sides \
   "[llength $misplaced] pins misplaced[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
 
 # lanes in a row and their channels
-if {$level eq "bungay_ed"} {
+if {$kind eq "top"} {
   set lanes {}
   foreach index {0 1 2 3} {
     set lane [$block findInst u_lane$index]
@@ -345,7 +360,7 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
       set pin [[$item getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend data $item
-      } elseif {[[[$item getInst] getMaster] getName] eq "ed_lane" && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+      } elseif {[[[$item getInst] getMaster] getName] eq $lane_master && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
         lappend into [list [$item getInst] $bit]
       }
     }
@@ -486,6 +501,124 @@ if {[dict exists $target pin_table]} {
     result [expr {![llength $differ]}] pin_table \
       "[llength $differ] of [dict size $table] pins differ from $table_file[expr {[llength $differ] ? ": [join [lrange $differ 0 9]]" : ""}]"
   }
+}
+
+# pin order against the released table
+# An outline of its own moves every pin, but each edge keeps release 3.0's pins in
+# release 3.0's order from west to east, on the same layer.
+if {[dict exists $target pin_order]} {
+  set table_file [dict get $target pin_order]
+  set table_edges {south {} north {}}
+  set table_layers {}
+  set unread 0
+  set top_y ""
+  set rows {}
+  if {![catch {open $table_file} handle]} {
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "#*" $line] || [string trim $line] eq ""} continue
+      if {[llength $line] != 12} { incr unread; continue }
+      lassign $line name net direction layer x0 y0 x1 y1
+      if {$direction eq "INOUT"} continue
+      lappend rows [list $name $layer $x0 $y0 $y1]
+      if {$top_y eq "" || $y1 > $top_y} { set top_y $y1 }
+    }
+    close $handle
+  }
+  foreach row [lsort -integer -index 2 $rows] {
+    lassign $row name layer x0 y0 y1
+    dict lappend table_edges [expr {$y0 == 0 ? "south" : ($y1 == $top_y ? "north" : "side")}] $name
+    dict set table_layers $name $layer
+  }
+  set layout_edges {south {} north {}}
+  set layout_rows {}
+  set wrong_layer {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [$bterm getBPins]
+    if {![llength $pins]} continue
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set edge [expr {[$box yMin] <= [$die yMin] ? "south" : ([$box yMax] >= [$die yMax] ? "north" : "side")}]
+    lappend layout_rows [list [$bterm getName] $edge [$box xMin]]
+    set name [$bterm getName]
+    if {[dict exists $table_layers $name] && [[$box getTechLayer] getName] ne [dict get $table_layers $name]} {
+      lappend wrong_layer $name
+    }
+  }
+  foreach row [lsort -integer -index 2 $layout_rows] { dict lappend layout_edges [lindex $row 1] [lindex $row 0] }
+  set problems {}
+  if {![llength $rows] || $unread} { lappend problems "$table_file: [llength $rows] pins, $unread lines unread" }
+  foreach edge {south north side} {
+    set want [expr {[dict exists $table_edges $edge] ? [dict get $table_edges $edge] : {}}]
+    set have [expr {[dict exists $layout_edges $edge] ? [dict get $layout_edges $edge] : {}}]
+    if {$want eq $have} continue
+    set index 0
+    while {[lindex $want $index] eq [lindex $have $index]} { incr index }
+    lappend problems "$edge edge differs at its pin [expr {$index + 1}] from the west: [lindex $have $index], want [lindex $want $index]"
+  }
+  if {[llength $wrong_layer]} { lappend problems "[llength $wrong_layer] pins on another layer: [lrange $wrong_layer 0 4]" }
+  result [expr {![llength $problems]}] pin_order \
+    "[llength [dict get $layout_edges south]] south and [llength [dict get $layout_edges north]] north pins against $table_file[expr {[llength $problems] ? ": [join $problems {; }]" : ""}]"
+}
+
+# log banks in the strip's north corners, over the outer lanes, flush with the core
+if {$kind eq "top" && [dict exists $target pin_order]} {
+  set problems {}
+  foreach {bank lane} {u_log_bank0 u_lane0 u_log_bank1 u_lane3} {
+    set bank_inst ""
+    foreach inst $macros {
+      if {[string match "$bank.*" [$inst getName]] || [$inst getName] eq $bank} { set bank_inst $inst }
+    }
+    set lane_inst [$block findInst $lane]
+    if {$bank_inst eq "" || $lane_inst eq "NULL"} { lappend problems "no $bank or $lane"; continue }
+    set box [$bank_inst getBBox]
+    set lane_box [$lane_inst getBBox]
+    if {[$box yMax] != [$core yMax]} { lappend problems "$bank not at the core's north edge" }
+    if {[$box xMin] < [$lane_box xMin] || [$box xMax] > [$lane_box xMax]} { lappend problems "$bank not over $lane" }
+  }
+  result [expr {![llength $problems]}] log_banks \
+    "in the north-west and north-east corners[expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
+}
+
+# supply taps: TopMetal2 pins of each rail, so many on the south half and on the north half
+if {[dict exists $target taps]} {
+  set problems {}
+  set want [dict get $target taps]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  foreach net_name {VDD VSS} {
+    set counts {south 0 north 0}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getNet] eq "NULL" || [[$bterm getNet] getName] ne $net_name} continue
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] ne "TopMetal2"} continue
+          dict incr counts [expr {[$box yMax] < $middle ? "south" : "north"}]
+        }
+      }
+    }
+    if {[dict get $counts south] != $want || [dict get $counts north] != $want} {
+      lappend problems "$net_name has [dict get $counts south] south and [dict get $counts north] north"
+    }
+  }
+  result [expr {![llength $problems]}] taps \
+    "$want TopMetal2 taps a rail on each long edge[expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
+}
+
+# the lane's grid: Metal1 rails, straps on the named layers, nothing higher
+if {[dict exists $target grid_layers]} {
+  set layers {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  set want [concat Metal1 [dict get $target grid_layers]]
+  set have [lsort [dict keys $layers]]
+  result [expr {$have eq [lsort $want]}] grid_layers "supply straps on [join $have {, }] (want [join [lsort $want] {, }])"
 }
 
 if {$failures} {
