@@ -35,15 +35,16 @@ proc lane_with_side_rows {die_width planned_area bank_width bank_height} {
 # log bank's own size, not the lane's pattern bank.
 proc level_outline {} {
   global row_height site_width growth min_side_gap core_inset outline_ratio outline_ratio_band top_plan
-  global die_width bank_even_y bank_odd_y planned_area
+  global placement_allowance die_width bank_even_y bank_odd_y planned_area
 
-  set planned_area [expr {[netlist_scan_area] * $growth}]
+  set planned_area [expr {[netlist_scan_area] * $placement_allowance * $growth}]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set bank_master [[bank u_bank_even] getMaster]
   set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
   set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
   set top_area [expr {[dict get $top_plan scan_area] * [dict get $top_plan growth]}]
   set top_target [dict get $top_plan utilization]
+  set top_allowance [dict get $top_plan placement_allowance]
   lassign $outline_ratio_band low high
 
   set sites [expr {int(ceil(($bank_width + 2 * $min_side_gap) / $site_width))}]
@@ -59,7 +60,7 @@ proc level_outline {} {
     incr sites
     if {$ratio < $low} continue
     incr tried
-    set key [list [expr {abs([dict get $top utilization] - $top_target)}] [expr {abs($ratio - $outline_ratio)}]]
+    set key [list [expr {abs([dict get $top utilization] * $top_allowance - $top_target)}] [expr {abs($ratio - $outline_ratio)}]]
     if {$best eq "" || [lindex $key 0] < [lindex $best 0 0] - 1e-9
         || (abs([lindex $key 0] - [lindex $best 0 0]) <= 1e-9 && [lindex $key 1] < [lindex $best 0 1])} {
       set best [list $key $width $ratio $lane $top]
@@ -68,10 +69,11 @@ proc level_outline {} {
   if {$best eq ""} { error "floorplan: no lane width gives a top within $low:1 to $high:1" }
   lassign $best key die_width ratio lane top
   puts [format "floorplan: lane %.2f x %.2f um at %.1f%% for a top of %.2f x %.2f um (%.3f:1), strip %.2f um at %.1f%%,\
-    %d widths within %g:1 to %g:1, planned cell area %.0f um2, top %.0f um2" \
+    %d widths within %g:1 to %g:1, planned cell area as placed %.0f um2, top %.0f um2" \
     $die_width [dict get $lane die_height] [expr {100 * [dict get $lane utilization]}] \
     [dict get $top die_width] [dict get $top die_height] $ratio [dict get $top strip_height] \
-    [expr {100 * [dict get $top utilization]}] $tried $low $high $planned_area $top_area]
+    [expr {100 * [dict get $top utilization] * $top_allowance}] $tried $low $high $planned_area \
+    [expr {$top_area * $top_allowance}]]
 
   set bank_even_y [dict get $lane bank_even_y]
   set bank_odd_y [dict get $lane bank_odd_y]

@@ -17,6 +17,18 @@ set bank_side_halo 7.56
 unset fixed_outline
 set outline_ratio_band {2.4 2.6}
 
+# The 128k top's scan netlist, synthesized with its lanes as black boxes
+# (run r32, 9,740 cells), for the top's strip.
+dict set top_plan scan_area 277863
+
+# Placement adds spare cells and their ties before the floorplan check reads a
+# level: in run r30 the lane's scan netlist of 257,238 um2 was placed at
+# 260,395 um2 and the top's 276,476 um2 at 280,024 um2. The solver plans both
+# levels with these shares, so that the check reads the lane at 50% and the
+# top nearest 54%.
+set placement_allowance 1.012
+dict set top_plan placement_allowance 1.013
+
 # Clock tree: both banks are clocked ahead of their capture registers by this
 # lead (ns). The read takes 7.27 to 7.44 ns from the clock at the slow corner,
 # which with OCV, setup uncertainty and the capture flop's setup is more than
