@@ -91,6 +91,14 @@ step ed_lane_133_early signoff_step "$out/ed_lane_133_early" signoff/ed_lane_133
 step bungay_ed_133_early signoff_step "$out/bungay_ed_133_early" signoff/bungay_ed_133.toml \
   --early build/bungay_ed/1_synth.v --out "$out/signoff_early_bungay_ed_133"
 
+# early sign-off of the long-pattern levels from their synthesized netlists
+step ed_lane_128k_synth make ed_lane_128k-synth
+step ed_lane_128k_early signoff_step "$out/ed_lane_128k_early" signoff/ed_lane_128k.toml \
+  --early build/ed_lane_128k/1_synth.v --out "$out/signoff_early_ed_lane_128k"
+step bungay_ed_128k_synth make bungay_ed_128k-synth
+step bungay_ed_128k_early signoff_step "$out/bungay_ed_128k_early" signoff/bungay_ed_128k.toml \
+  --early build/bungay_ed_128k/1_synth.v --out "$out/signoff_early_bungay_ed_128k"
+
 [ $failed -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
