@@ -63,4 +63,8 @@ r30     top, 7.5 ns       trial, routed     -0.05     -2.80     n/a     n/a     
 r30     lane              release 3.0       0.00      0.00      +0.10   n/a       0      282,778
 r30     top               release 3.0       0.00      0.00      +0.06   n/a       0      333,485
 r31     top, RTL          four-state runs   n/a       n/a       n/a     n/a       n/a    n/a
+r32     lane 128k         trial, tree       0.00      0.00      +0.10   n/a       n/a    291,376
+r32     top 128k          trial, tree       0.00      0.00      +0.05   n/a       n/a    332,017
+r32     lane 128k         trial, routed     0.00      0.00      +0.08   0         0      291,725
+r32     top 128k          trial, routed     0.00      0.00      +0.05   493       0      337,409
 ======  ================  ================  ========  ========  ======  ========  =====  ============
