@@ -1,8 +1,8 @@
 Run r32: placed trial of the long-pattern configuration
 =======================================================
 
-The 128k RTL (``ed_lane_128k`` and ``bungay_ed_128k``, RTL branch commit
-83685cb merged) was synthesized and placed at 120 MHz with scan flops, clock
+The 128k RTL (``ed_lane_128k`` and ``bungay_ed_128k`` of commit 83685cb)
+was synthesized and placed at 120 MHz with scan flops, clock
 gates and the clock tree, before the layout is judged. Both levels took
 release 3.0's flow through the tree stage, on release 3.0's constraints at
 8.333 ns, the slow corner with 5% OCV and 0.25 ns of setup uncertainty. The
