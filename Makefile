@@ -46,7 +46,7 @@ level_env = SRAM_LEF="$(call sram_lefs,$(1))" SLOW_LIBS="$(call slow_libs,$(1))"
   FAST_LIBS="$(call fast_libs,$(1))"
 
 # the speed grade that a level's layout closes at, and the constraints that it
-# reads (sdc/NAME.sdc of the level's module, else of SDC_LEVEL)
+# reads: those of its module, or of the module that SDC_LEVEL names
 flow_grade = $(or $(FLOW_GRADE_$(1)),$(FLOW_GRADE))
 level_sdc = sdc/$(or $(SDC_$(1)),$(call level_top,$(1))).sdc
 

@@ -8,7 +8,9 @@ release 3.0's flow through the tree stage, on release 3.0's constraints at
 8.333 ns, the slow corner with 5% OCV and 0.25 ns of setup uncertainty. The
 lane went on to its final stage and views, which the top reads; the top was
 routed too, to measure its growth. Figures are the flow's, on placement
-estimates at the tree stage unless a line says otherwise.
+estimates at the tree stage unless a line says otherwise. A fresh clone of
+this record's commit into an empty build folder gave the same tree-stage
+DEFs, df6d7b6d (lane) and ba02ad11 (top).
 
 Cells and outline
 -----------------
