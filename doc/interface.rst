@@ -1291,8 +1291,10 @@ Software tells the two configurations apart by CONFIG. A read of 0 is
 release 3.0, whose largest length is 65,536, and any other value is the
 largest pattern length of the configuration. Writes to CONFIG are ignored.
 
-A length outside 512 to 131,072 (511 and 131,073 among them) is illegal in
-this configuration. A LOAD_LENGTH write with such a length starts no load and
+A length is the value of its field, and bits written above the field are
+ignored, as everywhere in the register map (0x40200 written to L_LENGTH
+reads 512). A length outside 512 to 131,072 (511 and 131,073 among them) is
+illegal in this configuration. A LOAD_LENGTH write with such a length starts no load and
 sets LOAD_STATUS[1], and L_COMMIT with an illegal L_LENGTH leaves the pattern
 invalid, as in release 3.0. A 131,072-bit pattern is 2,048 words, 1,024 in
 each bank, and its load takes 4,096 LOAD_DATA writes.
@@ -1302,10 +1304,13 @@ Compare and search
 
 The bit pointer advances 64 bits a valid cycle modulo L over 17 bits, and
 wraps at L for every legal length, 131,072 included. The lane keeps 16 match
-units, so a full sweep of a 131,072-bit pattern takes 131,072/16 = 8,192
-cycles, twice release 3.0's 4,096 for 65,536 bits. A hit still reaches its
-first verify compare within 7 cycles, and every latency under Latencies is
-unchanged.
+units, so a full sweep of a 131,072-bit pattern takes G = 131,072/16 = 8,192
+cycles, twice release 3.0's 4,096 for 65,536 bits. A match at the last
+offset of a 131,072-bit pattern has its candidate loaded 8,197 cycles after R
+was taken, against 6 cycles for a match at offset 0, and with every word
+valid and no hit, sweeps without slip start 8,198 cycles apart (G + 6). A
+hit still reaches its first verify compare within 7 cycles, and every
+latency under Latencies is unchanged.
 
 Event entry of the long-pattern configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1353,7 +1358,9 @@ event whose timestamp bits 47:35 differ from those of the bank's last time
 entry. The full timestamp of an event entry is bits 47:35 of the nearest time
 entry before it in the same bank with its own bits 34:0. Time entries
 therefore come at least once every 2\ :sup:`35` cycles of logging (286 s at
-120 MHz) instead of every 2\ :sup:`36`. The two-entries-free rule, the queues,
+120 MHz) instead of every 2\ :sup:`36`. A timestamp set through TIME_LO and
+TIME_HI that changes bits 47:35 brings a time entry before the next event of
+each bank, where release 3.0 looks at bits 47:36. The two-entries-free rule, the queues,
 the banks and reading are those of release 3.0.
 
 Memory BIST of the long-pattern configuration
