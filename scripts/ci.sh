@@ -1,26 +1,27 @@
 #!/usr/bin/env bash
 # checks of every landing; each step's output goes to build/ci/STEP.log
+# Steps run in groups side by side, each group in order, so that no two
+# steps build the same files. Every step prints its measured time.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 out=build/ci
-mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -rf "$out/results"
+mkdir -p "$out/results"
+signoff_jobs=4
+started=$SECONDS
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "pass $((SECONDS - start))" > "$out/results/$name"
     echo "ci: pass $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $((SECONDS - start))" > "$out/results/$name"
     echo "ci: FAIL $name ($((SECONDS - start)) s)"
-    tail -25 "$out/$name.log" | sed 's/^/  | /'
+    tail -25 "$out/$name.log" | sed "s/^/  $name | /"
   fi
 }
 
@@ -28,22 +29,14 @@ step() {
 signoff_step() {
   local log=$1
   shift
-  signoff run "$@" > "$log.full" 2>&1
+  signoff run -j "$signoff_jobs" "$@" > "$log.full" 2>&1
   local status=$?
   cat "$log.full"
   [ $status -eq 0 ] && tail -1 "$log.full" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# function of both levels: lock, design, bench, coverage and mutants
-for level in bungay_ed ed_lane; do
-  step "signoff_$level" signoff_step "$out/signoff_$level" signoff/$level.toml \
-    --only lock,design,bench,coverage,mutants --out "$out/signoff_$level"
-done
-
-# the 133 MHz configurations: the same sources, with the bench at 7.5 ns;
-# each differs from its 120 MHz configuration only by the grade, and the
-# check of that fails on a changed copy
-step grades python3 scripts/check_grades.py
+# the 133 MHz configurations differ from the 120 MHz ones only by the grade,
+# and the check of that fails on a changed copy
 grade_fault() {
   local copy=$out/grades_fault
   rm -rf "$copy" && mkdir -p "$copy" && cp -r designs signoff "$copy/" || return 1
@@ -51,54 +44,85 @@ grade_fault() {
   ! python3 scripts/check_grades.py "$copy" | tee /dev/stderr | grep -q "grades: PASS" \
     && python3 scripts/check_grades.py "$copy" | grep -q "grades: FAIL designs/ed_lane_133.json"
 }
-step grades_fault grade_fault
-for level in bungay_ed_133 ed_lane_133; do
-  step "signoff_$level" signoff_step "$out/signoff_$level" signoff/$level.toml \
-    --only lock,design,bench --out "$out/signoff_$level"
-done
 
-# the loss counter's saturation by proof, and its fault case
-step losses_proof make losses-proof
-step losses_proof_fault make losses-proof-fault
+# release 3.0's top: lock, design, the bench once, coverage and mutants,
+# then the bench at 7.5 ns
+group_top() {
+  step signoff_bungay_ed signoff_step "$out/signoff_bungay_ed" signoff/bungay_ed.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/signoff_bungay_ed"
+  step signoff_bungay_ed_133 signoff_step "$out/signoff_bungay_ed_133" signoff/bungay_ed_133.toml \
+    --only lock,design,bench --out "$out/signoff_bungay_ed_133"
+}
 
-# the snapshot bank's proof, and its fault cases
-step snapshot_proof make snapshot-proof
-step snapshot_proof_fault make snapshot-proof-fault
+# release 3.0's lane in the same bench: coverage and mutants of its own
+group_lane() {
+  step signoff_ed_lane signoff_step "$out/signoff_ed_lane" signoff/ed_lane.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/signoff_ed_lane"
+  step signoff_ed_lane_133 signoff_step "$out/signoff_ed_lane_133" signoff/ed_lane_133.toml \
+    --only lock,design,bench --out "$out/signoff_ed_lane_133"
+  step grades python3 scripts/check_grades.py
+  step grades_fault grade_fault
+}
 
-# the coarse gates' proofs, directed tests and their fault cases
-step gate_proof make gate-proof
-step gate_proof_fault make gate-proof-fault
-step gate_tests make gate-tests
-step gate_tests_mutants make gate-tests-mutants
-step gate_tests_fault make gate-tests-fault
+# proofs of the loss counter and the snapshot bank, with their fault cases
+group_proofs() {
+  step losses_proof make losses-proof
+  step losses_proof_fault make losses-proof-fault
+  step snapshot_proof make snapshot-proof
+  step snapshot_proof_fault make snapshot-proof-fault
+}
+
+# the coarse gates: proofs, directed tests and their fault cases
+group_gates() {
+  step gate_proof make gate-proof
+  step gate_proof_fault make gate-proof-fault
+  step gate_tests make gate-tests
+  step gate_tests_mutants make gate-tests-mutants
+  step gate_tests_fault make gate-tests-fault
+}
 
 # the log test's snapshot gap at both clocks, and its fault cases
-step gap_faults make gap-faults
+group_gap() {
+  step gap_faults make gap-faults
+}
 
-# the lane through global placement, its checks and equivalence
-step ed_lane_checks make ed_lane-checks
-step ed_lane_equivalence make ed_lane-equivalence
-step ed_lane_floorplan make ed_lane-floorplan-check
+# release 3.0's lane through global placement with its checks and
+# equivalence, the one partition placed; early sign-off of every level, the
+# long-pattern levels from their synthesized netlists
+group_layout() {
+  step ed_lane_checks make ed_lane-checks
+  step ed_lane_equivalence make ed_lane-equivalence
+  step ed_lane_floorplan make ed_lane-floorplan-check
+  step ed_lane_early signoff_step "$out/ed_lane_early" signoff/ed_lane.toml \
+    --early build/ed_lane/5_place.def --out "$out/signoff_early_ed_lane"
+  step ed_lane_133_early signoff_step "$out/ed_lane_133_early" signoff/ed_lane_133.toml \
+    --early build/ed_lane/5_place.def --out "$out/signoff_early_ed_lane_133"
+  step bungay_ed_synth make bungay_ed-synth
+  step bungay_ed_early signoff_step "$out/bungay_ed_early" signoff/bungay_ed.toml \
+    --early build/bungay_ed/1_synth.v --out "$out/signoff_early_bungay_ed"
+  step bungay_ed_133_early signoff_step "$out/bungay_ed_133_early" signoff/bungay_ed_133.toml \
+    --early build/bungay_ed/1_synth.v --out "$out/signoff_early_bungay_ed_133"
+  step ed_lane_128k_synth make ed_lane_128k-synth
+  step ed_lane_128k_early signoff_step "$out/ed_lane_128k_early" signoff/ed_lane_128k.toml \
+    --early build/ed_lane_128k/1_synth.v --out "$out/signoff_early_ed_lane_128k"
+  step bungay_ed_128k_synth make bungay_ed_128k-synth
+  step bungay_ed_128k_early signoff_step "$out/bungay_ed_128k_early" signoff/bungay_ed_128k.toml \
+    --early build/bungay_ed_128k/1_synth.v --out "$out/signoff_early_bungay_ed_128k"
+}
 
-# early sign-off of both levels
-step ed_lane_early signoff_step "$out/ed_lane_early" signoff/ed_lane.toml \
-  --early build/ed_lane/5_place.def --out "$out/signoff_early_ed_lane"
-step bungay_ed_synth make bungay_ed-synth
-step bungay_ed_early signoff_step "$out/bungay_ed_early" signoff/bungay_ed.toml \
-  --early build/bungay_ed/1_synth.v --out "$out/signoff_early_bungay_ed"
-step ed_lane_133_early signoff_step "$out/ed_lane_133_early" signoff/ed_lane_133.toml \
-  --early build/ed_lane/5_place.def --out "$out/signoff_early_ed_lane_133"
-step bungay_ed_133_early signoff_step "$out/bungay_ed_133_early" signoff/bungay_ed_133.toml \
-  --early build/bungay_ed/1_synth.v --out "$out/signoff_early_bungay_ed_133"
+groups=(group_top group_lane group_proofs group_gates group_gap group_layout)
+for group in "${groups[@]}"; do
+  "$group" &
+done
+wait
 
-# early sign-off of the long-pattern levels from their synthesized netlists
-step ed_lane_128k_synth make ed_lane_128k-synth
-step ed_lane_128k_early signoff_step "$out/ed_lane_128k_early" signoff/ed_lane_128k.toml \
-  --early build/ed_lane_128k/1_synth.v --out "$out/signoff_early_ed_lane_128k"
-step bungay_ed_128k_synth make bungay_ed_128k-synth
-step bungay_ed_128k_early signoff_step "$out/bungay_ed_128k_early" signoff/bungay_ed_128k.toml \
-  --early build/bungay_ed_128k/1_synth.v --out "$out/signoff_early_bungay_ed_128k"
-
-[ $failed -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+passed=$(grep -l '^pass' "$out"/results/* 2>/dev/null | wc -l)
+failed=$(grep -l '^FAIL' "$out"/results/* 2>/dev/null | wc -l)
+expected=$(declare -f "${groups[@]}" | grep -c '^ *step ')
+echo "ci: steps by time"
+for result in "$out"/results/*; do
+  read -r verdict seconds < "$result"
+  printf '%6d s  %s  %s\n' "$seconds" "$verdict" "$(basename "$result")"
+done | sort -rn
+echo "ci: $passed passed, $failed failed of $expected steps in $((SECONDS - started)) s"
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
