@@ -114,7 +114,7 @@ bank_depth_verdicts = for name in $(1); do \
     grep -q '^pass: ' $(BANK_DEPTH_DIR)/runs/$$name.verdict 2>/dev/null \
       || { echo "bank-depth: $(2): FAIL $$name: $$(cat $(BANK_DEPTH_DIR)/runs/$$name.verdict 2>/dev/null || echo 'no verdict')"; exit 1; }; \
   done; \
-  echo "bank-depth: $(2): PASS ($(words $(1)) runs in the four-state simulator at $(BANK_DEPTH_PERIOD) ns)"
+  echo "bank-depth: $(2): PASS (four-state simulator at $(BANK_DEPTH_PERIOD) ns, runs passed: $(words $(1)))"
 
 # the same on names and a label given to make, for the fault cases
 .PHONY: bank-depth-verdicts
@@ -223,6 +223,8 @@ endif
 # - that bench report with every item set to pass, and then one run taken
 #   out of it or one run listed as a miss, and a four-state verdict that is
 #   missing
+# - at 120 MHz, memory BIST on the long-pattern configuration with a stuck
+#   cell at word 777 of lane 1's bank O that the run does not expect
 BANK_DEPTH_FAULTS = $(BANK_DEPTH_DIR)/faults
 bank_depth_fails = if $(1) > $(BANK_DEPTH_FAULTS)/$(2).log 2>&1; then cat $(BANK_DEPTH_FAULTS)/$(2).log; \
     echo "bank-depth-fault: $(2): the fault case passed"; exit 1; fi; \
@@ -260,4 +262,12 @@ bank-depth-fault:
 	echo "pass: a run" > $(BANK_DEPTH_FAULTS)/runs/present.verdict
 	@$(call bank_depth_fails,$(MAKE) --no-print-directory bank-depth-verdicts BANK_DEPTH_DIR=$(BANK_DEPTH_FAULTS) \
 	  BANK_DEPTH_NAMES="present absent" BANK_DEPTH_WHAT=verdicts,missing_verdict,verdicts: FAIL absent: no verdict)
+ifeq ($(GRADE),120)
+	@$(MAKE) --no-print-directory bank-depth-128k-copy > $(BANK_DEPTH_FAULTS)/copy_128k.log 2>&1 \
+	  || { cat $(BANK_DEPTH_FAULTS)/copy_128k.log; exit 1; }
+	$(call bank_depth_four_state,128k_stuck_unexpected,$(BANK_DEPTH_PATCHED),$(BANK_DEPTH_128K_DESIGN),$(BANK_DEPTH_128K_STUCK),LONG_PATTERNS,+test=bist_time^+seed=15^+sram_fault=u_lane1.u_bank_odd^+sram_fault_word=777,$(BANK_DEPTH_BENCH_128K))
+	@grep -q '^sram fault: ' $(BANK_DEPTH_DIR)/runs/128k_stuck_unexpected.log || { echo "bank-depth-fault: the stuck cell was not planted"; exit 1; }
+	@$(call bank_depth_fails,$(MAKE) --no-print-directory bank-depth-verdicts BANK_DEPTH_NAMES=128k_stuck_unexpected \
+	  BANK_DEPTH_WHAT=stuck,stuck_unexpected,stuck: FAIL 128k_stuck_unexpected: FAIL)
+endif
 	@echo "bank-depth-fault: PASS (each fault case fails as it must)"
