@@ -33,6 +33,7 @@ module ed_loader_gate_proof (
   logic [3:0] skipped;
   logic read_answer;
   logic active;
+  logic [`PROOF_LOAD_WORD_WIDTH-1:0] received;
   logic seen_forward;
 
   // Each solver step is half a clock period, so that the gate latches of the
@@ -70,7 +71,8 @@ module ed_loader_gate_proof (
     .pending(pending),
     .issue(issue),
     .read_answer(read_answer),
-    .active(active)
+    .active(active),
+    .received(received)
   );
 
   // enable of u_loader_gate in the top

@@ -4,7 +4,7 @@ module ed_log_gate_proof (
   input  logic [3:0] lane_mask,
   input  logic [3:0] event_valid,
   input  logic [7:0] event_code,
-  input  logic [63:0] event_position,
+  input  logic [4*`PROOF_POSITION_WIDTH-1:0] event_position,
   input  logic [27:0] event_errors,
   input  logic [47:0] timestamp,
   input  logic start,

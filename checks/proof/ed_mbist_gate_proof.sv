@@ -31,6 +31,7 @@ module ed_mbist_gate_proof (
   logic test_req;
   logic test_data;
   logic test_clear;
+  logic [`PROOF_ADDRESS_WIDTH-1:0] test_addr;
   logic [3:0] state;
   logic read_late;
   logic read_later;
@@ -67,7 +68,7 @@ module ed_mbist_gate_proof (
     .test_enable(test_enable),
     .test_req(test_req),
     .test_write(),
-    .test_addr(),
+    .test_addr(test_addr),
     .test_data(test_data),
     .test_clear(test_clear),
     .log_read(),

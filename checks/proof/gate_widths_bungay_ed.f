@@ -1,0 +1,1 @@
+// release 3.0's widths are the units' defaults
