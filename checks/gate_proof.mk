@@ -183,5 +183,5 @@ gate-proof-fault:
 	$(foreach config,$(GATE_PROOF_CONFIGS),$(foreach case,$(GATE_PROOF_FAULTS),$(call gate_fault_case,$(case),$(config))))
 	$(foreach config,$(GATE_PROOF_CONFIGS),$(call gate_fault_induction,log_end,$(config)))
 	$(foreach config,$(GATE_PROOF_CONFIGS),$(call gate_fault_request,request_answer,$(config)))
-	$(gate_fault_widths)
+	$(if $(filter bungay_ed_128k,$(GATE_PROOF_CONFIGS)),$(gate_fault_widths))
 	@echo "gate-proof-fault: fails as it must"

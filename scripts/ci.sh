@@ -46,12 +46,14 @@ grade_fault() {
 }
 
 # release 3.0's top: lock, design, the bench once, coverage and mutants,
-# then the bench at 7.5 ns
+# then the bench at 7.5 ns; the long-pattern RTL's bench once, through the
+# depth patch on a copy
 group_top() {
   step signoff_bungay_ed signoff_step "$out/signoff_bungay_ed" signoff/bungay_ed.toml \
     --only lock,design,bench,coverage,mutants --out "$out/signoff_bungay_ed"
   step signoff_bungay_ed_133 signoff_step "$out/signoff_bungay_ed_133" signoff/bungay_ed_133.toml \
     --only lock,design,bench --out "$out/signoff_bungay_ed_133"
+  step bank_depth_128k make bank-depth-128k
 }
 
 # release 3.0's lane in the same bench: coverage and mutants of its own
@@ -64,26 +66,30 @@ group_lane() {
   step grades_fault grade_fault
 }
 
-# proofs of the loss counter and the snapshot bank, with their fault cases
+# proofs of the loss counter and the snapshot bank, with their fault cases,
+# and the log test's snapshot gap at both clocks with its fault cases
 group_proofs() {
   step losses_proof make losses-proof
   step losses_proof_fault make losses-proof-fault
   step snapshot_proof make snapshot-proof
   step snapshot_proof_fault make snapshot-proof-fault
+  step gap_faults make gap-faults
 }
 
-# the coarse gates: proofs, directed tests and their fault cases
+# the coarse gates: proofs at release 3.0's widths, directed tests and
+# their fault cases
 group_gates() {
-  step gate_proof make gate-proof
-  step gate_proof_fault make gate-proof-fault
+  step gate_proof make gate-proof GATE_PROOF_CONFIGS=bungay_ed
+  step gate_proof_fault make gate-proof-fault GATE_PROOF_CONFIGS=bungay_ed
   step gate_tests make gate-tests
   step gate_tests_mutants make gate-tests-mutants
   step gate_tests_fault make gate-tests-fault
 }
 
-# the log test's snapshot gap at both clocks, and its fault cases
-group_gap() {
-  step gap_faults make gap-faults
+# the coarse gates' proofs at the long-pattern widths, and their fault cases
+group_gates_128k() {
+  step gate_proof_128k make gate-proof GATE_PROOF_CONFIGS=bungay_ed_128k
+  step gate_proof_fault_128k make gate-proof-fault GATE_PROOF_CONFIGS=bungay_ed_128k
 }
 
 # release 3.0's lane through global placement with its checks and
@@ -110,7 +116,7 @@ group_layout() {
     --early build/bungay_ed_128k/1_synth.v --out "$out/signoff_early_bungay_ed_128k"
 }
 
-groups=(group_top group_lane group_proofs group_gates group_gap group_layout)
+groups=(group_top group_lane group_proofs group_gates group_gates_128k group_layout)
 for group in "${groups[@]}"; do
   "$group" &
 done
