@@ -724,3 +724,157 @@ every source of the register file's read-data OR at 0 outside its answer
 (the locked runs' register checks); and the history flags' read, which the
 master samples at the same edge and value as in release 2.1 (the locked
 history test at both grades).
+
+Release 4.0 review
+------------------
+
+The plan of release 4.0, the long-pattern configuration, was read against
+the requirements, release 3.0's documents, RTL, model, testbench, flow
+scripts and run records, and the 1024x64's views, before design work. Five
+faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 25 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R32, no room in the log entry for a 17-bit position
+     - A 131,072-bit pattern in lock with an errored word at offset
+       100,000. Release 3.0's 64-bit event entry is full (type 1, lane 2,
+       code 2, position 16, errors 7, timestamp 36), so the offset is logged
+       as 34,464 or the entry needs 65 bits.
+     - serious
+     - In the long-pattern configuration the position takes bit 35 from the
+       timestamp (position [58:42], errors [41:35], timestamp 34:0), and a
+       time entry goes before every event whose timestamp bits 47:35 differ
+       from the bank's last. The interface document has one entry table per
+       configuration.
+     - the ``long_patterns`` test of the depth patch (events at offsets
+       65,535, 65,536 and 131,071, and across a carry into bit 35), run on
+       the long-pattern RTL in both simulators by ``make bank-depth``
+   * - R33, release 3.0's checks tied to release 2.1's views and power
+     - The pin-view check holds every layout to release 2.1's outline, lane
+       size, SRAM places and taps, the power summary holds each run to
+       release 2.1's milliwatts, and no test printed the locked goal's
+       ``longest_sweep_cycles``.
+     - serious
+     - Each check has a reference by configuration: ports, pin order along
+       each edge, sides and layers equal release 3.0's, and outline, SRAM
+       places and taps a table of the long-pattern layout's own first closed
+       layout. Power is held to the requirements' ratios with release 3.0's
+       figures beside them. The bench prints ``FIGURE longest_sweep_cycles``
+       from the sweep of a 131,072-bit pattern.
+     - the floorplan check's pin order and tap items on the placed trial
+       (run r32); the figure from the depth patch's ``search`` run (8,192 on
+       the long-pattern RTL). The pin-view table of the first closed layout,
+       the power checks of its final netlists and the sign-off goal on
+       ``bench_longest_sweep_cycles`` follow with the layout
+   * - R34, CI run time
+     - ``make ci`` took about 25 minutes with four configurations, and two
+       more levels, long loads and sweeps, proofs at new widths and early
+       sign-off of two more levels came to 35 to 40 minutes by count.
+     - serious
+     - CI runs the bench once per RTL configuration (the long-pattern one
+       through the depth patch on a copy), the proofs at both widths, early
+       sign-off of the long-pattern levels from their synthesized netlists,
+       and release 3.0's lane as the one partition placed, in groups side by
+       side, each step's time printed.
+     - CI's own step times, printed by its script
+   * - R35, an unlocked model and testbench give up independent
+       verification
+     - A depth edit in an unlocked bench can weaken release 3.0's checks
+       unseen while main keeps signing release 3.0 off, and the long-pattern
+       checks would be written by the RTL's author.
+     - serious
+     - Release 3.0's model and testbench stay locked. The interface
+       document's long-pattern section was written first, and the model and
+       bench take the depth from it as a parameter, written apart from the
+       RTL, with release 3.0's depth as the default and one harness. The
+       change is a patch for the lock, ``tests/cases/bank_depth.patch``.
+     - ``make bank-depth`` at both grades (every locked run on release
+       3.0's RTL with the patch, with logs equal line for line to the locked
+       bench's, and every run on the long-pattern RTL in both simulators),
+       ``make bank-depth-fault``, and the lock comparison in every sign-off
+   * - R36, release 3.0's outline scripts give the wrong outline
+     - The lane's solver passed its own pattern bank to the top's plan as
+       the log bank, and the common outline script fixed release 3.0's lane
+       width, rows and strip for every level. With a 1024x64 the top came to
+       2.74:1 at 49.4%.
+     - serious
+     - The top's plan carries the log bank's own size, release 3.0's fixed
+       outline applies to release 3.0's configurations only, the lane has
+       rows beside its banks behind a 7.56 um side halo, and the solver
+       takes, within 2.4:1 to 2.6:1, the lane width that brings the top
+       nearest 54%.
+     - the floorplan check of the placed trial (run r32: 2.451:1, lane
+       50.0%, top 54.1%, channels 27.84 um) and ``make
+       floorplan-128k-fault``; the final layouts follow
+
+The long-pattern RTL was then read against the interface document apart
+from its writing: lengths at the bounds, field widths, the pointer's wrap,
+the search, the log entry and time entries, memory BIST's end at both
+depths, reset, ``test_mode`` and the read capture. Cases in doubt were
+settled by simulations and proofs kept outside the project. No fault of
+function was found. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 25 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R37, gate proofs at release 3.0's widths only
+     - The coarse gates' proofs built the event log, the BIST controller and
+       the loader at 16, 9 and 17 bits, so the log banks' new mask
+       (addresses below 512) was always true and never seen to switch.
+     - minor, verification
+     - The proofs and their fault cases run a second time with the
+       long-pattern widths.
+     - ``make gate-proof`` and ``make gate-proof-fault`` in both
+       configurations
+   * - R38, the timestamp row of Requests that meet
+     - The row says a jump in bits 47:36 brings a time entry. In the
+       long-pattern configuration it is bits 47:35.
+     - document
+     - The long-pattern section says so.
+     - the ``long_patterns`` test's carry into bit 35
+   * - R39, the sweep's figures at 131,072 bits
+     - The section gave 8,192 cycles but not the last offset's candidate
+       (8,197 cycles) or the interval of sweeps without a hit (8,198), which
+       a test of the longest pattern needs.
+     - document
+     - The long-pattern section gives both.
+     - the depth patch's ``search`` run on the long-pattern RTL
+   * - R40, lengths with bits above the field
+     - 0x40200 written to L_LENGTH reads 512 and commits, as 0x20200 does
+       in release 3.0, while the section said only that lengths outside 512
+       to 131,072 are illegal.
+     - document
+     - The section says that a length is its field's value.
+     - none (document)
+
+Found sound by the same reading, with what settled each: lengths 511 to
+131,073 at L_LENGTH, L_COMMIT and LOAD_LENGTH, L_PADDR modulo 4,096,
+LOAD_STATUS's count and CONFIG (private simulation, and the
+``long_patterns`` test); the pointer's wrap at lengths of 512 to 131,072,
+multiples of 64 and not, with events at word W-1 and across the wrap
+(private simulation); one pattern read a compared word at most (private
+simulation); the sweep of 8,192 cycles and the first verify compare 6
+cycles after a hit (private simulation, and the ``search`` figure); event
+positions at [58:42] and full timestamps rebuilt from the entries (private
+simulation, and the ``long_patterns`` test); memory BIST of 5,152 and
+10,272 cycles, the log banks never accessed above address 511 and a stuck
+cell found in the right status bit in each kind of bank (private
+simulation, and the ``bist_time`` test with cells stuck at words 512 and
+1,023); reset from a four-state start (the project's reset simulation on a
+private copy); release 3.0's behaviour at 512 words (a private equivalence
+proof of both levels against release 3.0's RTL, and synthesis to release
+3.0's netlists byte for byte); and the widths, the pointer's one-cycle
+update, the gates, ``test_mode`` and the read capture (reading only).
