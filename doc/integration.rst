@@ -855,7 +855,22 @@ project's checks of the final layouts run at each grade with ``GRADE=120``
        back out of the testbench, which fails at 8.333 ns
    * - ``make gate-proof``, ``make gate-proof-fault``
      - the proofs of the coarse gates' enables, and the same proofs with each
-       listed term of an enable removed, which must fail
+       listed term of an enable removed, which must fail, at the widths of
+       both configurations (``GATE_PROOF_CONFIGS`` names one)
+   * - ``make bank-depth``, ``make bank-depth-fault``, ``make bank-depth-128k``
+     - the model and testbench with ``tests/cases/bank_depth.patch`` on a
+       copy: every locked run on release 3.0's RTL at the grade's period in
+       both simulators, the new tests, and every run on the long-pattern RTL
+       in both simulators; its fault cases; and the long-pattern runs in the
+       sign-off simulator alone, for CI
+   * - ``make bank-timing``, ``make bank-timing-fault``
+     - the long-pattern lane's bank reads with their designed early clock,
+       and the bank inputs' setup and hold at both corners; the fault case
+       takes the skew buffers out
+   * - ``make floorplan-128k-fault``
+     - the long-pattern levels' own floorplan items (die areas, pin order
+       along each edge, log-bank corners, taps, lane grid), each failed on a
+       changed copy
    * - ``make gate-tests``, ``make gate-tests-mutants``, ``make gate-tests-fault``
      - directed runs of the coarse gates' tails on the RTL, the hand mutants
        of the gates' logic that the locked tests leave, run against them,
@@ -1022,6 +1037,39 @@ These stand at release 3.0.
   typical corner, without glitches.
 - The testbench counts at most 878 losses in a lane, so bits 10 to 15 of
   L_LOSSES and its saturation are shown by the proof of the counter alone.
+
+These stand for the long-pattern configuration of release 4.0, which has a
+placed trial (run r32) and no layout, sign-off or hand-off yet.
+
+- The model and testbench of the long-pattern configuration are the patch
+  ``tests/cases/bank_depth.patch``, which the lock has not taken. Until it
+  does, the configuration's sign-off cannot run its bench, and its design
+  files give release 3.0's bench section. ``make bank-depth`` runs the
+  patched bench on copies.
+- On the long-pattern RTL the locked ``search`` run (seed 8) fails in the
+  sign-off simulator, a fault of the harness. Its check of the relocks
+  after random errored words reads the log after the model has taken back
+  the default of 16 verify words, while those locks verified ten. The
+  longer pattern draws other random errors than release 3.0's and meets the
+  case. ``make bank-depth`` lists the run as a miss with that cause and
+  fails on any other failure or on that run passing.
+  ``tests/cases/search_verify_words.patch`` reads the log first, and with
+  it the run passes in both configurations and both simulators.
+- The RTL's bank-depth parameter changed the sign-off command's draw of
+  mutants in the lane. In main, the floor of ``legal_length`` in the lane's
+  registers stuck at 1 survives the locked bench in place of
+  ``flush_search`` stuck at 0. A length below 512 is then committed through
+  the lane's window. The depth patch's ``long_patterns`` test fails on that
+  mutant (``L_LENGTH 511 is not committed``, shown on a copy), so it goes
+  once the lock takes the patch.
+- The placed trial's top routed at 54.9% against its band's 55% ceiling,
+  having grown by 1.213 from its scan netlist against release 3.0's 1.18.
+  The layout is to take the measured growth into the outline. The BIST
+  data into lane 3 had +0.002 ns of setup at the tree stage.
+- The 65,536 and 65,537-bit cases of the ``long_patterns`` test go through
+  the loader only as far as its acceptance, and their data come from
+  direct writes, so the loader's padding of word W-1 at 65,537 is not run.
+  The BIST's cycle count is checked with no register transfer in flight.
 
 Checks left to integration
 --------------------------

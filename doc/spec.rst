@@ -783,6 +783,15 @@ measures close the read.
   hold at the bank's inputs. The bank inputs' setup (address, enables and
   data from registers beside the bank) and hold are timed at both corners.
 
+After the tree, buffers go ahead of each bank's capture gate, which clocks
+the bank's 64 capture registers alone, until every capture register is
+clocked at least ``bank_clock_lead`` (0.6 ns, a setting of the lane's flow)
+after its bank. ``make bank-timing`` reports each bank's read with both
+clocks and the setup and hold of its address, enables and data at both
+corners, and fails on a negative slack or a group left untimed. On the
+placed trial the reads met with +0.50 and +0.54 ns, and missed by 0.049 and
+0.010 ns with the skew buffers taken out (run r32).
+
 At 7.5 ns the read alone exceeds the period less its uncertainty, so the
 configuration has no 133 MHz grade.
 
@@ -799,7 +808,9 @@ sizes the lane at 50%, sizes the top's strip for the log bank's own size at
 54%, and takes, within 2.4:1 to 2.6:1, the width that brings the top nearest
 54%. Release 3.0's fixed outline applies to release 3.0's configurations
 only. The die-area goals are 1,210,000 um\ :sup:`2` for the lane and
-6,460,000 um\ :sup:`2` for the top.
+6,460,000 um\ :sup:`2` for the top. On the placed trial (run r32) the
+solver took a lane of 929.76 x 1,234.80 um and a top of 3,881.28 x
+1,583.82 um (2.451:1), which placed at 50.0% and 54.1%.
 
 Verification
 ~~~~~~~~~~~~
@@ -1513,7 +1524,13 @@ must fail. The proofs of L_LOSSES and of the snapshot bank, above, run in CI.
    * - ``power-checks``
      - the power targets of section Power, gating and SRAM enables
    * - ``gate-proof``
-     - the coarse gates' enables (see Release 3.0: idle-power recovery)
+     - the coarse gates' enables (see Release 3.0: idle-power recovery), at
+       the widths of both configurations
+   * - ``bank-depth``
+     - the depth patch of the model and testbench on a copy: every locked
+       run on release 3.0's RTL at the grade's period, and every run on the
+       long-pattern RTL, each in both simulators (see Release 4.0: the
+       long-pattern configuration)
    * - ``gate-tests``
      - directed runs of the coarse gates' tails on the RTL (a lane's last
        event for each lane, events queued and dropped as the last lane

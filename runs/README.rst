@@ -67,4 +67,5 @@ r32     lane 128k         trial, tree       0.00      0.00      +0.10   n/a     
 r32     top 128k          trial, tree       0.00      0.00      +0.05   n/a       n/a    332,017
 r32     lane 128k         trial, routed     0.00      0.00      +0.08   0         0      291,725
 r32     top 128k          trial, routed     0.00      0.00      +0.05   493       0      337,409
+r33     top, RTL          depth patch       n/a       n/a       n/a     n/a       n/a    n/a
 ======  ================  ================  ========  ========  ======  ========  =====  ============

@@ -50,6 +50,31 @@ Open (detail in the integration notes, section Open items):
 - The trial's power was estimated at 133 MHz before the layout was judged, at 120 MHz after.
 - L_LOSSES bits 10 to 15 and its saturation are shown by proof alone.
 
+## Release 4.0, the long-pattern configuration
+
+Release 4.0 is a second memory configuration of the same design for longer
+user patterns: `ed_lane_128k` and `bungay_ed_128k`, with 1024x64 pattern
+banks behind `ed_sram_1024x64`, lengths of 512 to 131,072 bits, at 120 MHz
+only. It is being built; release 3.0 stays the signed-off release, and with
+the default bank depth main's RTL synthesizes to release 3.0's netlists byte
+for byte (`ed_lane` bffa3dfb, `bungay_ed` 4843da30) and lays out to run r30's
+final DEFs (lane 36a414f8, top abc091b7, run r32).
+
+Done:
+
+- Specification and interface of the configuration, written ahead of its RTL; the design review's rows R32 to R40.
+- RTL with the bank depth as a parameter; the coarse gates' proofs and their fault cases at the widths of both configurations.
+- Model and testbench by bank depth as a patch for the lock, `tests/cases/bank_depth.patch`: on release 3.0's RTL at both grades every locked run passes with logs equal to the locked bench's, and on the long-pattern RTL every run passes in both simulators but one listed miss (run r33). The search sweeps a 131,072-bit pattern in 8,192 cycles.
+- Placed trial of both levels (run r32): 14,132 and 9,817 cells synthesized (planned 14,100 and 9,800); lane 929.76 x 1,234.80 um at 50.0%, top 3,881.28 x 1,583.82 um (2.451:1) at 54.1%; worst setup at the tree stage +0.369 ns in the lane and +0.002 ns in the top; the banks' reads +0.50 and +0.54 ns with their designed early clock (0.6 ns).
+- CI in seven groups side by side with each step's time printed: 31 steps in 775 s on a clean clone of 52b737a.
+
+Open:
+
+- The lock has not taken the depth patch, so the configuration's bench cannot run in its sign-off; layout, sign-off and hand-off wait for it.
+- A second harness fault of the locked `search` test, met on the long-pattern RTL in the sign-off simulator, is listed as a miss there; its fix for the lock is `tests/cases/search_verify_words.patch`.
+- In main the lane's mutant draw differs from release 3.0's: the floor of `legal_length` stuck at 1 survives the locked bench in place of `flush_search` stuck at 0, and the depth patch's `long_patterns` test catches it.
+- The trial's top routed at 54.9% of its band's 55%; the layout takes the measured growth into the outline.
+
 ## Targets and results
 
 Run r30, both grades on one layout; release 2.1 (run r28) in brackets.
@@ -88,11 +113,12 @@ level off. The kit is expected in `$PDK_ROOT` and the flow platform in
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function of the four configurations, proofs, directed tests, fault cases, the lane placed with equivalence, early sign-off (25 minutes) |
-| `make LEVEL-STAGE` | flow of `ed_lane` or `bungay_ed` up to a stage, `synth` to `final`, `gds`, `views` |
+| `make ci` | the test command: function of release 3.0's four configurations and of the long-pattern RTL, proofs at both widths, directed tests, fault cases, release 3.0's lane placed with equivalence, early sign-off of every level (about 15 minutes) |
+| `make LEVEL-STAGE` | flow of `ed_lane`, `bungay_ed`, `ed_lane_128k` or `bungay_ed_128k` up to a stage, `synth` to `final`, `gds`, `views` |
 | `make signoff` | both levels built, all four configurations signed off, every project check at both grades; `SIGNOFF_RECORD=1` writes `runs/signoff.csv` |
 | `make handoff` | release 3.0's views and reports in `build/handoff` |
-| `make flat-timing`, `capture-timing`, `power-checks`, `power-breakdown`, `sim-checks`, `four-state`, `gate-proof`, `gate-tests`, `gate-mutants`, `pin-views-check` | project checks; `GRADE=133` for 133 MHz |
+| `make flat-timing`, `capture-timing`, `power-checks`, `power-breakdown`, `sim-checks`, `four-state`, `gate-proof`, `gate-tests`, `gate-mutants`, `pin-views-check`, `bank-depth` | project checks; `GRADE=133` for 133 MHz |
+| `make bank-timing`, `floorplan-128k-fault` | the long-pattern lane's bank reads and inputs, and its floorplan items' fault cases |
 
 A release is rebuilt from a fresh clone of its commit into an empty build
 folder with `make signoff` and `make handoff`: b44b3ea (1.0, run r14),
