@@ -107,7 +107,7 @@ The snapshot gap of the locked log test
 
 The gap behind the open rows was measured on the RTL with a monitor of the
 register port, bound beside the locked testbench in a simulation of
-``+test=log +seed=7`` at each period (``poppy sim``, the kit's cell and SRAM
+``+test=log +seed=7`` at each period (the four-state simulator, the kit's cell and SRAM
 models, ``+period_ns=7.5`` and ``8.333``). The monitor is not part of the
 project; it is these lines::
 
