@@ -225,6 +225,9 @@ endif
 #   missing
 # - at 120 MHz, memory BIST on the long-pattern configuration with a stuck
 #   cell at word 777 of lane 1's bank O that the run does not expect
+# - at 120 MHz, long_patterns with a cell stuck at 1 in bit 5 of word 512 of
+#   lane 2's bank E: word 1,024 of its 65,537-bit pattern, which the loader
+#   pads, where bit 5 is pattern bit 4 and 0 in that run's pattern
 BANK_DEPTH_FAULTS = $(BANK_DEPTH_DIR)/faults
 bank_depth_fails = if $(1) > $(BANK_DEPTH_FAULTS)/$(2).log 2>&1; then cat $(BANK_DEPTH_FAULTS)/$(2).log; \
     echo "bank-depth-fault: $(2): the fault case passed"; exit 1; fi; \
@@ -269,5 +272,11 @@ ifeq ($(GRADE),120)
 	@grep -q '^sram fault: ' $(BANK_DEPTH_DIR)/runs/128k_stuck_unexpected.log || { echo "bank-depth-fault: the stuck cell was not planted"; exit 1; }
 	@$(call bank_depth_fails,$(MAKE) --no-print-directory bank-depth-verdicts BANK_DEPTH_NAMES=128k_stuck_unexpected \
 	  BANK_DEPTH_WHAT=stuck,stuck_unexpected,stuck: FAIL 128k_stuck_unexpected: FAIL)
+	$(call bank_depth_four_state,128k_stuck_padding,$(BANK_DEPTH_PATCHED),$(BANK_DEPTH_128K_DESIGN),$(BANK_DEPTH_128K_STUCK),LONG_PATTERNS,+test=long_patterns^+seed=5^+sram_fault=u_lane2.u_bank_even^+sram_fault_word=512,$(BANK_DEPTH_BENCH_128K))
+	@grep -q '^sram fault: .*u_lane2\.u_bank_even\.' $(BANK_DEPTH_DIR)/runs/128k_stuck_padding.log || { echo "bank-depth-fault: the stuck cell was not planted"; exit 1; }
+	@$(call bank_depth_fails,$(MAKE) --no-print-directory bank-depth-verdicts BANK_DEPTH_NAMES=128k_stuck_padding \
+	  BANK_DEPTH_WHAT=padding,stuck_padding,padding: FAIL 128k_stuck_padding: FAIL)
+	@grep -m1 '^ERROR .*: L = 65537: [1-9][0-9]* errors' $(BANK_DEPTH_DIR)/runs/128k_stuck_padding.log | sed 's/^/bank-depth-fault: stuck_padding: /' | grep . \
+	  || { echo "bank-depth-fault: stuck_padding: the run failed without errors in the compare at 65,537 bits"; exit 1; }
 endif
 	@echo "bank-depth-fault: PASS (each fault case fails as it must)"
