@@ -11,14 +11,17 @@
 # there too. On the long-pattern RTL (designs/bungay_ed_128k.json) every run
 # of the patch's bench section (tests/cases/bank_depth_bench_128k.json)
 # passes in both simulators, and memory BIST finds a stuck cell above word
-# 511. A patch that does not apply, a missing run or a failing run fails the
-# check. bank-depth-128k runs the long-pattern configuration in the sign-off
+# 511. The lane's bench section (tests/cases/bank_depth_bench_lane_128k.json),
+# the same runs at dut.u_lane0, passes in the sign-off simulator's bench check
+# of ed_lane_128k. A patch that does not apply, a missing run or a failing run
+# fails the check. bank-depth-128k runs the long-pattern top in the sign-off
 # simulator alone, for CI, and bank-depth-fault runs the fault cases.
 
 SIGNOFF_CHECKS += bank-depth bank-depth-fault
 BANK_DEPTH_DIR ?= $(BUILD)/bank_depth$(LEVEL_SUFFIX)
 BANK_DEPTH_PATCH ?= tests/cases/bank_depth.patch
 BANK_DEPTH_BENCH_128K := tests/cases/bank_depth_bench_128k.json
+BANK_DEPTH_BENCH_LANE_128K := tests/cases/bank_depth_bench_lane_128k.json
 BANK_DEPTH_JOBS ?= 4
 BANK_DEPTH_PATCHED = $(BANK_DEPTH_DIR)/patched
 BANK_DEPTH_LOCKED = $(BANK_DEPTH_DIR)/locked
@@ -40,10 +43,11 @@ BANK_DEPTH_MEND := tests/cases/search_verify_words.patch
 
 .PHONY: bank-depth bank-depth-copy bank-depth-30 bank-depth-30-bench bank-depth-30-four-state bank-depth-30-new
 .PHONY: bank-depth-128k bank-depth-128k-copy bank-depth-128k-runs bank-depth-128k-four-state bank-depth-128k-mbist
+.PHONY: bank-depth-128k-lane
 .PHONY: bank-depth-mended bank-depth-fault
 
 bank-depth: bank-depth-30 bank-depth-mended \
-  $(if $(filter 120,$(GRADE)),bank-depth-128k bank-depth-128k-four-state bank-depth-128k-mbist)
+  $(if $(filter 120,$(GRADE)),bank-depth-128k bank-depth-128k-lane bank-depth-128k-four-state bank-depth-128k-mbist)
 	@echo "bank-depth: PASS at $(BANK_DEPTH_PERIOD) ns$(if $(filter 120,$(GRADE)), with the long-pattern configuration)"
 
 # the tracked files in $(1), with the patches $(2) applied in turn; a hunk
@@ -160,6 +164,26 @@ bank-depth-128k: bank-depth-128k-copy
 	python3 checks/bank_depth_judge.py bench $(BANK_DEPTH_DIR)/bench_128k/report.json $(BANK_DEPTH_128K_DESIGN) \
 	  "bank-depth: long-pattern configuration, sign-off simulator" $(BANK_DEPTH_MISS_128K) '$(BANK_DEPTH_CAUSE_128K)'
 
+# The lane's bench check on the same copy, with ed_lane_128k.json's section
+# replaced. That bench builds the top's RTL with its 512x64 log banks, and
+# signoff/ed_lane_128k.toml names only the lane's own 1024x64, so the sign-off
+# simulator cannot build it. Until that configuration names the 512x64 as
+# well, the rule adds it to the copy's and says so.
+BANK_DEPTH_LANE_128K_DESIGN = $(BANK_DEPTH_PATCHED)/designs/ed_lane_128k.json
+BANK_DEPTH_LANE_128K_CONFIG = $(BANK_DEPTH_PATCHED)/signoff/ed_lane_128k.toml
+BANK_DEPTH_LOG_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+bank-depth-128k-lane: bank-depth-128k-copy
+	python3 checks/bank_depth_judge.py lane $(BANK_DEPTH_BENCH_LANE_128K) $(BANK_DEPTH_BENCH_128K) \
+	  designs/bungay_ed_128k.json designs/ed_lane_128k.json
+	python3 checks/bank_depth_judge.py section $(BANK_DEPTH_LANE_128K_DESIGN) $(BANK_DEPTH_BENCH_LANE_128K) $(BANK_DEPTH_LANE_128K_DESIGN)
+	@grep -q '^name = "$(BANK_DEPTH_LOG_SRAM)"' $(BANK_DEPTH_LANE_128K_CONFIG) || { \
+	  echo "bank-depth: signoff/ed_lane_128k.toml has no [[macro]] $(BANK_DEPTH_LOG_SRAM) for the log banks of its bench; the copy adds one"; \
+	  printf '\n[[macro]]\nname = "%s"\n' $(BANK_DEPTH_LOG_SRAM) >> $(BANK_DEPTH_LANE_128K_CONFIG); }
+	-$(call bank_depth_bench,$(BANK_DEPTH_PATCHED),ed_lane_128k,$(BANK_DEPTH_DIR)/bench_lane_128k)
+	python3 checks/bank_depth_judge.py bench $(BANK_DEPTH_DIR)/bench_lane_128k/report.json $(BANK_DEPTH_LANE_128K_DESIGN) \
+	  "bank-depth: long-pattern lane, sign-off simulator" $(BANK_DEPTH_MISS_128K) '$(BANK_DEPTH_CAUSE_128K)'
+
 # every run of the patch's bench section in the four-state simulator
 BANK_DEPTH_128K_RUNS := $(call bank_depth_runs,$(BANK_DEPTH_BENCH_128K),128k_)
 BANK_DEPTH_128K_NAMES := $(foreach run,$(BANK_DEPTH_128K_RUNS),$(call bank_depth_name,$(run)))
@@ -223,6 +247,7 @@ endif
 # - that bench report with every item set to pass, and then one run taken
 #   out of it or one run listed as a miss, and a four-state verdict that is
 #   missing
+# - a lane bench section without the top's run of long_patterns
 # - at 120 MHz, memory BIST on the long-pattern configuration with a stuck
 #   cell at word 777 of lane 1's bank O that the run does not expect
 # - at 120 MHz, long_patterns with a cell stuck at 1 in bit 5 of word 512 of
@@ -265,6 +290,11 @@ bank-depth-fault:
 	echo "pass: a run" > $(BANK_DEPTH_FAULTS)/runs/present.verdict
 	@$(call bank_depth_fails,$(MAKE) --no-print-directory bank-depth-verdicts BANK_DEPTH_DIR=$(BANK_DEPTH_FAULTS) \
 	  BANK_DEPTH_NAMES="present absent" BANK_DEPTH_WHAT=verdicts,missing_verdict,verdicts: FAIL absent: no verdict)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["plusargs"] = [run for run in d["plusargs"] if "long_patterns" not in run]; json.dump(d, open(sys.argv[2], "w"))' \
+	  $(BANK_DEPTH_BENCH_LANE_128K) $(BANK_DEPTH_FAULTS)/lane_section.json
+	@$(call bank_depth_fails,python3 checks/bank_depth_judge.py lane $(BANK_DEPTH_FAULTS)/lane_section.json $(BANK_DEPTH_BENCH_128K) \
+	  designs/bungay_ed_128k.json designs/ed_lane_128k.json,lane_section,lane bench section: FAIL plusargs)
 ifeq ($(GRADE),120)
 	@$(MAKE) --no-print-directory bank-depth-128k-copy > $(BANK_DEPTH_FAULTS)/copy_128k.log 2>&1 \
 	  || { cat $(BANK_DEPTH_FAULTS)/copy_128k.log; exit 1; }

@@ -4,6 +4,7 @@
 usage: bank_depth_judge.py bench REPORT DESIGN LABEL [MISS CAUSE]
        bank_depth_judge.py same LOCKED PATCHED DESIGN LABEL
        bank_depth_judge.py section DESIGN SECTION OUT [RUN]
+       bank_depth_judge.py lane LANE TOP TOP_DESIGN LANE_DESIGN
 
 bench: the sign-off command's report.json of a bench run passes only where
 it holds a passing item for every run of the design file's bench, and no
@@ -18,6 +19,10 @@ the simulator's own report lines and the lines that the patch adds.
 section: writes the design file with SECTION as its bench section to OUT,
 with the runs named RUN alone where it is given, and says whether the
 design file's own section differed.
+
+lane: the lane's bench section LANE is the top's section TOP tested where
+the lane stands: the top's RTL that the lane's design file does not hold,
+then TOP's files, the instance dut.u_lane0, and every other key as TOP's.
 """
 
 import json
@@ -157,11 +162,28 @@ def section(design, bench_section, out, only=None):
     return 0
 
 
+def lane(lane_section, top_section, top_design, lane_design):
+    label = "bank-depth: lane bench section"
+    found = json.loads(Path(lane_section).read_text())
+    wanted = json.loads(Path(top_section).read_text())
+    lane_files = json.loads(Path(lane_design).read_text())["files"]
+    rest = [name for name in json.loads(Path(top_design).read_text())["files"] if name not in lane_files]
+    wanted["files"] = rest + wanted["files"]
+    wanted["instance"] = "dut.u_lane0"
+    differ = [key for key in sorted(set(found) | set(wanted)) if found.get(key) != wanted.get(key)]
+    for key in differ:
+        print(f"{label}: FAIL {key}: {lane_section} has {json.dumps(found.get(key))}, the top's section gives {json.dumps(wanted.get(key))}")
+    if differ:
+        return 1
+    print(f"{label}: PASS ({lane_section} is {top_section} at dut.u_lane0, {len(found['plusargs'])} runs)")
+    return 0
+
+
 def main():
     if len(sys.argv) < 2:
         raise SystemExit(__doc__)
     verb, arguments = sys.argv[1], sys.argv[2:]
-    actions = {"bench": (bench, (3, 5)), "same": (same, (4,)), "section": (section, (3, 4))}
+    actions = {"bench": (bench, (3, 5)), "same": (same, (4,)), "section": (section, (3, 4)), "lane": (lane, (4,))}
     if verb not in actions or len(arguments) not in actions[verb][1]:
         raise SystemExit(__doc__)
     sys.exit(actions[verb][0](*arguments))
