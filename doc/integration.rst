@@ -860,9 +860,10 @@ project's checks of the final layouts run at each grade with ``GRADE=120``
    * - ``make bank-depth``, ``make bank-depth-fault``, ``make bank-depth-128k``
      - the model and testbench with ``tests/cases/bank_depth.patch`` on a
        copy: every locked run on release 3.0's RTL at the grade's period in
-       both simulators, the new tests, and every run on the long-pattern RTL
-       in both simulators; its fault cases; and the long-pattern runs in the
-       sign-off simulator alone, for CI
+       both simulators, the new tests, every run on the long-pattern RTL
+       in both simulators, and the lane's bench check of ``ed_lane_128k``
+       with the patch's lane section; its fault cases; and the long-pattern
+       runs in the sign-off simulator alone, for CI
    * - ``make bank-timing``, ``make bank-timing-fault``
      - the long-pattern lane's bank reads with their designed early clock,
        and the bank inputs' setup and hold at both corners; the fault case
@@ -1066,10 +1067,11 @@ placed trial (run r32) and no layout, sign-off or hand-off yet.
   having grown by 1.213 from its scan netlist against release 3.0's 1.18.
   The layout is to take the measured growth into the outline. The BIST
   data into lane 3 had +0.002 ns of setup at the tree stage.
-- The 65,536 and 65,537-bit cases of the ``long_patterns`` test go through
-  the loader only as far as its acceptance, and their data come from
-  direct writes, so the loader's padding of word W-1 at 65,537 is not run.
-  The BIST's cycle count is checked with no register transfer in flight.
+- The BIST's cycle count is checked with no register transfer in flight.
+- The lane's sign-off configuration of ``ed_lane_128k`` names only its
+  1024x64, while the lane's bench builds the top's RTL with its 512x64 log
+  banks, so the sign-off simulator cannot build that bench. ``make
+  bank-depth`` adds the 512x64 to its copy's configuration and says so.
 
 Checks left to integration
 --------------------------

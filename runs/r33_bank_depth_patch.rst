@@ -2,7 +2,7 @@ Run r33: the model and testbench by bank depth, on both configurations
 ======================================================================
 
 The model and testbench take the bank depth as a parameter in
-``tests/cases/bank_depth.patch`` (663 lines, six locked files, 394 lines
+``tests/cases/bank_depth.patch`` (652 lines, six locked files, 383 lines
 added and 29 removed), written from the interface document's section on the
 long-pattern configuration apart from the 128k RTL. It applies to the locked
 files with no fuzz. The define ``LONG_PATTERNS`` makes ``bungay_ed_tb``
@@ -13,10 +13,17 @@ package variable, 512 unless the harness sets it. The long-pattern runs take
 the bench section ``tests/cases/bank_depth_bench_128k.json``, which
 ``designs/bungay_ed_128k.json`` is to take once the lock takes the patch.
 
-``make bank-depth`` was run on main at commit 52b737a, at ``GRADE=120``
-and ``GRADE=133`` with four jobs, then ``make bank-depth-fault
+``make bank-depth`` was first run on main at commit 52b737a, at
+``GRADE=120`` and ``GRADE=133`` with four jobs, then ``make bank-depth-fault
 GRADE=120``. It copies the tracked files, applies the patch
-and runs every run of the top's design file in both simulators.
+and runs every run of the top's design file in both simulators. The figures
+below are those of a second run at commit 8c8f333 on branch ``tb128k2``,
+after the ``long_patterns`` test took its 65,536 and 65,537-bit patterns
+through the loader and the lane's bench section was added: ``make
+bank-depth`` at both grades, ``make bank-depth-fault GRADE=120`` and ``make
+bank-depth-128k``, one after another and each without parallel make jobs,
+with the sign-off command on four jobs and the four-state simulator on four
+threads. Their times are therefore longer than the first run's.
 
 Changed checks
 --------------
@@ -65,58 +72,147 @@ Both take the depth as a parameter and pass on release 3.0 too.
 
 * ``long_patterns``: CONFIG (131,072, or 0 on release 3.0) ignoring writes;
   lengths 511 and 131,073 start no load and are not committed; L_LENGTH and
-  L_PADDR at their widths and L_PDATA wrapping at 4,096; 512, 65,536,
-  65,537 and 131,072 bits lock and compare across the pointer's wrap, with
-  exact bank reads and exact counts with errors over a full pass; events
-  logged at 65,535, 65,536 and 131,071; a time entry across a carry into
-  bit 35 only where one is due.
+  L_PADDR at their widths and L_PDATA wrapping at 4,096. The longest
+  pattern is loaded to lanes 1 to 3 through the loader, and then a random
+  pattern of 65,537 bits to lane 2 and one of 65,536 bits to lane 1, each
+  through the loader in full (LOAD_LANES, LOAD_LENGTH and 2,049 or 2,048
+  LOAD_DATA writes) over the longest pattern's words. The loader's padded
+  word W-1 at 65,537 bits, at bank E address 512, and its head, wrap and
+  commit writes at both lengths are thereby compared, and a word that the
+  loader left out would read as the longest pattern's. Lane 0 takes 512
+  bits by direct writes. All four lengths lock and compare across the
+  pointer's wrap with exact bank reads, lanes 1 to 3 with exact counts with
+  errors over a full pass; events are logged at 65,535, 65,536 and 131,071,
+  and a time entry across a carry into bit 35 only where one is due. On
+  release 3.0 the lengths are half as long (32,768, 32,769 and 65,536).
 * ``bist_time``: memory BIST in exactly 10,272 cycles (5,152 on release
   3.0), with lanes idle and with lanes locked, and cells stuck at word 512
   of lane 0's bank E and word 1,023 of lane 3's bank O, each found in its own
   status bit (``checks/sram_1024x64_stuck_model.sv``).
 
+The lane's bench section, ``tests/cases/bank_depth_bench_lane_128k.json``,
+is for ``designs/ed_lane_128k.json`` to take with the patch. It is the top's
+section tested where the lane stands: the top's own RTL ahead of the bench
+files, the instance ``dut.u_lane0``, and the same 12 runs, as release 3.0's
+lane section has it. ``make bank-depth`` at 120 MHz holds it to the top's
+section key by key, then runs the sign-off command's bench check of
+``ed_lane_128k`` on the patched copy with that section, judged as the top's
+with the same listed miss. The lane's sign-off configuration names only the
+1024x64, while its bench builds the top's RTL with the 512x64 log banks, so
+the sign-off simulator cannot build that bench. Until the configuration
+names the 512x64 as well, the rule adds it to the copy's configuration and
+prints that it did.
+
 Results
 -------
 
+Lines of the four make runs, in that order:
+
 .. code-block:: text
 
-   bank-depth: release 3.0, locked bench, sign-off simulator: PASS (12 runs, listed misses: 0, 47 s)
-   bank-depth: release 3.0, patched bench, sign-off simulator: PASS (12 runs, listed misses: 0, 70 s)
+   bank-depth: release 3.0, patched bench, sign-off simulator: PASS (12 runs, listed misses: 0, 28 s)
+   bank-depth: release 3.0, locked bench, sign-off simulator: PASS (12 runs, listed misses: 0, 27 s)
    bank-depth: release 3.0, logs: PASS (every run's log as the locked bench's)
    bank-depth: release 3.0, patched bench, four-state: PASS (12 runs at 8.333 ns, listed misses: 0)
    bank-depth: release 3.0 new tests: PASS (four-state simulator at 8.333 ns, runs passed: 2)
-   bank-depth: long-pattern configuration, sign-off simulator: PASS (12 runs, listed misses: 1, 60 s)
+   bank-depth: release 3.0, mended harness, sign-off simulator: PASS (1 run, listed misses: 0, 27 s)
+   bank-depth: long-pattern configuration, mended harness, sign-off simulator: PASS (1 run, listed misses: 0, 26 s)
+   bank-depth: mended harness: PASS (four-state simulator at 8.333 ns, runs passed: 2)
+   bank-depth: long-pattern configuration, sign-off simulator: PASS (12 runs, listed misses: 1, 30 s)
+   bank-depth: lane bench section: PASS (tests/cases/bank_depth_bench_lane_128k.json is tests/cases/bank_depth_bench_128k.json at dut.u_lane0, 12 runs)
+   bank-depth: signoff/ed_lane_128k.toml has no [[macro]] RM_IHPSG13_1P_512x64_c2_bm_bist for the log banks of its bench; the copy adds one
+   bank-depth: long-pattern lane, sign-off simulator: PASS (12 runs, listed misses: 1, 31 s)
    bank-depth: long-pattern configuration: PASS (four-state simulator at 8.333 ns, runs passed: 12)
    bank-depth: memory BIST with a stuck cell above word 511: PASS (four-state simulator at 8.333 ns, runs passed: 2)
-   bank-depth: long-pattern configuration, mended harness, sign-off simulator: PASS (1 run, listed misses: 0, 54 s)
    bank-depth: PASS at 8.333 ns with the long-pattern configuration
+
+   bank-depth: release 3.0, patched bench, sign-off simulator: PASS (12 runs, listed misses: 0, 26 s)
+   bank-depth: release 3.0, locked bench, sign-off simulator: PASS (12 runs, listed misses: 0, 28 s)
+   bank-depth: release 3.0, logs: PASS (every run's log as the locked bench's)
    bank-depth: release 3.0, patched bench, four-state: PASS (12 runs at 7.5 ns, listed misses: 0)
+   bank-depth: release 3.0 new tests: PASS (four-state simulator at 7.5 ns, runs passed: 2)
+   bank-depth: release 3.0, mended harness, sign-off simulator: PASS (1 run, listed misses: 0, 24 s)
+   bank-depth: mended harness: PASS (four-state simulator at 7.5 ns, runs passed: 1)
    bank-depth: PASS at 7.5 ns
+
+   bank-depth-fault: stuck_padding: ERROR 2067572.0 ns: L = 65537: 2 errors in 147584 error-free bits
+   bank-depth-fault: PASS (each fault case fails as it must)
+
+   bank-depth: long-pattern configuration, sign-off simulator: PASS (12 runs, listed misses: 1, 31 s)
+
+The listed miss in both long-pattern bench checks is the ``search`` run
+below. The lane's 12 logs equal the top's line for line but for the sign-off
+command's own lines, which it prints for each of the four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Runs
+     - sign-off simulator
+     - four-state simulator
+     - time of the make run
+   * - release 3.0, 120 MHz, patched bench
+     - 12 of 12
+     - 12 of 12, and 2 new
+     - 249 s in all
+   * - release 3.0, 133 MHz, patched bench
+     - 12 of 12
+     - 12 of 12, and 2 new
+     - 117 s in all
+   * - long-pattern RTL, 120 MHz
+     - 11 of 12, ``search`` a listed miss
+     - 12 of 12, and 2 stuck-cell runs
+     - in the 249 s
+   * - long-pattern RTL, 120 MHz, with the search fix
+     - ``search`` passes
+     - passes
+     - in the 249 s
+   * - ``ed_lane_128k``'s section, 120 MHz
+     - 11 of 12, ``search`` a listed miss
+     - not run
+     - 31 s of the 249 s
+   * - fault cases, 120 MHz
+     - fail as they must
+     - fail as they must
+     - 42 s
+   * - ``make bank-depth-128k`` (CI)
+     - 11 of 12, ``search`` a listed miss
+     - not run
+     - 33 s
+
+The loads through the loader lengthen the one run that holds
+``long_patterns`` on the long-pattern RTL, and the new test on release 3.0.
+Wall times are the median of three runs of each, before (52b737a) and after
+(8c8f333) one after the other, on a shared machine.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Runs
+   * - Run
+     - simulated ``clk_core``
      - sign-off simulator
      - four-state simulator
-     - time
-   * - release 3.0, 120 MHz, patched bench
-     - 12 of 12
-     - 12 of 12, and 2 new
-     - 139 s in all
-   * - release 3.0, 133 MHz, patched bench
-     - 12 of 12
-     - 12 of 12, and 2 new
-     - 93 s in all
-   * - long-pattern RTL, 120 MHz
-     - 11 of 12, ``search`` a listed miss
-     - 12 of 12, and 2 stuck-cell runs
-     - in the 139 s
-   * - long-pattern RTL, 120 MHz, with the search fix
-     - ``search`` passes
-     - passes
-     - in the 139 s
+   * - ``compare_lengths,long_patterns``, seed 5, long-pattern RTL, before
+     - 307,117 cycles (2.56 ms)
+     - 6.5 s
+     - 8.0 s
+   * - the same, after
+     - 427,489 cycles (3.56 ms)
+     - 8.0 s
+     - 9.2 s
+   * - ``long_patterns``, seed 13, release 3.0, before
+     - 98,584 cycles (0.82 ms)
+     - not run
+     - 2.6 s
+   * - the same, after
+     - 158,392 cycles (1.32 ms)
+     - not run
+     - 3.8 s
+
+The 12 runs of the long-pattern bench, one after another in the sign-off
+simulator, took 20.8 s before and 22.0 s after, measured once each.
 
 The ``search`` run prints ``FIGURE longest_sweep_cycles 8192`` on the
 long-pattern RTL and 4096 on release 3.0's.
@@ -148,18 +244,24 @@ Fault cases
 patch whose context does not match; the bench set to 1,024 words on release
 3.0's RTL (all 12 runs fail in the sign-off simulator, and ``bist_time``
 counts 5,152 cycles against 10,272 in the four-state one); a run missing
-from a report; a listed miss that passes; a verdict missing; and a stuck
-cell at word 777 of lane 1's bank O that the run does not expect.
+from a report; a listed miss that passes; a verdict missing; a lane bench
+section without the ``long_patterns`` run; a stuck cell at word 777 of lane
+1's bank O that the run does not expect; and a cell stuck at 1 in bit 5 of
+word 512 of lane 2's bank E in ``long_patterns``. That bit is in the padded
+part of word 1,024 of the 65,537-bit pattern (pattern bit 4, 0 in that
+run), and the run fails with ``L = 65537: 2 errors in 147584 error-free
+bits``.
 
 Not checked
 -----------
 
 Equal logs on release 3.0 show that its stimulus and outcomes are
 unchanged, not that every check is still evaluated; the table of changed
-checks comes from reading the patch. The 65,536 and 65,537-bit cases take
-the loader only as far as its acceptance, and their data from direct
-writes, so the loader's padding of word W-1 at 65,537 is not run. The BIST
-count is checked with no register transfer in flight. No bench section for
-``ed_lane_128k`` (the same runs with the instance ``dut.u_lane0``) has been
-written or run, and neither mutants nor coverage were run on the
-long-pattern RTL.
+checks comes from reading the patch. The padding fault case is a stuck cell
+in the bank, not a fault of the loader: it shows that the run compares the
+padded bits of word W-1 as read from bank E address 512, and no fault of the
+loader's own padding was planted, since that needs the RTL. The BIST count
+is checked with no register transfer in flight. The lane's section runs in
+the sign-off simulator only, on a copy whose configuration names the 512x64,
+and not in CI. Neither mutants nor coverage were run on the long-pattern
+RTL.
