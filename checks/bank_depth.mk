@@ -165,21 +165,14 @@ bank-depth-128k: bank-depth-128k-copy
 	  "bank-depth: long-pattern configuration, sign-off simulator" $(BANK_DEPTH_MISS_128K) '$(BANK_DEPTH_CAUSE_128K)'
 
 # The lane's bench check on the same copy, with ed_lane_128k.json's section
-# replaced. That bench builds the top's RTL with its 512x64 log banks, and
-# signoff/ed_lane_128k.toml names only the lane's own 1024x64, so the sign-off
-# simulator cannot build it. Until that configuration names the 512x64 as
-# well, the rule adds it to the copy's and says so.
+# replaced. That bench builds the top's RTL, so the lane's configuration
+# names the top's 512x64 log banks beside its own 1024x64.
 BANK_DEPTH_LANE_128K_DESIGN = $(BANK_DEPTH_PATCHED)/designs/ed_lane_128k.json
-BANK_DEPTH_LANE_128K_CONFIG = $(BANK_DEPTH_PATCHED)/signoff/ed_lane_128k.toml
-BANK_DEPTH_LOG_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 bank-depth-128k-lane: bank-depth-128k-copy
 	python3 checks/bank_depth_judge.py lane $(BANK_DEPTH_BENCH_LANE_128K) $(BANK_DEPTH_BENCH_128K) \
 	  designs/bungay_ed_128k.json designs/ed_lane_128k.json
 	python3 checks/bank_depth_judge.py section $(BANK_DEPTH_LANE_128K_DESIGN) $(BANK_DEPTH_BENCH_LANE_128K) $(BANK_DEPTH_LANE_128K_DESIGN)
-	@grep -q '^name = "$(BANK_DEPTH_LOG_SRAM)"' $(BANK_DEPTH_LANE_128K_CONFIG) || { \
-	  echo "bank-depth: signoff/ed_lane_128k.toml has no [[macro]] $(BANK_DEPTH_LOG_SRAM) for the log banks of its bench; the copy adds one"; \
-	  printf '\n[[macro]]\nname = "%s"\n' $(BANK_DEPTH_LOG_SRAM) >> $(BANK_DEPTH_LANE_128K_CONFIG); }
 	-$(call bank_depth_bench,$(BANK_DEPTH_PATCHED),ed_lane_128k,$(BANK_DEPTH_DIR)/bench_lane_128k)
 	python3 checks/bank_depth_judge.py bench $(BANK_DEPTH_DIR)/bench_lane_128k/report.json $(BANK_DEPTH_LANE_128K_DESIGN) \
 	  "bank-depth: long-pattern lane, sign-off simulator" $(BANK_DEPTH_MISS_128K) '$(BANK_DEPTH_CAUSE_128K)'

@@ -1068,10 +1068,6 @@ placed trial (run r32) and no layout, sign-off or hand-off yet.
   The layout is to take the measured growth into the outline. The BIST
   data into lane 3 had +0.002 ns of setup at the tree stage.
 - The BIST's cycle count is checked with no register transfer in flight.
-- The lane's sign-off configuration of ``ed_lane_128k`` names only its
-  1024x64, while the lane's bench builds the top's RTL with its 512x64 log
-  banks, so the sign-off simulator cannot build that bench. ``make
-  bank-depth`` adds the 512x64 to its copy's configuration and says so.
 
 Checks left to integration
 --------------------------

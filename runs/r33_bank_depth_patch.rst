@@ -97,11 +97,12 @@ files, the instance ``dut.u_lane0``, and the same 12 runs, as release 3.0's
 lane section has it. ``make bank-depth`` at 120 MHz holds it to the top's
 section key by key, then runs the sign-off command's bench check of
 ``ed_lane_128k`` on the patched copy with that section, judged as the top's
-with the same listed miss. The lane's sign-off configuration names only the
-1024x64, while its bench builds the top's RTL with the 512x64 log banks, so
-the sign-off simulator cannot build that bench. Until the configuration
-names the 512x64 as well, the rule adds it to the copy's configuration and
-prints that it did.
+with the same listed miss. The lane's bench builds the top's RTL with the
+512x64 log banks, which the lane's sign-off configuration named only after
+these runs. At 8c8f333 the rule added the 512x64 to its copy's
+configuration and printed that it did (the line below); the configuration
+now names it, and ``make bank-depth-128k-lane`` passed again with it (12
+runs, one listed miss, 28 s).
 
 Results
 -------
