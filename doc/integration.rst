@@ -989,7 +989,10 @@ releases 1.1, 2.1 and 3.0 take the lane's view of their own corner.
 Open items
 ----------
 
-These stand at release 3.0.
+These stand at release 3.0. The four-state item of release 3.0 is closed:
+the locked testbench now holds the fix of the ``search`` test's harness, and
+every run passes in the four-state simulator at both grades with no listed
+miss (run r31).
 
 - Mutants that the testbench leaves alive, the same at both grades in run
   r30 as in release 2.1 (run r28). In the lane, four control mutants cannot be told apart at the block's ports
