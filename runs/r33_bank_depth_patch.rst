@@ -253,6 +253,51 @@ part of word 1,024 of the 65,537-bit pattern (pattern bit 4, 0 in that
 run), and the run fails with ``L = 65537: 2 errors in 147584 error-free
 bits``.
 
+Mutants and coverage of the long-pattern RTL
+--------------------------------------------
+
+On a copy of the patched checkout at commit 4300b00 with
+``tests/cases/search_verify_words.patch`` applied as well, the sign-off
+command's design, bench, coverage and mutants checks were run on
+``bungay_ed_128k`` and ``ed_lane_128k`` (``--only``, four jobs). This is no
+sign-off, since the lock holds neither patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - lines
+     - branches
+     - mutants, all
+     - control
+   * - ``ed_lane_128k``
+     - 100%
+     - 99.18%
+     - 100%
+     - 85%
+   * - ``bungay_ed_128k``
+     - 99.28%
+     - 98.97%
+     - 96.67%
+     - 90%
+
+The lane's three control survivors are release 3.0's (``~flush`` in the
+search's ``valid_s4``, ``~flush_compare`` in the pointer's ``compare_s2`` and
+``mbist_enable`` inverted in the BIST's operation gate). The top's two
+control survivors are release 3.0's too (the loader's ``!issue`` in
+``step_done``, and lane 2's word 3 enable of the snapshot bank). The top's
+draw has one more survivor:
+
+.. code-block:: text
+
+   survivor 15 (all): rtl/ed_lane_match.sv:32: bit 1 of '{2'b0, partial_q[4:0]} + {2'b0, partial_q[9:5]} + {2'b0, partial_q[14:10]}' stuck at 0 ... in the logic of u_lane2.u_search.g_unit[15].u_match.total
+
+It miscounts the mismatches of one match unit, for offsets 15 modulo 16 in
+lane 2 alone, and needs a search test with a hit at such an offset whose
+error count the miscount moves across the tolerance. No test was written
+for it yet.
+
 Not checked
 -----------
 
