@@ -118,7 +118,7 @@ define gate_fault_case
 	  for task in $(call gate_proof_prove,$(firstword $(subst _, ,$(1)))); do \
 	    [ "$$(cut -d' ' -f1 gate_$${group}_$$task/status 2>/dev/null)" = FAIL ] \
 	      || { tail -20 sby.log; echo "gate-proof-fault: $$task did not fail on $(1) ($(2))"; exit 1; }; \
-	    step=$$(sed -n "s/^[^,]*,$$task,prove,[^,]*,ed_$${group}_gate_proof\.held,[^,]*,ASSERT,FAIL,[^,]*\/trace\.vcd,\([0-9]*\)$$/\1/p" properties.csv); \
+	    step=$$(sed -n "s/^[^,]*,$$task,prove,[^,]*,ed_$${group}_gate_proof\.held,[^,]*,ASSERT,FAIL,[^,]*\/trace\.[a-z]*,\([0-9]*\)$$/\1/p" properties.csv); \
 	    [ -n "$$step" ] || { tail -20 sby.log; echo "gate-proof-fault: $$task did not fail on held from reset on $(1) ($(2))"; exit 1; }; \
 	    echo "gate-proof-fault: $(1) ($(2)): $$task fails on held at step $$step"; \
 	  done
@@ -134,7 +134,7 @@ define gate_fault_induction
 	  if [ "$$(cat sby.rc)" = 0 ]; then echo "gate-proof-fault: the proof passed on $(1) ($(2))"; exit 1; fi; \
 	  [ "$$(cut -d' ' -f1 gate_log_prove/status 2>/dev/null)" = UNKNOWN ] \
 	    || { tail -20 sby.log; echo "gate-proof-fault: prove did not end undecided on $(1) ($(2))"; exit 1; }; \
-	  grep -q "^[^,]*,prove,prove,[^,]*,ed_log_gate_proof\.held,[^,]*,ASSERT,FAIL,[^,]*\/trace_induct\.vcd," properties.csv \
+	  grep -q "^[^,]*,prove,prove,[^,]*,ed_log_gate_proof\.held,[^,]*,ASSERT,FAIL,[^,]*\/trace_induct\.[a-z]*," properties.csv \
 	    || { tail -20 sby.log; echo "gate-proof-fault: the induction step did not fail on held on $(1) ($(2))"; exit 1; }
 	@echo "gate-proof-fault: $(1) ($(2)): the induction step fails on held"
 
