@@ -2,7 +2,7 @@ Run r33: the model and testbench by bank depth, on both configurations
 ======================================================================
 
 The model and testbench take the bank depth as a parameter in
-``tests/cases/bank_depth.patch`` (652 lines, six locked files, 383 lines
+``tests/cases/bank_depth.patch`` (711 lines, six locked files, 442 lines
 added and 29 removed), written from the interface document's section on the
 long-pattern configuration apart from the 128k RTL. It applies to the locked
 files with no fuzz. The define ``LONG_PATTERNS`` makes ``bungay_ed_tb``
@@ -16,10 +16,12 @@ the bench section ``tests/cases/bank_depth_bench_128k.json``, which
 ``make bank-depth`` was first run on main at commit 52b737a, at
 ``GRADE=120`` and ``GRADE=133`` with four jobs, then ``make bank-depth-fault
 GRADE=120``. It copies the tracked files, applies the patch
-and runs every run of the top's design file in both simulators. The figures
-below are those of a second run at commit 8c8f333 on branch ``tb128k2``,
-after the ``long_patterns`` test took its 65,536 and 65,537-bit patterns
-through the loader and the lane's bench section was added: ``make
+and runs every run of the top's design file in both simulators. A second
+run at commit 8c8f333 followed the ``long_patterns`` test's loads of its
+65,536 and 65,537-bit patterns through the loader and the lane's bench
+section. The figures below are those of a third run at commit 5cc2fd8 on
+branch ``tb128k3``, after ``long_patterns`` gained a held word over the
+search tolerance (see Mutants and coverage of the long-pattern RTL): ``make
 bank-depth`` at both grades, ``make bank-depth-fault GRADE=120`` and ``make
 bank-depth-128k``, one after another and each without parallel make jobs,
 with the sign-off command on four jobs and the four-state simulator on four
@@ -85,6 +87,11 @@ Both take the depth as a parameter and pass on release 3.0 too.
   errors over a full pass; events are logged at 65,535, 65,536 and 131,071,
   and a time entry across a carry into bit 35 only where one is due. On
   release 3.0 the lengths are half as long (32,768, 32,769 and 65,536).
+  Last, every lane takes a 1,031-bit pattern and hunts on a held word at
+  an offset of 15 modulo 16 whose window differs in six bits, two over the
+  search tolerance. No offset hits it, so the lane must lock on the word
+  held G + 6 cycles later, and the first locked word, the lock position,
+  its verify errors, the absence of a slip and L_CYCLES are checked.
 * ``bist_time``: memory BIST in exactly 10,272 cycles (5,152 on release
   3.0), with lanes idle and with lanes locked, and cells stuck at word 512
   of lane 0's bank E and word 1,023 of lane 3's bank O, each found in its own
@@ -100,46 +107,45 @@ section key by key, then runs the sign-off command's bench check of
 with the same listed miss. The lane's bench builds the top's RTL with the
 512x64 log banks, which the lane's sign-off configuration named only after
 these runs. At 8c8f333 the rule added the 512x64 to its copy's
-configuration and printed that it did (the line below); the configuration
-now names it, and ``make bank-depth-128k-lane`` passed again with it (12
-runs, one listed miss, 28 s).
+configuration and printed that it did. The configuration now names it, and
+``make bank-depth-128k-lane`` passed again with it (12 runs, one listed
+miss, 28 s).
 
 Results
 -------
 
-Lines of the four make runs, in that order:
+Lines of the four make runs at 5cc2fd8, in that order:
 
 .. code-block:: text
 
-   bank-depth: release 3.0, patched bench, sign-off simulator: PASS (12 runs, listed misses: 0, 28 s)
-   bank-depth: release 3.0, locked bench, sign-off simulator: PASS (12 runs, listed misses: 0, 27 s)
+   bank-depth: release 3.0, patched bench, sign-off simulator: PASS (12 runs, listed misses: 0, 25 s)
+   bank-depth: release 3.0, locked bench, sign-off simulator: PASS (12 runs, listed misses: 0, 23 s)
    bank-depth: release 3.0, logs: PASS (every run's log as the locked bench's)
    bank-depth: release 3.0, patched bench, four-state: PASS (12 runs at 8.333 ns, listed misses: 0)
    bank-depth: release 3.0 new tests: PASS (four-state simulator at 8.333 ns, runs passed: 2)
-   bank-depth: release 3.0, mended harness, sign-off simulator: PASS (1 run, listed misses: 0, 27 s)
-   bank-depth: long-pattern configuration, mended harness, sign-off simulator: PASS (1 run, listed misses: 0, 26 s)
+   bank-depth: release 3.0, mended harness, sign-off simulator: PASS (1 run, listed misses: 0, 22 s)
+   bank-depth: long-pattern configuration, mended harness, sign-off simulator: PASS (1 run, listed misses: 0, 24 s)
    bank-depth: mended harness: PASS (four-state simulator at 8.333 ns, runs passed: 2)
    bank-depth: long-pattern configuration, sign-off simulator: PASS (12 runs, listed misses: 1, 30 s)
    bank-depth: lane bench section: PASS (tests/cases/bank_depth_bench_lane_128k.json is tests/cases/bank_depth_bench_128k.json at dut.u_lane0, 12 runs)
-   bank-depth: signoff/ed_lane_128k.toml has no [[macro]] RM_IHPSG13_1P_512x64_c2_bm_bist for the log banks of its bench; the copy adds one
-   bank-depth: long-pattern lane, sign-off simulator: PASS (12 runs, listed misses: 1, 31 s)
+   bank-depth: long-pattern lane, sign-off simulator: PASS (12 runs, listed misses: 1, 28 s)
    bank-depth: long-pattern configuration: PASS (four-state simulator at 8.333 ns, runs passed: 12)
    bank-depth: memory BIST with a stuck cell above word 511: PASS (four-state simulator at 8.333 ns, runs passed: 2)
    bank-depth: PASS at 8.333 ns with the long-pattern configuration
 
-   bank-depth: release 3.0, patched bench, sign-off simulator: PASS (12 runs, listed misses: 0, 26 s)
-   bank-depth: release 3.0, locked bench, sign-off simulator: PASS (12 runs, listed misses: 0, 28 s)
+   bank-depth: release 3.0, patched bench, sign-off simulator: PASS (12 runs, listed misses: 0, 27 s)
+   bank-depth: release 3.0, locked bench, sign-off simulator: PASS (12 runs, listed misses: 0, 24 s)
    bank-depth: release 3.0, logs: PASS (every run's log as the locked bench's)
    bank-depth: release 3.0, patched bench, four-state: PASS (12 runs at 7.5 ns, listed misses: 0)
    bank-depth: release 3.0 new tests: PASS (four-state simulator at 7.5 ns, runs passed: 2)
-   bank-depth: release 3.0, mended harness, sign-off simulator: PASS (1 run, listed misses: 0, 24 s)
+   bank-depth: release 3.0, mended harness, sign-off simulator: PASS (1 run, listed misses: 0, 23 s)
    bank-depth: mended harness: PASS (four-state simulator at 7.5 ns, runs passed: 1)
    bank-depth: PASS at 7.5 ns
 
    bank-depth-fault: stuck_padding: ERROR 2067572.0 ns: L = 65537: 2 errors in 147584 error-free bits
    bank-depth-fault: PASS (each fault case fails as it must)
 
-   bank-depth: long-pattern configuration, sign-off simulator: PASS (12 runs, listed misses: 1, 31 s)
+   bank-depth: long-pattern configuration, sign-off simulator: PASS (12 runs, listed misses: 1, 29 s)
 
 The listed miss in both long-pattern bench checks is the ``search`` run
 below. The lane's 12 logs equal the top's line for line but for the sign-off
@@ -156,36 +162,40 @@ command's own lines, which it prints for each of the four lanes.
    * - release 3.0, 120 MHz, patched bench
      - 12 of 12
      - 12 of 12, and 2 new
-     - 249 s in all
+     - 228 s in all
    * - release 3.0, 133 MHz, patched bench
      - 12 of 12
      - 12 of 12, and 2 new
-     - 117 s in all
+     - 112 s in all
    * - long-pattern RTL, 120 MHz
      - 11 of 12, ``search`` a listed miss
      - 12 of 12, and 2 stuck-cell runs
-     - in the 249 s
+     - in the 228 s
    * - long-pattern RTL, 120 MHz, with the search fix
      - ``search`` passes
      - passes
-     - in the 249 s
+     - in the 228 s
    * - ``ed_lane_128k``'s section, 120 MHz
      - 11 of 12, ``search`` a listed miss
      - not run
-     - 31 s of the 249 s
+     - 28 s of the 228 s
    * - fault cases, 120 MHz
      - fail as they must
      - fail as they must
-     - 42 s
+     - 39 s
    * - ``make bank-depth-128k`` (CI)
      - 11 of 12, ``search`` a listed miss
      - not run
-     - 33 s
+     - 31 s
 
-The loads through the loader lengthen the one run that holds
-``long_patterns`` on the long-pattern RTL, and the new test on release 3.0.
-Wall times are the median of three runs of each, before (52b737a) and after
-(8c8f333) one after the other, on a shared machine.
+The loads through the loader (8c8f333) and the held word over the
+tolerance (5cc2fd8) lengthen the one run that holds ``long_patterns`` on
+the long-pattern RTL, and the new test on release 3.0. Before (52b737a) and
+after the loads (8c8f333), wall times are the median of three runs of each,
+one after the other, on a shared machine. With the held word, the sign-off
+simulator's time is the median of three, alternating with the bench of
+2e63c98, and the four-state simulator's is the one run of ``make
+bank-depth``.
 
 .. list-table::
    :header-rows: 1
@@ -199,21 +209,32 @@ Wall times are the median of three runs of each, before (52b737a) and after
      - 307,117 cycles (2.56 ms)
      - 6.5 s
      - 8.0 s
-   * - the same, after
+   * - the same, after the loads
      - 427,489 cycles (3.56 ms)
      - 8.0 s
      - 9.2 s
+   * - the same, with the held word
+     - 430,232 cycles (3.59 ms)
+     - 7.6 s (7.7 s at 2e63c98)
+     - 7.9 s
    * - ``long_patterns``, seed 13, release 3.0, before
      - 98,584 cycles (0.82 ms)
      - not run
      - 2.6 s
-   * - the same, after
+   * - the same, after the loads
      - 158,392 cycles (1.32 ms)
      - not run
      - 3.8 s
+   * - the same, with the held word
+     - 161,183 cycles (1.34 ms)
+     - not run
+     - 3.4 s
 
-The 12 runs of the long-pattern bench, one after another in the sign-off
-simulator, took 20.8 s before and 22.0 s after, measured once each.
+The held word adds 2,791 cycles to both runs: at 2e63c98 the sign-off
+simulator counts 427,441 cycles for the long-pattern run, against 430,232
+at 5cc2fd8. Its cost is below the spread of the wall times. The 12 runs of
+the long-pattern bench, one after another in the sign-off simulator, took
+20.8 s before and 22.0 s after the loads, measured once each.
 
 The ``search`` run prints ``FIGURE longest_sweep_cycles 8192`` on the
 long-pattern RTL and 4096 on release 3.0's.
@@ -256,11 +277,14 @@ bits``.
 Mutants and coverage of the long-pattern RTL
 --------------------------------------------
 
-On a copy of the patched checkout at commit 4300b00 with
+On a copy of the patched checkout with
 ``tests/cases/search_verify_words.patch`` applied as well, the sign-off
 command's design, bench, coverage and mutants checks were run on
-``bungay_ed_128k`` and ``ed_lane_128k`` (``--only``, four jobs). This is no
-sign-off, since the lock holds neither patch.
+``bungay_ed_128k`` and ``ed_lane_128k`` (``--only``, four jobs), first at
+commit 4300b00 and again at 5cc2fd8. At 5cc2fd8 the copy was ``make
+bank-depth-128k-copy``'s, with the lane's bench section taken in as ``make
+bank-depth-128k-lane`` does. This is no sign-off, since the lock holds
+neither patch.
 
 .. list-table::
    :header-rows: 1
@@ -271,32 +295,67 @@ sign-off, since the lock holds neither patch.
      - branches
      - mutants, all
      - control
-   * - ``ed_lane_128k``
+   * - ``ed_lane_128k``, 4300b00 and 5cc2fd8
      - 100%
      - 99.18%
      - 100%
      - 85%
-   * - ``bungay_ed_128k``
+   * - ``bungay_ed_128k``, 4300b00
      - 99.28%
      - 98.97%
      - 96.67%
+     - 90%
+   * - ``bungay_ed_128k``, 5cc2fd8
+     - 99.28%
+     - 98.97%
+     - 100% (30 of 30)
      - 90%
 
 The lane's three control survivors are release 3.0's (``~flush`` in the
 search's ``valid_s4``, ``~flush_compare`` in the pointer's ``compare_s2`` and
 ``mbist_enable`` inverted in the BIST's operation gate). The top's two
 control survivors are release 3.0's too (the loader's ``!issue`` in
-``step_done``, and lane 2's word 3 enable of the snapshot bank). The top's
-draw has one more survivor:
+``step_done``, and lane 2's word 3 enable of the snapshot bank). At 4300b00
+the top's draw had one more survivor:
 
 .. code-block:: text
 
    survivor 15 (all): rtl/ed_lane_match.sv:32: bit 1 of '{2'b0, partial_q[4:0]} + {2'b0, partial_q[9:5]} + {2'b0, partial_q[14:10]}' stuck at 0 ... in the logic of u_lane2.u_search.g_unit[15].u_match.total
 
 It miscounts the mismatches of one match unit, for offsets 15 modulo 16 in
-lane 2 alone, and needs a search test with a hit at such an offset whose
-error count the miscount moves across the tolerance. No test was written
-for it yet.
+lane 2 alone: where bit 1 of the first three partial counts' sum is set,
+the unit counts two errors fewer. The unit sweep of the ``search`` test
+tries each unit with 5 and 6 random errors, which set that bit only by
+chance, and the draws of seed 8 did not.
+
+The held word over the tolerance at the end of ``long_patterns`` (commit
+5cc2fd8) answers it. The match unit's RTL adds four 5-bit partial counts of
+the 64-bit difference, and the test was written without reading which bits
+each one counts: its six errors fall three and three into two 16-bit
+quarters of the word and into two classes of bit index modulo 4. Either
+way any three partial counts sum to 3 or 6, both with bit 1 set, so the
+mutant counts 4, within the tolerance, where the interface document
+requires no hit. At 5cc2fd8 the sign-off command catches it in the run
+``compare_lengths,long_patterns`` (seed 5), where lane 2's random offset
+was 15:
+
+.. code-block:: text
+
+   15,all,caught,"test=compare_lengths,long_patterns,seed=5","rtl/ed_lane_match.sv:32: bit 1 of ... in the logic of u_lane2.u_search.g_unit[15].u_match.total ..."
+   ERROR 3581152.0 ns: lane 2: first locked word 31998, expected 32096
+   ERROR 3584352.0 ns: lane 2: held word at offset 15 with 6 errors: 1 locks at position 456, expected one at 542
+   ERROR 3584552.0 ns: held word over the tolerance: lane 2: words compared in verify and lock: read 0x000000f0 at 0x0000305c, expected 0x0000008e (mask 0xffffffff)
+
+The mutant locks on the first held word, 98 words early: 71 words (G + 6)
+to the second held word, and 27 groups between the two words' offsets,
+which lie 420 bits apart. The mutation was also made by hand on a second
+copy of that checkout, in ``ed_lane_match.sv`` for the instance
+``u_lane2.u_search.g_unit[15].u_match`` alone. In the sign-off simulator
+the ``long_patterns`` run (seed 5) then fails on lane 2 only, with the same
+three checks (first locked word 27128 against 27226, lock position 243
+against 329, L_CYCLES), and it passes on the copy without the change. The
+top's draw at 5cc2fd8 leaves no survivor outside release 3.0's two, and the
+lane's is unchanged.
 
 Not checked
 -----------
@@ -309,5 +368,8 @@ padded bits of word W-1 as read from bank E address 512, and no fault of the
 loader's own padding was planted, since that needs the RTL. The BIST count
 is checked with no register transfer in flight. The lane's section runs in
 the sign-off simulator only, on a copy whose configuration names the 512x64,
-and not in CI. Neither mutants nor coverage were run on the long-pattern
-RTL.
+and not in CI. Mutants and coverage of the long-pattern RTL ran on a copy
+and not in a sign-off. The held word over the tolerance checks bit 1 of the
+partial sum in unit 15 of each lane only, on one 1,031-bit pattern. Other
+units and other bits of that sum still rest on the random error masks of
+the ``search`` test's unit sweep.
