@@ -1071,11 +1071,6 @@ placed trial (run r32) and no layout, sign-off or hand-off yet.
   The layout is to take the measured growth into the outline. The BIST
   data into lane 3 had +0.002 ns of setup at the tree stage.
 - The BIST's cycle count is checked with no register transfer in flight.
-- Mutants of the long-pattern top, drawn on a copy with both patches
-  (run r33, no sign-off): bit 1 of match unit 15's partial sum stuck at 0
-  in lane 2 survives, beside release 3.0's control survivors. It needs a
-  search test with a hit at an offset of 15 modulo 16 in lane 2 whose error
-  count the miscount moves across the tolerance.
 
 Checks left to integration
 --------------------------
