@@ -68,4 +68,6 @@ r32     top 128k          trial, tree       0.00      0.00      +0.05   n/a     
 r32     lane 128k         trial, routed     0.00      0.00      +0.08   0         0      291,725
 r32     top 128k          trial, routed     0.00      0.00      +0.05   493       0      337,409
 r33     top, RTL          depth patch       n/a       n/a       n/a     n/a       n/a    n/a
+r34     lane              3.0 from main     0.00      0.00      +0.10   n/a       0      282,778
+r34     top               3.0 from main     0.00      0.00      +0.06   n/a       0      333,485
 ======  ================  ================  ========  ========  ======  ========  =====  ============

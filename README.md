@@ -58,15 +58,19 @@ banks behind `ed_sram_1024x64`, lengths of 512 to 131,072 bits, at 120 MHz
 only. It is being built; release 3.0 stays the signed-off release, and with
 the default bank depth main's RTL synthesizes to release 3.0's netlists byte
 for byte (`ed_lane` bffa3dfb, `bungay_ed` 4843da30) and lays out to run r30's
-final DEFs (lane 36a414f8, top abc091b7, run r32).
+final DEFs (lane 36a414f8, top abc091b7). In run r34, a fresh clone of main
+at 6586db9, `make signoff` gave SIGNOFF PASS again for release 3.0's four
+configurations with run r30's timing and power; its two failing steps, a
+gate-proof fault case that missed a witness file, pass since bd1102c.
 
 Done:
 
 - Specification and interface of the configuration, written ahead of its RTL; the design review's rows R32 to R40.
 - RTL with the bank depth as a parameter; the coarse gates' proofs and their fault cases at the widths of both configurations.
 - Model and testbench by bank depth as a patch for the lock, `tests/cases/bank_depth.patch`: on release 3.0's RTL at both grades every locked run passes with logs equal to the locked bench's, and on the long-pattern RTL every run passes in both simulators but one listed miss (run r33). The search sweeps a 131,072-bit pattern in 8,192 cycles.
+- Mutants and coverage of the long-pattern RTL through both patches on a copy (run r33, no sign-off): lane 100% and 85%, top 100% and 90%, with release 3.0's control survivors only.
 - Placed trial of both levels (run r32): 14,132 and 9,817 cells synthesized (planned 14,100 and 9,800); lane 929.76 x 1,234.80 um at 50.0%, top 3,881.28 x 1,583.82 um (2.451:1) at 54.1%; worst setup at the tree stage +0.369 ns in the lane and +0.002 ns in the top; the banks' reads +0.50 and +0.54 ns with their designed early clock (0.6 ns).
-- CI in seven groups side by side with each step's time printed: 31 steps in 775 s on a clean clone of 52b737a.
+- CI in seven groups side by side with each step's time printed: 31 steps in 538 s on a clean clone of 1e7276a.
 
 Open:
 
@@ -113,7 +117,7 @@ level off. The kit is expected in `$PDK_ROOT` and the flow platform in
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function of release 3.0's four configurations and of the long-pattern RTL, proofs at both widths, directed tests, fault cases, release 3.0's lane placed with equivalence, early sign-off of every level (about 15 minutes) |
+| `make ci` | the test command: function of release 3.0's four configurations and of the long-pattern RTL, proofs at both widths, directed tests, fault cases, release 3.0's lane placed with equivalence, early sign-off of every level (9 to 13 minutes) |
 | `make LEVEL-STAGE` | flow of `ed_lane`, `bungay_ed`, `ed_lane_128k` or `bungay_ed_128k` up to a stage, `synth` to `final`, `gds`, `views` |
 | `make signoff` | both levels built, all four configurations signed off, every project check at both grades; `SIGNOFF_RECORD=1` writes `runs/signoff.csv` |
 | `make handoff` | release 3.0's views and reports in `build/handoff` |
