@@ -27,6 +27,7 @@
   logic [31:0] core_rdata;
 
   // register file access
+  logic access_take;
   logic access_start;
   logic access_write;
   logic [14:2] access_addr;
@@ -178,6 +179,7 @@
     .core_busy(core_busy),
     .core_ready(core_ready),
     .core_rdata(core_rdata),
+    .access_take(access_take),
     .access_start(access_start),
     .access_write(access_write),
     .access_addr(access_addr),
@@ -194,6 +196,7 @@
     .clk(clk_core),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
+    .access_take(access_take),
     .access_start(access_start),
     .access_write(access_write),
     .access_addr(access_addr),

@@ -29,6 +29,7 @@ module ed_request_gate_proof (
   logic low;
 
   // register file access
+  logic access_take;
   logic access_start;
   logic access_write;
   logic [14:2] access_addr;
@@ -99,6 +100,7 @@ module ed_request_gate_proof (
     .core_busy(),
     .core_ready(),
     .core_rdata(),
+    .access_take(access_take),
     .access_start(access_start),
     .access_write(access_write),
     .access_addr(access_addr),
@@ -112,6 +114,7 @@ module ed_request_gate_proof (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .access_take(access_take),
     .access_start(access_start),
     .access_write(access_write),
     .access_addr(access_addr),
