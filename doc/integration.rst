@@ -568,17 +568,18 @@ Memory BIST
 -----------
 
 The memory BIST tests the eight pattern banks and the two log banks in
-parallel with March C-. ``mbist_done`` rises 5,152 ``clk_core`` cycles after
-``mbist_en`` (42.9 us at 120 MHz, 38.6 us at 133 MHz) when no transfer or
-snapshot copy is in flight, as the interface document's section Memory BIST
-states. The simulation of the final netlists at each grade runs it, and once
+parallel with March C-. ``mbist_done`` is first high 5,152 ``clk_core``
+cycles after the cycle in which ``mbist_en`` rises (42.9 us at 120 MHz,
+38.6 us at 133 MHz), one more where its synchronizer takes a third edge, when
+no transfer or snapshot copy is in flight, as the interface document's
+section Memory BIST states. The simulation of the final netlists at each grade runs it, and once
 with a stuck-at cell in each of the ten SRAMs in turn, which must end
 after the same count with ``mbist_fail`` high and that SRAM's fail bit set.
 
 1. With both clocks running and both resets released, raise ``mbist_en``.
    It may rise during traffic and log reads. The block finishes the register
-   transfer in flight, disables every lane and clears the log, counting its
-   unread event entries as lost.
+   transfer in flight, disables every lane and clears the log, counting
+   every event entry of both banks, read or not, as lost.
 2. Wait for ``mbist_done``. ``mbist_fail`` is then valid, and MBIST_STATUS
    names the failing SRAMs.
 3. Lower ``mbist_en``. ``mbist_done`` and ``mbist_fail`` fall.

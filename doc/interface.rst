@@ -451,8 +451,10 @@ acknowledgement when it sees the request fall. The core side also reports a
 busy flag (request seen, access running or acknowledgement high) through a
 synchronizer whose reset value is busy, and the ``clk_reg`` side takes a
 new request only while that flag reads idle. A read of REG_STATUS is the
-exception, which the ``clk_reg`` side answers alone within three cycles
-whatever the core is doing. Every path between the two domains is bounded to
+exception, which the ``clk_reg`` side answers alone whatever the core is
+doing, within three ``clk_reg`` cycles of the later of the request's rise and
+the end of the ``clk_reg`` side's reset (two ``clk_reg`` edges after
+``rst_reg_n`` rises). Every path between the two domains is bounded to
 less than one ``clk_core`` period: 8 ns at 120 MHz and 7 ns at 133 MHz.
 
 A transfer therefore takes four synchronizer crossings plus the access, about
@@ -540,6 +542,7 @@ ignores writes and is acknowledged. Reset values are 0 unless stated.
      - LOAD_LENGTH
      - RW
      - [16:0] pattern length L. A write starts a load (see Pattern load).
+       Reads the last value written, legal or not.
    * - 0x0208
      - LOAD_DATA
      - WO
@@ -548,12 +551,14 @@ ignores writes and is acknowledged. Reset values are 0 unless stated.
      - LOAD_STATUS
      - RO
      - [0] load active, [1] last LOAD_LENGTH rejected, [31:16] data words
-       received in the current or last load.
+       received in the current or last load. Every LOAD_LENGTH write clears
+       the count, a rejected one too, and BIST entry leaves it.
    * - 0x0300
      - LOG_STATUS
      - RO
      - [9:0] entries in the host bank, [10] host owns a bank, [11] index of
-       the host bank, [25:16] entries in the active bank, [26] swap pending,
+       the host bank, or of the released bank while [10] is 0 (1 after
+       reset), [25:16] entries in the active bank, [26] swap pending,
        [27] BIST cleared the log (sticky).
    * - 0x0304
      - LOG_CONTROL
@@ -575,11 +580,14 @@ ignores writes and is acknowledged. Reset values are 0 unless stated.
    * - 0x0320 + 4 n
      - LOG_LOST lane n
      - RO, write clears
-     - Events of lane n that did not reach the host, modulo 2\ :sup:`32`.
+     - Events of lane n dropped at a full queue or discarded at BIST entry
+       (queued, or an entry of either bank, read or not), modulo
+       2\ :sup:`32`.
    * - 0x0400
      - MBIST_STATUS
      - RO
-     - [0] running, [1] done, [2] fail, [17:16] lane 0 banks E and O, [19:18]
+     - [0] running, [1] done, the level of ``mbist_done``, [2] fail, the OR
+       of bits 25:16, [17:16] lane 0 banks E and O, [19:18]
        lane 1, [21:20] lane 2, [23:22] lane 3, [25:24] log banks 0 and 1.
    * - 0x1000 + 0x1000 n
      - lane n window
@@ -807,9 +815,10 @@ any. An errored word issues an errored-word event. Valid words are counted in
 consecutive windows of ``loss window`` words from the first locked word, and
 the error count restarts with each window. The word that takes the window's
 bit errors above the ``loss threshold`` is counted, issues its event with
-code 2 instead of 0, and takes the lane to hunt. The words behind it in the
-pipeline are discarded, and the next R is the first valid word on
-``rx_data`` in the cycle of that event or later. Words in flight are likewise
+code 2 instead of 0, and takes the lane to hunt. For such a word in cycle
+c, the words of cycles c + 1 to c + 6 are discarded, and the next R is the
+first valid word on ``rx_data`` in cycle c + 7 (the cycle before its event)
+or later. Words in flight are likewise
 discarded when run or enable falls. ``sync`` is 1 from the cycle
 of the lock event up to the cycle before the code 2 event, and falls also when
 the lane leaves lock for idle or disabled.
@@ -843,6 +852,9 @@ Cycles are counted from the cycle c in which a word is on ``rx_data`` (and on
      - included in a snapshot whose ``snapshot`` cycle is c + 8 or later
    * - the event's log timestamp
      - the timestamp of cycle c + 8
+   * - L_STATUS[2:0] after a verify passes or fails or lock is lost (a read
+       returns the old state until then)
+     - c + 8, with the word's event
 
 A snapshot with SNAP_TIME s therefore holds exactly the lock words that were
 on ``rx_data`` in cycles with timestamps up to s - 8.
@@ -1019,8 +1031,10 @@ The host then reads L_STATUS[4] of each lane to see that its pattern is valid.
 A new LOAD_LENGTH write during a load abandons it and starts the new one. A
 LOAD_DATA write without an active load is acknowledged and ignored. BIST
 entry ends an active load. A lane that leaves idle during a load rejects the
-rest (L_STATUS[8]) and does not become valid, and a lane that is disabled
-during a load is skipped from then on (STICKY[4+n]).
+rest (L_STATUS[8]) and does not become valid. A lane that a loader write
+finds disabled is skipped from then on (STICKY[4+n]). A lane disabled and
+enabled again between two loader writes is loaded. A completed load leaves
+L_PADDR at 2W, modulo 2,048.
 
 Error-event log
 ---------------
@@ -1124,9 +1138,10 @@ chip raises ``mbist_en`` and waits for ``mbist_done``.
 5. ``mbist_enable`` falls with idle cycles around it, ``mbist_done`` rises,
    and ``mbist_fail`` is the OR of the ten fail bits.
 
-From the rise of ``mbist_en`` to ``mbist_done`` takes 5,152 ``clk_core``
-cycles (42.9 us at 120 MHz, 38.6 us at 133 MHz) when no transfer or
-snapshot copy is in flight. MBIST_STATUS[0] is 1 from the end of step 3
+From the cycle in which ``mbist_en`` rises to the first cycle with
+``mbist_done`` high takes 5,152 ``clk_core`` cycles (42.9 us at 120 MHz,
+38.6 us at 133 MHz), one more where its synchronizer takes a third edge, when
+no transfer or snapshot copy is in flight. MBIST_STATUS[0] is 1 from the end of step 3
 until step 5, and LOG_LOST includes the discarded entries from the time it
 reads 1.
 ``mbist_done`` and ``mbist_fail`` fall within four ``clk_core`` cycles after
@@ -1269,8 +1284,8 @@ pattern gain the bits that the longer patterns need.
      - [16:0], legal lengths 512 to 65,536
      - [17:0], legal lengths 512 to 131,072
    * - L_PADDR
-     - [10:0]
-     - [11:0]
+     - [10:0], 2W modulo 2,048 after a load
+     - [11:0], 2W modulo 4,096 after a load
    * - L_PDATA
      - h advances modulo 2,048
      - h advances modulo 4,096
@@ -1369,9 +1384,10 @@ Memory BIST of the long-pattern configuration
 The march is release 3.0's March C- on 1,024 addresses, which is 10,240
 operations. The eight pattern banks take every address. The two log banks
 take addresses 0 to 511 only: at addresses 512 to 1,023 neither log bank is
-accessed or checked. From the rise of ``mbist_en`` to ``mbist_done`` takes
-10,272 ``clk_core`` cycles (85.6 us at 120 MHz) when no transfer or snapshot
-copy is in flight. The sequence, the fail bits, MBIST_STATUS and the collar's
+accessed or checked. From the cycle in which ``mbist_en`` rises to the
+first cycle with ``mbist_done`` high takes 10,272 ``clk_core`` cycles
+(85.6 us at 120 MHz), one more where its synchronizer takes a third edge,
+when no transfer or snapshot copy is in flight. The sequence, the fail bits, MBIST_STATUS and the collar's
 timing are those of release 3.0.
 
 Speed grade
