@@ -67,13 +67,16 @@ group_lane() {
 }
 
 # proofs of the loss counter and the snapshot bank, with their fault cases,
-# and the log test's snapshot gap at both clocks with its fault cases
+# the log test's snapshot gap at both clocks with its fault cases, and the
+# tests of the register port's mends on the mended and the unmended RTL
 group_proofs() {
   step losses_proof make losses-proof
   step losses_proof_fault make losses-proof-fault
   step snapshot_proof make snapshot-proof
   step snapshot_proof_fault make snapshot-proof-fault
   step gap_faults make gap-faults
+  step top_port_faults make top-port-faults
+  step top_port_faults_fault make top-port-faults-fault
 }
 
 # the coarse gates: proofs at release 3.0's widths, directed tests and
