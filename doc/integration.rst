@@ -483,8 +483,8 @@ Resets
      - Minimum low time, 133 MHz
      - Notes
    * - ``rst_core_n``
-     - 6 cycles of ``clk_core`` (50 ns, 5.7 ns to spare)
-     - 6 cycles of ``clk_core`` (45 ns, 1 ns to spare)
+     - 6 cycles of ``clk_core`` (50 ns, 7.24 ns to spare)
+     - 6 cycles of ``clk_core`` (45 ns, 2.57 ns to spare)
      - Asynchronous assertion. Release may be asynchronous, the block
        synchronizes it. The core leaves reset two or three ``clk_core``
        cycles after the pin rises.
@@ -495,9 +495,10 @@ Resets
 
 The resets are independent. Either may be asserted alone at any time, and the
 interface document gives the outcome of each, also for a transfer in flight.
-The minimum of ``rst_core_n`` follows from the register-port handshake and
-the crossing bound of each grade, as the interface document's section Clocks
-and resets derives it. A shorter ``rst_core_n`` can let a register write that
+The minimum of ``rst_core_n`` follows from the register-port handshake, the
+crossing bound of each grade and the reset tree's delay to the core's
+acknowledgement on the final layout (3.43 ns, run r35), as the interface
+document's section Clocks and resets derives it. A shorter ``rst_core_n`` can let a register write that
 the host has already seen completed be performed a second time after the
 reset.
 

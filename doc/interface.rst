@@ -339,14 +339,17 @@ The lengths follow from what each reset must clear.
   acknowledgement of a transfer after the ``clk_reg`` side has already sampled
   it, that side completes the transfer and withdraws its request, and the core
   must not see the old request again once it leaves reset. The
-  acknowledgement is cleared up to about 5 ns (the reset tree) after the pin
-  falls, and the last sample can fall up to the crossing bound B after that.
-  The request then falls two ``clk_reg`` cycles (40 ns) later and needs up to
-  B to cross, so it is low at the core's request synchronizer by
-  5 + B + 40 + B ns after the pin falls. That synchronizer first samples no
-  earlier than two ``clk_core`` periods T after the pin rises (one for the
-  reset synchronizer, one for its own first stage). The reset must therefore
-  last more than 5 + 2B + 40 - 2T ns.
+  acknowledgement is cleared R after the pin's fall reaches the core's reset
+  synchronizer. R is the synchronizer's clear to output, the reset tree and
+  the acknowledgement's own clear, 3.43 ns at the slow corner with 5% OCV on
+  the final layout (``make reset-ack``, run r35). The pin's path to the
+  synchronizer delays the release equally, so it drops out. The last sample
+  can fall up to the crossing bound B after the clear. The request then falls
+  two ``clk_reg`` cycles (40 ns) later and needs up to B to cross, so it is
+  low at the core's request synchronizer by R + B + 40 + B ns. That
+  synchronizer first samples no earlier than two ``clk_core`` periods T after
+  the release (one for the reset synchronizer, one for its own first stage).
+  The reset must therefore last more than R + 2B + 40 - 2T ns.
 
   .. list-table::
      :header-rows: 1
@@ -358,24 +361,24 @@ The lengths follow from what each reset must clear.
      * - period T, crossing bound B
        - 8.333 ns, 8 ns
        - 7.5 ns, 7 ns
-     * - request low at the core, after the pin falls
-       - 5 + 8 + 40 + 8 = 61 ns
-       - 5 + 7 + 40 + 7 = 59 ns
-     * - first sample, after the pin rises
-       - 2 x 8.333 = 16.7 ns
+     * - request low at the core
+       - 3.43 + 8 + 40 + 8 = 59.43 ns
+       - 3.43 + 7 + 40 + 7 = 57.43 ns
+     * - first sample, after the release
+       - 2 x 8.333 = 16.67 ns
        - 2 x 7.5 = 15 ns
      * - low time needed
-       - 61 - 16.7 = 44.3 ns
-       - 59 - 15 = 44 ns
+       - 59.43 - 16.67 = 42.76 ns
+       - 57.43 - 15 = 42.43 ns
      * - 6 cycles
-       - 50 ns, 5.7 ns to spare
-       - 45 ns, 1 ns to spare
+       - 50 ns, 7.24 ns to spare
+       - 45 ns, 2.57 ns to spare
 
   Six cycles are therefore the minimum in both grades. Five cycles (41.7 ns
   at 120 MHz, 37.5 ns at 133 MHz) could let a completed write be performed a
-  second time after the reset. Six cycles hold only while the reset tree from
-  the pin to the acknowledgement takes less than 10.7 ns at 120 MHz and less
-  than 6 ns at 133 MHz.
+  second time after the reset. Six cycles hold only while R is less than
+  10.66 ns at 120 MHz and less than 6 ns at 133 MHz, which ``make reset-ack``
+  checks on the final layout at each grade.
 * ``rst_reg_n``. Nothing in the ``clk_reg`` domain needs a clock edge to be
   cleared. The handshake does not depend on the length either, because the
   synchronized busy flag of the core side starts as busy and must be seen idle
