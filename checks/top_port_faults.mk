@@ -13,10 +13,11 @@
 # rtl/ from 5a67972 to 1d45ae0) taken back out, and passes only if each run
 # fails for its own fault's cause.
 
-SIGNOFF_CHECKS += top-port-faults top-port-faults-fault
+SIGNOFF_CHECKS += top-port-faults top-port-faults-fault top-port-faults-mutant
 TOP_PORT_FAULTS_DIR ?= $(BUILD)/top_port_faults/$(GRADE)
 TOP_PORT_FAULTS_PATCH ?= tests/cases/top_port_faults.patch
 TOP_PORT_FAULTS_MENDS := tests/cases/top_port_mends.patch
+TOP_PORT_FAULTS_FAULT :=
 TOP_PORT_FAULTS_BENCH := tests/cases/top_port_faults_bench.json
 TOP_PORT_FAULTS_PROBE := checks/top_port_faults_probe.sv
 TOP_PORT_FAULTS_JOBS ?= 4
@@ -45,7 +46,7 @@ TOP_PORT_FAULTS_RUNS := $(shell python3 -c 'import json, sys; runs = json.load(o
 top_port_faults_name = $(firstword $(subst @, ,$(1)))
 top_port_faults_plusargs = $(subst ^, ,$(lastword $(subst @, ,$(1))))
 
-.PHONY: top-port-faults top-port-faults-fault
+.PHONY: top-port-faults top-port-faults-fault top-port-faults-mutant
 
 # the tracked files in $(1), the test patch applied, and the mend taken back
 # out where $(2) is given; a hunk that does not apply exactly stops the rule
@@ -56,6 +57,8 @@ define top_port_faults_copy
 	  || { echo "top-port-faults: $(TOP_PORT_FAULTS_PATCH) does not apply"; exit 1; }
 	$(if $(2),patch -p1 --reverse --fuzz=0 --no-backup-if-mismatch -r - -s -d $(1) < $(2) \
 	  || { echo "top-port-faults: $(2) does not come back out of the RTL"; exit 1; })
+	$(if $(3),patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -r - -s -d $(1) < $(3) \
+	  || { echo "top-port-faults: $(3) does not apply to the RTL"; exit 1; })
 	$(TOP_PORT_FAULTS_JUDGE) section $(1)/designs/$(TOP_PORT_FAULTS_CONFIG).json $(TOP_PORT_FAULTS_BENCH)
 endef
 
@@ -95,6 +98,16 @@ top-port-faults:
 
 top-port-faults-fault:
 	@test -n "$(TOP_PORT_FAULTS_RUNS)" || { echo "top-port-faults: no runs in $(TOP_PORT_FAULTS_BENCH)"; exit 1; }
-	$(call top_port_faults_copy,$(TOP_PORT_FAULTS_DIR)/unmended,$(TOP_PORT_FAULTS_MENDS))
+	$(call top_port_faults_copy,$(TOP_PORT_FAULTS_DIR)/unmended,$(TOP_PORT_FAULTS_MENDS),$(TOP_PORT_FAULTS_FAULT))
 	$(call top_port_faults_runs,$(TOP_PORT_FAULTS_DIR)/unmended,$(TOP_PORT_FAULTS_DIR)/unmended_runs,bench-fault,run-fault,$(TOP_PORT_FAULTS_CAUSES))
 	@$(call top_port_faults_verdicts,$(TOP_PORT_FAULTS_DIR)/unmended_runs,top-port-faults-fault: unmended RTL at $(TOP_PORT_FAULTS_PERIOD) ns)
+
+# The sign-off command's mutant u_reg_port.u_ready_valid.stage1 stuck at 1
+# survives the locked bench. top-port-faults-mutant runs reg_reset_status on
+# a copy with that mutant (tests/cases/top_port_ready_valid_mutant.patch) and
+# passes only if the run fails there, REG_STATUS reading 0, in both
+# simulators.
+top-port-faults-mutant:
+	$(MAKE) --no-print-directory top-port-faults-fault TOP_PORT_FAULTS_BENCH=tests/cases/top_port_mutant_bench.json \
+	  TOP_PORT_FAULTS_MENDS= TOP_PORT_FAULTS_FAULT=tests/cases/top_port_ready_valid_mutant.patch \
+	  TOP_PORT_FAULTS_DIR=$(TOP_PORT_FAULTS_DIR)/mutant

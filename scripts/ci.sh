@@ -77,6 +77,7 @@ group_proofs() {
   step gap_faults make gap-faults
   step top_port_faults make top-port-faults
   step top_port_faults_fault make top-port-faults-fault
+  step top_port_faults_mutant make top-port-faults-mutant
 }
 
 # the coarse gates: proofs at release 3.0's widths, directed tests and
