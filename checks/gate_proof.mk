@@ -109,7 +109,10 @@ gate-proof:
 	@echo "gate-proof: PASS"
 
 # $(1) fault case, $(2) configuration. Each prove task of the group must
-# fail, and its base case must name held with a trace from reset.
+# fail, and its base case must name held with a trace from reset. Where the
+# induction step fails in the same second, the prover's property table keeps
+# only the induction trace, so the base case's step is then read from its
+# summary.
 define gate_fault_case
 	$(call gate_proof_run,$(call gate_proof_fault_dir,$(2))/$(1),$(firstword $(subst _, ,$(1))),checks/proof/gate_$(1)_fault.patch,$(call gate_proof_prove,$(firstword $(subst _, ,$(1)))),$(2))
 	$(call gate_proof_widths,$(call gate_proof_fault_dir,$(2))/$(1),$(firstword $(subst _, ,$(1))),$(2))
@@ -119,6 +122,9 @@ define gate_fault_case
 	    [ "$$(cut -d' ' -f1 gate_$${group}_$$task/status 2>/dev/null)" = FAIL ] \
 	      || { tail -20 sby.log; echo "gate-proof-fault: $$task did not fail on $(1) ($(2))"; exit 1; }; \
 	    step=$$(sed -n "s/^[^,]*,$$task,prove,[^,]*,ed_$${group}_gate_proof\.held,[^,]*,ASSERT,FAIL,[^,]*\/trace\.[a-z]*,\([0-9]*\)$$/\1/p" properties.csv); \
+	    [ -n "$$step" ] || step=$$(awk -v task="[gate_$${group}_$$task]" -v held="ed_$${group}_gate_proof.held" \
+	      '$$3 == task && $$4 == "summary:" && $$5 == "counterexample" { base = ($$7 == "[basecase]:"); next } \
+	       $$3 == task && base && $$5 == "failed" && $$7 == held && $$(NF - 1) == "step" { print $$NF; exit }' sby.log); \
 	    [ -n "$$step" ] || { tail -20 sby.log; echo "gate-proof-fault: $$task did not fail on held from reset on $(1) ($(2))"; exit 1; }; \
 	    echo "gate-proof-fault: $(1) ($(2)): $$task fails on held at step $$step"; \
 	  done
