@@ -878,3 +878,53 @@ private copy); release 3.0's behaviour at 512 words (a private equivalence
 proof of both levels against release 3.0's RTL, and synthesis to release
 3.0's netlists byte for byte); and the widths, the pointer's one-cycle
 update, the gates, ``test_mode`` and the read capture (reading only).
+
+Release 3.1 findings
+--------------------
+
+Three items of release 3.0's top were found after its sign-off. Release 3.1
+mends the two faults in the top's RTL, which the long-pattern top shares,
+and measures the third on the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 25 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R41, BIST entry in the cycle in which the core takes a request
+     - All lanes enabled and idle, a read of lane 1's L_SEARCH, and
+       ``mbist_en`` synchronized high in the cycle in which the crossing's
+       core side takes that request. ``host_idle`` is still 1, BIST mode
+       begins, and the lane's bus master starts the access as the lane's
+       enable falls, so the transfer runs across the disable handshake and
+       ``enable_steady`` fails. An L_PDATA or L_CONTROL write through a
+       window does the same.
+     - serious
+     - ``host_idle`` is low in the cycle in which the crossing's core side
+       takes a request, as well as while the access starts and runs.
+     - the test ``bist_entry_take`` (``make top-port-faults`` and its fault
+       case, both simulators, both grades, run r35)
+   * - R42, REG_STATUS after a reset of the ``clk_reg`` side alone
+     - The core ready for 2 us, ``rst_reg_n`` low for 80 ns, and a
+       REG_STATUS read raised in the first ``clk_reg`` cycle after the reset
+       or held across it. It reads 0, the ready synchronizer's reset value.
+     - moderate
+     - REG_STATUS is answered once the synchronizer has sampled twice since
+       the reset, within three ``clk_reg`` cycles of the reset's end.
+     - the test ``reg_reset_status`` (as above)
+   * - R43, an unmeasured delay under the ``rst_core_n`` minimum
+     - The 133 MHz minimum of six cycles held only while the reset tree to
+       the core's acknowledgement took under 6 ns, which the derivation
+       took as about 5 ns and no check measured. The recovery check of the
+       acknowledgement's reset is timed from the synchronizer's clock edge
+       and passes at about 7 ns.
+     - moderate
+     - ``make reset-ack`` measures the delay on the final layout at the
+       slow corner with OCV and fails at the derivation's allowance at
+       each grade. The derivation gives the measured figure.
+     - ``make reset-ack`` and its fault case in ``make signoff`` (run r35:
+       3.43 ns, 2.57 ns under the allowance at 133 MHz)

@@ -9,14 +9,19 @@ along its north edge. The ports, their behaviour and the registers are
 specified in the Bungay-ED interface document, and the design in the
 Bungay-ED specification.
 
-These notes describe release 3.0. It has the function of release 2.1 on a new
-base layout of both levels, with coarse clock gates that stop the top's idle
-units and lower its idle power. The chip takes it in place of release 2.1 with
-new base-layer masks and new views, and with no change to its ports, pins,
-outline, supply taps or scan ports. Run r30 signs it off at both grades.
-These notes give the limits and the checks that hold each figure of the
-layout; the figures themselves are in that run's record. Releases 1.0 to 2.1
-are rebuilt from their release commits (see Earlier releases).
+These notes describe release 3.1. Release 3.0 has the function of release
+2.1 on a new base layout of both levels, with coarse clock gates that stop
+the top's idle units and lower its idle power; the chip took it in place of
+release 2.1 with new base-layer masks and new views, and with no change to
+its ports, pins, outline, supply taps or scan ports. Release 3.1 mends two
+faults of the top's register port (BIST entry against a request that the
+core has just taken, and REG_STATUS read right after ``rst_reg_n``) and lays
+the top out again. The chip takes it in place of release 3.0 with the top's
+new masks and views; the lane's layout and views are release 3.0's. Run r35
+signs release 3.1 off at both grades. These notes give the limits and the
+checks that hold each figure of the layout; the figures themselves are in
+that run's record. Releases 1.0 to 3.0 are rebuilt from their release
+commits (see Earlier releases).
 
 .. list-table::
    :header-rows: 1
@@ -624,7 +629,7 @@ flip-flops stay off the chains.
      - ``clk_reg``
      - the top's ``clk_reg`` flops
 
-The chain lengths are those of release 3.0's final netlists, and scan
+The chain lengths are those of release 3.1's final netlists, and scan
 patterns made for one release do not apply to another. The scan shift
 simulation of the final netlists, at each grade, traces the chains and
 shifts a pattern through all 20 of them.
@@ -885,9 +890,9 @@ project's checks of the final layouts run at each grade with ``GRADE=120``
        read at 0x060), and the same proof on a counter that wraps, which must
        fail
    * - ``make handoff``
-     - ``build/handoff``, release 3.0, as below
+     - ``build/handoff``, release 3.1, as below
 
-``make handoff`` gathers the views of both levels of release 3.0, once for
+``make handoff`` gathers the views of both levels of release 3.1, once for
 both grades, with the reports of each grade that ``make signoff`` writes.
 It runs none of the reports, and fails where one is missing or was made from
 other files than the views that it hands over.
@@ -923,7 +928,7 @@ other files than the views that it hands over.
 Earlier releases
 ----------------
 
-The current sources build release 3.0 alone. Each earlier release is built
+The current sources build release 3.1 alone. Each earlier release is built
 again from a fresh clone of its release commit into an empty build folder,
 with ``make signoff`` and then ``make handoff`` in that clone. Its documents
 at that commit give its figures.
@@ -964,6 +969,13 @@ at that commit give its figures.
        project's checks run on release 2.1 at both grades, and release 2.1
        handed over. The release runs follow on the four ECO configurations,
        lanes first.
+   * - 3.0
+     - c581e33
+     - r30
+     - Both levels built, signed off as ``ed_lane``, ``bungay_ed``,
+       ``ed_lane_133`` and ``bungay_ed_133`` with the project's checks at
+       both grades, and handed over. The release runs follow on the same
+       four, lanes first.
 
 Release 2.1 built the history flags from 22 spare cells of each lane in
 metal alone, on release 2.0's base layers. The following held for it and do
@@ -986,16 +998,33 @@ The top views of releases 1.0 and 2.0 at the typical and fast corners timed
 the lanes with the lane's slow view, because the top's settings read that
 view whenever one corner is loaded. Their fast views therefore overstate the
 lanes' delays and can hide a hold miss at the chip. The top views of
-releases 1.1, 2.1 and 3.0 take the lane's view of their own corner.
+releases 1.1, 2.1, 3.0 and 3.1 take the lane's view of their own corner.
 
 Open items
 ----------
 
-These stand at release 3.0. The four-state item of release 3.0 is closed:
-the locked testbench now holds the fix of the ``search`` test's harness, and
-every run passes in the four-state simulator at both grades with no listed
-miss (run r31).
+These stand at release 3.1.
 
+- The tests of release 3.1's two mends, ``bist_entry_take`` and
+  ``reg_reset_status``, are a patch of the locked testbench
+  (``tests/cases/top_port_faults.patch``) that the lock has not taken.
+  ``make top-port-faults`` runs them on a copy in both simulators, and each
+  fails on the RTL without its mend (run r35).
+- The BIST-entry fault shows no symptom at the ports: on the unmended RTL the
+  read's data, the write's effect and STICKY match an allowed outcome. Its
+  test rests on the RTL's ``enable_steady`` assertion, and in the four-state
+  simulator also on a probe of the take cycle. The sign-off simulator stops
+  at the first failing assertion, so there only the read's trial shows.
+- The sign-off simulator was seen to end an ``@(event)`` wait at once on a
+  trigger from earlier in a run. The locked ``reset_*`` tests wait on such an
+  event; whether their resets are then timed from the fork rather than from
+  the request's rise has not been examined.
+
+- In the top's draw of run r35, ``u_reg_port.u_ready_valid.stage1`` stuck
+  at 1 survives the locked bench (96.67% of all mutants), which never reads
+  REG_STATUS right after a reset of the ``clk_reg`` side alone. The patch's
+  ``reg_reset_status`` fails on it in both simulators
+  (``make top-port-faults-mutant``).
 - Mutants that the testbench leaves alive, the same at both grades in run
   r30 as in release 2.1 (run r28). In the lane, four control mutants cannot be told apart at the block's ports
   (arguments and lockstep runs in run r23): ``~flush`` stuck at 1 in the
@@ -1028,15 +1057,16 @@ miss (run r31).
   the log's gate open alone by a reading of the RTL, not by proof. Each
   listed term's removal fails the gate proofs.
 - The timing floors of section Sign-off timing are read from the sign-off
-  reports; no project check holds them. The top's hold (+0.058 ns) and the
-  port registers' spread around their mean clock arrival (0.252 ns of
-  0.5 ns, against 0.127 ns in release 2.1) are the smallest margins of run
-  r30, and capture's hold into ``mbist_en``'s synchronizer at the fast
-  corner is +0.001 ns.
+  reports; no project check holds them. The smallest margin of run r35 is
+  the spread of the top's ``clk_core`` port registers around their mean
+  clock arrival, 0.479 ns of 0.5 ns (0.252 ns in run r30), set by the log
+  bank 0 capture registers, whose gate the ECO stage delayed by five
+  buffers so that the bank's read meets them at 7.5 ns. The top's
+  utilization is 54.9% in its band of 53 to 55%, and its setup at 7.5 ns
+  +0.111 ns.
 - The 27 spare flops of the top are on the ungated ``clk_core`` tree and
-  are its largest idle load (0.641 mW at 120 MHz in run r30).
-- The trial of the gated RTL was estimated for power at 133 MHz before the
-  layout was judged, and at 120 MHz only afterwards.
+  are its largest idle load (0.637 mW at 120 MHz with the lanes disabled,
+  run r35).
 - The top's DRC runs the kit's main rules only; metal density is not
   checked (see Checks left to integration).
 - Power and drop rest on the SRAM's typical Liberty and are estimates at the

@@ -697,6 +697,19 @@ spare cells, with the flags' read captured beside the read-data register and
 ORed after it. Release 2.1 is rebuilt from its release commit (see the
 integration notes, section Earlier releases).
 
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 is release 3.0 with two faults of the top's register port
+mended and the top laid out again by the same scripts. BIST entry waits
+while the crossing's core side takes a request, so no lane window access
+starts in the first cycle of BIST mode, and REG_STATUS is answered only
+once the core-ready synchronizer has sampled twice since the ``clk_reg``
+side's reset. The top's ports, pins, outline, SRAM places and supply taps
+are release 3.0's, and the lane is release 3.0's layout. Release 3.1 is
+rebuilt from its release commit (see the integration notes, section Earlier
+releases).
+
 Release 4.0: the long-pattern configuration
 -------------------------------------------
 

@@ -70,4 +70,6 @@ r32     top 128k          trial, routed     0.00      0.00      +0.05   493     
 r33     top, RTL          depth patch       n/a       n/a       n/a     n/a       n/a    n/a
 r34     lane              3.0 from main     0.00      0.00      +0.10   n/a       0      282,778
 r34     top               3.0 from main     0.00      0.00      +0.06   n/a       0      333,485
+r35     lane              release 3.1       0.00      0.00      +0.10   n/a       0      282,778
+r35     top               release 3.1       0.00      0.00      +0.09   n/a       0      335,865
 ======  ================  ================  ========  ========  ======  ========  =====  ============

@@ -13,19 +13,19 @@ bungay_ed,bench_reads_per_word_513,0.9964
 bungay_ed,bench_reads_per_word_577,1
 bungay_ed,bench_reads_per_word_65535,0.9991
 bungay_ed,bench_reads_per_word_65536,0.9987
-bungay_ed,cell_area_um2,333485
+bungay_ed,cell_area_um2,335865
 bungay_ed,core_area_um2,4.77975e+06
 bungay_ed,die_area_um2,5.18603e+06
 bungay_ed,excepted_endpoints,528
 bungay_ed,exceptions,16
-bungay_ed,hold_slack_ns,0.057633
+bungay_ed,hold_slack_ns,0.090164
 bungay_ed,max_delays_ns,8
 bungay_ed,period_ns,8.333
-bungay_ed,power_mw,61.0131
-bungay_ed,setup_slack_ns,0.962683
-bungay_ed,synth_cells,9703
-bungay_ed,timed_endpoints,26187
-bungay_ed,wire_length_um,1.78593e+06
+bungay_ed,power_mw,60.7504
+bungay_ed,setup_slack_ns,0.919411
+bungay_ed,synth_cells,9695
+bungay_ed,timed_endpoints,26200
+bungay_ed,wire_length_um,1.92086e+06
 bungay_ed_133,bench_compared_bits_per_cycle,256
 bungay_ed_133,bench_cycles,18864
 bungay_ed_133,bench_full_sweep_cycles,4096
@@ -40,19 +40,19 @@ bungay_ed_133,bench_reads_per_word_513,1
 bungay_ed_133,bench_reads_per_word_577,1
 bungay_ed_133,bench_reads_per_word_65535,0.9991
 bungay_ed_133,bench_reads_per_word_65536,0.9987
-bungay_ed_133,cell_area_um2,333485
+bungay_ed_133,cell_area_um2,335865
 bungay_ed_133,core_area_um2,4.77975e+06
 bungay_ed_133,die_area_um2,5.18603e+06
 bungay_ed_133,excepted_endpoints,528
 bungay_ed_133,exceptions,16
-bungay_ed_133,hold_slack_ns,0.057633
+bungay_ed_133,hold_slack_ns,0.090164
 bungay_ed_133,max_delays_ns,7
 bungay_ed_133,period_ns,7.5
-bungay_ed_133,power_mw,67.7688
-bungay_ed_133,setup_slack_ns,0.154682
-bungay_ed_133,synth_cells,9703
-bungay_ed_133,timed_endpoints,26187
-bungay_ed_133,wire_length_um,1.78593e+06
+bungay_ed_133,power_mw,67.4735
+bungay_ed_133,setup_slack_ns,0.111412
+bungay_ed_133,synth_cells,9695
+bungay_ed_133,timed_endpoints,26200
+bungay_ed_133,wire_length_um,1.92086e+06
 ed_lane,bench_compared_bits_per_cycle,256
 ed_lane,bench_cycles,17689
 ed_lane,bench_full_sweep_cycles,4096

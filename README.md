@@ -9,7 +9,7 @@ port on its own 50 MHz clock carries setup, patterns, counter snapshots and a
 double-buffered error-event log. The partition `ed_lane` is placed four times
 along the south edge of the top `bungay_ed`.
 
-<img src="runs/r30_top_final.png" width="640" alt="bungay_ed of release 3.0: the four lanes along the south edge, the log banks and the top's logic above them">
+<img src="runs/r35_top_final.png" width="640" alt="bungay_ed of release 3.1: the four lanes along the south edge, the log banks and the top's logic above them">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 [doc/interface.rst](doc/interface.rst), the review [doc/design_review.rst](doc/design_review.rst)
@@ -18,36 +18,39 @@ and the notes for chip integration, with every open item in detail,
 
 ## Status
 
-Release 3.0 is the signed-off release, at 120 and 133 MHz: commit c581e33,
-run r30 (`runs/r30_release_3_0.rst`). It lays both
-levels out afresh with release 2.1's ports, pins, outlines, SRAM places and
-supply taps, takes release 2.1's history flags into the lane's RTL, and
-stops the top's idle units with eight coarse clock gates. In run r30, a
-fresh clone of that commit, `make signoff` gives SIGNOFF PASS for `ed_lane`,
-`bungay_ed`, `ed_lane_133` and `bungay_ed_133` with nothing pending, every
-project check passes at both grades, `signoff run --release` passes on the
-four, and `make handoff` hands release 3.0 over. Figures come from run r30.
+Release 3.1 is the signed-off release, at 120 and 133 MHz: commit 0115a3f,
+run r35 (`runs/r35_release_3_1.rst`). It is release 3.0 with two faults of
+the top's register port mended in the RTL, the top laid out again by the
+same scripts, and a check of the reset tree under the `rst_core_n` minimum.
+The lane is release 3.0's layout byte for byte (final DEF 36a414f8). In run
+r35, a fresh clone of that commit, `make signoff` gives SIGNOFF PASS for
+`ed_lane`, `bungay_ed`, `ed_lane_133` and `bungay_ed_133` with nothing
+pending, `signoff run --release` passes on the four, and `make handoff`
+hands release 3.1 over. Every project check passes at both grades but one
+step, the gate proofs' fault cases at 133 MHz, where the check missed a
+base-case trace that the prover had not tabled; with the check mended in
+fecafae it passes. Figures come from run r35.
 
 Closed:
 
-- Idle power: lanes disabled 32.1% below release 2.1 at both grades; one lane and full load below it too.
-- History flags L_STATUS[10:9] as lane registers, with release 2.1's cycles at the ports.
+- BIST entry waits while the crossing's core side takes a request, so no lane window access starts in the first cycle of BIST mode; the test `bist_entry_take` fails without the mend and passes with it.
+- REG_STATUS reads core ready in the first `clk_reg` cycle after `rst_reg_n` and for a request held across it, within three cycles of the reset's end; the test `reg_reset_status` fails without the mend and passes with it.
+- The reset tree under the `rst_core_n` minimum is measured on the final layout (`make reset-ack`): 3.43 ns, against 6 ns allowed at 133 MHz and 10.66 ns at 120 MHz, so six cycles stay the minimum with 2.57 and 7.24 ns to spare.
+- Idle power: lanes disabled 35.1% and 35.2% below release 2.1 at 120 and 133 MHz; one lane and full load below it too.
 - Coarse gates proven: no register of a gated unit changes while its gate is closed, all inputs free; each term's removal fails.
 - Ports, pins, outlines, SRAM places, taps and scan ports equal release 2.1's, item by item.
-- Four-state run of the locked tests: every run passes at both grades with no listed miss, now that the locked testbench holds the harness fix of the `search` test (run r31).
+- Four-state run of the locked tests: every run passes at both grades with no listed miss.
 - Scan capture timed flat on the final netlists.
-- The top's typical and fast views take the lane's view of their corner (releases 1.0 and 2.0 took the slow one).
 
 Open (detail in the integration notes, section Open items):
 
-- Six sign-off mutants alive, as in release 2.1: four in the lane equivalent at its ports, one in the top whose effect the interface leaves free, one killed only by proof.
+- The tests of the two mends are a patch of the locked testbench (`tests/cases/top_port_faults.patch`, `make top-port-faults`) that the lock has not taken. The BIST-entry fault shows no symptom at the ports, so its test rests on the RTL's `enable_steady` assertion.
+- Seven sign-off mutants alive. In the lane, three of release 3.0's four that are equivalent at its ports, and the floor of `legal_length` stuck at 1, which the depth patch's `long_patterns` test catches. In the top, release 3.0's two (one whose effect the interface leaves free, one killed only by proof) and, new in its draw, the ready-valid synchronizer's first stage stuck at 1, which the patch's `reg_reset_status` catches (`make top-port-faults-mutant`).
 - Coarse gates' hand mutants alive: 8 enables stuck at 1 (power alone), 8 reset terms, 4 terms that others cover, and 3 log terms shown equivalent by reading, not by proof.
 - Top DRC on the kit's main rules only; no metal density check.
 - Power and drop are typical-corner estimates.
-- Small margins: top hold +0.058 ns; top setup at 7.5 ns +0.155 ns; port skew 0.252 ns of 0.5 ns (release 2.1: 0.127 ns).
-- Capture hold into `mbist_en`'s synchronizer +0.001 ns at the fast corner.
-- The top's spare flops are its largest idle load (0.64 mW at 120 MHz).
-- The trial's power was estimated at 133 MHz before the layout was judged, at 120 MHz after.
+- Small margins: the top's `clk_core` port registers within 0.479 ns of 0.5 ns of their mean clock (the log bank 0 capture registers, delayed by five buffers to meet the bank's read); top utilization 54.9% in the band up to 55%; top setup at 7.5 ns +0.111 ns.
+- The top's spare flops are its largest idle load.
 - L_LOSSES bits 10 to 15 and its saturation are shown by proof alone.
 
 ## Release 4.0, the long-pattern configuration
@@ -55,13 +58,11 @@ Open (detail in the integration notes, section Open items):
 Release 4.0 is a second memory configuration of the same design for longer
 user patterns: `ed_lane_128k` and `bungay_ed_128k`, with 1024x64 pattern
 banks behind `ed_sram_1024x64`, lengths of 512 to 131,072 bits, at 120 MHz
-only. It is being built; release 3.0 stays the signed-off release, and with
-the default bank depth main's RTL synthesizes to release 3.0's netlists byte
-for byte (`ed_lane` bffa3dfb, `bungay_ed` 4843da30) and lays out to run r30's
-final DEFs (lane 36a414f8, top abc091b7). In run r34, a fresh clone of main
-at 6586db9, `make signoff` gave SIGNOFF PASS again for release 3.0's four
-configurations with run r30's timing and power; its two failing steps, a
-gate-proof fault case that missed a witness file, pass since bd1102c.
+only. It is being built; release 3.1 is the signed-off release, and with
+the default bank depth main's RTL is release 3.1's: the lane synthesizes to
+release 3.0's netlist byte for byte (bffa3dfb) and the top to release 3.1's
+(899a7d0a). The long-pattern top takes the mended register port as it
+stands, in CI's bench, proofs and early sign-off.
 
 Done:
 
@@ -81,32 +82,34 @@ Open:
 
 ## Targets and results
 
-Run r30, both grades on one layout; release 2.1 (run r28) in brackets.
+Run r35, both grades on one layout; release 2.1 (run r28) or release 3.0
+(run r30) in brackets where named.
 
 | Target | Specification | 120 MHz | 133 MHz |
 | --- | --- | --- | --- |
-| Lanes disabled, standard cells | 3.0: at least 25% below 2.1 (5.1544 / 5.7160 mW) | 3.4994 mW, -32.1% | 3.8787 mW, -32.1% |
-| Lanes disabled, share of full load | at most 15% | 5.85% (8.46%) | 5.84% (8.45%) |
-| One lane comparing | at most 35%, no more mW than 2.1 | 25.53%, 15.2706 mW (16.0355) | 25.52%, 16.9582 mW (17.8064) |
-| Full load, standard cells | no more than 2.1 | 59.8207 mW (60.8975) | 66.4520 mW (67.6451) |
-| Flops behind clock gates | at least 90% | 99.33% (97.70%) | the same |
-| Setup, slow corner, 5% OCV | slack >= 0, at most 0.05 ns below 2.1 | lane +0.984 ns, top +0.963 ns | lane +0.176 ns, top +0.155 ns |
-| Hold, slow and fast | slack >= 0, at most 0.05 ns below 2.1 | lane +0.100 ns, top +0.058 ns | the same |
-| Flat timing, every mode and corner | slack >= 0 | setup +0.963 ns, hold +0.058 ns | setup +0.155 ns, hold +0.058 ns |
-| Port registers against mean clock | 500 ps | lane 0.080 ns, top and flat 0.252 ns | the same |
-| Coarse gates' enables at 7.5 ns | setup >= 0 | +3.26 to +4.02 ns | the same |
-| Scan capture, flat, 40 ns | slack >= 0 | setup +25.81 ns, hold +0.001 ns (fast) | the same |
+| Lanes disabled, standard cells | 3.0: at least 25% below 2.1 (5.1544 / 5.7160 mW) | 3.3467 mW, -35.1% | 3.7061 mW, -35.2% |
+| Lanes disabled, share of full load | at most 15% | 5.62% (2.1: 8.46%) | 5.60% (2.1: 8.45%) |
+| One lane comparing | at most 35%, no more mW than 2.1 | 25.18%, 14.9984 mW (2.1: 16.0355) | 25.17%, 16.6534 mW (2.1: 17.8064) |
+| Full load, standard cells | no more than 2.1 | 59.5623 mW (2.1: 60.8975) | 66.1615 mW (2.1: 67.6451) |
+| Flops behind clock gates | at least 90% | 99.32% (2.1: 97.70%) | the same |
+| Setup, slow corner, 5% OCV | slack >= 0, at most 0.05 ns below 2.1 | lane +0.984 ns, top +0.919 ns (3.0: +0.963) | lane +0.176 ns, top +0.111 ns (3.0: +0.155) |
+| Hold, slow and fast | slack >= 0, at most 0.05 ns below 2.1 | lane +0.100 ns, top +0.090 ns | the same |
+| Flat timing, every mode and corner | slack >= 0 | setup +0.919 ns, hold +0.090 ns | setup +0.111 ns, hold +0.090 ns |
+| Port registers against mean clock | 500 ps | lane 0.080 ns, top and flat 0.479 ns (3.0: 0.252) | the same |
+| `rst_core_n` reset tree to the acknowledgement | below 10.66 ns (120), 6 ns (133) | 3.43 ns | 3.43 ns |
+| Coarse gates' enables at 7.5 ns | setup >= 0 | +3.67 to +4.80 ns | the same |
+| Scan capture, flat, 40 ns | slack >= 0 | setup +25.80 ns, hold +0.095 ns (fast) | the same |
 | Throughput, four lanes | 256 bits a cycle | 256 | 256 |
 | Full search, 65,536 bits | 4,096 cycles | 4,096 | 4,096 |
-| Static drop, 1.25x full load, both levels | 2% per rail | VDD 0.7506%, VSS 0.6648% | VDD 0.8339%, VSS 0.7385% |
+| Static drop, 1.25x full load, both levels | 2% per rail | VDD 0.7499%, VSS 0.6643% | VDD 0.8331%, VSS 0.7380% |
 | Outline, die area | 2.5:1; 930,000 and 5,220,000 um2 | release 2.1's (2.500:1; 921,800 and 5,186,031 um2) | the same |
-| Utilization | bands 49 to 51%, 53 to 55% | lane 50.6%, top 54.5% (50.8%, 54.7%) | the same |
-| Spare cells | about 1%, 140 um | lane 1.10%, 139.0 um; top 1.07%, 133.5 um | the same |
+| Utilization | bands 49 to 51%, 53 to 55% | lane 50.6%, top 54.9% (3.0: 54.5%) | the same |
+| Spare cells | about 1%, 140 um | lane 1.10%, 139.0 um; top 1.06%, 133.4 um | the same |
 | Scan chains | 20 ports, within 10% of mean | 634 to 636, full load 636 | the same |
-| Cells, all levels | about 67,000 | 65,387 synthesized | the same |
+| Cells, all levels | about 67,000 | 65,379 synthesized | the same |
 | DRC, LVS, antennas | clean | clean (top: main rules) | the same |
-| Mutants, all and control | 85% and 70% | lane 100% and 80%, top 100% and 90% | the same |
-| Coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.3% and 99.0% | the same |
+| Mutants, all and control | 85% and 70% | lane 100% and 80%, top 96.7% and 90% | the same |
+| Coverage, lines and branches | 90% | lane 100% and 99.2%, top 99.2% and 98.8% | the same |
 
 ## Building and testing
 
@@ -117,16 +120,18 @@ level off. The kit is expected in `$PDK_ROOT` and the flow platform in
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: function of release 3.0's four configurations and of the long-pattern RTL, proofs at both widths, directed tests, fault cases, release 3.0's lane placed with equivalence, early sign-off of every level (9 to 13 minutes) |
+| `make ci` | the test command: function of release 3.1's four configurations and of the long-pattern RTL, the register-port tests through their patch, proofs at both widths, directed tests, fault cases, the lane placed with equivalence, early sign-off of every level (10 to 13 minutes) |
 | `make LEVEL-STAGE` | flow of `ed_lane`, `bungay_ed`, `ed_lane_128k` or `bungay_ed_128k` up to a stage, `synth` to `final`, `gds`, `views` |
 | `make signoff` | both levels built, all four configurations signed off, every project check at both grades; `SIGNOFF_RECORD=1` writes `runs/signoff.csv` |
-| `make handoff` | release 3.0's views and reports in `build/handoff` |
+| `make handoff` | release 3.1's views and reports in `build/handoff` |
 | `make flat-timing`, `capture-timing`, `power-checks`, `power-breakdown`, `sim-checks`, `four-state`, `gate-proof`, `gate-tests`, `gate-mutants`, `pin-views-check`, `bank-depth` | project checks; `GRADE=133` for 133 MHz |
 | `make bank-timing`, `floorplan-128k-fault` | the long-pattern lane's bank reads and inputs, and its floorplan items' fault cases |
 
 A release is rebuilt from a fresh clone of its commit into an empty build
 folder with `make signoff` and `make handoff`: b44b3ea (1.0, run r14),
 fe74535 (1.1, r16), 50ba055 (2.0, r24), 7374d18 (2.1, r28), c581e33 (3.0,
-r30). Release runs (`signoff run signoff/NAME.toml --release`) follow, lanes
-first, on each level's configurations (for 2.1 the `_eco` ones). `build/`
-may be a link; a stage is redone only when its inputs' content changes.
+r30), 0115a3f (3.1, r35). Release runs (`signoff run signoff/NAME.toml --release`) follow, lanes
+first, on each level's configurations (for 2.1 the `_eco` ones). Release
+2.1's ECO scripts and patches are kept in `eco/`, outside the build and CI;
+they run at 7374d18. Release 3.1 needed no ECO. `build/` may be a link; a stage is redone only when
+its inputs' content changes.
