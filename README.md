@@ -71,7 +71,7 @@ Done:
 - Model and testbench by bank depth as a patch for the lock, `tests/cases/bank_depth.patch`: on release 3.0's RTL at both grades every locked run passes with logs equal to the locked bench's, and on the long-pattern RTL every run passes in both simulators but one listed miss (run r33). The search sweeps a 131,072-bit pattern in 8,192 cycles.
 - Mutants and coverage of the long-pattern RTL through both patches on a copy (run r33, no sign-off): lane 100% and 85%, top 100% and 90%, with release 3.0's control survivors only.
 - Placed trial of both levels (run r32): 14,132 and 9,817 cells synthesized (planned 14,100 and 9,800); lane 929.76 x 1,234.80 um at 50.0%, top 3,881.28 x 1,583.82 um (2.451:1) at 54.1%; worst setup at the tree stage +0.369 ns in the lane and +0.002 ns in the top; the banks' reads +0.50 and +0.54 ns with their designed early clock (0.6 ns).
-- CI in six groups side by side (top, lane, proofs, gates, gates of the long-pattern configuration, layout) with each step's time printed: 31 steps in 538 s on a clean clone of 1e7276a.
+- CI in six groups side by side (top, lane, proofs, gates, gates of the long-pattern configuration, layout) with each step's time printed: 34 steps in 669 s on a clean clone of b256d18.
 
 Open:
 
