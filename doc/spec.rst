@@ -706,9 +706,9 @@ while the crossing's core side takes a request, so no lane window access
 starts in the first cycle of BIST mode, and REG_STATUS is answered only
 once the core-ready synchronizer has sampled twice since the ``clk_reg``
 side's reset. The top's ports, pins, outline, SRAM places and supply taps
-are release 3.0's, and the lane is release 3.0's layout. Release 3.1 is
-rebuilt from its release commit (see the integration notes, section Earlier
-releases).
+are release 3.0's, and the lane is release 3.0's layout. The current
+sources build release 3.1, and release 3.0 is rebuilt from its release
+commit (see the integration notes, section Earlier releases).
 
 Release 4.0: the long-pattern configuration
 -------------------------------------------
@@ -717,8 +717,8 @@ Release 4.0 adds a second memory configuration of release 3.0's design for a
 tester that needs longer user patterns. Each lane's two pattern banks are
 the kit's ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (784.48 x 336.46 um, the
 512x64's width and pin edge), so a lane holds patterns of 512 to 131,072
-bits. Release 3.0 stays the released configuration with 512-word banks at
-120 and 133 MHz, and both are built from one RTL.
+bits. Release 3.1, with release 3.0's 512-word banks, stays the released
+configuration at 120 and 133 MHz, and both are built from one RTL.
 
 .. list-table::
    :header-rows: 1
